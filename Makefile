@@ -1,0 +1,32 @@
+# cgra_tile: simulation, models, physical flow, checks and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+TOP          ?= cgra_tile
+BUILD        ?= build
+SIGNOFF_CFG  ?= signoff/cgra_tile.toml
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+
+-include mk/sim.mk
+-include mk/model.mk
+-include mk/flow.mk
+-include mk/checks.mk
+
+.PHONY: help ci signoff-early signoff-bench
+
+help:
+	@echo "make ci          the CI test: sign-off of lock, design and bench, flow to global placement, early sign-off, floorplan check"
+	@echo "make sim         every testbench run on the RTL"
+	@echo "make model       the Murphi protocol models (outside CI)"
+	@echo "make place       synthesis, floorplan, power grid and placement"
+	@echo "make signoff     every level from a clean checkout to GDS, then the full sign-off"
+
+# sign-off of the sources alone
+signoff-bench:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# constraints and taps on the placed database
+signoff-early: $(BUILD)/flow/3_1_gpl.odb
+	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/3_1_gpl.odb --out $(BUILD)/signoff/early
