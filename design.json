@@ -14,6 +14,7 @@
     "rtl/pe.sv",
     "rtl/pe_mul.sv",
     "rtl/pkt_decode.sv",
+    "rtl/prefix_adder.sv",
     "rtl/reset_sync.sv",
     "rtl/scheduler.sv",
     "rtl/sram_256x32.sv",

@@ -120,6 +120,7 @@ module bank_ctrl
   // host words
   logic       host_hit;
   logic [9:0] host_room;
+  logic [9:0] host_room_next;
   logic [1:0] host_offered;
   logic [1:0] host_accepted;
   logic       host_drop;
@@ -127,7 +128,6 @@ module bank_ctrl
   logic       abort;
 
   assign host_hit      = host_writer && host_wr.valid && host_wr.mask[INDEX];
-  assign host_room     = CAPACITY - count - pending;
   assign host_offered  = host_wr.two ? 2'd2 : 2'd1;
   assign commit        = host_writer && host_wr.commit;
   assign abort         = host_writer && host_wr.abort;
@@ -145,23 +145,21 @@ module bank_ctrl
   assign host_drop = host_hit && (host_accepted != host_offered);
 
   // PE write buffer
-  bank_wr_t pe_selected;
-  logic     pe_selected_valid;
-  logic [1:0] pe_target;
-  logic     pe_element_hit;
-  logic     pe_flag_hit;
-  logic     pe_push;
+  bank_wr_t   pe_selected;
+  logic       pe_selected_valid;
+  logic       pe_element;
+  logic       pe_push;
 
   assign pe_selected       = (writer == PORT_TOP) ? pe_wr[0] : pe_wr[1];
   assign pe_selected_valid = descriptor_valid && (((writer == PORT_TOP) && pe_wr_valid[0]) ||
                                                   ((writer == PORT_BOT) && pe_wr_valid[1]));
-  assign pe_target         = (pe_selected.steer && !pe_selected.cond) ? (pe_selected.bank ^ 2'd1) : pe_selected.bank;
-  assign pe_element_hit    = pe_selected_valid && (pe_target == LOCAL);
 
-  // A steered write gives eoq and last to both banks of the pair.
-  assign pe_flag_hit = pe_selected_valid && pe_selected.steer && !pe_element_hit &&
-                       (pe_selected.bank[1] == LOCAL[1]) && (pe_selected.eoq || pe_selected.last);
-  assign pe_push     = pe_element_hit || pe_flag_hit;
+  // A steered write enters both banks of the pair with its eoq and last, and
+  // only the selected one takes the element. The selection comes late from the
+  // ALU, so it is stored as entry data and kept out of the buffer control.
+  assign pe_push    = pe_selected_valid &&
+                      ((pe_selected.bank == LOCAL) || (pe_selected.steer && (pe_selected.bank == (LOCAL ^ 2'd1))));
+  assign pe_element = !pe_selected.steer || (pe_selected.cond == (pe_selected.bank == LOCAL));
 
   typedef struct packed {
     logic        element;
@@ -183,7 +181,7 @@ module bank_ctrl
   logic       pe_eoq;
   logic       pe_last;
 
-  assign buffer_in.element = pe_element_hit;
+  assign buffer_in.element = pe_element;
   assign buffer_in.data    = pe_selected.data;
   assign buffer_in.eoq     = pe_selected.eoq;
   assign buffer_in.last    = pe_selected.last;
@@ -383,6 +381,23 @@ module bank_ctrl
     end
   end
 
+  // Room for host words, 512 - count - pending, is kept in its own register to
+  // keep the count adders out of the path into the SRAM port.
+  always_comb begin
+    host_room_next = host_room - 10'(in_count) + (read_grant ? 10'(read_size) : 10'd0);
+    if (abort) begin
+      host_room_next = host_room + pending + (read_grant ? 10'(read_size) : 10'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || descriptor_write) begin
+      host_room <= CAPACITY;
+    end else begin
+      host_room <= host_room_next;
+    end
+  end
+
   // queue update
   logic close_now;
 
@@ -576,6 +591,8 @@ module bank_ctrl
         else $error("bank %0d: open queue with an odd head", INDEX);
       assert (!(drain_start && drain_left != 5'd0))
         else $error("bank %0d: drain command while draining", INDEX);
+      assert (host_room == CAPACITY - count - pending)
+        else $error("bank %0d: host room register out of step", INDEX);
     end
   end
 

@@ -11,6 +11,7 @@ rtl/out_engine.sv
 rtl/pe.sv
 rtl/pe_mul.sv
 rtl/pkt_decode.sv
+rtl/prefix_adder.sv
 rtl/reset_sync.sv
 rtl/scheduler.sv
 rtl/sram_256x32.sv

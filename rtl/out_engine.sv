@@ -95,11 +95,12 @@ module out_engine
 
   // status request
   logic       status_pending;
-  // Kept as a net of its own: it clears the sticky drop flag in B0.
+  // Beat 6 goes out this cycle. The net is kept for the B0 sticky flag,
+  // which this strobe clears.
   (* keep *) logic status_read;
   logic [2:0] status_beat;
 
-  assign status_read = state == ST_STATUS && status_beat == 3'(STATUS_BEATS - 1);
+  assign status_read = state == ST_STATUS && status_beat == 3'(STATUS_BEATS - 1) && !rst && !rst_noc;
 
   always_ff @(posedge clk) begin
     if (rst | rst_noc) begin

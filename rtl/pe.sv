@@ -186,8 +186,9 @@ module pe
   logic        active_enable;
   logic [2:0]  active_id;
   logic [3:0]  active_op;
-  logic [2:0]  active_source_a;
-  logic [2:0]  active_source_b;
+  logic [7:0]  active_source_a;
+  logic [7:0]  active_source_b;
+  logic        active_subtract;
   logic [3:0][1:0] active_select;
   logic [3:0]  active_writes;
   logic [3:0]  active_reads;
@@ -273,8 +274,9 @@ module pe
       active_enable          <= decode_enable;
       active_id              <= next_id;
       active_op              <= decode_op;
-      active_source_a        <= decode_source_a;
-      active_source_b        <= decode_source_b;
+      active_source_a        <= 8'(1) << decode_source_a;
+      active_source_b        <= 8'(1) << decode_source_b;
+      active_subtract        <= (decode_op != OP_ADD);
       active_writes          <= decode_writes;
       active_reads           <= decode_reads;
       active_wreg            <= decode_wreg;
@@ -383,17 +385,35 @@ module pe
   assign source_value[SRC_IMM]  = active_immediate;
   assign source_value[SRC_ZERO] = 16'd0;
 
-  assign operand_a = source_value[active_source_a];
-  assign operand_b = source_value[active_source_b];
+  // Source selects are one-hot in the active register, so an operand is one AND-OR level.
+  always_comb begin
+    operand_a = 16'd0;
+    operand_b = 16'd0;
+    for (int source = 0; source < 8; source++) begin
+      operand_a = operand_a | (source_value[source] & {16{active_source_a[source]}});
+      operand_b = operand_b | (source_value[source] & {16{active_source_b[source]}});
+    end
+  end
+
+  // one adder for ADD, SUB and the signed compares
+  logic [16:0] arithmetic;
+  logic        less;
+
+  prefix_adder #(
+    .WIDTH (17)
+  ) u_adder (
+    .a        ({operand_a[15], operand_a}),
+    .b        ({operand_b[15], operand_b} ^ {17{active_subtract}}),
+    .carry_in (active_subtract),
+    .sum      (arithmetic)
+  );
+
+  assign less = arithmetic[16];
 
   always_comb begin
-    logic [16:0] difference;
-    logic        less;
-    difference = {operand_a[15], operand_a} - {operand_b[15], operand_b};
-    less       = difference[16];
     case (active_op)
-      OP_ADD:  alu_result = operand_a + operand_b;
-      OP_SUB:  alu_result = difference[15:0];
+      OP_ADD:  alu_result = arithmetic[15:0];
+      OP_SUB:  alu_result = arithmetic[15:0];
       OP_AND:  alu_result = operand_a & operand_b;
       OP_OR:   alu_result = operand_a | operand_b;
       OP_XOR:  alu_result = operand_a ^ operand_b;

@@ -1,9 +1,10 @@
 // 16 x 16 signed multiplier for the top-row PE, two-stage valid/ready pipeline.
-// Stage one runs in the firing cycle: radix-4 Booth partial products and two
-// carry-save levels reduce nine rows to four, which are registered. Stage two
-// finishes the sum and, for MAC, adds the accumulator read in that same cycle,
-// so back-to-back MACs into one register need no stall. The result is held in
-// stage one's register until every receiver has room.
+// Stage one runs in the firing cycle: radix-4 Booth partial products and four
+// carry-save levels reduce nine rows to a sum and a carry row, which are
+// registered. Stage two does the carry-propagate add and, for MAC, adds the
+// accumulator read in that same cycle, so back-to-back MACs into one register
+// need no stall. The result is held in the stage register until every receiver
+// has room.
 module pe_mul #(
   parameter int TAG = 1
 ) (
@@ -68,9 +69,13 @@ module pe_mul #(
     end
   end
 
-  // two carry-save levels, nine rows to four
+  // Four carry-save levels, nine rows to two. The operand path ends well ahead
+  // of the firing decision that enables the stage register, so the levels sit
+  // here rather than ahead of the adders in stage two.
   row_t [5:0] level1;
   row_t [3:0] level2;
+  row_t [2:0] level3;
+  row_t [1:0] level4;
 
   always_comb begin
     level1[0] = csa_sum  (partial[0], partial[1], partial[2]);
@@ -84,11 +89,18 @@ module pe_mul #(
     level2[1] = csa_carry(level1[0], level1[1], level1[2]);
     level2[2] = csa_sum  (level1[3], level1[4], level1[5]);
     level2[3] = csa_carry(level1[3], level1[4], level1[5]);
+
+    level3[0] = csa_sum  (level2[0], level2[1], level2[2]);
+    level3[1] = csa_carry(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+
+    level4[0] = csa_sum  (level3[0], level3[1], level3[2]);
+    level4[1] = csa_carry(level3[0], level3[1], level3[2]);
   end
 
   // stage register
   logic           stage_valid;
-  row_t [3:0]     stage_rows;
+  row_t [1:0]     stage_rows;
   logic [1:0]     stage_kind;
   logic [TAG-1:0] stage_tag;
 
@@ -108,39 +120,42 @@ module pe_mul #(
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      stage_rows <= level2;
+      stage_rows <= level4;
       stage_kind <= kind;
       stage_tag  <= in_tag;
     end
   end
 
   // final sum
-  row_t rows_sum;
-  row_t rows_carry;
   row_t product;
 
-  always_comb begin
-    row_t partial_sum;
-    row_t partial_carry;
-    partial_sum   = csa_sum  (stage_rows[0], stage_rows[1], stage_rows[2]);
-    partial_carry = csa_carry(stage_rows[0], stage_rows[1], stage_rows[2]);
-    rows_sum      = csa_sum  (partial_sum, partial_carry, stage_rows[3]);
-    rows_carry    = csa_carry(partial_sum, partial_carry, stage_rows[3]);
-    product       = rows_sum + rows_carry;
-  end
+  prefix_adder #(
+    .WIDTH (W)
+  ) u_product (
+    .a        (stage_rows[0]),
+    .b        (stage_rows[1]),
+    .carry_in (1'b0),
+    .sum      (product)
+  );
 
   // The accumulator joins the carry-save rows, so MAC needs one 16-bit adder.
   logic [15:0] mac_sum;
+  logic [15:0] accumulate_sum;
+  logic [15:0] accumulate_carry;
 
-  always_comb begin
-    logic [15:0] accumulate_sum;
-    logic [15:0] accumulate_carry;
-    accumulate_sum   = rows_sum[15:0] ^ rows_carry[15:0] ^ acc;
-    accumulate_carry = {((rows_sum[14:0] & rows_carry[14:0]) |
-                         (rows_sum[14:0] & acc[14:0]) |
-                         (rows_carry[14:0] & acc[14:0])), 1'b0};
-    mac_sum = accumulate_sum + accumulate_carry;
-  end
+  assign accumulate_sum   = stage_rows[0][15:0] ^ stage_rows[1][15:0] ^ acc;
+  assign accumulate_carry = {((stage_rows[0][14:0] & stage_rows[1][14:0]) |
+                              (stage_rows[0][14:0] & acc[14:0]) |
+                              (stage_rows[1][14:0] & acc[14:0])), 1'b0};
+
+  prefix_adder #(
+    .WIDTH (16)
+  ) u_accumulate (
+    .a        (accumulate_sum),
+    .b        (accumulate_carry),
+    .carry_in (1'b0),
+    .sum      (mac_sum)
+  );
 
   always_comb begin
     case (stage_kind)

@@ -27,9 +27,9 @@ module scheduler
   output logic                            busy
 );
 
-  // Grant edges at least this far apart: 2 cycles to the banks, 1 for the
-  // reservation to show in bank status, 2 back, 1 into the ready register,
-  // and 1 spare in case a bank registers status from its reservation flops.
+  // A grant's reservations reach the ready register 6 cycles after the
+  // decision (grant register, column stage, bank reservation, bank status,
+  // mid-strip stage, ready). Decisions are kept 7 cycles apart, one spare.
   localparam int GRANT_GAP = 7;
   localparam int SETTLE    = 4;
 
