@@ -11,7 +11,7 @@ B0 stepping: the scheduler keeps the current subgraph while it stays ready, and 
  // reservations have had time to come back as bank status. The grant leaves
  // the grant register and passes one more register per column, so every
  // column sees it at the same time.
-@@ -95,9 +96,9 @@
+@@ -111,9 +112,9 @@
      end
    end
  
@@ -23,7 +23,7 @@ B0 stepping: the scheduler keeps the current subgraph while it stays ready, and 
    logic [2:0] pick_id;
  
    always_comb begin
-@@ -109,13 +110,15 @@
+@@ -125,13 +126,15 @@
      end
    end
  
@@ -42,7 +42,7 @@ B0 stepping: the scheduler keeps the current subgraph while it stays ready, and 
  
 --- a/rtl/out_engine.sv
 +++ b/rtl/out_engine.sv
-@@ -202,6 +202,17 @@
+@@ -301,6 +301,17 @@
      end
    end
  
@@ -60,7 +60,7 @@ B0 stepping: the scheduler keeps the current subgraph while it stays ready, and 
    logic [63:0] status_word;
  
    always_comb begin
-@@ -224,7 +235,7 @@
+@@ -323,7 +334,7 @@
          status_word = {busy_count, op_count};
        end
        default: begin

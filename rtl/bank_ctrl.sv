@@ -65,19 +65,27 @@ module bank_ctrl
   logic [6:0] writes_per_quantum;
   logic       descriptor_write;
   logic       close_command;
+  logic       descriptor_clk;
 
   assign descriptor_write = cfg.valid && (cfg.kind == CFG_DESC) && (cfg.data[63:60] == 4'd0) &&
                             (cfg.data[59:56] == 4'(INDEX));
   assign close_command    = cfg.valid && (cfg.kind == CFG_CLOSE) && cfg.data[INDEX];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_descriptor_gate (
+    .clk     (clk),
+    .en      (rst || descriptor_write),
+    .test_en (test_en),
+    .gclk    (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
     if (rst) begin
       descriptor_valid   <= 1'b0;
       writer             <= PORT_NONE;
       reader             <= PORT_NONE;
       threshold          <= 10'(MIN_OPEN_THR);
       writes_per_quantum <= 7'd0;
-    end else if (descriptor_write) begin
+    end else begin
       descriptor_valid   <= 1'b1;
       writer             <= cfg.data[1:0];
       reader             <= cfg.data[3:2];
@@ -103,12 +111,10 @@ module bank_ctrl
   logic        held_committed;
   logic [15:0] held_data;
   logic [15:0] held_data_committed;
-  logic [9:0]  reserved_data;
+  logic [9:0]  elements;
+  logic [9:0]  available;
   logic [9:0]  reserved_room;
   logic [6:0]  room_used;
-  logic [9:0]  available;
-
-  assign available = count - reserved_data;
 
   // write register and port arbitration
   logic        write_valid;
@@ -155,8 +161,7 @@ module bank_ctrl
                                                   ((writer == PORT_BOT) && pe_wr_valid[1]));
 
   // A steered write enters both banks of the pair with its eoq and last, and
-  // only the selected one takes the element. The selection comes late from the
-  // ALU, so it is stored as entry data and kept out of the buffer control.
+  // only the selected one takes the element.
   assign pe_push    = pe_selected_valid &&
                       ((pe_selected.bank == LOCAL) || (pe_selected.steer && (pe_selected.bank == (LOCAL ^ 2'd1))));
   assign pe_element = !pe_selected.steer || (pe_selected.cond == (pe_selected.bank == LOCAL));
@@ -190,7 +195,7 @@ module bank_ctrl
   assign buffer_count_next = buffer_count + 2'(pe_push) - 2'(pe_pop);
 
   // A PE write to a full queue waits, one to a closed queue is dropped.
-  assign pe_absorb = buffer_head_valid && buffer_head.element && !closed && (count != CAPACITY) &&
+  assign pe_absorb = buffer_head_valid && buffer_head.element && !closed && (elements != CAPACITY) &&
                      (!held || !write_valid);
   assign pe_drop   = buffer_head_valid && buffer_head.element && closed;
   assign pe_pop    = buffer_head_valid && (!buffer_head.element || closed || pe_absorb);
@@ -209,13 +214,29 @@ module bank_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!buffer_head_valid || pe_pop) begin
-      buffer_head <= buffer_tail_valid ? buffer_tail : buffer_in;
-    end
-    if (pe_push) begin
-      buffer_tail <= buffer_in;
-    end
+  logic buffer_head_clk;
+  logic buffer_tail_clk;
+
+  clock_gate u_buffer_head_gate (
+    .clk     (clk),
+    .en      (!buffer_head_valid || pe_pop),
+    .test_en (test_en),
+    .gclk    (buffer_head_clk)
+  );
+
+  clock_gate u_buffer_tail_gate (
+    .clk     (clk),
+    .en      (pe_push),
+    .test_en (test_en),
+    .gclk    (buffer_tail_clk)
+  );
+
+  always_ff @(posedge buffer_head_clk) begin
+    buffer_head <= buffer_tail_valid ? buffer_tail : buffer_in;
+  end
+
+  always_ff @(posedge buffer_tail_clk) begin
+    buffer_tail <= buffer_in;
   end
 
   // packing
@@ -226,8 +247,8 @@ module bank_ctrl
   logic        flush;
   logic [31:0] pair_data;
   logic        held_next;
-  logic [15:0] held_data_next;
   logic [8:0]  tail_next;
+  logic        held_load;
 
   assign in_count  = host_writer ? host_accepted : 2'(pe_absorb);
   assign in_first  = host_writer ? host_wr.data[15:0] : buffer_head.data;
@@ -239,20 +260,18 @@ module bank_ctrl
   assign flush = closed && held && !write_valid && (in_count == 2'd0);
 
   always_comb begin
-    pair_data      = held ? {in_first, held_data} : {in_second, in_first};
-    held_next      = held;
-    held_data_next = held_data;
+    pair_data = held ? {in_first, held_data} : {in_second, in_first};
+    held_next = held;
     if (flush) begin
       pair_data = {16'd0, held_data};
       held_next = 1'b0;
     end else if (in_count == 2'd1) begin
-      held_next      = !held;
-      held_data_next = in_first;
-    end else if ((in_count == 2'd2) && held) begin
-      held_data_next = in_second;
+      held_next = !held;
     end
   end
 
+  // the packing register takes in_first alone, or in_second after a pair with the held element
+  assign held_load = (in_count == 2'd1) || ((in_count == 2'd2) && held);
   assign tail_next = tail + 9'(in_count);
 
   // A new pair goes to the SRAM in the next cycle when it wins the port, else it
@@ -261,6 +280,7 @@ module bank_ctrl
   logic       new_write;
   logic       write_request;
   logic [7:0] write_word;
+  logic       write_clk;
 
   assign new_write     = pair_write || flush;
   assign write_request = write_valid || new_write;
@@ -274,15 +294,21 @@ module bank_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (new_write) begin
-      write_address <= tail[8:1];
-      write_data    <= pair_data;
-    end
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (new_write),
+    .test_en (test_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= tail[8:1];
+    write_data    <= pair_data;
   end
 
   // read side
-  logic [3:0][6:0] quantum_left;
+  logic [6:0] quantum_left;
+  logic [6:0] quantum_final;
   logic [2:0] quantum_count;
   logic [4:0] drain_left;
   logic [6:0] read_left;
@@ -295,8 +321,9 @@ module bank_ctrl
   logic       read_end;
   logic       read_last;
   logic       quantum_read;
+  logic       drain_read;
 
-  assign read_left   = drain_reader ? {2'd0, drain_left} : quantum_left[0];
+  assign read_left   = drain_reader ? {2'd0, drain_left} : quantum_left;
   assign read_wanted = drain_reader ? (drain_left != 5'd0) : (pe_reader && rd_req && (quantum_count != 3'd0));
 
   // Never read a word whose data is still in the write or packing register.
@@ -309,8 +336,9 @@ module bank_ctrl
   assign read_two     = !head[0] && (read_left >= 7'd2);
   assign read_size    = read_two ? 2'd2 : 2'd1;
   assign read_end     = (read_left == 7'(read_size));
-  assign read_last    = closed && (count == 10'(read_size));
+  assign read_last    = closed && (elements == 10'(read_size));
   assign quantum_read = read_grant && pe_reader;
+  assign drain_read   = read_grant && drain_reader;
 
   assign rd_ack   = quantum_read;
   assign rd_final = read_end;
@@ -344,7 +372,9 @@ module bank_ctrl
     end
   end
 
-  // quantum length queue, head entry counts down
+  // Quantum lengths. Only the newest grant can be shorter than a full quantum,
+  // because it takes the rest of a closed queue, so the queue keeps a count, the
+  // head's remaining length and the newest length.
   logic       quantum_pop;
   logic [2:0] quantum_count_popped;
 
@@ -360,33 +390,51 @@ module bank_ctrl
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 4; slot++) begin
-      if (data_grant && (3'(slot) == quantum_count_popped)) begin
-        quantum_left[slot] <= grant_quantum;
-      end else if (quantum_pop) begin
-        quantum_left[slot] <= (slot < 3) ? quantum_left[(slot + 1) % 4] : 7'd0;
-      end else if ((slot == 0) && quantum_read) begin
-        quantum_left[slot] <= quantum_left[0] - 7'(read_size);
-      end
+    if (data_grant && (quantum_count_popped == 3'd0)) begin
+      quantum_left <= grant_quantum;
+    end else if (quantum_pop) begin
+      quantum_left <= (quantum_count_popped == 3'd1) ? quantum_final : 7'(QUANTUM);
+    end else if (quantum_read) begin
+      quantum_left <= quantum_left - 7'(read_size);
+    end
+    if (data_grant) begin
+      quantum_final <= grant_quantum;
     end
   end
 
+  // A second drain command waits behind the one in service.
+  logic [4:0] drain_queued;
+  logic [4:0] drain_left_after;
+  logic [5:0] drain_owed;
+
+  assign drain_left_after = drain_read ? drain_left - 5'(read_size) : drain_left;
+  assign drain_owed       = 6'(drain_left) + 6'(drain_queued) + (drain_start ? 6'(drain_count) : 6'd0);
+
   always_ff @(posedge clk) begin
     if (rst || descriptor_write) begin
-      drain_left <= 5'd0;
-    end else if (drain_start) begin
-      drain_left <= drain_count;
-    end else if (read_grant && drain_reader) begin
-      drain_left <= drain_left - 5'(read_size);
+      drain_left   <= 5'd0;
+      drain_queued <= 5'd0;
+    end else if (drain_left_after == 5'd0) begin
+      drain_left   <= (drain_queued == 5'd0 && drain_start) ? drain_count : drain_queued;
+      drain_queued <= (drain_queued != 5'd0 && drain_start) ? drain_count : 5'd0;
+    end else begin
+      drain_left <= drain_left_after;
+      if (drain_start) begin
+        drain_queued <= drain_count;
+      end
     end
   end
 
   // Room for host words, 512 - count - pending, is kept in its own register to
   // keep the count adders out of the path into the SRAM port.
+  logic [9:0] read_amount;
+
+  assign read_amount = read_grant ? 10'(read_size) : 10'd0;
+
   always_comb begin
-    host_room_next = host_room - 10'(in_count) + (read_grant ? 10'(read_size) : 10'd0);
+    host_room_next = host_room - 10'(in_count) + read_amount;
     if (abort) begin
-      host_room_next = host_room + pending + (read_grant ? 10'(read_size) : 10'd0);
+      host_room_next = host_room + pending + read_amount;
     end
   end
 
@@ -399,28 +447,31 @@ module bank_ctrl
   end
 
   // queue update
-  logic close_now;
+  logic        close_now;
+  logic [9:0]  added;
+  logic [9:0]  room_reserved;
+  logic [10:0] room_remaining;
+  logic        commit_step;
+  logic        committed_clk;
+  logic        head_clk;
 
-  assign close_now = close_command || pe_last || (commit && host_wr.close && host_wr.mask[INDEX]);
+  assign close_now      = close_command || pe_last || (commit && host_wr.close && host_wr.mask[INDEX]);
+  assign added          = commit ? pending + 10'(in_count) : 10'(pe_absorb);
+  assign room_reserved  = reserved_room + (room_grant ? 10'(writes_per_quantum) : 10'd0);
+  assign room_remaining = {1'b0, room_reserved} - {1'b0, room_release};
+  assign commit_step    = !abort && (commit || !host_writer || flush);
 
   always_ff @(posedge clk) begin
     if (rst || descriptor_write) begin
-      head                <= 9'd0;
-      tail                <= 9'd0;
-      tail_committed      <= 9'd0;
-      count               <= 10'd0;
-      pending             <= 10'd0;
-      held                <= 1'b0;
-      held_committed      <= 1'b0;
-      reserved_data       <= 10'd0;
-      reserved_room       <= 10'd0;
-      room_used           <= 7'd0;
-      closed              <= 1'b0;
+      tail          <= 9'd0;
+      elements      <= 10'd0;
+      available     <= 10'd0;
+      pending       <= 10'd0;
+      held          <= 1'b0;
+      reserved_room <= 10'd0;
+      room_used     <= 7'd0;
+      closed        <= 1'b0;
     end else begin
-      if (read_grant) begin
-        head <= head + 9'(read_size);
-      end
-
       if (abort) begin
         tail    <= tail_committed;
         held    <= held_committed;
@@ -431,22 +482,14 @@ module bank_ctrl
         pending <= commit ? 10'd0 : pending + 10'(in_count & {2{host_writer}});
       end
 
-      if (!abort && (commit || !host_writer || flush)) begin
-        tail_committed <= tail_next;
-        held_committed <= held_next;
-      end
+      // A quantum read takes one element from the count and from the
+      // reservation, so it leaves the unreserved count alone.
+      elements  <= elements + added - read_amount;
+      available <= available + added - (data_grant ? 10'(grant_quantum) : 10'd0) -
+                   (drain_read ? 10'(read_size) : 10'd0);
 
-      count <= count + (commit ? pending + 10'(in_count) : 10'(pe_absorb)) -
-               (read_grant ? 10'(read_size) : 10'd0);
-
-      reserved_data <= reserved_data + (data_grant ? 10'(grant_quantum) : 10'd0) -
-                       (quantum_read ? 10'(read_size) : 10'd0);
-
-      if ((reserved_room + (room_grant ? 10'(writes_per_quantum) : 10'd0)) < room_release) begin
-        reserved_room <= 10'd0;
-      end else begin
-        reserved_room <= reserved_room + (room_grant ? 10'(writes_per_quantum) : 10'd0) - room_release;
-      end
+      // an eoq without a reservation (a steered pair's other bank) leaves zero
+      reserved_room <= room_remaining[10] ? 10'd0 : room_remaining[9:0];
 
       if (pe_eoq) begin
         room_used <= 7'd0;
@@ -460,18 +503,57 @@ module bank_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (abort) begin
-      held_data <= held_data_committed;
+  clock_gate u_head_gate (
+    .clk     (clk),
+    .en      (rst || descriptor_write || read_grant),
+    .test_en (test_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (rst || descriptor_write) begin
+      head <= 9'd0;
     end else begin
-      held_data <= held_data_next;
-    end
-    if (!abort && (commit || !host_writer || flush)) begin
-      held_data_committed <= held_data_next;
+      head <= head + 9'(read_size);
     end
   end
 
-  // SRAM
+  clock_gate u_committed_gate (
+    .clk     (clk),
+    .en      (rst || descriptor_write || commit_step),
+    .test_en (test_en),
+    .gclk    (committed_clk)
+  );
+
+  always_ff @(posedge committed_clk) begin
+    if (rst || descriptor_write) begin
+      tail_committed <= 9'd0;
+      held_committed <= 1'b0;
+    end else begin
+      tail_committed <= tail_next;
+      held_committed <= held_next;
+    end
+    held_data_committed <= held_load ? (held ? in_second : in_first) : held_data;
+  end
+
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk     (clk),
+    .en      (abort || held_load),
+    .test_en (test_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (abort) begin
+      held_data <= held_data_committed;
+    end else begin
+      held_data <= held ? in_second : in_first;
+    end
+  end
+
+  // SRAM; the address is only looked at with the enable
   logic        sram_enable;
   logic        sram_write;
   logic [7:0]  sram_address;
@@ -487,9 +569,7 @@ module bank_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (read_grant || write_grant) begin
-      sram_address <= write_grant ? write_word : head[8:1];
-    end
+    sram_address <= write_grant ? write_word : head[8:1];
   end
 
   sram_256x32 u_sram (
@@ -502,7 +582,7 @@ module bank_ctrl
     .test_en (test_en)
   );
 
-  // read response pipeline
+  // read response pipeline; the tags are only looked at with their valid bit
   typedef struct packed {
     logic valid;
     logic drain;
@@ -526,20 +606,16 @@ module bank_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (read_grant) begin
-      access_tag.drain  <= drain_reader;
-      access_tag.offset <= head[0];
-      access_tag.two    <= read_two;
-      access_tag.eoq    <= read_end && pe_reader;
-      access_tag.last   <= read_last;
-    end
-    if (access_tag.valid) begin
-      response_tag.drain  <= access_tag.drain;
-      response_tag.offset <= access_tag.offset;
-      response_tag.two    <= access_tag.two;
-      response_tag.eoq    <= access_tag.eoq;
-      response_tag.last   <= access_tag.last;
-    end
+    access_tag.drain    <= drain_reader;
+    access_tag.offset   <= head[0];
+    access_tag.two      <= read_two;
+    access_tag.eoq      <= read_end && pe_reader;
+    access_tag.last     <= read_last;
+    response_tag.drain  <= access_tag.drain;
+    response_tag.offset <= access_tag.offset;
+    response_tag.two    <= access_tag.two;
+    response_tag.eoq    <= access_tag.eoq;
+    response_tag.last   <= access_tag.last;
   end
 
   assign rsp_valid  = response_tag.valid;
@@ -551,8 +627,12 @@ module bank_ctrl
 
   // status
   logic [10:0] room_needed;
+  logic [9:0]  visible;
 
-  assign room_needed = 11'(count) + 11'(reserved_room) + 11'(writes_per_quantum);
+  assign room_needed = 11'(elements) + 11'(reserved_room) + 11'(writes_per_quantum);
+
+  // Elements under a drain command are left out of the reported count.
+  assign visible = elements - 10'(drain_owed);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -561,37 +641,60 @@ module bank_ctrl
       full        <= 1'b0;
       drop        <= 1'b0;
       drain_avail <= 10'd0;
+      count       <= 10'd0;
       drain_en    <= 1'b0;
     end else begin
       has_data    <= descriptor_valid && (closed ? (available != 10'd0) : (available >= threshold));
       has_room    <= descriptor_valid && (room_needed <= 11'(CAPACITY));
-      full        <= (count == CAPACITY);
+      full        <= (visible == CAPACITY);
       drop        <= host_drop || pe_drop;
-      drain_avail <= count - 10'(held_committed);
+      drain_avail <= visible - 10'(held_committed);
+      count       <= visible;
       drain_en    <= drain_reader;
     end
   end
 
-  // checks
+  // checks, armed by the first reset so that power-up state is never judged
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Paced host words leave the reader every other cycle at least.
+  logic reader_held_by_host;
+
+  always_ff @(posedge clk) begin
+    reader_held_by_host <= host_writer && read_request && write_grant && !flush;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
+      assert (!(reader_held_by_host && host_writer && read_request && write_grant && !flush))
+        else $error("bank %0d: reader kept from the port by host words in two cycles running", INDEX);
       assert (!(read_grant && write_grant))
         else $error("bank %0d: SRAM read and write in one cycle", INDEX);
       assert (!(access_tag.valid && !(sram_enable && !sram_write)))
         else $error("bank %0d: read tag without an SRAM read", INDEX);
       assert (!(new_write && write_valid))
         else $error("bank %0d: write register overwritten", INDEX);
+      assert (!(host_writer && write_valid))
+        else $error("bank %0d: host word kept waiting for the port", INDEX);
       assert (!(pe_push && buffer_count == 2'd2))
         else $error("bank %0d: PE write buffer written while full", INDEX);
       assert (!(data_grant && grant_quantum == 7'd0))
         else $error("bank %0d: grant on an empty queue", INDEX);
       assert (!(data_grant && quantum_count == 3'd4 && !quantum_pop))
         else $error("bank %0d: quantum queue overflow", INDEX);
+      assert (!(data_grant && quantum_count_popped != 3'd0 && quantum_final != 7'(QUANTUM)))
+        else $error("bank %0d: grant behind a short quantum", INDEX);
       assert (!(descriptor_valid && !closed && head[0]))
         else $error("bank %0d: open queue with an odd head", INDEX);
-      assert (!(drain_start && drain_left != 5'd0))
-        else $error("bank %0d: drain command while draining", INDEX);
-      assert (host_room == CAPACITY - count - pending)
+      assert (!(drain_start && drain_left_after != 5'd0 && drain_queued != 5'd0))
+        else $error("bank %0d: third drain command", INDEX);
+      assert (host_room == CAPACITY - elements - pending)
         else $error("bank %0d: host room register out of step", INDEX);
     end
   end

@@ -121,6 +121,7 @@ module cgra_column
   ) u_col_port (
     .clk         (clk),
     .rst         (rst),
+    .test_en     (test_en),
     .grant_valid (grant.valid),
     .grant_id    (grant.id),
     .grant_mask  (grant.in_mask[4 * COL +: 4]),

@@ -167,6 +167,7 @@ module cgra_tile
   scheduler u_scheduler (
     .clk       (clk_core),
     .rst       (rst_core),
+    .test_en   (scan_en),
     .cfg       (cfg_sched),
     .start     (sched_start),
     .stop      (sched_stop),
@@ -182,7 +183,7 @@ module cgra_tile
   );
 
   // outbound packets
-  localparam int TX_DEPTH = 8;
+  localparam int TX_DEPTH = 16;
 
   logic                          tx_valid;
   logic [63:0]                   tx_data;
@@ -195,6 +196,7 @@ module cgra_tile
     .clk        (clk_core),
     .rst        (rst_core),
     .rst_noc    (rst_noc_core),
+    .test_en    (scan_en),
     .status_req (status_req),
     .clear      (counter_clear),
     .count      (count),

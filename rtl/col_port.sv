@@ -10,6 +10,7 @@ module col_port
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_en,
 
   input  logic                  grant_valid,
   input  logic [2:0]            grant_id,
@@ -107,10 +108,19 @@ module col_port
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (queue_push) begin
-        queue_id[tail_pointer[1:0]]   <= grant_id;
-        queue_bank[tail_pointer[1:0]] <= match_bank;
+    for (genvar slot = 0; slot < 4; slot++) begin : g_queue
+      logic queue_clk;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (queue_push && (tail_pointer[1:0] == 2'(slot))),
+        .test_en (test_en),
+        .gclk    (queue_clk)
+      );
+
+      always_ff @(posedge queue_clk) begin
+        queue_id[slot]   <= grant_id;
+        queue_bank[slot] <= match_bank;
       end
     end
 
@@ -130,13 +140,14 @@ module col_port
       end
     end
 
+    // The bank registers are only looked at with their valid bits. The response
+    // bank is also kept one-hot, so the data select is one AND-OR level.
+    logic [3:0] response_select;
+
     always_ff @(posedge clk) begin
-      if (acknowledge) begin
-        access_bank <= current_bank;
-      end
-      if (access_valid) begin
-        response_bank <= access_bank;
-      end
+      access_bank     <= current_bank;
+      response_bank   <= access_bank;
+      response_select <= 4'd1 << access_bank;
     end
 
     // pair FIFO
@@ -159,7 +170,15 @@ module col_port
     logic       final_element;
     logic       pair_pop;
 
-    assign pair_head     = pair[pair_read_pointer];
+    logic [3:0] pair_read_select;
+
+    always_comb begin
+      pair_head = '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        pair_head = pair_head | (pair[slot] & {$bits(pair_t){pair_read_select[slot]}});
+      end
+    end
+
     assign final_element = !pair_head.two || second;
     assign send          = (pair_count != 3'd0) && pe_ready[lane];
     assign pair_pop      = send && final_element;
@@ -169,6 +188,7 @@ module col_port
       if (rst) begin
         pair_write_pointer <= 2'd0;
         pair_read_pointer  <= 2'd0;
+        pair_read_select   <= 4'b0001;
         pair_count         <= 3'd0;
         second             <= 1'b0;
         credit             <= 3'd4;
@@ -178,6 +198,7 @@ module col_port
         end
         if (pair_pop) begin
           pair_read_pointer <= pair_read_pointer + 2'd1;
+          pair_read_select  <= {pair_read_select[2:0], pair_read_select[3]};
         end
         pair_count <= pair_count + 3'(response_valid) - 3'(pair_pop);
         if (send) begin
@@ -189,15 +210,30 @@ module col_port
 
     pair_t arriving;
 
-    assign arriving.data   = rdata[response_bank];
+    always_comb begin
+      arriving.data = 32'd0;
+      for (int k = 0; k < 4; k++) begin
+        arriving.data = arriving.data | (rdata[k] & {32{response_select[k]}});
+      end
+    end
+
     assign arriving.offset = rsp_offset[response_bank];
     assign arriving.two    = rsp_two[response_bank];
     assign arriving.eoq    = rsp_eoq[response_bank];
     assign arriving.last   = rsp_last[response_bank];
 
-    always_ff @(posedge clk) begin
-      if (response_valid) begin
-        pair[pair_write_pointer] <= arriving;
+    for (genvar slot = 0; slot < 4; slot++) begin : g_pair
+      logic pair_clk;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (response_valid && (pair_write_pointer == 2'(slot))),
+        .test_en (test_en),
+        .gclk    (pair_clk)
+      );
+
+      always_ff @(posedge pair_clk) begin
+        pair[slot] <= arriving;
       end
     end
 
@@ -224,9 +260,17 @@ module col_port
       end
     end
 
-    // checks
+    // checks, armed by the first reset so that power-up state is never judged
+    logic checks_armed = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (rst) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (checks_armed && !rst) begin
         assert (!(queue_push && occupancy == 3'd4))
           else $error("col_port %0d lane %0d: grant queue overflow", COL, lane);
         assert (!(response_valid && pair_count == 3'd4 && !pair_pop))

@@ -145,8 +145,19 @@ module noc_rx (
     assign entries[i] = word;
   end
 
+  // checks are judged once reset has acted
+  logic noc_checks_on;
+
+  initial noc_checks_on = 1'b0;
+
   always_ff @(posedge clk_noc) begin
-    if (!rst_noc_noc) begin
+    if (rst_noc_noc) begin
+      noc_checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_noc) begin
+    if (noc_checks_on && !rst_noc_noc) begin
       assert (!(write_enable && occupancy == 5'(DEPTH)))
         else $error("noc_rx: write into a full FIFO");
     end
@@ -191,18 +202,44 @@ module noc_rx (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (take) begin
-      out_word <= entries[read_bin[2:0]];
+  logic [64:0] head_word;
+  logic        out_clk;
+
+  always_comb begin
+    head_word = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_word = head_word | ({65{read_bin[2:0] == 3'(i)}} & entries[i]);
     end
+  end
+
+  clock_gate u_out_gate (
+    .clk    (clk_core),
+    .en     (take),
+    .test_en(test_en),
+    .gclk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_word <= head_word;
   end
 
   assign beat_valid = out_valid;
   assign beat_data  = out_word[63:0];
   assign beat_last  = out_word[64];
 
+  // checks are judged once reset has acted
+  logic core_checks_on;
+
+  initial core_checks_on = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (!rst_noc_core && !rst_core) begin
+    if (rst_noc_core && rst_core) begin
+      core_checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_checks_on && !rst_noc_core && !rst_core) begin
       assert (!(beat_pop && !out_valid))
         else $error("noc_rx: pop from an empty output register");
     end

@@ -103,8 +103,19 @@ module noc_tx #(
     assign entries[i] = word;
   end
 
+  // checks are judged once reset has acted
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (!rst_noc_core && !rst_core) begin
+    if (rst_noc_core) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (checks_on && !rst_noc_core && !rst_core) begin
       assert (!(write_valid && used == PW'(DEPTH)))
         else $error("noc_tx: write into a full FIFO");
     end
@@ -130,7 +141,15 @@ module noc_tx #(
     .q  (packets_gray_sync)
   );
 
-  assign head_word = entries[read_bin[AW-1:0]];
+  // The read mux is an AND-OR over decoded selects, which maps to about half
+  // the cells of an indexed mux.
+  always_comb begin
+    head_word = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_word = head_word | ({65{read_bin[AW-1:0] == AW'(i)}} & entries[i]);
+    end
+  end
+
   assign published = packets_gray_sync != packets_read_gray;
   assign load      = published & (~out_valid | m_axis_tready);
 
@@ -158,10 +177,17 @@ module noc_tx #(
     end
   end
 
-  always_ff @(posedge clk_noc) begin
-    if (load) begin
-      out_data <= head_word[63:0];
-    end
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk    (clk_noc),
+    .en     (load),
+    .test_en(test_en),
+    .gclk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= head_word[63:0];
   end
 
   // tvalid drops with the asynchronously asserted NoC reset

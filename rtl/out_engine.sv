@@ -1,17 +1,20 @@
 // Builds outbound packets for noc_tx: DATA packets drained from host-read
 // banks in round-robin order, and status packets on request, which go first.
-// A drain starts only when noc_tx has room for the whole packet, because a
-// bank cannot be stalled once it returns words. It also keeps the op,
-// busy-cycle and dropped-element counters.
+// Up to two drain commands to one bank are in flight, and a packet's header is
+// written when its first word comes back. Room in noc_tx for the whole packet
+// is reserved when the command leaves, because a bank cannot be stalled once
+// it returns words. It also keeps the op, busy-cycle and dropped-element
+// counters.
 module out_engine
   import cgra_pkg::*;
 #(
-  parameter int TX_DEPTH = 8,
+  parameter int TX_DEPTH = 16,
   localparam int FW      = $clog2(TX_DEPTH) + 1
 ) (
   input  logic                            clk,
   input  logic                            rst,
   input  logic                            rst_noc,
+  input  logic                            test_en,
 
   input  logic                            status_req,
   input  logic                            clear,
@@ -42,17 +45,12 @@ module out_engine
 );
 
   localparam int STATUS_BEATS = 7;
-  localparam int SETTLE       = 1;
+  localparam int OPEN_MIN     = DRAIN_MAX + 1;
 
-  typedef enum logic [2:0] {
-    ST_IDLE,
-    ST_SIZE,
-    ST_HEAD,
-    ST_WORDS,
-    ST_STATUS
-  } state_t;
-
-  state_t state;
+  // A command's count reaches the bank's drain_avail two cycles after the
+  // decision and the candidate registers three cycles later. No command is
+  // decided on older values: decisions are kept HOLD + 1 cycles apart, one spare.
+  localparam int HOLD = 5;
 
   // counters
   logic [NUM_PE-1:0] fire_q;
@@ -95,12 +93,13 @@ module out_engine
 
   // status request
   logic       status_pending;
+  logic       status_active;
   // Beat 6 goes out this cycle. The net is kept for the B0 sticky flag,
   // which this strobe clears.
   (* keep *) logic status_read;
   logic [2:0] status_beat;
 
-  assign status_read = state == ST_STATUS && status_beat == 3'(STATUS_BEATS - 1) && !rst && !rst_noc;
+  assign status_read = status_active && status_beat == 3'(STATUS_BEATS - 1) && !rst && !rst_noc;
 
   always_ff @(posedge clk) begin
     if (rst | rst_noc) begin
@@ -112,93 +111,193 @@ module out_engine
     end
   end
 
-  // drain eligibility
+  // Drain eligibility. A drain of an open queue leaves at least one element
+  // behind, so a later close always finds an element to carry last.
   logic [NUM_BANKS-1:0] eligible;
-  logic [3:0]           last_bank;
-  logic [3:0]           pick;
+
+  function automatic logic drainable(input logic [9:0] avail, input logic [9:0] elements, input logic is_closed);
+    return is_closed ? avail != 10'd0 : (avail >= 10'(DRAIN_MAX)) && (elements >= 10'(OPEN_MIN));
+  endfunction
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      eligible[b] <= drain_en[b]
-                   & ((drain_avail[b] >= 10'(DRAIN_MAX)) | (closed[b] & (drain_avail[b] != 10'd0)));
+      eligible[b] <= drain_en[b] & drainable(drain_avail[b], count[b], closed[b]);
     end
   end
 
-  // round robin, starting after the last bank drained
+  // Round robin from the bank drained last. That bank comes first once, so
+  // it may get a second command, and after a second command it comes last.
+  logic [3:0]           last_bank;
+  logic                 follow;
+  logic [NUM_BANKS-1:0] rotated;
+  logic                 found;
+  logic [3:0]           offset;
+  logic [3:0]           pick;
+
   always_comb begin
-    logic found;
-    logic [3:0] candidate;
-    found = 1'b0;
-    pick  = 4'd0;
-    for (int i = 1; i <= NUM_BANKS; i++) begin
-      candidate = last_bank + 4'(i);
-      if (!found && eligible[candidate]) begin
-        found = 1'b1;
-        pick  = candidate;
+    rotated = NUM_BANKS'({eligible, eligible} >> last_bank);
+    found   = 1'b0;
+    offset  = 4'd0;
+    for (int i = NUM_BANKS - 1; i >= 1; i--) begin
+      if (rotated[i]) begin
+        found  = 1'b1;
+        offset = 4'(i);
       end
     end
+    if (rotated[0] && (!follow || !found)) begin
+      offset = 4'd0;
+    end
+    pick = last_bank + offset;
   end
 
-  // packet size of the picked bank
-  logic [3:0] bank;
-  logic [9:0] avail_sel;
-  logic [4:0] size;
-  logic       size_last;
-  logic [4:0] elements;
-  logic       final_flag;
-  logic [3:0] beats;
-  logic [3:0] words_left;
-  logic [1:0] settle;
+  // candidate bank, then its packet size
+  logic       cand_valid;
+  logic [3:0] cand_bank;
+  logic [9:0] cand_avail;
+  logic       cand_closed;
+  logic       cand_ok;
+  logic [4:0] cand_size;
 
-  assign avail_sel = drain_avail[bank];
-  assign size      = avail_sel >= 10'(DRAIN_MAX) ? 5'(DRAIN_MAX) : avail_sel[4:0];
-  assign size_last = closed[bank] & (count[bank] == {5'd0, size});
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cand_valid <= 1'b0;
+    end else begin
+      cand_valid <= eligible != '0;
+    end
+    cand_bank <= pick;
+  end
 
-  // incoming words of the commanded bank
+  assign cand_avail  = drain_avail[cand_bank];
+  assign cand_closed = closed[cand_bank];
+  assign cand_ok     = cand_valid & drain_en[cand_bank] & drainable(cand_avail, count[cand_bank], cand_closed);
+  assign cand_size   = cand_avail >= 10'(DRAIN_MAX) ? 5'(DRAIN_MAX) : cand_avail[4:0];
+
+  logic       next_valid;
+  logic [3:0] next_bank;
+  logic [4:0] next_size;
+  logic       next_final;
+  logic [3:0] next_beats;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_valid <= 1'b0;
+    end else begin
+      next_valid <= cand_ok;
+    end
+    next_bank  <= cand_bank;
+    next_size  <= cand_size;
+    next_final <= cand_closed & (count[cand_bank] == {5'd0, cand_size});
+    next_beats <= 4'(({1'b0, cand_size} + 6'd3) >> 2) + 4'd1;
+  end
+
+  // incoming words of the bank last commanded
   logic        word_valid;
   logic [31:0] word;
-  logic        final_word;
-  logic [31:0] word_fixed;
-  logic        have_low;
-  logic [31:0] low_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid <= 1'b0;
     end else begin
-      word_valid <= drain_valid[bank[3:2]];
+      word_valid <= drain_valid[last_bank[3:2]];
     end
   end
 
   always_ff @(posedge clk) begin
-    word <= drain_data[bank[3:2]];
+    word <= drain_data[last_bank[3:2]];
   end
 
+  // Commands whose words have not all arrived, oldest at head. The counts
+  // are kept through a NoC reset, because words of an abandoned drain still
+  // arrive; they are thrown away and no command leaves until they are in.
+  logic [1:0]      queued;
+  logic            head;
+  logic [1:0][4:0] queue_size;
+  logic [1:0]      queue_final;
+  logic [3:0]      words_left;
+  logic            first_word;
+  logic            discard;
+  logic [4:0]      elements;
+  logic            final_word;
+  logic            take;
+  logic            done;
+
+  assign elements   = queue_size[head];
   assign final_word = words_left == 4'd1;
-  assign word_fixed = (final_word & elements[0]) ? {16'd0, word[15:0]} : word;
+  assign take       = word_valid & (queued != 2'd0);
+  assign done       = take & final_word;
 
-  // Words of an abandoned drain still arrive, so the count of words owed is
-  // kept through a NoC reset and the next drain waits for it to reach zero.
-  // The settle delay lets the bank's counts catch up before the next pick.
-  logic head_fire;
+  // issue
+  logic [FW-1:0] owed;
+  logic [FW-1:0] room;
+  logic [2:0]    hold;
+  logic          status_start;
+  logic          spill;
+  logic          issue;
 
-  assign head_fire = state == ST_HEAD && !rst_noc && !status_pending && tx_free >= FW'(beats);
+  assign room  = tx_free - owed;
+  assign issue = next_valid && !rst_noc && !discard && !status_pending && hold == 3'd0 && !done &&
+                 room >= FW'(next_beats) &&
+                 (queued == 2'd0 || (queued == 2'd1 && next_bank == last_bank && !first_word));
+
+  assign status_start = status_pending && !status_active && !rst_noc && !discard && queued == 2'd0 &&
+                        !spill && room >= FW'(STATUS_BEATS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      queued     <= 2'd0;
+      head       <= 1'b0;
       words_left <= 4'd0;
-      settle     <= 2'd0;
+      first_word <= 1'b0;
+      discard    <= 1'b0;
+      hold       <= 3'd0;
+      last_bank  <= 4'(NUM_BANKS - 1);
+      follow     <= 1'b0;
     end else begin
-      if (head_fire) begin
-        words_left <= 4'(({1'b0, elements} + 6'd1) >> 1);
-      end else if (word_valid && words_left != 4'd0) begin
+      queued <= queued + 2'(issue) - 2'(done);
+
+      if (issue) begin
+        queue_size[head ^ queued[0]]  <= next_size;
+        queue_final[head ^ queued[0]] <= next_final;
+        last_bank                     <= next_bank;
+        follow                        <= queued != 2'd0;
+      end
+
+      if (issue && queued == 2'd0) begin
+        words_left <= 4'(({1'b0, next_size} + 6'd1) >> 1);
+        first_word <= 1'b1;
+      end else if (done && queued == 2'd2) begin
+        words_left <= 4'(({1'b0, queue_size[~head]} + 6'd1) >> 1);
+        first_word <= 1'b1;
+      end else if (take) begin
         words_left <= words_left - 4'd1;
+        first_word <= 1'b0;
       end
-      if (word_valid && final_word) begin
-        settle <= 2'(SETTLE);
-      end else if (settle != 2'd0) begin
-        settle <= settle - 2'd1;
+
+      if (done) begin
+        head <= ~head;
       end
+
+      if (rst_noc) begin
+        discard <= 1'b1;
+      end else if (queued == 2'd0) begin
+        discard <= 1'b0;
+      end
+
+      if (issue) begin
+        hold <= 3'(HOLD);
+      end else if (hold != 3'd0) begin
+        hold <= hold - 3'd1;
+      end
+    end
+  end
+
+  // Beats reserved in noc_tx and not yet written. A NoC reset empties noc_tx,
+  // and a discarded drain writes nothing.
+  always_ff @(posedge clk) begin
+    if (rst | rst_noc | discard) begin
+      owed <= '0;
+    end else begin
+      owed <= owed + (issue ? FW'(next_beats) : '0) + (status_start ? FW'(STATUS_BEATS) : '0) - FW'(tx_valid);
     end
   end
 
@@ -229,124 +328,148 @@ module out_engine
     endcase
   end
 
-  // packet state machine
+  // packet assembly
+  logic        keep_words;
+  logic [31:0] word_fixed;
+  logic        have_low;
+  logic        low_load;
+  logic [31:0] low_word;
+  logic        out_load;
   logic        out_valid;
-  logic [63:0] out_data;
   logic        out_last;
-  logic        cmd_valid;
+  logic [63:0] out_next;
+  logic        last_next;
+  logic [63:0] out_data;
+
+  assign keep_words = take & ~discard;
+  assign word_fixed = (final_word & elements[0]) ? {16'd0, word[15:0]} : word;
+  assign low_load   = keep_words & (first_word | (~have_low & ~final_word));
+
+  always_comb begin
+    out_load  = 1'b1;
+    out_next  = {32'd0, low_word};
+    last_next = 1'b1;
+    if (status_active) begin
+      out_next  = status_word;
+      last_next = status_read;
+    end else if (spill) begin
+      out_next  = {32'd0, low_word};
+    end else if (keep_words && first_word) begin
+      out_next  = {PKT_DATA, last_bank, 29'd0, queue_final[head], 5'd0, elements, 16'd0};
+      last_next = 1'b0;
+    end else if (keep_words && have_low) begin
+      out_next  = {word_fixed, low_word};
+      last_next = final_word;
+    end else if (keep_words && final_word) begin
+      out_next  = {32'd0, word_fixed};
+    end else begin
+      out_load  = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | rst_noc) begin
-      state       <= ST_IDLE;
-      out_valid   <= 1'b0;
-      cmd_valid   <= 1'b0;
-      have_low    <= 1'b0;
-      last_bank   <= 4'(NUM_BANKS - 1);
-      status_beat <= 3'd0;
+      out_valid     <= 1'b0;
+      have_low      <= 1'b0;
+      spill         <= 1'b0;
+      status_active <= 1'b0;
+      status_beat   <= 3'd0;
     end else begin
-      out_valid <= 1'b0;
-      cmd_valid <= 1'b0;
+      out_valid <= out_load;
+      out_last  <= last_next;
 
-      case (state)
-        ST_IDLE: begin
-          if (settle == 2'd0 && words_left == 4'd0 && !out_valid) begin
-            if (status_pending) begin
-              if (tx_free >= FW'(STATUS_BEATS)) begin
-                state       <= ST_STATUS;
-                status_beat <= 3'd0;
-              end
-            end else if (eligible != '0) begin
-              state <= ST_SIZE;
-              bank  <= pick;
-            end
-          end
+      if (status_start) begin
+        status_active <= 1'b1;
+        status_beat   <= 3'd0;
+      end else if (status_active) begin
+        status_beat <= status_beat + 3'd1;
+        if (status_read) begin
+          status_active <= 1'b0;
         end
+      end
 
-        ST_SIZE: begin
-          elements   <= size;
-          final_flag <= size_last;
-          beats      <= 4'(({1'b0, size} + 6'd3) >> 2) + 4'd1;
-          if (size == 5'd0 || !drain_en[bank]) begin
-            state <= ST_IDLE;
-          end else begin
-            state <= ST_HEAD;
-          end
-        end
+      // a one-word packet writes its header and then its only beat
+      spill <= keep_words & first_word & final_word;
 
-        ST_HEAD: begin
-          if (status_pending) begin
-            state <= ST_IDLE;
-          end else if (head_fire) begin
-            out_valid <= 1'b1;
-            out_data  <= {PKT_DATA, bank, 29'd0, final_flag, 5'd0, elements, 16'd0};
-            out_last  <= 1'b0;
-            cmd_valid <= 1'b1;
-            have_low  <= 1'b0;
-            last_bank <= bank;
-            state     <= ST_WORDS;
-          end
-        end
-
-        ST_WORDS: begin
-          if (word_valid) begin
-            if (have_low) begin
-              out_valid <= 1'b1;
-              out_data  <= {word_fixed, low_word};
-              out_last  <= final_word;
-              have_low  <= 1'b0;
-            end else if (final_word) begin
-              out_valid <= 1'b1;
-              out_data  <= {32'd0, word_fixed};
-              out_last  <= 1'b1;
-            end else begin
-              low_word <= word_fixed;
-              have_low <= 1'b1;
-            end
-            if (final_word) begin
-              state <= ST_IDLE;
-            end
-          end
-        end
-
-        ST_STATUS: begin
-          out_valid   <= 1'b1;
-          out_data    <= status_word;
-          out_last    <= status_read;
-          status_beat <= status_beat + 3'd1;
-          if (status_read) begin
-            state <= ST_IDLE;
-          end
-        end
-
-        default: begin
-          state <= ST_IDLE;
-        end
-      endcase
+      if (keep_words) begin
+        have_low <= low_load & ~final_word;
+      end
     end
+  end
+
+  // wide registers load through clock gates
+  logic out_clk;
+  logic low_clk;
+
+  // The beat register holds through a reset, so beat 6 is loaded only with
+  // the status_read strobe and the B0 sticky bit can be ORed in at its D pin.
+  clock_gate u_out_gate (
+    .clk    (clk),
+    .en     (out_load & ~rst & ~rst_noc),
+    .test_en(test_en),
+    .gclk   (out_clk)
+  );
+
+  clock_gate u_low_gate (
+    .clk    (clk),
+    .en     (low_load),
+    .test_en(test_en),
+    .gclk   (low_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= out_next;
+  end
+
+  always_ff @(posedge low_clk) begin
+    low_word <= word_fixed;
   end
 
   assign tx_valid = out_valid;
   assign tx_data  = out_data;
   assign tx_last  = out_last;
 
+  // drain command
+  logic       cmd_valid;
   logic [3:0] cmd_bank;
   logic [4:0] cmd_count;
 
   always_ff @(posedge clk) begin
-    cmd_bank  <= bank;
-    cmd_count <= elements;
+    if (rst) begin
+      cmd_valid <= 1'b0;
+    end else begin
+      cmd_valid <= issue;
+    end
+    cmd_bank  <= next_bank;
+    cmd_count <= next_size;
   end
 
   assign drain_cmd.valid = cmd_valid;
   assign drain_cmd.bank  = cmd_bank;
   assign drain_cmd.count = cmd_count;
 
-  // internal checks
+  // internal checks, judged once reset has acted
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && !rst_noc) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst && !rst_noc) begin
       assert (!(out_valid && tx_free == '0))
         else $error("out_engine: beat written while noc_tx is full");
-      assert (!(word_valid && words_left == 4'd0 && state == ST_WORDS))
+      assert (owed <= tx_free)
+        else $error("out_engine: more beats reserved than noc_tx has room for");
+      assert (!(spill && keep_words))
+        else $error("out_engine: drain word while a one-word packet finishes");
+    end
+    if (checks_on && !rst) begin
+      assert (!(word_valid && queued == 2'd0))
         else $error("out_engine: drain word that no command asked for");
     end
   end

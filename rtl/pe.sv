@@ -51,6 +51,15 @@ module pe
   input  logic      east_out_ready
 );
 
+  // checks are armed by the first reset so that power-up state is never judged
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int ENTRY_BITS = 41;
   localparam logic [2:0] PE_INDEX = 3'(4 * ROW + COL);
 
@@ -127,17 +136,33 @@ module pe
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!head_valid[port] || pop[port]) begin
-        head[port] <= tail_valid ? tail : in_tok[port];
-      end
-      if (in_valid[port]) begin
-        tail <= in_tok[port];
-      end
+    logic head_clk;
+    logic tail_clk;
+
+    clock_gate u_head_gate (
+      .clk     (clk),
+      .en      (!head_valid[port] || pop[port]),
+      .test_en (test_en),
+      .gclk    (head_clk)
+    );
+
+    clock_gate u_tail_gate (
+      .clk     (clk),
+      .en      (in_valid[port]),
+      .test_en (test_en),
+      .gclk    (tail_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head[port] <= tail_valid ? tail : in_tok[port];
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail <= in_tok[port];
     end
 
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (checks_armed && !rst) begin
         assert (!(in_valid[port] && count == 2'd2))
           else $error("pe(%0d,%0d): input %0d written while full", ROW, COL, port);
         assert (!(pop[port] && !head_valid[port]))
@@ -269,26 +294,33 @@ module pe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      active_enable          <= decode_enable;
-      active_id              <= next_id;
-      active_op              <= decode_op;
-      active_source_a        <= 8'(1) << decode_source_a;
-      active_source_b        <= 8'(1) << decode_source_b;
-      active_subtract        <= (decode_op != OP_ADD);
-      active_writes          <= decode_writes;
-      active_reads           <= decode_reads;
-      active_wreg            <= decode_wreg;
-      active_wsrc            <= next_entry[21];
-      active_bank            <= next_entry[23:22];
-      active_steer           <= next_entry[24];
-      active_immediate       <= next_entry[40:25];
-      active_multiply        <= decode_multiply;
-      active_register_reads  <= decode_register_reads;
-      for (int output_index = 0; output_index < 4; output_index++) begin
-        active_select[output_index] <= next_entry[11 + 2*output_index +: 2];
-      end
+  logic active_clk;
+
+  clock_gate u_active_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (test_en),
+    .gclk    (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    active_enable          <= decode_enable;
+    active_id              <= next_id;
+    active_op              <= decode_op;
+    active_source_a        <= 8'(1) << decode_source_a;
+    active_source_b        <= 8'(1) << decode_source_b;
+    active_subtract        <= (decode_op != OP_ADD);
+    active_writes          <= decode_writes;
+    active_reads           <= decode_reads;
+    active_wreg            <= decode_wreg;
+    active_wsrc            <= next_entry[21];
+    active_bank            <= next_entry[23:22];
+    active_steer           <= next_entry[24];
+    active_immediate       <= next_entry[40:25];
+    active_multiply        <= decode_multiply;
+    active_register_reads  <= decode_register_reads;
+    for (int output_index = 0; output_index < 4; output_index++) begin
+      active_select[output_index] <= next_entry[11 + 2*output_index +: 2];
     end
   end
 
@@ -337,8 +369,20 @@ module pe
 
   assign inputs_ready = &(~active_reads | head_match);
 
-  assign output_ready[BANK] = active_steer ? (bank_ready[active_bank] && bank_ready[active_bank ^ 2'd1])
-                                           : bank_ready[active_bank];
+  // Bank writes leave through an output register, so the ALU result only has to
+  // reach the PE's own flops. The register takes a new result in the cycle the
+  // bank takes the old one.
+  bank_wr_t bank_stage;
+  logic     bank_stage_valid;
+  logic     bank_stage_leave;
+  logic     bank_stage_free;
+
+  assign bank_stage_leave = bank_stage_valid &&
+                            (bank_stage.steer ? (bank_ready[bank_stage.bank] && bank_ready[bank_stage.bank ^ 2'd1])
+                                              : bank_ready[bank_stage.bank]);
+  assign bank_stage_free  = !bank_stage_valid || bank_stage_leave;
+
+  assign output_ready[BANK] = bank_stage_free;
   assign output_ready[VERT] = vert_out_ready;
   assign output_ready[WEST] = west_out_ready;
   assign output_ready[EAST] = east_out_ready;
@@ -459,6 +503,7 @@ module pe
     ) u_mul (
       .clk       (clk),
       .rst       (rst),
+      .test_en   (test_en),
       .in_valid  (fire && active_multiply),
       .in_ready  (multiply_in_ready),
       .a         (operand_a),
@@ -484,9 +529,7 @@ module pe
   assign multiply_register_writes = (multiply_tag.wreg == 2'd1) ? 2'b01 :
                                     ((multiply_tag.wreg == 2'd2) ? 2'b10 : 2'b00);
 
-  assign multiply_output_ready[BANK] = multiply_tag.steer ?
-                                       (bank_ready[multiply_tag.bank] && bank_ready[multiply_tag.bank ^ 2'd1])
-                                     : bank_ready[multiply_tag.bank];
+  assign multiply_output_ready[BANK] = bank_stage_free;
   assign multiply_output_ready[VERT] = vert_out_ready;
   assign multiply_output_ready[WEST] = west_out_ready;
   assign multiply_output_ready[EAST] = east_out_ready;
@@ -522,13 +565,37 @@ module pe
 
   assign output_cond = (multiply_leave && multiply_tag.writes[BANK]) ? multiply_result[0] : alu_result[0];
 
-  assign bank_out_valid = output_valid[BANK];
-  assign bank_out.data  = output_token[BANK].data;
-  assign bank_out.bank  = (multiply_leave && multiply_tag.writes[BANK]) ? multiply_tag.bank : active_bank;
-  assign bank_out.steer = (multiply_leave && multiply_tag.writes[BANK]) ? multiply_tag.steer : active_steer;
-  assign bank_out.cond  = output_cond;
-  assign bank_out.eoq   = output_token[BANK].eoq;
-  assign bank_out.last  = output_token[BANK].last;
+  bank_wr_t bank_result;
+  logic     bank_clk;
+
+  assign bank_result.data  = output_token[BANK].data;
+  assign bank_result.bank  = (multiply_leave && multiply_tag.writes[BANK]) ? multiply_tag.bank : active_bank;
+  assign bank_result.steer = (multiply_leave && multiply_tag.writes[BANK]) ? multiply_tag.steer : active_steer;
+  assign bank_result.cond  = output_cond;
+  assign bank_result.eoq   = output_token[BANK].eoq;
+  assign bank_result.last  = output_token[BANK].last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_stage_valid <= 1'b0;
+    end else begin
+      bank_stage_valid <= output_valid[BANK] || !bank_stage_free;
+    end
+  end
+
+  clock_gate u_bank_gate (
+    .clk     (clk),
+    .en      (output_valid[BANK]),
+    .test_en (test_en),
+    .gclk    (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
+    bank_stage <= bank_result;
+  end
+
+  assign bank_out       = bank_stage;
+  assign bank_out_valid = bank_stage_valid;
 
   assign vert_out_valid = output_valid[VERT];
   assign vert_out_tok   = output_token[VERT];
@@ -566,7 +633,7 @@ module pe
 
   // checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(queue_push && queue_count == 3'd4 && !queue_pop))
         else $error("pe(%0d,%0d): grant queue overflow", ROW, COL);
     end

@@ -10,6 +10,7 @@ module pe_mul #(
 ) (
   input  logic           clk,
   input  logic           rst,
+  input  logic           test_en,
 
   // issue
   input  logic           in_valid,
@@ -26,6 +27,15 @@ module pe_mul #(
   output logic [15:0]    result,
   output logic [TAG-1:0] out_tag
 );
+
+  // checks are armed by the first reset so that power-up state is never judged
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
 
   localparam logic [1:0] KIND_MUL  = 2'd0;
   localparam logic [1:0] KIND_MULH = 2'd1;
@@ -118,12 +128,19 @@ module pe_mul #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      stage_rows <= level4;
-      stage_kind <= kind;
-      stage_tag  <= in_tag;
-    end
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (test_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_rows <= level4;
+    stage_kind <= kind;
+    stage_tag  <= in_tag;
   end
 
   // final sum
@@ -168,7 +185,7 @@ module pe_mul #(
 
   // checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(in_valid && !in_ready))
         else $error("pe_mul: issue while stage one cannot advance");
     end

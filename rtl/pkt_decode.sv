@@ -1,7 +1,8 @@
 // Splits inbound packets into configuration writes, host DATA words and CTRL
-// strobes. A DATA beat gives up to two words, one per cycle, and the packet
-// commits in the cycle after its tlast beat is taken. When the NoC reset
-// cuts a DATA packet, an abort for its bank mask replaces the commit.
+// strobes. A DATA beat gives up to two words, and a word goes out at most
+// every other cycle, so the banks' readers keep every second port cycle. The
+// packet commits in the cycle after its tlast beat is taken. When the NoC
+// reset cuts a DATA packet, an abort for its bank mask replaces the commit.
 module pkt_decode
   import cgra_pkg::*;
 (
@@ -48,6 +49,8 @@ module pkt_decode
   logic        two;
   logic [9:0]  remaining_after;
   logic        beat_done;
+  logic        word_valid;
+  logic        data_step;
 
   assign active          = beat_valid & ~rst_noc;
   assign header_type     = beat_data[63:60];
@@ -57,6 +60,10 @@ module pkt_decode
   assign two             = remaining[9:1] != 9'd0;
   assign remaining_after = two ? remaining - 10'd2 : 10'd0;
   assign beat_done       = half | ~has_word | (remaining_after == 10'd0);
+
+  // A word was sent last cycle, so this one waits. Beats past the element
+  // count carry no word and are popped at once.
+  assign data_step       = active & (~has_word | ~word_valid);
 
   // next state and pop
   always_comb begin
@@ -97,7 +104,7 @@ module pkt_decode
       end
 
       ST_DATA: begin
-        if (active) begin
+        if (data_step) begin
           beat_pop       = beat_done;
           half_next      = ~beat_done;
           remaining_next = has_word ? remaining_after : remaining;
@@ -169,7 +176,6 @@ module pkt_decode
   assign cfg.data  = cfg_data;
 
   // host words, commit and abort
-  logic        word_valid;
   logic        commit;
   logic        abort;
   logic [31:0] word_data;
@@ -181,7 +187,7 @@ module pkt_decode
       commit     <= 1'b0;
       abort      <= 1'b0;
     end else begin
-      word_valid <= state == ST_DATA && active && has_word;
+      word_valid <= state == ST_DATA && data_step && has_word;
       commit     <= state == ST_COMMIT;
       abort      <= state == ST_DATA && rst_noc;
     end

@@ -9,6 +9,7 @@ module scheduler
 (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            test_en,
 
   input  cfg_t                            cfg,
   input  logic                            start,
@@ -51,11 +52,26 @@ module scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_write) begin
-      in_mask[desc_id]  <= cfg.data[15:0];
-      out_mask[desc_id] <= cfg.data[31:16];
+  // masks load through one clock gate per descriptor
+  for (genvar s = 0; s < NUM_SG; s++) begin : g_desc
+    logic                 mask_clk;
+    logic [NUM_BANKS-1:0] in_bits;
+    logic [NUM_BANKS-1:0] out_bits;
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (desc_write && desc_id == 3'(s)),
+      .test_en(test_en),
+      .gclk   (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      in_bits  <= cfg.data[15:0];
+      out_bits <= cfg.data[31:16];
     end
+
+    assign in_mask[s]  = in_bits;
+    assign out_mask[s] = out_bits;
   end
 
   // start and stop
@@ -162,25 +178,39 @@ module scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_fire) begin
-      grant_id  <= pick_id;
-      grant_in  <= in_mask[pick_id];
-      grant_out <= out_mask[pick_id];
-    end
+  logic grant_clk;
+
+  clock_gate u_grant_gate (
+    .clk    (clk),
+    .en     (grant_fire),
+    .test_en(test_en),
+    .gclk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    grant_id  <= pick_id;
+    grant_in  <= in_mask[pick_id];
+    grant_out <= out_mask[pick_id];
   end
+
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk    (clk),
+    .en     (grant_valid),
+    .test_en(test_en),
+    .gclk   (stage_clk)
+  );
 
   for (genvar c = 0; c < COLS; c++) begin : g_stage
     logic [2:0]           id;
     logic [NUM_BANKS-1:0] in_bits;
     logic [NUM_BANKS-1:0] out_bits;
 
-    always_ff @(posedge clk) begin
-      if (grant_valid) begin
-        id       <= grant_id;
-        in_bits  <= grant_in;
-        out_bits <= grant_out;
-      end
+    always_ff @(posedge stage_clk) begin
+      id       <= grant_id;
+      in_bits  <= grant_in;
+      out_bits <= grant_out;
     end
 
     assign grant[c].valid    = stage_valid[c];
@@ -210,9 +240,19 @@ module scheduler
     end
   end
 
-  // internal checks
+  // internal checks, judged once reset has acted
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst) begin
       assert (!(grant_fire && credit_ok != '1))
         else $error("scheduler: grant issued while a column has no credit");
       assert (!(grant_fire && !ready[pick_id]))
