@@ -67,10 +67,24 @@ module cgra_column
   logic     [3:0]      rsp_last;
   logic     [3:0][31:0] rdata;
 
+  // Drain commands are registered here before the banks decode them: from
+  // out_engine at the east end to a bank in column 0 is the length of the strip.
+  drain_cmd_t drain_cmd_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_cmd_q.valid <= 1'b0;
+    end else begin
+      drain_cmd_q.valid <= drain_cmd.valid && (drain_cmd.bank[3:2] == 2'(COL));
+    end
+    drain_cmd_q.bank  <= drain_cmd.bank;
+    drain_cmd_q.count <= drain_cmd.count;
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_bank
     logic drain_start;
 
-    assign drain_start = drain_cmd.valid && (drain_cmd.bank == 4'(4 * COL + k));
+    assign drain_start = drain_cmd_q.valid && (drain_cmd_q.bank[1:0] == 2'(k));
 
     bank_ctrl #(
       .INDEX (4 * COL + k)
@@ -90,7 +104,7 @@ module cgra_column
       .rd_ack       (rd_ack[k]),
       .rd_final     (rd_final[k]),
       .drain_start  (drain_start),
-      .drain_count  (drain_cmd.count),
+      .drain_count  (drain_cmd_q.count),
       .rsp_valid    (rsp_valid[k]),
       .rsp_drain    (rsp_drain[k]),
       .rsp_offset   (rsp_offset[k]),

@@ -47,10 +47,11 @@ module out_engine
   localparam int STATUS_BEATS = 7;
   localparam int OPEN_MIN     = DRAIN_MAX + 1;
 
-  // A command's count reaches the bank's drain_avail two cycles after the
-  // decision and the candidate registers three cycles later. No command is
-  // decided on older values: decisions are kept HOLD + 1 cycles apart, one spare.
-  localparam int HOLD = 5;
+  // A command's count reaches the bank's drain_avail three cycles after the
+  // decision (the column registers the command) and the candidate registers
+  // three cycles later. No command is decided on older values: decisions are
+  // kept HOLD + 1 cycles apart, one spare.
+  localparam int HOLD = 6;
 
   // counters
   logic [NUM_PE-1:0] fire_q;
