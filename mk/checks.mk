@@ -1,0 +1,64 @@
+# Own checks on the placed tile: floorplan and scan targets, scan shift simulation
+
+FLOW_BUILD   ?= $(or $(BUILD),build)/flow
+CHECKS_BUILD ?= $(or $(BUILD),build)/checks
+CHECK_DB     ?= $(FLOW_BUILD)/3_1_gpl.odb
+SCAN_DB      ?= $(FLOW_BUILD)/3_place.odb
+SCAN_CHAINS  ?= $(FLOW_BUILD)/scan_chains.txt
+CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads 1
+
+.PHONY: check-floorplan check-floorplan-bad scan-sim scan-sim-bad
+
+# floorplan and scan targets
+check-floorplan: $(CHECK_DB)
+	mkdir -p $(CHECKS_BUILD)
+	CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN=$(FLOW_BUILD)/2_floorplan.odb CHECK_CHAINS=$(SCAN_CHAINS) \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_BUILD)/floorplan.log; \
+	  status=$$?; grep -v "^\[" $(CHECKS_BUILD)/floorplan.log; exit $$status
+
+# The check must fail on a macro turned R90 and on settings that route signals up to M9.
+check-floorplan-bad: $(CHECK_DB)
+	mkdir -p $(CHECKS_BUILD)
+	CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(CHECKS_BUILD)/turned_macro.odb \
+	  $(CHECK_OPENROAD) tests/cases/floorplan_turn_macro.tcl > $(CHECKS_BUILD)/turned_macro_db.log
+	if CHECK_DB=$(CHECKS_BUILD)/turned_macro.odb CHECK_FLOORPLAN=$(FLOW_BUILD)/2_floorplan.odb CHECK_CHAINS=$(SCAN_CHAINS) \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_BUILD)/turned_macro.log; then \
+	  echo "check_floorplan passed a macro turned R90"; exit 1; fi
+	grep "^FAIL macro_orientation" $(CHECKS_BUILD)/turned_macro.log
+	sed -e 's/^set route_layers .*/set route_layers {M2 M9}/' flow/cgra_tile/setup.tcl > $(CHECKS_BUILD)/setup_top_m9.tcl
+	grep -q '^set route_layers {M2 M9}' $(CHECKS_BUILD)/setup_top_m9.tcl
+	if CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN=$(FLOW_BUILD)/2_floorplan.odb CHECK_CHAINS=$(SCAN_CHAINS) \
+	  CHECK_SETTINGS=$(CHECKS_BUILD)/setup_top_m9.tcl \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_BUILD)/top_m9.log; then \
+	  echo "check_floorplan passed signals routed up to M9"; exit 1; fi
+	grep "^FAIL routing_layers" $(CHECKS_BUILD)/top_m9.log
+	@echo "check-floorplan-bad: both bad inputs failed as expected"
+
+# scan shift simulation of the placed netlist (Icarus, the kit's cell models)
+$(CHECKS_BUILD)/cells/.done: scripts/scan_models.tcl
+	rm -rf $(@D)
+	tclsh scripts/scan_models.tcl $(@D)
+	touch $@
+
+define scan_sim
+	SCAN_ODB=$(SCAN_DB) SCAN_NETLIST=$(CHECKS_BUILD)/$(1).v SCAN_CHAINS=$(SCAN_CHAINS) SCAN_EDIT=$(2) \
+	  $(CHECK_OPENROAD) scripts/scan_netlist.tcl > $(CHECKS_BUILD)/$(1)_netlist.log
+	iverilog -g2012 -o $(CHECKS_BUILD)/$(1).vvp -s scan_shift_tb tests/scan_shift_tb.sv \
+	  $(CHECKS_BUILD)/$(1).v $(CHECKS_BUILD)/cells/*.v 2> $(CHECKS_BUILD)/$(1)_compile.log \
+	  || { tail $(CHECKS_BUILD)/$(1)_compile.log; exit 1; }
+	vvp -n $(CHECKS_BUILD)/$(1).vvp $$(awk '/^chain/ {printf "+length%s=%s +inverted%s=%s ", $$2, $$4, $$2, $$5}' $(SCAN_CHAINS)) \
+	  > $(CHECKS_BUILD)/$(1).log 2>&1 || true
+endef
+
+scan-sim: $(SCAN_DB) $(CHECKS_BUILD)/cells/.done
+	$(call scan_sim,scan_shift,)
+	grep -v " cycle " $(CHECKS_BUILD)/scan_shift.log
+	grep -q "^SCAN PASS" $(CHECKS_BUILD)/scan_shift.log
+
+# The simulation must fail with one link of chain 3 cut.
+scan-sim-bad: $(SCAN_DB) $(CHECKS_BUILD)/cells/.done
+	$(call scan_sim,scan_shift_cut,tests/cases/scan_cut_link.tcl)
+	grep -v " cycle " $(CHECKS_BUILD)/scan_shift_cut.log
+	! grep -q "^SCAN PASS" $(CHECKS_BUILD)/scan_shift_cut.log
+	grep -q "^SCAN FAIL chain 3" $(CHECKS_BUILD)/scan_shift_cut.log
+	@echo "scan-sim-bad: the cut chain failed as expected"
