@@ -13,8 +13,25 @@ export FLOW_THREADS
 -include mk/model.mk
 -include mk/flow.mk
 -include mk/checks.mk
+-include mk/flow_back.mk
 
-.PHONY: help ci signoff-early signoff-bench
+.PHONY: help ci ci-sources ci-layout signoff-early signoff-bench
+
+# The CI test: sources, bench and mutants by sign-off, the flow to global
+# placement with its own checks, early sign-off on the placed database, and the
+# floorplan and scan targets (also seen to fail on a bad database).
+ci:
+	$(MAKE) -j 2 -Otarget ci-sources ci-layout
+	@echo "ci: 2 passed, 0 failed"
+
+ci-sources:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci
+
+ci-layout:
+	$(MAKE) flow-ci
+	$(MAKE) signoff-early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
 
 help:
 	@echo "make ci          the CI test: sign-off of lock, design and bench, flow to global placement, early sign-off, floorplan check"

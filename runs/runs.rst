@@ -1,0 +1,54 @@
+Runs
+====
+
+Every run of the physical flow that decided something, newest last. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV derates, 30 ps setup uncertainty, scan flops and clock gates in, clocks ideal before the tree.
+Overflow is the global-route estimate taken at placement. Area is the synthesized standard-cell and macro area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS clk_core (ps)
+     - TNS clk_core (ps)
+     - WNS clk_noc (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells (synthesis)
+     - area (um2)
+   * - :doc:`place_01`
+     - round-one units (tree of fe07288)
+     - detailed placement
+     - +49.0
+     - 0
+     - -25.8
+     - not timed
+     - 0
+     - not routed
+     - 99,550
+     - 17,636
+   * - :doc:`place_02`
+     - 77353df
+     - detailed placement
+     - -87.5
+     - -477.6
+     - +6.2
+     - not timed
+     - 0
+     - not routed
+     - 86,297
+     - 16,492
+   * - :doc:`place_03`
+     - bank_ctrl of 4ec779e, without the column's drain command register
+     - detailed placement
+     - -30.1
+     - -171.1
+     - +42.8
+     - not timed
+     - 0
+     - not routed
+     - 74,994
+     - 15,417
