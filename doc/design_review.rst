@@ -4,11 +4,15 @@ Design review
 
 Before design work, the plan was checked against the requirements by working concrete cases through it step by
 step: ordinary operation, limits, errors and mode changes, and the budgets for area, pins, timing, clocks and power.
-A second pass worked six more cases through the corrected plan. Every fault that could be shown with a failing case
-is listed here with its fix, now part of "Qinghai-CGRA tile specification", and the test or run that covers it.
+A second pass worked six more cases through the corrected plan, and two more faults were found by measurement
+during implementation. Every fault that could be shown with a failing case is listed here with its fix, now part of
+"Qinghai-CGRA tile specification", and the test or run that covers it.
 
 Run names are those of the top-level testbench (``+test=NAME``), the Murphi models, the flow stages and the
-``signoff`` checks. The result column is filled from real runs.
+``signoff`` checks. In the result column, "make sim, 4ec779e" means that the named testbench runs pass in ``make sim``
+on the RTL of commit 4ec779e, and "make model" that the named models pass in ``make model`` and each named old-rule
+variant stops with its own error in ``make model-old``. A check that depends on layout or sign-off runs that have
+not been made is marked "not run yet".
 
 
 First review
@@ -32,7 +36,7 @@ First review
      - Each PE and ``col_port`` lane keeps a grant queue and serves quanta in grant order. The last token of a quantum
        on each link carries ``eoq``, and the next entry becomes active only after the firing that takes it.
      - ``proto/grant_order.m``, testbench run ``switch`` with both mappings
-     - not run yet
+     - pass (make sim, 4ec779e), pass (make model)
    * - 2
      - A receiver holds one token and shows ready. Two MULs issued in consecutive cycles both see that ready and
        land two cycles later, the second into a full buffer.
@@ -41,7 +45,7 @@ First review
        only when every receiver has room.
      - ``multiply`` (back-to-back MULs into a stalled consumer, with an assertion that no buffer is written while
        full), ``proto/grant_order.m``
-     - not run yet
+     - pass (make sim, 4ec779e), pass (make model)
    * - 3
      - With a read issued only when the 2-entry PE buffer will have room, the 4-cycle read path keeps one pair in
        flight per 6 to 7 cycles, about 0.3 tokens a cycle.
@@ -49,7 +53,7 @@ First review
      - A pair FIFO of 4 entries per lane in ``col_port``, with reads issued against its free entries. The first
        element arrives 3 cycles and the second 4 cycles after the address.
      - ``workload`` (one element per cycle from each input bank at the measured ops per cycle)
-     - not run yet
+     - pass (make sim, 4ec779e)
    * - 4
      - An output bank's free space meets its threshold, but the tokens already in the array and two granted quanta
        owe more writes than that. The last writes wait, the producer's quantum never ends, and the consumer behind
@@ -58,7 +62,7 @@ First review
      - Output banks reserve ``wpq`` of room at each grant, release one per write and the rest at the quantum's
        ``eoq``. ``has_room`` counts the reservation.
      - ``proto/queue_grant.m``, ``scheduler`` (producer and consumer sharing a PE bank input)
-     - not run yet
+     - pass (make sim, 4ec779e), pass (make model)
    * - 5
      - Without forwarding, each top-row multiplier needs its own copy of ``x`` from its own column's bank. A 4-tap
        FIR then reaches about 3.5 operations per cycle and a GEMM block about 2, while a run with preloaded banks
@@ -67,7 +71,7 @@ First review
      - Entries forward operand A to any output, DATA headers carry a bank mask, and operations per cycle are measured
        from the first DATA beat accepted on ``s_axis`` to the last result beat on ``m_axis``.
      - ``workload`` (``FIGURE ops_per_cycle``), ``signoff`` goals
-     - not run yet
+     - pass (make sim, 4ec779e), 6.208 ops/cycle. Sign-off goals not run yet
    * - 6
      - A core reset during an outbound packet withdraws ``m_axis_tvalid`` before its last beat is taken. A NoC reset
        during an inbound DATA packet leaves part of it in a bank, and ``pkt_decode`` reads the next packet's payload
@@ -78,7 +82,7 @@ First review
        ``noc_rx`` drops the rest of a packet cut by a core reset.
      - ``core_reset``, ``noc_reset`` (each reset alone, mid-packet in both directions, with an access in the first
        cycle after it ends)
-     - not run yet
+     - pass (make sim, 4ec779e)
    * - 7
      - A queue closed with 101 elements returns (a100, pad) and (b100, pad). The PE adds the pads, writes a 102nd
        element into a closed queue, and the host receives a pad.
@@ -86,7 +90,7 @@ First review
      - A half pair is injected as one token, with ``last`` on the final real element. Outbound DATA headers carry the
        element count.
      - ``odd_count`` (101 elements)
-     - not run yet
+     - pass (make sim, 4ec779e)
    * - 8
      - The release of the core reset reaches ``clk_noc`` flops at any phase, and ``s_axis_tready`` and the FIFO write
        enable can leave reset an edge apart. With synchronous resets, a beat can be taken in the edge after the
@@ -95,7 +99,7 @@ First review
      - Each reset has a synchronizer in each clock domain. The port handshakes are gated by synchronized resets and
        rise only after both releases.
      - ``signoff`` crossings, ``core_reset``, ``noc_reset`` (no transfer while the logic behind a port is in reset)
-     - not run yet
+     - pass (make sim, 4ec779e). Sign-off crossings not run yet
    * - 9
      - The host fills bank A to 512 and goes on sending to it. ``pkt_decode`` stalls on the full bank. Bank B gets
        no data, and no control or status packet gets through.
@@ -103,14 +107,14 @@ First review
      - DATA words to a full queue are dropped and counted, and the inbound stream does not stall. The host keeps a
        credit per bank from the status count.
      - ``bank_full`` (DATA past the room, then a STATUS request that is answered)
-     - not run yet
+     - pass (make sim, 4ec779e)
    * - 10
      - The fakeram7_256x32 pins are small M4 squares on one edge, M4 runs one way only and the macro is an M4
        obstruction. Turned by 90 degrees, no wire or via can reach a pin.
      - high
      - Macros stay upright (R0 or MY), in staggered north and south rows of face-to-face pairs.
      - first placement, global route, ``signoff`` macros and routing
-     - not run yet
+     - not run yet (routing and sign-off). The macros were placed upright in place_01 to place_03
    * - 11
      - The one-cycle PE hop had about 20 ps of margin. The SS clock to Q of SDFHx1 is 77 to 94 ps rather than 60,
        OCV and skew add about 90 ps, and the ID lookup alone is about 10 gate levels.
@@ -118,15 +122,16 @@ First review
      - Grant order lets the active entry come from a register loaded ahead of time, so the firing cycle sees only
        registered valid, ready and entry bits. The budget was redone with Liberty figures and keeps about 150 ps.
      - first placement (PE hop paths at SS), ``signoff`` slack
-     - not run yet
+     - not run yet (sign-off). In place_03 the worst ``clk_core`` paths are drain paths, at -30.1 ps
    * - 12
      - The area estimate used 0.075 um2 per logic cell, below the smallest NAND2 (0.087 um2). At 0.10 um2 the old
        outline would have been at 54% utilization.
      - medium
-     - The outline was derived again at 0.10 um2 per cell, 361.8 x 72.36 um, and is recomputed from the first
-       synthesis.
+     - The outline was derived again at 0.10 um2 per cell, 361.8 x 72.36 um. The first synthesis (place_01) gave
+       432.0 x 86.4 um by the same rules, and the floorplan script now derives the outline from each netlist
+       (406.944 x 82.080 um in place_03).
      - first synthesis, ``signoff`` size and placement (utilization)
-     - not run yet
+     - outline recomputed from place_01. Sign-off not run yet
    * - 13
      - The IR budget was taken at 0.7 V, but the targets stand at SS, 0.63 V. The allowed drop is 18.9 mV rather than
        21 mV, and the current is 11% higher.
@@ -163,51 +168,94 @@ Second review
        ``clk_noc``, and the sender can count a beat that ``noc_rx`` did not take, and if that beat carried ``tlast``,
        the next packet is dropped whole.
      - high
-     - The core reset no longer gates ``m_axis_tvalid``. Its assertion is synchronized into ``clk_noc``, and
+     - Fixed. The core reset no longer gates ``m_axis_tvalid``. Its assertion is synchronized into ``clk_noc``, and
        ``s_axis_tready`` falls from a ``clk_noc`` register. ``noc_rx`` is not in core reset and discards the beats it
        takes meanwhile.
      - ``core_reset`` (a published packet held by ``tready`` low through the reset), ``signoff`` crossings
-     - not run yet
+     - pass (make sim, 4ec779e). Sign-off crossings not run yet
    * - 2
      - A subgraph steers 40 results of each quantum to bank Y, including the ``eoq`` token, and 24 to bank Z. Z gets
        no ``eoq``, keeps 40 elements reserved per quantum, and after 12 quanta has too little room left for any
        grant. The subgraph never runs again, and Z is never closed either.
      - high
-     - A steered write delivers ``eoq`` and ``last`` to both banks of the pair and the element to the selected one.
+     - Fixed. A steered write places an entry in both banks of the pair. The selected bank gets the element, and
+       both get ``eoq`` and ``last``.
      - ``scheduler`` (unbalanced steering over many quanta), ``workload`` (branch kernel), ``proto/queue_grant.m``
-     - not run yet
+       with variant OLD_STEER_EOQ
+     - pass (make sim, 4ec779e), pass (make model)
    * - 3
      - 128 elements reach bank X and two quanta read them all before a delayed CTRL CLOSE arrives. The close finds X
        empty, no token ever carries ``last``, and results below the thresholds of the downstream banks stay there.
      - high
-     - An open queue reports ``has_data`` only with at least 65 unreserved elements (max(``thr``, 65)), so one element
-       always remains for the close to mark with ``last``.
-     - ``scheduler`` (close sent after the data has been read), ``proto/queue_grant.m``
-     - not run yet
+     - Fixed. An open queue reports ``has_data`` only with at least 65 unreserved elements (max(``thr``, 65)), so one
+       element always remains for the close to mark with ``last``. A host-read queue is drained the same way, 28 at a
+       time while at least one element stays.
+     - ``scheduler`` (close sent after the data has been read), ``odd_count`` (open host-read banks of 56 and 28),
+       ``proto/queue_grant.m`` with variant OLD_OPEN_THRESHOLD
+     - pass (make sim, 4ec779e), pass (make model)
    * - 4
      - Subgraph 0 accumulates into R0 with MAC, and subgraph 1 reads R0 to output the sum. With tokens back to back,
        the first firing of subgraph 1 reads R0 one cycle before the last product is added.
      - high
-     - A firing that reads a local register, or an ALU firing that writes one, waits while a multiply that writes
-       that register is in the pipeline. Back-to-back MACs into one register do not wait, because the accumulator is
-       read in the last stage.
-     - ``multiply`` (MAC quantum followed by a read of the accumulator)
-     - not run yet
+     - Fixed. A firing that reads a local register, or an ALU firing that writes one, waits while a multiply that
+       writes that register is in the pipeline. Back-to-back MACs into one register do not wait, because the
+       accumulator is read in the last stage.
+     - ``multiply`` (MAC quantum followed by a read of the accumulator), ``proto/grant_order.m`` with variant
+       OLD_MAC_HAZARD
+     - pass (make sim, 4ec779e), pass (make model)
    * - 5
      - A closed bank holds its final 64 elements, all reserved by one grant. After the status round trip it still
        reports data, and the same subgraph is granted again. That quantum has no token and no ``eoq``, and it blocks
        every later grant on the PEs it uses.
      - high
-     - A closed queue reports ``has_data`` only when count minus reserved data is above 0, and reserves the smaller of
-       64 and that figure.
-     - ``scheduler`` (closed queue still being read), ``proto/queue_grant.m``
-     - not run yet
+     - Fixed. A closed queue reports ``has_data`` only when count minus reserved data is above 0, and reserves the
+       smaller of 64 and that figure.
+     - ``scheduler`` (closed queue still being read), ``proto/queue_grant.m`` with variants OLD_CLOSED_HAS_DATA and
+       WAIT = 5
+     - pass (make sim, 4ec779e), pass (make model)
    * - 6
      - A packet leaves 65 elements committed, the 65th in the packing register. The next packet writes it out with
        its own first element and keeps its second, and then a NoC reset cuts it. The following packet pairs the
        stale element with its own, and the committed 65th element is lost.
      - medium
-     - The packing register has a committed copy, updated at ``tlast``, from which it is restored when a packet is
-       abandoned.
+     - Fixed. The packing register has a committed copy, updated at ``tlast``, from which it is restored when a
+       packet is abandoned.
      - ``noc_reset`` (an odd-length packet, then a cut packet, then a check of every element)
-     - not run yet
+     - pass (make sim, 4ec779e)
+
+
+Implementation
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 22 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 1
+     - The workload run measured 4.577 operations per cycle against the goal of 6.0. DATA words took a bank's port
+       in every cycle, so a bank being filled held up its reader. ``out_engine`` had one drain command in flight and
+       waited for every word of it, and the 8-entry ``noc_tx`` held one packet, so the drains fell behind the
+       results.
+     - high
+     - ``pkt_decode`` sends at most one DATA word every other cycle. ``out_engine`` keeps two drain commands
+       outstanding, reserves room in ``noc_tx`` for the whole packet at the issue and writes packets back to back,
+       and the bank drained last gets a second command once. ``noc_tx`` is 16 entries deep.
+     - ``workload`` (``FIGURE ops_per_cycle``)
+     - pass (make sim, 4ec779e), 6.208 ops/cycle
+   * - 2
+     - In run place_02 the path from the drain command register in ``out_engine``, at the east end, to a bank's
+       ``drain_avail`` failed by 87.5 ps at SS. It passed the bank index decode and a 10-bit subtract in one cycle,
+       and all 11 failing endpoints were on it.
+     - high
+     - Each column registers the drain command before its banks decode it, and ``out_engine`` keeps its decisions
+       7 cycles apart so that it never decides on a count older than its last command. Two commands in flight hide
+       the extra cycle.
+     - placement runs (worst ``clk_core`` slack at SS)
+     - not run yet. place_03 placed the new bank controller without the column register and still shows these
+       paths, at -30.1 ps

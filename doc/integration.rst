@@ -2,11 +2,11 @@
 Qinghai-CGRA tile integration notes
 ===========================================
 
-``cgra_tile`` is a hard block of 361.8 x 72.36 um (the plan's outline, recomputed after the first synthesis) that
-abuts two neighbouring tiles along its long edges. It takes data and configuration on a 64-bit AXI4-Stream at its
-west edge and returns results and status on a second stream at its east edge, both on the NoC clock. The chip
-instantiates 32 of them. These notes cover what the chip must supply and what it receives. The packet formats and
-port rules are in "Qinghai-CGRA tile interface".
+``cgra_tile`` is a hard block of 406.944 x 82.080 um that abuts two neighbouring tiles along its long edges. The
+outline is that of placement run place_03 and will be measured again after the final placement. The tile takes data
+and configuration on a 64-bit AXI4-Stream at its west edge and returns results and status on a second stream at its
+east edge, both on the NoC clock. The chip instantiates 32 of them. These notes cover what the chip must supply and
+what it receives. The packet formats and port rules are in "Qinghai-CGRA tile interface".
 
 Two steppings are delivered. A0 is the full build. B0 is a metal-only respin of A0 with two scheduler and status
 changes, and it has the same outline, pins and base layers as A0.
@@ -105,10 +105,10 @@ follow-pins, M5 and M6 straps, and M8 and M9 straps.
 
 The static drop limit is 3% a rail at SS, 18.9 mV at 0.63 V, with each SRAM taken at 1.5 mW. The tile measures it
 from feed points on its M9 pins that model the chip's bump array, with the bumps of each rail at a 40 um pitch in
-both directions (about 9 x 2 bumps a rail over the tile). Within the tile, 9.45 mV is allowed on M8 and M9 and 9.45 mV
-below. The drop in the bumps, the package and any chip-level grid above the tile is not in this figure, and it adds to
-it. If the chip's bump array differs from the model, the tile's drop must be measured again with the real bump
-positions.
+both directions (about 10 x 2 bumps a rail over the place_03 outline). Within the tile, 9.45 mV is allowed on M8 and
+M9 and 9.45 mV below. The drop in the bumps, the package and any chip-level grid above the tile is not in this
+figure, and it adds to it. If the chip's bump array differs from the model, the tile's drop must be measured again
+with the real bump positions.
 
 The plan's power estimate is 64 mW a tile, 101.6 mA a rail at 0.63 V. The measured figure is given below once the
 sign-off power run has been made.
@@ -150,6 +150,20 @@ The SRAM timing inside these views comes from the typical-only fakeram7_256x32 m
 that depends on it is an estimate.
 
 
+Stream rates
+============
+
+Both stream ports can move one beat per ``clk_noc`` cycle. Inside the tile, DATA words enter the banks at most every
+other ``clk_core`` cycle, which is one element per cycle or one payload beat every 4 ``clk_core`` cycles. ``noc_rx``
+holds 8 beats and then holds ``s_axis_tready`` low, so a long DATA packet is taken at about a quarter of the port
+rate.
+
+``noc_tx`` holds 16 beats, which is two whole packets of up to 8 beats. A packet starts on ``m_axis`` only when all
+its beats are in the FIFO, and it then follows as fast as ``m_axis_tready`` allows. ``out_engine`` issues a drain
+only when ``noc_tx`` has room for the whole packet, so while ``m_axis_tready`` stays low the banks keep their
+data.
+
+
 Host rules
 ==========
 
@@ -168,7 +182,8 @@ A dropped element shows in the drop counter of the status packet (and in B0 in t
 Figures
 =======
 
-These figures come from the sign-off runs of each stepping and are filled in from them.
+These figures come from the sign-off runs of each stepping. Until those runs are made, a figure from an earlier run
+is given with the name of that run.
 
 .. list-table::
    :header-rows: 1
@@ -178,10 +193,10 @@ These figures come from the sign-off runs of each stepping and are filled in fro
      - A0
      - B0
    * - outline (um)
-     - to be measured
+     - 406.944 x 82.080 (place_03), to be measured again after the final placement
      - same as A0
    * - placed cells
-     - to be measured
+     - 86,636 instances (place_03), to be measured
      - to be measured
    * - worst setup slack at SS, ``clk_core`` and ``clk_noc`` (ps)
      - to be measured
@@ -202,7 +217,7 @@ These figures come from the sign-off runs of each stepping and are filled in fro
      - to be measured
      - to be measured
    * - sustained workload (operations per ``clk_core`` cycle)
-     - to be measured
+     - 6.208 on the RTL (``make sim``, 4ec779e), netlist run to be made
      - to be measured
    * - sign-off verdict
      - to be measured

@@ -185,7 +185,10 @@ Inbound packets
      -
      - the packet is discarded up to and including its ``tlast``
 
-Packets take effect in stream order. Each CONFIG and DESC beat is applied on its own, as it is decoded.
+Packets take effect in stream order. Each CONFIG and DESC beat is applied on its own, as it is decoded. Counted
+from the ``clk_core`` cycle in which ``pkt_decode`` decodes it, a CONFIG, DESC or DATA write or a CTRL CLOSE reaches
+column ``c`` after ``c`` + 1 cycles and the scheduler after 2. START and STOP reach the scheduler after 2 cycles, and
+STATUS and CLEAR reach ``out_engine`` after 4.
 
 CONFIG
 ------
@@ -273,11 +276,12 @@ DATA
      - bank mask
 
 The payload is ceil(``n``/4) beats, and only the first ``n`` elements are used. Beats beyond these are ignored. The
-words go to every bank in the mask whose writer is host, one word per ``clk_core`` cycle. Banks in the mask with any
-other writer ignore the packet, close flag included. The words become visible (the tail and count advance) only
-at the packet's ``tlast``, which is the commit. A packet that ends before its ``n``-th element commits the elements it
-carried. An element that does not fit is dropped and counted, counting the packet's own uncommitted elements
-towards the queue's 512. An element for a closed queue is dropped and counted as well.
+words go to every bank in the mask whose writer is host, at most one word every other ``clk_core`` cycle, so DATA
+enters the banks at one element per cycle. Banks in the mask with any other writer ignore the packet, close flag
+included. The words become visible (the tail and count advance) only at the packet's ``tlast``, which is the commit.
+A packet that ends before its ``n``-th element commits the elements it carried. An element that does not fit is
+dropped and counted, counting the packet's own uncommitted elements towards the queue's 512. An element for a closed
+queue is dropped and counted as well.
 
 For example, a header of ``0x3000_0000_0065_0003`` (``n`` = 101, mask banks 0 and 1) is followed by 26 payload beats,
 and the last beat carries only e100 in bits [15:0]. Both banks get 101 elements, the odd one waiting in the packing
@@ -336,11 +340,14 @@ DATA
 
 The payload is ceil(``k``/4) beats, laid out as inbound, in queue order. Unused elements of the last beat are 0.
 
-A bank is drained only if its descriptor is valid and its reader is host. It is eligible when it holds at least 28
-elements in SRAM, or when it is closed and not empty. An element waiting in the packing register of an open queue is
-not in SRAM. A drain takes ``k`` = min(28, elements in SRAM), and the head and count advance by ``k``. Eligible
-banks are taken round-robin, starting after the bank drained last. A bank that is closed while empty sends no packet,
-and the host sees the close only in the status packet.
+A bank is drained only if its descriptor is valid and its reader is host. An open bank is eligible when it holds at
+least 29 elements, counting one waiting in its packing register, and at least 28 of them are in SRAM. Its drain takes
+``k`` = 28, so at least one element always stays behind and a later close finds an element to carry ``last``. For
+example, an open bank that receives 56 elements sends one packet of 28 and keeps the other 28 until it is closed, and
+the packet sent at the close carries ``last``. A closed bank is eligible when it is not empty, and its drain takes
+``k`` = min(28, elements in SRAM). The head and count advance by ``k``. Eligible banks are taken round-robin,
+starting after the bank drained last. A bank that is closed while empty sends no packet, and the host sees the close
+only in the status packet.
 
 Status packet
 -------------
@@ -356,7 +363,8 @@ Beats 1 to 4 carry bank ``4i + j`` in bits [16j+15:16j] of beat ``i + 1``:
    * - bits
      - field
    * - [9:0]
-     - count, 0 to 512 (elements written and not yet read, including one in the packing register)
+     - count, 0 to 512 (elements written and not yet read, including one in the packing register). For a bank
+       whose reader is host, elements already commanded for a drain are left out.
    * - [10]
      - closed
    * - [11]
@@ -460,9 +468,9 @@ previous status packet.
 Outbound order
 --------------
 
-``out_engine`` writes one packet at a time. A STATUS request is served before the next drain packet starts, and a
-drain packet already started is finished first. ``noc_tx`` puts a packet on ``m_axis`` only when all its beats are in
-its FIFO, and packets leave in the order they were written.
+``out_engine`` writes one packet at a time. A STATUS request stops new drains. The drain packets already commanded,
+at most two, are finished first, and the status packet then comes before any other drain packet. ``noc_tx`` puts a
+packet on ``m_axis`` only when all its beats are in its FIFO, and packets leave in the order they were written.
 
 
 PE configuration entry
@@ -589,6 +597,8 @@ count is given.
   reader, reads that quantum's elements in queue order and injects them with the granted ID, ``eoq`` on the last of
   the quantum and ``last`` on the final element of a closed queue.
 - A PE bank write carrying ``last`` closes the bank.
+- A bank that is empty when it closes delivers no ``last``. If a PE reads it, the subgraph that reads it is never
+  granted again, and the end of the stream shows only in the status packet (closed = 1, count = 0).
 
 
 Where requests meet
@@ -625,7 +635,8 @@ Where requests meet
    * - DESC or CONFIG packet and a DATA packet for the same bank
      - stream order
    * - STATUS request while a drain packet is being written
-     - the drain packet finishes, then the status packet is sent before the next drain packet
+     - that packet and at most one more already commanded finish, then the status packet is sent before any other
+       drain packet
    * - STATUS request while an earlier one has not started its packet
      - the order is free: one or two status packets are sent. The host waits for the status packet before it sends
        the next request.
@@ -679,13 +690,15 @@ No port accepts a transfer while the logic behind it is in reset. Behind ``s_axi
    * - inbound packet being decoded
      - ``pkt_decode`` is reset
      - abandoned. Its DATA words leave no trace (tail, count and packing register are as before the packet). CONFIG
-       and DESC beats already applied stay applied.
+       and DESC beats already applied stay applied. A DATA packet whose ``tlast`` beat had already left ``noc_rx``
+       when the reset reached ``clk_core`` is committed whole.
    * - ``m_axis_tvalid``
      - not affected. Published packets finish by the AXI4-Stream rules.
      - falls as soon as the reset is asserted
    * - outbound packets
      - the packet ``out_engine`` was writing is dropped
-     - published packets and the packet being written are lost, with the elements already read for them
+     - published packets and the packet being written are lost, with the elements already read for them. A STATUS
+       request not yet served is dropped.
    * - PE buffers, grant queues and multiply pipelines, ``col_port`` lanes, bank pointers, counts, reservations,
        closed flags, descriptor valid bits
      - cleared

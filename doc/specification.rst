@@ -26,10 +26,11 @@ Data flow
 Inbound beats enter ``noc_rx`` at the west pins and cross into the core clock through an asynchronous FIFO.
 ``pkt_decode`` splits the packets. Configuration entries, local register values and descriptors go out on
 ``cfg_bus``, a registered bus along the strip with one stage per column. DATA words go to every bank named in the
-packet's bank mask, one word per core cycle. When a subgraph is ready, the scheduler grants it, and each column's
-``col_port`` reads that subgraph's input banks and injects 64 tokens into the PE bank inputs. Tokens then move from
-PE to PE over the mesh, and PEs write results into banks of their own column. ``out_engine`` drains the banks that
-the host reads into outbound packets, which ``noc_tx`` carries back into the NoC clock and out at the east pins.
+packet's bank mask, at most one word every other core cycle, which is one element per cycle. When a subgraph is
+ready, the scheduler grants it, and each column's ``col_port`` reads that subgraph's input banks and injects 64
+tokens into the PE bank inputs. Tokens then move from PE to PE over the mesh, and PEs write results into banks of
+their own column. ``out_engine`` drains the banks that the host reads into outbound packets, which ``noc_tx`` carries
+back into the NoC clock and out at the east pins.
 
 An example makes this concrete. We compute ``y[i] = MULH(x[i], h) + z[i]`` in column 0, with ``x`` in bank 0,
 ``z`` in bank 2 and ``y`` in bank 1.
@@ -64,7 +65,8 @@ token of ID 1 can fire.
 Units
 =====
 
-Cell counts are estimates from the plan. The first synthesis replaces them (see "First synthesis" below).
+The cell counts below are the plan's estimates. The synthesized tile came out at about twice their sum, and the
+measured figures are in "First synthesis" below.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +106,7 @@ Cell counts are estimates from the plan. The first synthesis replaces them (see 
    * - ``bank_ctrl`` (``g_bank[k].u_bank``)
      - 16
      - core
-     - queue pointers, pair packing with its committed copy, port arbitration, data and room reservations, status
+     - queue positions, packing register pair, port arbitration, room quanta, two drain command slots, status
        bits, SRAM wrapper ``sram_256x32``
      - 700
    * - ``col_port`` (``u_col_port``)
@@ -120,20 +122,24 @@ Cell counts are estimates from the plan. The first synthesis replaces them (see 
    * - ``out_engine`` (``u_out_engine``)
      - 1
      - core
-     - drain and status packets, op, busy-cycle and drop counters
+     - drain and status packets with up to two drain commands outstanding, op, busy-cycle and drop counters
      - 1,200
    * - ``noc_tx`` (``u_noc_tx``)
      - 1
      - core, noc
-     - asynchronous FIFO of 8 x 65 bits that publishes whole packets, register slice at the east pins
+     - asynchronous FIFO of 16 x 65 bits (two whole packets) that publishes whole packets, register slice at the
+       east pins
      - 1,300
 
-The units add up to about 50,500 cells. Each column (``g_col[c].u_column``, module ``cgra_column``) holds its
+The estimates add up to about 50,500 cells. Each column (``g_col[c].u_column``, module ``cgra_column``) holds its
 ``col_port``, its two PEs and its four banks. Four reset synchronizers sit at the top level.
 
 The array size is set by the number of columns. Each column gives 2 operations per cycle, and 4 columns give a peak
 of 8. The specification accepts 4 or 5 columns. Because banks per column are fixed at 4, only 4 columns give the 16
-macros that the tile calls for, and that is the size we build.
+macros that the tile calls for, and that is the size we build. ``COLS`` stays 4 after the first synthesis too. The
+cell count is well over the plan, but the columns are not the cause. The tile has more than 14,000 flops where the
+plan assumed 9,000, and ASAP7 flops have no enable and only a QN output, so each enabled register bit adds a mux and
+often an inverter. Five columns would need 20 macros and still not reduce the flops per column.
 
 
 Tokens and the PE firing rule
@@ -141,9 +147,10 @@ Tokens and the PE firing rule
 
 A token is ``data[15:0]``, ``id[2:0]``, ``eoq`` (the last token of its quantum on this link) and ``last`` (the last
 token of the stream). Links carry ``valid`` forward and ``ready`` back. A PE has four inputs (bank, vertical
-neighbour, west, east) and the same four outputs. Each input is a 2-entry buffer whose ``ready`` is a registered
-"will not be full". No handshake path therefore crosses from one PE into the next. Column 0 has no west link and
-column 3 no east link.
+neighbour, west, east) and the same four outputs. Each input is a 2-entry buffer whose ``ready`` is a register
+loaded with "the count after this cycle is below 2". It gives no credit for a token that leaves in the same cycle,
+and no handshake path therefore crosses from one PE into the next. Column 0 has no west link and column 3 no east
+link.
 
 The PE fires when all of the following hold:
 
@@ -154,14 +161,20 @@ The PE fires when all of the following hold:
 A firing takes one token from each input it reads. An input used for both operands gives a single token. It puts
 one token on each selected output, with the active ID, ``eoq`` set to the AND of the consumed ``eoq`` bits and
 ``last`` set to their OR. The firing that consumes ``eoq`` ends the quantum at this PE. An ALU result is in the
-receiving buffer in the next cycle, which is the one-cycle hop that the compiler assumes.
+receiving buffer in the next cycle, which is the one-cycle hop that the compiler assumes. A bank write leaves the PE
+through a one-entry output register, so the element, its room release and its ``eoq`` reach the bank one cycle after
+the firing. The compiler does not see this cycle, because data written to a bank reach a reader only through a
+later grant.
 
 An output carries either the result or operand A. Forwarding operand A lets one stream pass along a row while each
 PE uses it, which is how a FIR feeds four multipliers from one bank. Each firing of an enabled entry is one
 operation, and the op counter counts them.
 
 The local registers R0 and R1 are shared by all IDs, and the compiler assigns them. They are written by a firing
-(field ``wreg``, with either the result or operand B as the value) and by CONFIG packets.
+(field ``wreg``, with either the result or operand B as the value) and by CONFIG packets. A CONFIG write wins over a
+firing's write to the same register in the same cycle. Output code 3 and ``wreg`` code 3 select nothing, and a MAC
+with ``wreg`` = 0 writes no register and gives the low 16 bits of the product. The interface leaves these three cases
+open, and the compiler does not use them.
 
 
 Grant order and the mapping contract
@@ -172,7 +185,12 @@ in every column. Each PE keeps a queue of 4 granted IDs and works on one quantum
 at the head of the queue is loaded into the active-entry register ahead of time, either when that grant becomes the
 head or in the cycle of the previous quantum's ``eoq`` firing. An entry with ``en`` = 0 retires its grant in one
 cycle. Each ``col_port`` lane keeps its own grant queue, finds for each grant the bank of its column that is in the
-input mask and has this lane as reader (or skips the grant if there is none), and injects that quantum's tokens.
+input mask and has this lane as reader, and injects that quantum's tokens. A lane with no such bank skips the grant
+in one cycle. If two banks of the column match, which breaks the mapping contract, the lane takes the lower ``k``.
+
+A token written into a PE input belongs to the oldest grant in that PE's queue whose entry reads the input and
+whose ``eoq`` has not yet arrived there. The protocol models check this rule ("Protocol models", section
+"Decisions for the specification").
 
 Every link therefore carries quanta in grant order, and a PE only ever waits on tokens that come before every later
 quantum's tokens. Switching can neither deadlock nor reorder. The firing cycle itself sees only registered valid,
@@ -194,6 +212,8 @@ not check it.
   output of column 0 and the east output of column 3 are never selected. The hardware treats an entry that reads
   no input or holds a multiply in the bottom row as ``en`` = 0, and drops a token sent to a missing link.
 - A MAC entry names its accumulator in ``wreg``.
+- A quantum writes at most ``wpq`` elements into each output bank. Each bank of a steered pair counts its own
+  writes.
 
 
 Multiply pipeline and hazards
@@ -204,16 +224,22 @@ stage can advance, and its result leaves the second stage only when every receiv
 multiplies issued back to back against a registered ready of 1 would both land in a buffer that has room for one.
 MUL gives the low 16 bits of the product, MULH gives bits [30:15] (Q15), and MAC adds the low 16 bits of the product
 to the named local register and writes the sum back. The MAC reads its accumulator in the last stage, and MACs back
-to back into one register do not wait on each other.
+to back into one register do not wait on each other. Stage 1 forms the radix-4 Booth partial products and reduces
+them with four carry-save levels to a sum and a carry row of 31 bits each, which the stage register holds. Stage 2
+does the carry-propagate add and the MAC add.
+
+Every output of a multiply firing leaves stage 2 in the same cycle. The firing that takes ``eoq`` in a multiply
+quantum retires the grant when it issues, so the first firing of the next quantum can come in the next cycle, held
+back only by the hazards below.
 
 Two hazards hold a firing back:
 
 - An ALU firing waits while either multiply stage holds a result for an output it writes. Otherwise the ALU token
   would overtake the older product on that link.
 - A firing that reads R0 or R1 as an operand, and an ALU firing that writes one, wait while a multiply that writes
-  that register is in the pipeline. A multiply writes its register when it leaves the last stage, whichever value
-  ``wsrc`` selects. A later multiply into the same register does not wait, because the pipeline writes in order and
-  a MAC takes its accumulator in the last stage.
+  that register is in the pipeline. This covers MUL and MULH with ``wreg`` set as well as MAC. A multiply writes its
+  register when it leaves the last stage, whichever value ``wsrc`` selects. A later multiply into the same register
+  does not wait, because the pipeline writes in order and a MAC takes its accumulator in the last stage.
 
 The second hazard matters at a switch. If subgraph 0 accumulates into R0 and subgraph 1 reads R0 to output the sum,
 the first firing of subgraph 1 can come one cycle after the last MAC issues. It must wait until that MAC has written
@@ -225,10 +251,15 @@ Scratchpad queues
 =================
 
 Each of the 16 banks is one fakeram7_256x32 macro run as a circular queue of 256 words. A word holds two elements,
-element 0 in bits [15:0], and a queue holds 512 elements. The controller keeps head and tail (in elements), a count,
-the reserved data ``rsv_data``, the reserved room ``rsv_room``, a closed flag and a packing register with a committed
-copy. Bank ``b`` = 4 x column + ``k``, where ``k`` = 0 and 1 form the column's north pair and ``k`` = 2 and 3 its south
-pair.
+element 0 in bits [15:0], and a queue holds 512 elements. Bank ``b`` = 4 x column + ``k``, where ``k`` = 0 and 1 form
+the column's north pair and ``k`` = 2 and 3 its south pair.
+
+The controller keeps the queue as positions in elements rather than as counters. These are the head, the tail, the
+committed tail and a claim position ahead of the head, which marks the data already granted to quanta or owed to
+drain commands. The count, the reserved data (``rsv_data``) and the room left for host words are differences of
+these positions. The reserved room (``rsv_room``) is kept as a number of whole quanta of ``wpq`` plus a countdown of
+the writes left in the oldest one. Beside these the controller holds the closed flag and the packing register pair.
+Keeping positions instead of counters brought the controller from about 1,734 to about 1,260 cells (run place_03).
 
 Packing and odd counts
 ----------------------
@@ -240,18 +271,31 @@ element is injected or drained. For example, a closed queue of 101 elements give
 pair, the col_port injects exactly 101 tokens with ``last`` on the 101st, and a drain of it ends with a packet whose
 header counts the odd element.
 
-Host DATA words become visible only at the packet's ``tlast`` (commit), when the tail and count advance and the
-packing register's committed copy is updated. A packet cut by a NoC reset advances nothing, and the packing register
-is restored from its committed copy. Without that copy, a cut packet following an odd-length packet would overwrite
-the committed half pair.
+Host DATA words become visible only at the packet's ``tlast`` (commit), when the committed tail moves to the tail.
+``pkt_decode`` sends the commit as a cycle of its own on the host write bus, after the last word. The packing
+register is a pair, the committed element and the working one. A packet cut by a NoC reset is ended by an abort
+instead, which moves the tail back to the committed tail and switches the packing register back to the committed
+element. Without that copy, a cut packet following an odd-length packet would overwrite the committed half pair.
+Commit and abort apply to every bank with host as writer, whatever the mask, because a bank with nothing
+uncommitted is not changed by either. Only the close flag of a DATA packet uses the mask at the commit.
+
+A DATA packet whose ``tlast`` beat was already taken from ``noc_rx`` when the NoC reset reaches ``clk_core`` is
+committed rather than aborted, because all its beats are already past ``noc_rx``.
 
 Port sharing and full queues
 ----------------------------
 
-The single port does one read or one write a cycle. When both the writer and the reader request, they take turns,
-and one element a cycle in and one out are sustained, one word every two cycles each way. DATA words to a full or
-closed queue are dropped and counted, to avoid stalling the inbound stream behind one bank. A PE write to a full
-queue waits instead, which the room reservation prevents in a correct mapping.
+The single port does one read or one write a cycle. A PE writer and the reader take turns when both request, and
+one element a cycle in and one out are sustained, one word every two cycles each way. Host DATA words cannot be held
+back, so a host word takes the port in the cycle it arrives. ``pkt_decode`` sends at most one DATA word every other
+``clk_core`` cycle, which keeps the inbound rate at one element per cycle and leaves every second port cycle to the
+bank's reader. Unpaced words took every port cycle of a bank that was being filled and held up its reader, one of
+the causes of the low workload figure recorded in "Design review", section "Implementation".
+
+DATA words to a full or closed queue are dropped and counted, to avoid stalling the inbound stream behind one bank.
+The drop strobe of a bank is one bit a cycle, so a word that loses both of its elements counts once. A PE write to a
+full queue waits instead. The room reservation prevents this in a correct mapping, and the queue model shows the
+wait to be reachable only with a wrong one. A PE write to a closed queue is dropped and counted.
 
 Read path
 ---------
@@ -270,15 +314,56 @@ The scheduler decides on bank status that is two cycles old, and it grants one q
 from counting the same data or room twice.
 
 - At a grant, each input bank reserves ``q`` elements of data and queues ``q`` as the length of its next quantum.
-  ``q`` is 64 for an open queue and the smaller of 64 and ``avail`` for a closed one.
-- At a grant, each output bank reserves ``wpq`` elements of room.
+  ``q`` is 64 for an open queue and the smaller of 64 and ``avail`` for a closed one. Only the newest queued quantum
+  of a bank can be shorter than 64, and an RTL assertion checks this.
+- At a grant, each output bank reserves ``wpq`` elements of room. It counts the quanta its writer still owes and the
+  writes already used by the oldest of them.
 - Each read releases one reserved data element and each write one reserved room element. The ``eoq`` that the
-  writer delivers releases the rest of that quantum's room.
-- A steered write delivers ``eoq`` and ``last`` to both banks of the pair, and the element only to the selected one.
-  Otherwise the bank that did not get the ``eoq`` would keep the unused room reserved, one quantum after another,
-  until ``has_room`` stayed low for good.
+  writer delivers releases ``wpq`` minus the writes used and moves on to the next quantum.
+- A steered write always places an entry in both banks of the pair. The selected bank gets the element, and both
+  get ``eoq`` and ``last``. Otherwise the bank that did not get the ``eoq`` would keep the unused room reserved, one
+  quantum after another, until ``has_room`` stayed low for good.
 - A close (CTRL CLOSE, the DATA close flag, or a PE write that carries ``last``) writes the half pair, if any, and
   sets the closed flag. A closed queue drops further writes and counts them.
+
+A grant that reaches the column in cycle ``c`` shows in the bank's ``has_data`` and ``has_room`` from cycle
+``c`` + 2. The ``col_port`` lane sets ``last`` on the read that leaves a closed queue empty.
+
+Drains
+------
+
+``out_engine`` drains every bank whose descriptor has host as reader, in DATA packets of at most 28 elements. An open
+queue is drained 28 elements at a time, and only while at least one element stays behind. It is eligible when it
+holds at least 29 elements and at least 28 of them are in SRAM. A closed queue is eligible when it is not empty, and
+its drain takes ``k`` = min(28, elements in SRAM). Like the threshold of 65 on queues that a PE reads, this leaves an
+element for a later close to mark with ``last``. Quanta and open drains both take even numbers of elements, so the
+head of an open queue stays even and only the final drain of a closed queue can end in the middle of a word. The
+bank reports what a drain may take (``drain_avail``) as its count minus a committed element still in the packing
+register.
+
+A bank holds one drain command in service and one pending. The count and ``full`` bit in its status leave out the
+elements already commanded for a drain but not yet read, so that neither ``out_engine`` nor the host counts them
+twice. The bank's own room checks keep the true count until the words are read.
+
+``out_engine`` keeps up to two drain commands outstanding, both to the same bank, and issues the second only after
+the first word of the first has come back. At the issue it reserves room in ``noc_tx`` for the whole packet (a
+status packet reserves 7 beats), and it writes the header when the first word arrives. Packets follow one another
+with no idle cycle. The bank drained last gets one more command, then goes to the back of the round robin.
+Decisions are at least 7 cycles apart, so that a decision never rests on a ``drain_avail`` older than the previous
+command. ``noc_tx`` is 16 entries deep, which holds two whole packets of up to 8 beats.
+
+These choices come from the workload run. With one drain command at a time, an 8-deep ``noc_tx`` and unpaced DATA
+words, it measured 4.577 operations per cycle against the goal of 6.0. With a 16-deep ``noc_tx`` and the drain
+changes it measured 6.209 (commit 77353df), and 6.208 on the RTL of 4ec779e (``make sim``).
+
+The status and drain outputs of a column are registered in the column. Drain commands are registered in each column
+as well before the banks decode them. Without that register, the path from the command register in ``out_engine`` at
+the east end to a bank's ``drain_avail`` failed by 87.5 ps in run place_02.
+
+A queue that is empty when it closes sends no element with ``last``. The open-queue rules for both kinds of reader
+keep this to a queue that has held no element since its descriptor was written, such as the unused bank of a steered
+pair. The end of that stream is seen only in the status packet (closed = 1, count = 0). A subgraph that reads such a
+queue is never granted again.
 
 
 Scheduler
@@ -303,9 +388,19 @@ room. A0 grants the lowest-numbered ready subgraph.
 A grant is issued only when all of the following hold:
 
 - every ``col_port`` lane has at most one granted quantum that it has not fully injected,
-- every PE and ``col_port`` grant queue has room for two more grants,
-- at least 6 cycles have passed since the previous grant, which is the round trip from a grant to the first status
-  that includes its reservations.
+- every PE grant queue holds two grants or fewer,
+- at least 7 cycles have passed since the previous decision.
+
+The column credit travels with the status bits through the same two registers into the scheduler. A grant's
+reservations reach the ready register 6 cycles after the decision (grant register, column stage, bank reservation,
+bank status, mid-strip stage, ready register), and the seventh cycle is spare. The queue model shows what a shorter
+wait costs: with decisions 6 cycles apart in its register chain, a closed queue holding one element is granted twice
+and the second quantum has no token ("Protocol models", section "Decisions for the specification"). Every register
+added to either path adds one cycle to the wait. The four per-column grant stage registers are identical, and
+synthesis merges them.
+
+The busy-cycle counter counts the cycles in which the scheduler is running and a column has a grant pending or a
+grant was decided within the last 4 cycles, which covers the grant on its way to the columns.
 
 The requirement that the scheduler re-arbitrates every 64 injected tokens is met by the grant per quantum. Each new
 grant is a fresh choice among the ready subgraphs.
@@ -321,13 +416,28 @@ its mask. Reads only add room. A host that keeps its credit at zero or above doe
 bank. The status count includes every DATA packet sent before the request, because ``pkt_decode`` takes packets in
 stream order and commits each before it decodes the next.
 
+For a bank that the host both writes and reads, the status count leaves out the elements already commanded for a
+drain (see "Drains"), while the bank's room check still counts them until they are read. The rule still holds,
+because ``out_engine`` starts a status packet only when no drain command is outstanding. By then every commanded
+word has been read, and the count in the packet is the true count.
+
 
 Stream and resets
 =================
 
 Packets are 64-bit beats, a header beat first and ``tlast`` on the final beat. Outbound packets are at most 8 beats.
-``noc_tx`` publishes a packet to its read side only when the whole packet is in its FIFO. ``m_axis`` therefore does
-not start a packet it cannot finish. A status request is served before the next drain packet starts.
+``noc_rx`` holds 8 beats and ``noc_tx`` 16. ``noc_tx`` publishes a packet to its read side only when the whole packet
+is in its FIFO, and ``m_axis`` therefore does not start a packet it cannot finish. Each FIFO entry has its own clock
+gate, and the read side selects its entry with a decoded AND-OR mux. A pending status request stops new drain
+commands. The status packet follows the drains already commanded, at most two packets, and comes before any
+other drain packet.
+
+Everything that ``pkt_decode`` sends into the core passes through ``cfg_bus``. Column ``c`` sees a CONFIG, DESC or
+DATA write ``c`` + 1 cycles after ``pkt_decode``, the scheduler 2 cycles after and ``out_engine`` 4 cycles after.
+START and STOP reach the scheduler through 2 stages, and STATUS and CLEAR reach ``out_engine`` through 4. A CTRL
+CLOSE travels as a write of kind CLOSE with the header as its data (mask in bits [15:0]), so it reaches each bank
+behind the DATA words sent before it. Two STATUS requests that arrive before the status packet starts give one
+packet, and a NoC reset clears a pending request. CLEAR wins over a counter increment in the same cycle.
 
 Four reset synchronizers take each reset into each clock domain. Inside, the synchronized resets are active high and
 synchronous, because the ASAP7 scan flops have no asynchronous reset. Each synchronizer asserts asynchronously and
@@ -360,23 +470,29 @@ count do not move, the packing register is restored), while CONFIG and DESC beat
 ``out_engine`` abandons the packet it was writing, and the elements it had already read for it are lost, as are the
 published packets in ``noc_tx``. The PEs, banks and scheduler are not otherwise affected.
 
+The RTL assertions are armed by the first reset, so the state before it is never judged.
+
 
 Test and spares
 ===============
 
 Synthesis maps every flop to DFFHQNx1, and after the floorplan our own script swaps each one, except the
 synchronizer flops, for its scan twin SDFHx1 (QN output only). There are 8 chains in ``clk_core`` and 1 in
-``clk_noc``, stitched by location, from ``scan_in[8:0]`` to ``scan_out[8:0]``. No chain ends on a
-synchronizer's first stage. Clock gates are ICGx1 behind the ``clock_gate`` wrapper with SE tied to ``scan_en``.
-The SRAM wrapper holds ``ce_in`` low while ``scan_en`` is 1, to keep shifting from writing a macro. Shift runs both
-clocks at 100 MHz.
+``clk_noc``, stitched by location, from ``scan_in[8:0]`` to ``scan_out[8:0]``. The ``clk_core`` flops are split into
+8 horizontal bands of equal count, and each band is one chain stitched from west to east. The stitch script writes
+the chain order beside the database. No chain ends on a synchronizer's first stage. Clock gates are ICGx1 behind the
+``clock_gate`` wrapper with SE tied to ``scan_en``. The SRAM wrapper holds ``ce_in`` low while ``scan_en`` is 1, to
+keep shifting from writing a macro. Shift runs both clocks at 100 MHz, and the scan ports have 4,000 ps outside each
+way, 40% of the 10 ns period.
 
-Spare cells make up at least 2% of instances, counting the spare scan flops on the chains. They are placed in
-clusters on a grid that puts every type within 30 um of any logic cell: INVx1, BUFx2, NAND2x1, NOR2x1, AND2x2,
-OR2x2, OR4x1, AO22x1, AOI22x1, OAI22x1, XOR2x1, a 2:1 mux, TIEHI, TIELO and SDFHx1. Two rows of clusters 36 um apart
-across the strip, and 45 um apart along it, meet the 30 um rule in open areas (the corner distance is sqrt(22.5^2 +
-18^2) = 28.8 um), which gives 18 clusters. Clusters are moved off the macros and added beside the scheduler and
-along the bank write ports, where B0 needs them.
+Spare cells make up 2.5% of instances when they are added, above the 2% of the specification because the clock tree
+and hold buffers come later. The spare scan flops count towards this share. Each cluster holds INVx1, BUFx2, NAND2x1,
+NOR2x1, AND2x2, OR2x2, OR4x1, AO22x1, AOI22x1, OAI22x1, XOR2x1, AO22x2, TIEHIx1, TIELOx1 and SDFHx1. ASAP7 has no
+2:1 mux cell, so AO22x2 with one of the cluster's inverters on the select serves as one. The clusters sit on a
+regular grid over the core, each point moved onto the nearest logic, with one more cluster beside the scheduler and
+one beside each bank controller, where B0 needs them. Extra clusters are added wherever a row is still more than
+24 um from a cluster, which keeps 6 um of the 30 um rule for the moves of detailed placement. Spares are placed
+FIRM, because detailed placement would otherwise swap these nearly unconnected cells away.
 
 
 B0 provisions and the B0 change
@@ -391,7 +507,7 @@ carries these provisions:
 - The scheduler keeps its ready vector and the current ID (the last granted) in registers, and both appear in the
   status packet.
 - Bit 12 of status beat 6 is reserved for the sticky flag and reads 0 in A0.
-- Spare clusters sit beside the scheduler and along the bank write ports.
+- Spare clusters sit beside the scheduler and beside each bank controller.
 
 The two changes are:
 
@@ -402,10 +518,12 @@ The two changes are:
    reports it. The flag must be sampled for beat 6 and cleared in the same cycle, so that a drop is never lost and a
    packet never reports a flag that was already cleared. A drop in that same cycle keeps the flag set.
 
-Our estimate is about 11 to 14 gates for the first change (an 8:1 select of the ready vector by ``cur_id``, an AND
-with ``cur_valid`` and a 3-bit 2:1 select) and about 5 to 8 for the second (a spare SDFHx1 for the flag, its reset
-and clear gating, and the bit 12 select into the beat 6 data path). The count is taken again on the A0 netlist when
-the ECO is written.
+The plan estimated 11 to 14 gates for the first change and 5 to 8 for the second. The count so far is 20 cells. We
+added the B0 logic to a quick synthesized A0 netlist of the scheduler and ``out_engine``, using only spare cell
+types on existing nets. The scheduler takes 14 cells (4 INVx1 and 10 AO22x1), and ``out_engine`` takes 6 (SDFHx1,
+INVx1, TIEHIx1, AOI22x1, OR2x2 and AO22x1). The changed scheduler netlist was proven equal to the B0 RTL with Yosys
+``equiv_induct``. The proof for ``out_engine`` is still open, because the clock gate model used in it ignores the
+enable and gives a spurious difference. The count is taken again on the routed A0 database when the ECO is run.
 
 
 Floorplan
@@ -414,8 +532,9 @@ Floorplan
 Area and outline
 ----------------
 
-The logic cell area uses 0.10 um2 per cell on average, just above NAND2x1 (0.087 um2), and the flops are sized as
-SDFHx1, whose Liberty area is 0.3645 um2. The macro footprint is that of the fakeram7_256x32 LEF, 8.36 x 42 um.
+The plan sized the tile from estimates. The logic cell area uses 0.10 um2 per cell on average, just above NAND2x1
+(0.087 um2), and the flops are sized as SDFHx1, whose Liberty area is 0.3645 um2. The macro footprint is that of the
+fakeram7_256x32 LEF, 8.36 x 42 um.
 
 .. list-table::
    :header-rows: 1
@@ -446,27 +565,33 @@ SDFHx1, whose Liberty area is 0.3645 um2. The macro footprint is that of the fak
      -
      - 49.8%
 
-Utilization counts cells and macros over the core area, as OpenROAD does. The die and the core coincide, because the
-macros are flush with the long edges. The standard cells take 7,431 um2 of the 20,562 um2 left beside the macros, or
-36%, which leaves room for the growth from scan insertion, timing repair and hold buffers. All of these figures are
-estimates until the first synthesis.
+Utilization counts cells and macros over the core area, as OpenROAD does. The standard cells take 7,431 um2 of the
+20,562 um2 left beside the macros, or 36%, which leaves room for the growth from scan insertion, timing repair and
+hold buffers.
+
+The first synthesis came out at about twice the plan's cell count, and the outline was derived again from it by the
+same rules (see "First synthesis"). The floorplan script now derives the outline from the synthesized netlist in
+every run, with each flop counted at the size of its scan twin. The core is one empty row (0.27 um) short of the die
+at the north and south edges, which keeps the vias of the outer rails inside the die, and the macros still sit flush
+with the die edges. The current outline is 406.944 x 82.080 um (run place_03). It will be measured again after the
+final placement, and the figures below that depend on it are taken from place_03.
 
 Macro placement
 ---------------
 
 The macros stay upright (R0 or MY). Their pins are M4 squares along one 42 um edge, M4 runs horizontally and the
 whole macro is an M1 to M4 obstruction. A macro turned by 90 degrees has pins that no wire can reach. Two upright
-rows of 42 um do not fit in 72.36 um, so the rows are staggered:
+rows of 42 um do not fit in 82.08 um, so the rows are staggered:
 
-- The north row lies flush with the north edge (y = 30.36 to 72.36) and the south row flush with the south edge
+- The north row lies flush with the north edge (y = 40.08 to 82.08) and the south row flush with the south edge
   (y = 0 to 42). No north and south macro share an x range.
 - A pair is two macros whose pin edges face each other across a 14 um pin channel, the left one MY and the right one
   R0, which is 8.36 + 14 + 8.36 = 30.72 um. The channel holds the two bank controllers.
 - Each column owns a north pair (banks ``k`` = 0 left, 1 right) and a south pair (``k`` = 2 left, 3 right), west to
   east.
-- The eight pairs alternate north and south from the west. The 116.04 um left over is split into nine logic gaps of
-  about 12.9 um, one at each end for the stream logic and pins and one between each two pairs. That keeps the west
-  and east edges free of macros over their full height.
+- The eight pairs alternate north and south from the west. The 161.18 um left over is split into nine logic gaps of
+  17.91 um, one at each end for the stream logic and pins and one between each two pairs. That keeps the west and
+  east edges free of macros over their full height.
 
 .. list-table::
    :header-rows: 1
@@ -480,51 +605,52 @@ rows of 42 um do not fit in 72.36 um, so the rows are staggered:
    * - 0
      - 0
      - north
-     - 12.90
+     - 17.91
      - 0, 1
    * - 1
      - 0
      - south
-     - 56.51
+     - 66.54
      - 2, 3
    * - 2
      - 1
      - north
-     - 100.12
+     - 115.17
      - 4, 5
    * - 3
      - 1
      - south
-     - 143.73
+     - 163.80
      - 6, 7
    * - 4
      - 2
      - north
-     - 187.34
+     - 212.43
      - 8, 9
    * - 5
      - 2
      - south
-     - 230.95
+     - 261.06
      - 10, 11
    * - 6
      - 3
      - north
-     - 274.56
+     - 309.69
      - 12, 13
    * - 7
      - 3
      - south
-     - 318.17
+     - 358.31
      - 14, 15
 
-The pair pitch is 43.61 um and the column pitch 87.22 um. In each pair the left macro sits at x0 and the right one
-at x0 + 22.36. The script snaps these positions to the placement grid. The top PE of a column sits above its south
-pair and beside its north pair's channel, and the bottom PE below its north pair and beside its south pair's
-channel. Mesh links and bank ports share the channel that meanders between the rows. Top-row links run above the
-south pairs and bottom-row links below the north pairs, and M5 to M7 may cross the macros. ``noc_rx`` and
-``pkt_decode`` fill the west gap, ``out_engine`` and ``noc_tx`` the east gap, and the scheduler sits at mid-strip.
-Rows beside macros that are shorter than 14 um get taps by script or a placement blockage.
+The table is for the place_03 outline. The pair pitch is 48.63 um and the column pitch 97.26 um. In each pair the
+left macro sits at x0 and the right one at x0 + 22.36. The script snaps these positions to the placement grid. The
+top PE of a column sits above its south pair and beside its north pair's channel, and the bottom PE below its north
+pair and beside its south pair's channel. Mesh links and bank ports share the channel that meanders between the
+rows. Top-row links run above the south pairs and bottom-row links below the north pairs, and M5 to M7 may cross the
+macros. ``noc_rx`` and ``pkt_decode`` fill the west gap, ``out_engine`` and ``noc_tx`` the east gap, and the
+scheduler sits at mid-strip. Rows beside macros that are shorter than 14 um get taps by script or a placement
+blockage.
 
 Pins
 ----
@@ -547,7 +673,7 @@ Pins
      - none, because these edges abut the neighbouring tiles
      - 0
 
-Pins are on M4 (pitch 48 nm) and M6 (pitch 64 nm). The 72.36 um edge has about 1,500 M4 tracks, and pin density is
+Pins are on M4 (pitch 48 nm) and M6 (pitch 64 nm). The 82.08 um edge has about 1,710 M4 tracks, and pin density is
 not a constraint.
 
 
@@ -628,7 +754,8 @@ PE ALU hop (one cycle, up to 95 um of wire)
    * - total against 1,000 - 30 = 970 ps
      - 822
 
-That leaves about 150 ps. The column pitch of 87.22 um sets the longest hop. If placed timing misses, the fix goes
+That leaves about 150 ps. The column pitch sets the longest hop. It is 97.26 um on the place_03 outline, 2 um more
+than the wire in the budget. If placed timing misses, the fix goes
 into the RTL (a narrower fire check or a shallower ALU select), never into a second cycle for ALU operations, which
 the compiler cannot absorb.
 
@@ -636,8 +763,8 @@ Multiply (two cycles)
 ---------------------
 
 Each stage has 970 - 90 - 40 - 82 = 758 ps for logic, or about 25 levels. Stage 1 has operand select (2 levels),
-radix-4 Booth selection (3 levels) and two levels of 4:2 compressors that reduce the 8 partial products to two
-(about 12 levels), about 17 levels in all. Stage 2 has the 32-bit carry-lookahead add (about 10 levels), the MAC add
+radix-4 Booth selection (3 levels) and four carry-save levels that reduce the nine Booth rows to two (about 12
+levels), about 17 levels in all. Stage 2 has the 32-bit carry-lookahead add (about 10 levels), the MAC add
 of the accumulator (about 8 levels, since only the low 16 bits are added) and the output select, about 20 levels.
 
 Bank read (three and four cycles)
@@ -666,8 +793,8 @@ Status, grant and configuration
 -------------------------------
 
 Status and grant each take two cycles, with a register at the source, one stage at mid-strip and a register at the
-sink. From mid-strip to the farthest bank is about 180 um, or 90 um a cycle. ``cfg_bus`` has one stage per column,
-about 87 um a cycle.
+sink. From mid-strip to the farthest bank is about 200 um on the place_03 outline, or 100 um a cycle. ``cfg_bus``
+has one stage per column, about 97 um a cycle.
 
 Ports
 -----
@@ -727,13 +854,14 @@ The grid has M1 and M2 follow-pins, M5 and M6 straps, M5 straps over the macros 
 M8 and M9 straps on top, with the tile's supply pins on M9. Signals stay on M2 to M7.
 
 The power estimate is 64 mW, of which 24 mW is in the SRAMs (1.5 mW each, the specification's figure) and 40 mW in
-the logic, an estimate that the sign-off power run replaces. At 0.63 V that is 101.6 mA a rail, or about 2.4 W/mm2
-over the 26,180 um2 die.
+the logic, an estimate that the sign-off power run replaces. At 0.63 V that is 101.6 mA a rail, or about 1.9 W/mm2
+over the 33,402 um2 die of place_03. The logic share was estimated for the plan's cell count and is likely low for
+the tile as built.
 
 IR drop is judged at SS, 0.63 V. The limit of 3% is 18.9 mV a rail. We split it into 9.45 mV on M8 and M9 from the
 feed points and 9.45 mV on M7 and below. The feed points model the chip's bump array, with the bumps of each rail at
-a 40 um pitch, which puts about 9 x 2 = 18 bumps of each rail over the tile, or about 5.6 mA a bump. The drop of the
-bumps and the package is the chip's and comes on top of the tile's.
+a 40 um pitch, which puts about 10 x 2 = 20 bumps of each rail over the place_03 outline, or about 5.1 mA a bump.
+The drop of the bumps and the package is the chip's and comes on top of the tile's.
 
 
 Vt use
@@ -746,8 +874,10 @@ the flow, against the limit of 35% of cells. RVT is used for leakage recovery at
 Protocol models
 ===============
 
-Two Murphi models check the protocols that could deadlock or lose order. Their results and the choices they forced
-are added here when they have run.
+Two Murphi models check the protocols that could deadlock or lose order. Both finish with no error in
+``make model``, and every old rule of the design review kept in them stops with its own error in ``make model-old``.
+The rules they forced are part of the sections above, and the models, their limits and their counterexamples are
+described in "Protocol models".
 
 .. list-table::
    :header-rows: 1
@@ -758,43 +888,83 @@ are added here when they have run.
      - result
    * - ``proto/grant_order.m``
      - grant-order switching with three PEs fed from two columns, one through a multiply
-     - not run yet
+     - no error, 27,057 states
    * - ``proto/queue_grant.m``
      - queue, reservation and grant protocol with a producer and a consumer subgraph sharing a PE bank input
-     - not run yet
+     - no error, 181,785 states
 
 
 First synthesis
 ===============
 
-This table is filled from the first synthesis of the full design. The outline is then recomputed with the same
-rules (0.10 um2 per logic cell is replaced by the measured area, 50% utilization, 5:1).
+The first synthesis of the full tile was run place_01, on the RTL of fe07288. It came out at about twice the plan.
+The average logic cell is close to the plan's 0.10 um2, but there are about twice as many of them and 57% more flops.
+ASAP7 flops have no enable and only a QN output, so every enabled register bit costs a mux and often an inverter, and
+the netlist held 16,884 AO21x1 and 11,829 INVx1 cells beside its flops. Clock gates on wide registers and the bank
+controller rebuilt from queue positions brought the count down in place_02 and place_03.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - figure
      - plan estimate
-     - first synthesis
+     - first synthesis (place_01)
+     - current (place_03)
    * - synthesized cells
      - 50,500
-     -
+     - 99,550
+     - 74,994
    * - flops
      - 9,000
+     - 14,131
+     - not recorded
+   * - average logic cell area (um2)
+     - 0.10
+     - 0.092
+     - not recorded
+   * - standard cell and macro area as synthesized (um2)
      -
-   * - standard cell area (um2)
+     - 17,636
+     - 15,417
+   * - standard cell area, flops at SDFHx1 size (um2)
      - 7,431
-     -
+     - 13,048
+     - not recorded
    * - macro area (um2)
      - 5,618
-     -
+     - 5,618
+     - 5,618
    * - core area at 50% (um2)
      - 26,097
+     - 37,332
      -
-   * - outline (um)
+   * - outline at 5:1 (um)
      - 361.8 x 72.36
+     - 432.0 x 86.4
      -
-   * - placed cells (with spares, clock tree and hold buffers)
+   * - die of the run (um)
+     -
+     - 437.616 x 86.400
+     - 406.944 x 82.080
+   * - placed instances (with taps, spares and scan)
      - 53,000 to 55,000
-     -
+     - 112,347 (7,012 taps)
+     - 86,636
+   * - utilization
+     - 49.8%
+     - 52.1%
+     - 52.7%
+
+The outline of the first synthesis is derived the way the plan did it. The 17,636 um2 of place_01 hold 5,618 um2
+of macros, which leaves 12,018 um2 of standard cells. Swapping each of the 14,131 flops from DFFHQNx1 (0.2916 um2)
+to SDFHx1 (0.3645 um2) adds 1,030 um2, for 13,048 um2. With the macros that is 18,666 um2 placed, or 37,332 um2 of
+core at 50% utilization, and 432.0 x 86.4 um at 5:1. The run's die is about 1% larger, because the floorplan script
+counts the netlist it reads, rounds the height to steps of 2.16 um and leaves an empty row at each long edge. The
+average logic cell is (12,018 - 14,131 x 0.2916) / 85,419 = 0.092 um2. The utilization of the runs is taken after
+placement and counts cells, taps and macros over the core.
+
+The current outline comes from place_03, which placed the bank controller of 4ec779e without the column's drain
+command register, so the final netlist will be slightly larger. Between the two, place_02 (77353df) gave 86,297
+cells, 15,010 flops, 354 clock gates and 16,492 um2, on a die of 422.928 x 84.240 um. The outline is measured again
+after the final placement. ``COLS`` stays 4 for the reason given in "Units".
