@@ -14,6 +14,7 @@ export FLOW_THREADS
 -include mk/flow.mk
 -include mk/checks.mk
 -include mk/flow_back.mk
+-include mk/own.mk
 
 .PHONY: help ci ci-sources ci-layout signoff-early signoff-bench
 

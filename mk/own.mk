@@ -1,0 +1,58 @@
+# Own checks: four-state reset simulation of the netlist, SLVT share
+
+OWN_BUILD       ?= $(or $(BUILD),build)/own
+OWN_FLOW        := $(or $(FLOW_BUILD),build/flow)
+RESET_X_NETLIST ?= $(OWN_FLOW)/1_synth.v
+RESET_X_CELLS   ?= $(or $(CHECKS_BUILD),build/checks)/cells
+CHECK_VT_DB     ?=
+RESET_X_PLACED  ?= $(OWN_FLOW)/3_place.odb
+VT_BAD_SOURCE   ?= $(or $(CHECK_VT_DB),$(OWN_FLOW)/3_place.odb)
+OWN_OPENROAD     = openroad -exit -no_init -no_splash -threads 1
+
+.PHONY: reset-x reset-x-bad reset-x-placed check-vt check-vt-bad
+
+# no control output unknown after reset
+reset-x: $(RESET_X_NETLIST) $(RESET_X_CELLS)/.done
+	scripts/reset_x.sh $(RESET_X_NETLIST) $(OWN_BUILD)/reset_x $(RESET_X_CELLS)
+
+# The check must fail when the reset pin of the last flop of the clk_noc copy of rst_noc_n is left
+# floating, which leaves s_axis_tready unknown.
+reset-x-bad: $(RESET_X_NETLIST) $(RESET_X_CELLS)/.done
+	mkdir -p $(OWN_BUILD)/reset_x_bad
+	sed -e '/u_rst_noc_noc\.stage\[1\]/,/);/ s/\.RESETN(rst_noc_n)/.RESETN()/' \
+	  $(RESET_X_NETLIST) > $(OWN_BUILD)/reset_x_bad/1_synth_floating_reset.v
+	test "$$(diff $(RESET_X_NETLIST) $(OWN_BUILD)/reset_x_bad/1_synth_floating_reset.v | grep -c '^> .*\.RESETN()')" = 1
+	if scripts/reset_x.sh $(OWN_BUILD)/reset_x_bad/1_synth_floating_reset.v $(OWN_BUILD)/reset_x_bad $(RESET_X_CELLS); then \
+	  echo "reset_x passed a floating synchronizer reset"; exit 1; fi
+	grep -q "^RESET-X FAIL [0-9]* unknown samples" $(OWN_BUILD)/reset_x_bad/reset_x.log
+	grep -q "s_axis_tready is x after reset" $(OWN_BUILD)/reset_x_bad/reset_x.log
+	@echo "reset-x-bad: the floating reset failed as expected"
+
+# The same check on the scan-stitched netlist of the placed database. There scan_out is the last flop
+# of each chain, not a tie cell as in the synthesized netlist.
+reset-x-placed: $(RESET_X_PLACED) $(RESET_X_CELLS)/.done
+	mkdir -p $(OWN_BUILD)/reset_x_placed
+	SCAN_ODB=$(RESET_X_PLACED) SCAN_NETLIST=$(OWN_BUILD)/reset_x_placed/placed.v \
+	  $(OWN_OPENROAD) scripts/scan_netlist.tcl > $(OWN_BUILD)/reset_x_placed/netlist.log 2>&1 \
+	  || { tail $(OWN_BUILD)/reset_x_placed/netlist.log; exit 1; }
+	scripts/reset_x.sh $(OWN_BUILD)/reset_x_placed/placed.v $(OWN_BUILD)/reset_x_placed $(RESET_X_CELLS)
+
+# SLVT share of the standard cells
+check-vt:
+	mkdir -p $(OWN_BUILD)
+	CHECK_VT_DB=$(CHECK_VT_DB) $(OWN_OPENROAD) scripts/check_vt.tcl > $(OWN_BUILD)/check_vt.log 2>&1; \
+	  status=$$?; cat $(OWN_BUILD)/check_vt.log; exit $$status
+
+# The check must fail on a copy with 40% of the cells swapped to SLVT.
+check-vt-bad: $(VT_BAD_SOURCE)
+	mkdir -p $(OWN_BUILD)
+	rm -f $(OWN_BUILD)/vt_slvt.odb
+	CHECK_VT_DB=$(VT_BAD_SOURCE) CHECK_VT_BAD_DB=$(OWN_BUILD)/vt_slvt.odb \
+	  $(OWN_OPENROAD) tests/cases/vt_slvt_swap.tcl > $(OWN_BUILD)/vt_slvt_swap.log 2>&1 \
+	  || { tail $(OWN_BUILD)/vt_slvt_swap.log; exit 1; }
+	grep "^swapped" $(OWN_BUILD)/vt_slvt_swap.log
+	if CHECK_VT_DB=$(OWN_BUILD)/vt_slvt.odb $(OWN_OPENROAD) scripts/check_vt.tcl > $(OWN_BUILD)/check_vt_bad.log 2>&1; then \
+	  cat $(OWN_BUILD)/check_vt_bad.log; echo "check_vt passed 40% SLVT"; exit 1; fi
+	cat $(OWN_BUILD)/check_vt_bad.log
+	grep -q "^FAIL slvt_share" $(OWN_BUILD)/check_vt_bad.log
+	@echo "check-vt-bad: 40% SLVT failed as expected"
