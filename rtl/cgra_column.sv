@@ -69,16 +69,23 @@ module cgra_column
 
   // Drain commands are registered here before the banks decode them: from
   // out_engine at the east end to a bank in column 0 is the length of the strip.
+  // Only this column's commands are loaded, so that synthesis keeps one copy of
+  // the register in each column instead of merging them into one.
   drain_cmd_t drain_cmd_q;
+  logic       drain_here;
+
+  assign drain_here = drain_cmd.valid && (drain_cmd.bank[3:2] == 2'(COL));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_cmd_q.valid <= 1'b0;
     end else begin
-      drain_cmd_q.valid <= drain_cmd.valid && (drain_cmd.bank[3:2] == 2'(COL));
+      drain_cmd_q.valid <= drain_here;
     end
-    drain_cmd_q.bank  <= drain_cmd.bank;
-    drain_cmd_q.count <= drain_cmd.count;
+    if (drain_here) begin
+      drain_cmd_q.bank  <= drain_cmd.bank;
+      drain_cmd_q.count <= drain_cmd.count;
+    end
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_bank

@@ -320,10 +320,21 @@ proc next_links {net} {
       } elseif {[is_buffer $master]} {
         set output [$inst getFirstOutput]
         if {$output ne "NULL"} { lappend pending [list [$output getNet] [expr {$parity ^ [is_inverter $master]}]] }
+      } elseif {[string match AND2* [$master getName]] && [scan_gated $inst $iterm]} {
+        lappend pending [list [[$inst getFirstOutput] getNet] $parity]
       }
     }
   }
   return $found
+}
+
+# an AND2 whose other input is scan_en passes the chain while shifting (the scan_out gate)
+proc scan_gated {inst through} {
+  foreach iterm [$inst getITerms] {
+    if {$iterm eq $through || ![$iterm isInputSignal]} continue
+    if {[source_of [$iterm getNet]] eq {port scan_en}} { return 1 }
+  }
+  return 0
 }
 
 set handle [open $chains_file]

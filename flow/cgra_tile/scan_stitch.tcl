@@ -8,6 +8,7 @@ set core_chains 8
 set noc_chain 8
 set chain_file [file join [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}] scan_chains.txt]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 
 # ports by their plain names, whether the netlist kept buses or split them
 set ports {}
@@ -189,7 +190,16 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set buffer [port_buffer $block $buffer_master $out_port scan_out_${chain}_buffer $dbu]
     [$buffer findITerm Y] connect $out_net
   }
-  [$buffer findITerm A] connect $source
+  # The last flop of a chain may hold data that no reset clears, so scan_out
+  # is gated with scan_en: it reads 0 in functional mode instead of unknown.
+  set gate [odb::dbInst_create $block $gate_master scan_out_${chain}_gate]
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+  set gated [odb::dbNet_create $block scan_out_${chain}_gated]
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  [$buffer findITerm A] connect $gated
   if {$old_net ne "NULL" && [llength [$old_net getITerms]] + [llength [$old_net getBTerms]] <= 1} {
     set tie [driver_of $old_net]
     if {$tie ne "" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
