@@ -41,7 +41,8 @@ FIR output is also compared inside the generator with a plain convolution.
    * - ``status.hex``
      - expected status beats with compare masks, the busy-counter rule and the B0 sticky value
 
-``make cases`` regenerates the files and fails if they differ from the committed ones.
+``make cases`` regenerates the files and fails if they differ from the committed ones. Given a folder as its
+argument, the generator writes the cases there instead and leaves the committed ones alone.
 
 The host
 --------
@@ -103,7 +104,13 @@ outbound packet, status reply and port change, and ``+stepping=b0`` expects the 
    * - config
      - every op code, operand source, output select, ``wreg`` and ``wsrc``, bank ``k``, steer, all eight entry
        indices and PE indices, CONFIG to R0 and R1, ignored CONFIG targets, entries treated as ``en`` = 0, an invalid
-       subgraph descriptor, ``thr`` and ``wpq`` at their limits, random ones in every ignored input bit
+       subgraph descriptor, ``thr`` and ``wpq`` at their limits, random ones in every ignored input bit. Then three
+       sweeps of chained subgraphs in which every PE writes its own result bank. In the first two, eight quanta
+       run round the edge of the array, one from each PE and in alternate directions, so every PE runs every op
+       code of its row from every store entry, with random immediates and both registers. The second swaps the
+       input and result banks, and the third takes the serpentine path through every vertical link. Result banks
+       are closed by mask in every column or by the last flag of a PE write, and both registers of every PE are
+       read back at the end
    * - stream
      - DATA with counts that are not a multiple of 4, extra beats, packets that end early, a header alone, words
        for banks with a PE writer, unknown packet types, CTRL with payload, the longest DATA packet, CLEAR, ignored
@@ -115,25 +122,36 @@ outbound packet, status reply and port change, and ``+stepping=b0`` expects the 
    * - switch
      - the two deadlock mappings of the design review (a newer ID on a bank input while an older one is on the west
        input, and a multiply followed by an ALU quantum on the same output), with interleaved data and random
-       ``m_axis_tready``
+       ``m_axis_tready``. Then a join at each of the 20 mesh inputs of the array: the input comes one hop from a
+       PE that reads a bank and the other operand along the longest path the array allows, so the early tokens wait
+       in a full buffer
    * - multiply
      - back-to-back multiplies into a PE still busy with an earlier subgraph, MAC into R0 and R1 followed at once by
        a subgraph that reads the register, MULH and MUL on all corner operands
    * - bank_full
-     - DATA past the room of a bank and into a closed bank, the drop counter and CLEAR, a status request answered
-       after the drops, the full bank read out afterwards
+     - DATA past the room of a bank and into a closed bank, the drop counter and CLEAR, 4,352 drop cycles that
+       carry the counter past bit 12, a word of two elements offered with one element of room, a status request
+       answered after the drops, the full bank read out afterwards. Then room accounting in all 16 banks: each PE
+       copies 470 elements into a bank that nothing reads, with ``wpq`` = 66 or 90 for 64 writes a quantum, so
+       exactly seven quanta fit
    * - odd_count
      - 101 elements through a two-input subgraph and through a loopback bank (drains of 28, 28, 28 and 17), a
-       multiply with an odd count, a packing register left open between packets
+       multiply with an odd count, a packing register left open between packets, and open loopback banks holding
+       56 and 28 elements: the first sends one packet of 28 and keeps 28, the second sends nothing, and the
+       packets sent at their close carry ``last``
    * - core_reset
      - two core resets in mid-traffic, one on beat 6 of an inbound DATA packet with published packets held in the
-       tile, which must finish while the core is in reset; stores and registers must survive, descriptors must not
+       tile, which must finish while the core is in reset. Stores and registers must survive and descriptors must
+       not. The payload beats of the cut packets read as CTRL START headers, so a rest that is not dropped shows
+       as a running scheduler
    * - noc_reset
-     - a NoC reset on beat 5 of a DATA packet to a bank that holds an odd-length packet, with outbound packets
-       queued; the abandoned packet must leave no trace and the stream may lose one stretch
+     - a NoC reset on beat 5 of a DATA packet to 13 banks, seven of which hold an odd-length packet and six of
+       which have had no packet since their descriptor, with outbound packets queued; the abandoned packet must
+       leave no trace and the stream may lose one stretch
    * - backpressure
      - a 3-tap filter streamed with 40 % ``s_axis`` gaps and 30 % ``m_axis_tready``, then ``m_axis_tready`` low for
-       2,000 cycles
+       2,000 cycles. Then eight closed loopback streams drained at 25 % ``m_axis_tready`` with a status packet
+       after each, so the outbound FIFO runs full from every read position
 
 For a reset run the expected stream of a host-read bank allows one lost stretch. After a core reset it must reach up
 to what the model had drained at the reset, because the bank is cleared. After a NoC reset it may lie anywhere
@@ -150,76 +168,176 @@ corrected copy of the kit's ``fakeram7_256x32`` model into ``build/sim/``, in wh
 Results
 -------
 
-On the current RTL, ``make sim`` at ``+period_ns=1`` gives:
+On the RTL of commits 4ec779e and 8574448, ``make sim`` at ``+period_ns=1`` gives the results below, with the same
+cycle counts on both. The 11 runs take about 7 s together. The cycle counts are the ``FIGURE cycles`` lines, which for the workload count from the first DATA beat in
+to the last result beat out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 15 15 50
+   :widths: 20 12 12 14 42
 
    * - run
      - result
      - seconds
+     - cycles
      - note
    * - workload
      - pass
-     - 0.21
-     - ``FIGURE ops_per_cycle 4.577``, 52,120 ops in 11,387 cycles
+     - 0.66
+     - 8,395
+     - ``FIGURE ops_per_cycle 6.208``, 52,120 ops
    * - config
      - pass
-     - 0.11
+     - 1.10
+     - 14,032
      -
    * - stream
      - pass
-     - 0.06
+     - 0.14
+     - 1,753
      -
    * - scheduler
      - pass
-     - 0.20
+     - 0.69
+     - 8,622
      -
    * - switch
      - pass
-     - 0.21
+     - 0.63
+     - 8,996
      -
    * - multiply
      - pass
-     - 0.07
+     - 0.21
+     - 2,937
      -
    * - bank_full
      - pass
-     - 0.07
+     - 2.02
+     - 20,840
      -
    * - odd_count
      - pass
-     - 0.05
+     - 0.21
+     - 1,332
      -
    * - core_reset
      - pass
-     - 0.07
+     - 0.32
+     - 3,093
      -
    * - noc_reset
      - pass
-     - 0.07
+     - 0.32
+     - 2,787
      -
    * - backpressure
      - pass
-     - 0.20
+     - 0.93
+     - 11,997
      -
 
-The workload misses the goal of 6.0, and the array is not the limit. In the workload run with ``+verbose``, the
-FIR input banks hold 350 to 480 elements throughout, while its output bank climbs to about 430 elements and reports
-no room, and its drain packets of 28 elements arrive about every 48 ``clk_core`` cycles (0.58 elements a cycle).
-A separate probe, not kept among the runs, preloaded 400 FIR samples. The array took 414 busy cycles for them
-(7.7 ops a cycle), and the drain packets came every 44 cycles while the PE was writing the bank and every 31 cycles
-after it stopped. The drain of an output bank that its writer is filling is therefore what holds the FIR near 0.6
-samples a cycle.
+Mutants and coverage
+--------------------
+
+The bench is graded by the sign-off mutants and coverage checks, run with the commands below on the RTL of commit
+4ec779e. Commit 8574448 changes only the drain command register of the column, and these checks have not been
+repeated on it. Each mutants run takes about 8 minutes on 4 jobs.
+
+.. code-block:: sh
+
+   signoff run signoff/cgra_tile.toml --only mutants -j 4 --out build/signoff/mut_tb7
+   signoff run signoff/cgra_tile.toml --only mutants -j 4 --seed 2 --out build/signoff/mut_tb6
+   signoff run signoff/cgra_tile.toml --only coverage --out build/signoff/cov_tb
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - draw
+     - all modules (26 of 30 needed)
+     - control logic (14 of 20 needed)
+   * - default
+     - 26
+     - 18
+   * - ``--seed 2``
+     - 26, and 2 more proved equivalent
+     - 14
+
+The sweeps in ``config`` catch store bits and op decode of single PEs, the register read-back catches stray register
+writes, the joins in ``switch`` catch buffer counts, ``bank_full`` catches room accounting, the full outbound FIFO in
+``backpressure`` catches a Gray pointer bit, and the banks opened just before the resets in ``noc_reset`` catch the
+reset of the committed packing flag. The survivors, with the reason each one was not caught:
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - draw
+     - mutant
+     - reason
+   * - both
+     - ``bank_ctrl`` read hazard compare (``write_address == head``), a bit inverted or the compare stuck at 1
+     - A pair leaves the write register within two cycles, long before a grant or drain command that covers it
+       reaches the bank, so the interlock only costs or saves cycles
+   * - default
+     - ``out_engine`` ``follow`` stuck at 1
+     - Changes only the order of drain packets across banks, which the bench does not compare
+   * - default
+     - ``col_port`` lane 1 of column 0, ``match[3]`` stuck at 1 in the bank select
+     - The select is used only when a bank matches, and a lower bank then overrides it. The proof did not finish
+   * - default
+     - ``cfg_bus`` strobes lose their core reset
+     - A CONFIG write still in the strip bus then lands after a core reset, which the interface leaves open
+   * - default
+     - ``bank_ctrl`` ``sram_write`` reset value, and ``buffer_head_valid`` reset value
+     - The first changes SRAM pins while ``ce`` is low. The second puts an element into a bank whose descriptor is
+       not valid, where the count reads 0, and the next descriptor write clears it
+   * - seed 2
+     - ``bank_ctrl`` port priority (``host_writer`` stuck at 1 in the write grant) and ``write_valid`` cleared on a
+       descriptor write
+     - Cycles only
+   * - seed 2
+     - ``col_port`` ``lane_clear`` stuck at 1 in column 2
+     - Lets a grant through with one more quantum not yet injected, which only moves grants in time
+   * - seed 2
+     - ``pe`` (0,3) ``alu_hazard`` register term inverted
+     - Not caught. No run issues a MAC into R0 at PE (0,3) with a register access right behind it
+   * - seed 2
+     - ``col_port`` column 2 bottom lane, ``rd_ack`` stuck at 1
+     - Not caught. No run writes a bank while the bottom lane of columns 1 to 3 reads it, so the port never refuses
+       that lane
+   * - seed 2
+     - ``u_rst_noc_noc`` output stuck at 0
+     - Not caught and not yet understood. The same output tied to 0 by hand in a copy of the RTL is caught in
+       ``noc_reset`` (``s_axis_tready`` high during the reset), while under the drawn mutant both ports still fall
+   * - seed 2
+     - ``bank_ctrl`` bank 11 ``buffer_head`` element bit stuck at 1
+     - Not caught. No run steers between banks 10 and 11
+   * - seed 2
+     - ``bank_ctrl`` bank 8, ``!closed`` stuck at 1 in the PE absorb
+     - Not caught. The model refuses a PE write into a closed bank, so no run makes one
+
+Coverage is 99.52 % of lines (1,036 of 1,041) and 99.01 % of branches (401 of 405), with no exclusion. What is not
+reached:
+
+* ``cgra_column``, drain word from the upper half of a word (``rsp_offset``). A drain starts at an even element,
+  because an open queue is drained in packets of 28 and only the final drain of a closed queue is odd.
+* ``pe``, ``wreg`` = 3 mapped to 0. An entry with ``wreg`` = 3 is outside the interface contract, so the bench never
+  writes one.
+* ``pe_mul``, the default arm of the result select. The PE issues only MUL, MULH and MAC.
+* ``pkt_decode``, the default arm of the state machine. No input leads to an unused state code.
 
 Open points
 -----------
 
-* The sustained workload is 4.6 ops a cycle against the goal of 6.0 (see above).
+* Cross-bank order of drain packets is not compared, only each bank's own stream. The round-robin order and the
+  second command to the bank drained last are therefore checked only through the throughput of the workload.
+* Whether a CONFIG write still in the strip bus lands when a core reset arrives is left open by the interface, so
+  the bench cannot tell a strip bus that keeps its strobes through a reset from one that clears them.
 * The busy-cycle counter is checked only against bounds, because its value depends on timing.
 * The ready vector is 0 in every settled status packet, so it is checked only at 0. The current ID is checked in the
   runs that grant one subgraph at a time and masked in the others.
-* Internal invariants (no write to a full buffer, bank-read latency) cannot be seen at the ports. They are left to
-  assertions in the RTL and show here only as wrong or missing data.
-* The bench has been run on the RTL only. Netlist runs and mutants have not been run yet.
+* Internal invariants (no write to a full buffer, bank-read latency, the bank read hazard) cannot be seen at the
+  ports. They are left to assertions in the RTL and show here only as wrong or missing data or lost cycles.
+* The bench has been run on the RTL only. Netlist runs have not been made.

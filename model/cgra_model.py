@@ -395,9 +395,15 @@ class Tile:
                 continue
             while True:
                 avail = bank.in_sram()
-                if not (avail >= DRAIN_MAX or (bank.closed and bank.count > 0)):
-                    break
-                k = min(DRAIN_MAX, avail)
+                if bank.closed:
+                    if not avail:
+                        break
+                    k = min(DRAIN_MAX, avail)
+                else:
+                    # an open queue keeps at least one element back for the last flag of a later close
+                    if avail < DRAIN_MAX or bank.count < DRAIN_MAX + 1:
+                        break
+                    k = DRAIN_MAX
                 values = [bank.elements.popleft() for _ in range(k)]
                 last = bank.closed and bank.count == 0
                 self.host_rx[b].extend((value, last and i == k - 1) for i, value in enumerate(values))

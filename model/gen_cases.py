@@ -365,6 +365,18 @@ def run_odd_count():
     run.sizes.add(9)
     run.wait_all()
     run.status()
+
+    # An open queue is drained only while an element stays behind, so 56 elements leave 28 and 28 leave all of
+    # them until the close, whose packet carries last.
+    run.banks({6: (PORT_HOST, PORT_HOST, 0, 0), 10: (PORT_HOST, PORT_HOST, 0, 0)})
+    run.data_packet([6], b[:56])
+    run.data_packet([10], a[:28])
+    run.wait_elems(6)
+    run.status()
+    run.close([6, 10])
+    run.sizes.update((6, 10))
+    run.wait_all()
+    run.status()
     run.end()
     return run
 
@@ -395,6 +407,17 @@ def run_bank_full():
     run.clear()
     run.status(poll=False, busy=BUSY_ZERO, check_cur=False)
 
+    # 4,352 drop cycles carry the counter past bit 12
+    for _ in range(17):
+        run.data_packet([4], [rng.randrange(0, 0x10000) for _ in range(512)])
+    run.status(poll=False, busy=BUSY_ZERO, check_cur=False)
+
+    # one element of room left for a word of two: the first element is kept, the second dropped
+    run.banks({14: (PORT_HOST, PORT_NONE, 0, 0)})
+    run.data_packet([14], values[:1])
+    run.data_packet([14], values[1:513])
+    run.status(poll=False, busy=BUSY_ZERO, check_cur=False)
+
     # the full bank is read out once the scheduler runs
     run.close([4])
     run.start()
@@ -405,6 +428,29 @@ def run_bank_full():
     run.data_packet([15], values[:300], close=True)
     run.wait_elems(15)
     run.status()
+
+    # Room accounting in every bank: each PE copies a closed queue of 470 elements into a bank that nobody reads,
+    # with 66 or 90 elements of room reserved for 64 writes a quantum. Seven quanta fit and the eighth never has
+    # room, so a reservation that is released too early or too late shows in the counts.
+    for in_k, out_k, wpq in ((0, 1, 66), (1, 0, 90)):
+        run.retire([0])
+        run.all_banks_idle()
+        descriptors = {}
+        for p in range(NUM_PE):
+            row, col = divmod(p, 4)
+            descriptors[bank_index(col, in_k + 2 * row)] = (PORT_HOST, PORT_TOP + row, 0, 0)
+            descriptors[bank_index(col, out_k + 2 * row)] = (PORT_TOP + row, PORT_NONE, 0, wpq)
+        run.banks(descriptors)
+        for p in range(NUM_PE):
+            row, col = divmod(p, 4)
+            run.subgraph(p, {p: entry(OP_XOR, SRC_BANK, SRC_IMM, bank=OUT_RESULT, k=out_k + 2 * row,
+                                      imm=rng.getrandbits(16))},
+                         [bank_index(col, in_k + 2 * row)], [bank_index(col, out_k + 2 * row)])
+        for p in range(NUM_PE):
+            row, col = divmod(p, 4)
+            run.data_packet([bank_index(col, in_k + 2 * row)], values[:470], close=True)
+        run.status(check_cur=False)
+        run.retire(range(NUM_PE))
     run.end()
     return run
 
@@ -516,8 +562,150 @@ def run_config():
     run.data_packet([13], values(99), close=True)
     run.wait_all()
     run.status(check_cur=False)
+
+    run.retire([1, 3, 4, 6])
+    op_sweep(run)
     run.end()
     return run
+
+
+# The ring through all eight PEs runs along the edge of the array. The snake of the third sweep takes the vertical
+# links of every column.
+RING = [pe(0, 0), pe(0, 1), pe(0, 2), pe(0, 3), pe(1, 3), pe(1, 2), pe(1, 1), pe(1, 0)]
+SNAKE = [pe(0, 0), pe(1, 0), pe(1, 1), pe(0, 1), pe(0, 2), pe(1, 2), pe(1, 3), pe(0, 3)]
+WEAK_OPS = [OP_SHL, OP_SHRA, OP_PASS, OP_PASS15, OP_CLT, OP_CEQ]
+
+
+def link(p, q):
+    """Output of p and input source of q for the mesh link from p to q."""
+    if p // 4 != q // 4:
+        return "vert", SRC_VERT
+    return ("east", SRC_WEST) if q % 4 == p % 4 + 1 else ("west", SRC_EAST)
+
+
+def sweep_ops(rng, row):
+    """Sixteen ops for one PE over two sweeps of eight entries. Every entry gets at least one op whose result
+    depends on every immediate bit, so a wrong store bit shows."""
+    strong = [OP_ADD, OP_SUB, OP_AND, OP_OR, OP_XOR, OP_MIN, OP_MAX]
+    strong += [OP_MUL, OP_MULH, OP_MAC] if row == 0 else [OP_ADD, OP_XOR, OP_SUB]
+    rng.shuffle(strong)
+    weak = list(WEAK_OPS)
+    rng.shuffle(weak)
+    first = weak + strong[:2]
+    second = strong[2:]
+    order = list(range(8))
+    rng.shuffle(order)
+    return [first[order[e]] for e in range(8)], [second[order[e]] for e in range(8)]
+
+
+def chain_entry(rng, op, chain_in, chain_out, k):
+    """One PE of a chain: operand A from the chain (B for some weak ops), the result to its own bank, and the result
+    or operand A onwards."""
+    fields = {"a": chain_in, "b": SRC_IMM, "imm": rng.getrandbits(16), "bank": OUT_RESULT, "k": k}
+    if op in WEAK_OPS:
+        # a shift by zero would hide the op, so shifts take a non-zero immediate or the chain as the amount
+        other = rng.choice((SRC_IMM, SRC_R0, SRC_R1, SRC_ZERO) if op not in (OP_SHL, OP_SHRA) else (SRC_IMM,))
+        if op in (OP_SHL, OP_SHRA):
+            fields["imm"] = rng.randrange(1, 16) | rng.getrandbits(12) << 4
+        fields["a"], fields["b"] = (other, chain_in) if rng.random() < 0.4 else (chain_in, other)
+        fields["wreg"] = rng.choice((WREG_NONE, WREG_R0, WREG_R1))
+        fields["wsrc"] = rng.getrandbits(1)
+    if op == OP_MAC:
+        fields["wreg"] = rng.choice((WREG_R0, WREG_R1))
+    if op in (OP_MUL, OP_MULH):
+        fields["wreg"] = rng.choice((WREG_NONE, WREG_R0, WREG_R1))
+        fields["wsrc"] = rng.getrandbits(1)
+    if chain_out is not None:
+        fields[chain_out] = OUT_OPA if op in (OP_CLT, OP_CEQ) else rng.choice((OUT_RESULT, OUT_OPA))
+    return entry(op, **fields)
+
+
+def chain_entries(rng, order, ops, outputs):
+    """Entries of one subgraph whose quantum runs along order, starting from the first PE's bank input."""
+    entries = {}
+    for i, p in enumerate(order):
+        chain_in = SRC_BANK if i == 0 else link(order[i - 1], p)[1]
+        chain_out = link(p, order[i + 1])[0] if i + 1 < len(order) else None
+        entries[p] = chain_entry(rng, ops[p], chain_in, chain_out, outputs[p] % 4)
+    return entries
+
+
+def sweep(run, chains, ops, inputs, outputs, wpq, last_close):
+    """One subgraph per chain, granted in order while each waits behind the one before it at every PE, so the
+    tokens back up through every input buffer on the way."""
+    rng = run.rng
+    run.stop()
+    run.banks({**{b: (PORT_HOST, PORT_TOP if b % 4 < 2 else PORT_BOT, 0, 0) for b in inputs},
+               **{b: (PORT_TOP if p < 4 else PORT_BOT, PORT_HOST, 0, wpq) for p, b in outputs.items()}})
+    beats = []
+    for sg, order in enumerate(chains):
+        entries = chain_entries(rng, order, {p: ops[p][sg] for p in order}, outputs)
+        beats += [config_store_beat(p, sg, entries.get(p, entry(OP_ADD, en=0))) for p in range(NUM_PE)]
+    run.config(beats)
+    run.send([header(PKT_DESC)] + [sg_desc_beat(sg, mask_of([inputs[sg]]), mask_of(outputs.values()))
+                                   for sg in range(len(chains))])
+    for sg in range(len(chains)):
+        run.data_packet([inputs[sg]], [rng.getrandbits(16) for _ in range(65)])
+    run.status(check_cur=False)
+    run.start()
+    run.wait_all()
+    run.status()
+    # Every subgraph leaves one element behind. Either the result banks are closed by mask, or the last element
+    # of one subgraph runs through and its last flag closes them.
+    if last_close:
+        keep = rng.randrange(len(chains))
+        run.retire([sg for sg in range(len(chains)) if sg != keep])
+        run.close([b for sg, b in enumerate(inputs) if sg != keep])
+        run.close([inputs[keep]])
+        run.wait_all()
+        run.retire([keep])
+    else:
+        run.retire(range(len(chains)))
+        run.close(inputs)
+        run.close(outputs.values())
+    run.wait_all()
+    run.status()
+
+
+def op_sweep(run):
+    """Every op in every PE and every store entry of every PE, with immediates and both local registers that the
+    results depend on. Subgraph e starts at ring position e, reads its own input bank and runs its quantum round
+    the ring, clockwise for even e and the other way for odd e, and every PE writes its result to its own bank.
+    Each PE takes the quanta in grant order, so the tokens of the next subgraph wait in the other input buffer and
+    back up along their chain. The second sweep swaps the directions and the input and result banks, so every
+    bank is read by a PE and written by one with room reserved beyond its writes."""
+    rng = run.rng
+    ops = {p: sweep_ops(rng, p // 4) for p in range(NUM_PE)}
+    run.regs({(p, r): rng.getrandbits(16) for p in range(NUM_PE) for r in (0, 1)})
+    for turn, in_k, out_k, wpq in ((0, 0, 1, 127), (1, 1, 0, 100)):
+        chains = [[RING[(e + j * (1 if (e + turn) % 2 == 0 else -1)) % 8] for j in range(8)] for e in range(8)]
+        inputs = [bank_index(order[0] % 4, in_k + 2 * (order[0] // 4)) for order in chains]
+        outputs = {p: bank_index(p % 4, out_k + 2 * (p // 4)) for p in range(NUM_PE)}
+        sweep(run, chains, {p: ops[p][turn] for p in range(NUM_PE)}, inputs, outputs, wpq, turn == 1)
+
+    # the snake both ways, two subgraphs each, from input banks at the two ends of the array
+    strong = [OP_ADD, OP_SUB, OP_XOR, OP_AND, OP_OR, OP_MIN, OP_MAX]
+    chains = [SNAKE, SNAKE[::-1], SNAKE, SNAKE[::-1]]
+    inputs = [0, 12, 1, 13]
+    outputs = {p: bank_index(p % 4, 2 + p // 4) for p in range(NUM_PE)}
+    ops = {p: [rng.choice(strong + ([OP_MUL, OP_MULH] if p < 4 else [])) for _ in chains] for p in range(NUM_PE)}
+    sweep(run, chains, ops, inputs, outputs, 64, False)
+
+    # read both registers of every PE back, added to the chain
+    run.banks({0: (PORT_HOST, PORT_TOP, 0, 0), 1: (PORT_HOST, PORT_TOP, 0, 0),
+               **{b: (PORT_TOP + p // 4, PORT_HOST, 0, 64) for p, b in outputs.items()}})
+    for sg, register in enumerate((SRC_R0, SRC_R1)):
+        entries = {}
+        for i, p in enumerate(RING):
+            chain_in = SRC_BANK if i == 0 else link(RING[i - 1], p)[1]
+            chain_out = {link(p, RING[i + 1])[0]: OUT_RESULT} if i + 1 < len(RING) else {}
+            entries[p] = entry(OP_ADD, register, chain_in, bank=OUT_RESULT, k=outputs[p] % 4, **chain_out)
+        run.subgraph(sg, entries, [sg], list(outputs.values()))
+        run.data_packet([sg], [rng.getrandbits(16) for _ in range(8)], close=True)
+        run.wait_all()
+        run.retire([sg])
+        run.banks({b: (PORT_TOP + p // 4, PORT_HOST, 0, 64) for p, b in outputs.items()})
+    run.status(check_cur=False)
 
 
 def run_stream():
@@ -664,8 +852,64 @@ def run_switch():
     run.wait_all()
     run.tready(0)
     run.status(check_cur=False)
+
+    run.retire(range(4))
+    join_sweep(run)
     run.end()
     return run
+
+
+def neighbours(p):
+    row, col = divmod(p, 4)
+    found = [pe(1 - row, col)]
+    if col > 0:
+        found.append(pe(row, col - 1))
+    if col < 3:
+        found.append(pe(row, col + 1))
+    return found
+
+
+def longest_path(end, avoid):
+    """Longest simple path through the mesh that ends at end and keeps off avoid."""
+    best = [end]
+    stack = [[end]]
+    while stack:
+        path = stack.pop()
+        if len(path) > len(best):
+            best = path
+        for q in neighbours(path[0]):
+            if q not in path and q not in avoid:
+                stack.append([q] + path)
+    return best
+
+
+def join_sweep(run):
+    """A join at every mesh input of every PE. The input under test comes one hop from a PE that reads its bank,
+    the other operand comes along the longest path that the array allows, so the early tokens wait in a full
+    buffer while the input is not popped."""
+    rng = run.rng
+    for x in range(NUM_PE):
+        for near in neighbours(x):
+            far_end = max((m for m in neighbours(x) if m != near), key=lambda m: len(longest_path(m, {x, near})))
+            path = longest_path(far_end, {x, near})
+            feeds = [near, path[0]]
+            inputs = [bank_index(p % 4, 2 * (p // 4)) for p in feeds]
+            output = bank_index(x % 4, 1 + 2 * (x // 4))
+            run.banks({**{b: (PORT_HOST, PORT_TOP + p // 4, 0, 0) for b, p in zip(inputs, feeds)},
+                       output: (PORT_TOP + x // 4, PORT_HOST, 0, 64)})
+            entries = {near: entry(OP_ADD, SRC_BANK, SRC_IMM, imm=rng.getrandbits(16),
+                                   **{link(near, x)[0]: OUT_RESULT})}
+            for i, p in enumerate(path):
+                source = SRC_BANK if i == 0 else link(path[i - 1], p)[1]
+                entries[p] = entry(OP_XOR, source, SRC_IMM, imm=rng.getrandbits(16),
+                                   **{link(p, path[i + 1] if i + 1 < len(path) else x)[0]: OUT_RESULT})
+            entries[x] = entry(OP_SUB, link(near, x)[1], link(path[-1], x)[1], bank=OUT_RESULT,
+                               k=output % 4)
+            run.subgraph(0, entries, inputs, [output])
+            for b in inputs:
+                run.data_packet([b], [rng.getrandbits(16) for _ in range(64)], close=True)
+            run.wait_elems(output)
+    run.status(check_cur=False)
 
 
 def run_multiply():
@@ -720,6 +964,12 @@ def run_multiply():
     return run
 
 
+def start_lookalike(elements):
+    """Payload beats that read as a CTRL START header, so that a cut packet whose rest is not dropped after a
+    reset sets running, which the status after the reset shows."""
+    return [beat & 0x0000_FFFF_FFFF_FFFF | ctrl_header(CTRL_START) for beat in pack_elements(list(elements))]
+
+
 def run_core_reset():
     run = Run("core_reset", 9)
     rng = run.rng
@@ -744,7 +994,7 @@ def run_core_reset():
 
     # the core reset lands on beat 6 of a DATA packet; m_axis opens while the core is still in reset
     run.reset(core=True, after_beats=6, hold=60, open_ready=True, lo={5: drained})
-    run.send([data_header(mask_of([0]), 100)] + pack_elements(list(range(0x2000, 0x2064))), apply=False)
+    run.send([data_header(mask_of([0]), 100)] + start_lookalike(range(0x2000, 0x2064)), apply=False)
     run.status(busy=BUSY_ZERO, check_cur=False)
 
     # descriptors are gone, stores and registers are not
@@ -761,7 +1011,7 @@ def run_core_reset():
     run.data_packet([7], [rng.randrange(0, 0x10000) for _ in range(400)])
     run.wait_elems(6, 28)
     run.reset(core=True, hold=30, lo={6: 28})
-    run.send([data_header(mask_of([7]), 200)] + pack_elements([rng.randrange(0, 0x10000) for _ in range(200)]),
+    run.send([data_header(mask_of([7]), 200)] + start_lookalike([rng.randrange(0, 0x10000) for _ in range(200)]),
              apply=False)
     run.all_banks_idle()
     run.banks(descriptors)
@@ -770,6 +1020,7 @@ def run_core_reset():
     run.data_packet([7], [rng.randrange(0, 0x10000) for _ in range(90)], close=True)
     run.wait_all()
     run.status()
+
     run.end()
     return run
 
@@ -778,14 +1029,19 @@ def run_noc_reset():
     run = Run("noc_reset", 10)
     rng = run.rng
     run.all_banks_idle()
+    held = [1, 2, 3, 4, 6, 7, 10, 11, 12, 13, 14, 15]
     run.banks({0: (PORT_HOST, PORT_HOST, 0, 0), 5: (PORT_HOST, PORT_HOST, 0, 0),
-               8: (PORT_HOST, PORT_TOP, 0, 0), 9: (PORT_TOP, PORT_HOST, 0, 64)})
+               8: (PORT_HOST, PORT_TOP, 0, 0), 9: (PORT_TOP, PORT_HOST, 0, 64),
+               **{b: (PORT_HOST, PORT_HOST, 0, 0) for b in held[::2]}})
     run.subgraph(0, {pe(0, 2): entry(OP_SUB, SRC_IMM, SRC_BANK, bank=OUT_RESULT, k=1, imm=0x4000)}, [8], [9])
     run.start()
 
-    # an odd-length packet waits in bank 5 with its last element in the packing register
+    # Odd-length packets wait in bank 5 and in half of the other idle banks with their last element in the packing
+    # register. The rest are opened just before the reset, so they have seen no commit since their descriptor.
     kept = list(range(0x0500, 0x0507))
     run.data_packet([5], kept)
+    for i, b in enumerate(held[::2]):
+        run.data_packet([b], [b << 8 | j for j in range(1 + 2 * i)])
     run.status()
 
     # traffic both ways with m_axis stalled, then a NoC reset on beat 5 of a DATA packet to bank 5
@@ -793,15 +1049,32 @@ def run_noc_reset():
     run.tready(2)
     run.data_packet([0], list(range(0x1000, 0x1000 + 300)))
     run.wait_core(400)
+    run.banks({b: (PORT_HOST, PORT_HOST, 0, 0) for b in held[1::2]})
     run.reset(noc=True, after_beats=5, hold=50)
-    run.send([data_header(mask_of([5]), 40)] + pack_elements(list(range(0x0600, 0x0628))), apply=False)
+    run.send([data_header(mask_of([5] + held), 40)] + pack_elements(list(range(0x0600, 0x0628))), apply=False)
 
-    # first packet after the release; bank 5 must hold exactly its 7 elements
+    # first packet after the release; bank 5 must hold exactly its 7 elements and the others theirs
     run.data_packet([5], [0x0599], close=True)
+    for b in held:
+        run.data_packet([b], [0xF000 | b, 0xF100 | b], close=True)
     run.tready(0)
     run.data_packet([0], list(range(0x2000, 0x2000 + 33)), close=True)
     run.data_packet([8], list(range(0x0A00, 0x0A00 + 20)), close=True)
     run.wait_elems(5)
+    run.status(check_cur=False)
+
+    # a second NoC reset with the banks reopened and their roles swapped
+    run.wait_all()
+    run.banks({b: (PORT_HOST, PORT_HOST, 0, 0) for b in held[1::2]})
+    for i, b in enumerate(held[1::2]):
+        run.data_packet([b], [b << 8 | 0x80 | j for j in range(1 + 2 * i)])
+    run.status(check_cur=False)
+    run.banks({b: (PORT_HOST, PORT_HOST, 0, 0) for b in held[::2]})
+    run.reset(noc=True, after_beats=5, hold=50)
+    run.send([data_header(mask_of(held), 40)] + pack_elements(list(range(0x0700, 0x0728))), apply=False)
+    for b in held:
+        run.data_packet([b], [0xE000 | b, 0xE100 | b], close=True)
+    run.wait_all()
     run.status(check_cur=False)
     run.end()
     return run
@@ -842,6 +1115,17 @@ def run_backpressure():
     run.tready(1, 70)
     run.wait_all()
     run.status(check_cur=False)
+
+    # A slow m_axis keeps the outbound FIFO full. Status packets of 7 beats and short final drains move the packet
+    # boundaries, so the FIFO runs full from every read position.
+    run.tready(1, 25)
+    for i, b in enumerate((1, 3, 5, 6, 7, 9, 11, 12)):
+        run.banks({b: (PORT_HOST, PORT_HOST, 0, 0)})
+        run.data_packet([b], [rng.randrange(0, 0x10000) for _ in range(300 + 3 * i)], close=True)
+        run.status(check_cur=False)
+    run.tready(0)
+    run.wait_all()
+    run.status(check_cur=False)
     run.end()
     return run
 
@@ -879,6 +1163,8 @@ def check_model():
 def main():
     check_model()
     root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    if len(sys.argv) > 1:
+        root = sys.argv[1]
     for make in RUNS:
         run = make()
         run.write(root)
