@@ -52,3 +52,25 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - not routed
      - 74,994
      - 15,417
+   * - :doc:`place_04`
+     - 4ec779e
+     - detailed placement
+     - -56.0
+     - -851.9
+     - +12.4
+     - not timed
+     - 0
+     - not routed
+     - 76,089
+     - 15,495
+   * - :doc:`place_05`
+     - 8574448
+     - detailed placement
+     - +67.3
+     - 0
+     - +44.4
+     - not timed
+     - 0
+     - not routed
+     - 75,602
+     - 15,484

@@ -258,6 +258,7 @@ foreach inst [$block getInsts] {
   dict set domain $inst [clock_port [[$inst findITerm CLK] getNet]]
 }
 set first_stages {}
+set reset_stages {}
 foreach flop $flops {
   set reset_pins [lmap pin {RESETN SETN} {$flop findITerm $pin}]
   set source [source_of [[$flop findITerm D] getNet]]
@@ -265,14 +266,19 @@ foreach flop $flops {
   foreach pin $reset_pins {
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
     set reset_source [source_of [$pin getNet]]
-    if {[lindex $reset_source 0] eq "port" && [lindex $reset_source 1] in $asynchronous_ports} { set asynchronous 1 }
+    if {[lindex $reset_source 0] eq "port" && [lindex $reset_source 1] in $asynchronous_ports} {
+      dict set reset_stages $flop 1
+    }
   }
   if {[lindex $source 0] eq "port" && [lindex $source 1] in $asynchronous_ports} { set asynchronous 1 }
   if {[lindex $source 0] eq "inst" && [dict exists $domain [lindex $source 1]] &&
       [dict get $domain [lindex $source 1]] ne [dict get $domain $flop]} { set asynchronous 1 }
   if {$asynchronous} { dict set first_stages $flop 1 }
 }
-set synchronizers $first_stages
+# Every stage of a reset synchronizer has the raw reset on its reset pin. The
+# flops that its output feeds are ordinary logic, so only data crossings have
+# a second stage found by what feeds their D pin.
+set synchronizers [dict merge $first_stages $reset_stages]
 foreach flop $flops {
   set source [source_of [[$flop findITerm D] getNet]]
   if {[lindex $source 0] eq "inst" && [dict exists $first_stages [lindex $source 1]]} { dict set synchronizers $flop 1 }
