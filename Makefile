@@ -16,7 +16,7 @@ export FLOW_THREADS
 -include mk/flow_back.mk
 -include mk/own.mk
 
-.PHONY: help ci ci-sources ci-layout signoff-early signoff-bench
+.PHONY: help ci ci-sources ci-layout signoff signoff-early signoff-bench
 
 # The CI test: sources, bench and mutants by sign-off, the flow to global
 # placement with its own checks, early sign-off on the placed database, and the
@@ -40,6 +40,14 @@ help:
 	@echo "make model       the Murphi protocol models (outside CI)"
 	@echo "make place       synthesis, floorplan, power grid and placement"
 	@echo "make signoff     every level from a clean checkout to GDS, then the full sign-off"
+
+# The whole build from a clean checkout to GDS and views, the full sign-off in
+# both modes, and our own scripts for the targets that signoff does not measure.
+signoff:
+	$(MAKE) place
+	$(MAKE) finish views
+	signoff run $(SIGNOFF_CFG) -j $(FLOW_THREADS)
+	$(MAKE) check-floorplan check-vt reset-x reset-x-placed scan-sim
 
 # sign-off of the sources alone
 signoff-bench:

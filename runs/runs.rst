@@ -74,3 +74,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - not routed
      - 75,602
      - 15,484
+   * - :doc:`cts_01`
+     - place_03 database
+     - clock tree, global route and repair
+     - +7.5 (global route)
+     - 0
+     - +14.7
+     - -0.6 clk_core, +4.1 clk_noc at FF
+     - 0
+     - not routed
+     - 95,358 instances
+     - 

@@ -1,0 +1,39 @@
+# cgra_tile settings of the back end, by stage
+
+# views
+# SLVT comes in with timing repair after the tree. Flops, clock gates and clock buffers stay LVT.
+set back_vts {L SL}
+set repair_dont_use $place_dont_use
+set clock_dont_use [concat $place_dont_use *_ASAP7_75t_SL]
+set repair_vt_limit 30.0
+
+# clock trees
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+# The trunk nets get double width and spacing.
+set clock_ndr root_only
+
+# repair
+set repair_setup_margin 10
+# Hold is repaired at both corners with margin, so that extraction after routing keeps it. The
+# kit's hold buffers (HB*xp67, barred from placement by the xp rule) are freed for hold repair alone:
+# without them 9,000 BUFx2 fixed well under half of the misses. With them the misses fell to -0.18 ns
+# in all within 3,900 buffers, after which 2,800 more changed nothing, so buffers are capped at 5% of
+# the instances. After global route the repair stalled the same way on a miss of 0.3 ps (within the
+# margin), one useless buffer an iteration, so there the cap is 1%.
+set repair_hold_margin 10
+set repair_hold_buffers 5
+set repair_hold_buffers_routed 1
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing
+set grt_layer_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
+set drt_end_iteration 64
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+
+# finish
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds_files [lmap vt $back_vts {file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds}]
