@@ -114,7 +114,8 @@ First review
      - high
      - Macros stay upright (R0 or MY), in staggered north and south rows of face-to-face pairs.
      - first placement, global route, ``signoff`` macros and routing
-     - not run yet (routing and sign-off). The macros were placed upright in place_01 to place_03
+     - global route without overflow on any layer (cts_01); detailed routing and sign-off not run yet. The
+       floorplan check finds all 16 macros R0 or MY in place_05
    * - 11
      - The one-cycle PE hop had about 20 ps of margin. The SS clock to Q of SDFHx1 is 77 to 94 ps rather than 60,
        OCV and skew add about 90 ps, and the ID lookup alone is about 10 gate levels.
@@ -122,7 +123,8 @@ First review
      - Grant order lets the active entry come from a register loaded ahead of time, so the firing cycle sees only
        registered valid, ready and entry bits. The budget was redone with Liberty figures and keeps about 150 ps.
      - first placement (PE hop paths at SS), ``signoff`` slack
-     - not run yet (sign-off). In place_03 the worst ``clk_core`` paths are drain paths, at -30.1 ps
+     - place_05: the worst PE hop (operand select into the neighbour's input buffer) has +76.8 ps at SS with ideal
+       clocks. Sign-off slack not run yet
    * - 12
      - The area estimate used 0.075 um2 per logic cell, below the smallest NAND2 (0.087 um2). At 0.10 um2 the old
        outline would have been at 54% utilization.
@@ -146,7 +148,8 @@ First review
      - medium
      - Each SRAM clock pin is a tree sink with its own buffer, balanced to its bank controller's registers.
      - ``signoff`` clocks (skew and port registers after the clock tree)
-     - not run yet
+     - cts_01: each SRAM clock pin lands within -25.4 to +17.8 ps of its bank's registers at SS. The tree as a whole
+       misses the plan (203.7 ps of skew after global route), listed in signoff/pending
 
 
 Second review
@@ -257,5 +260,5 @@ Implementation
        7 cycles apart so that it never decides on a count older than its last command. Two commands in flight hide
        the extra cycle.
      - placement runs (worst ``clk_core`` slack at SS)
-     - not run yet. place_03 placed the new bank controller without the column register and still shows these
-       paths, at -30.1 ps
+     - place_04 showed the four column registers merged by synthesis (-56.0 ps); with each column loading only its
+       own commands, place_05 has +67.3 ps on this path

@@ -30,12 +30,13 @@ come from `signoff run --only lock,design,bench,mutants` on b76f788. Slack at pl
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| clk_core 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | WNS +67.3 ps at placement | place_05, 8574448 | met at placement; not yet routed |
+| clk_core 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | WNS +67.3 ps at placement; +7.5 ps after the tree and global route of the older place_03 database | place_05, 8574448; cts_01 | met at placement and global route; not yet routed |
 | clk_noc 1.1 GHz, same conditions | WNS +44.4 ps at placement | place_05, 8574448 | met at placement; not yet routed |
-| hold at FF, 8 ps uncertainty | not measured on the routed database | none yet | open |
+| hold at FF, 8 ps uncertainty | -0.6 ps on clk_core (2 endpoints), +4.1 ps on clk_noc, at global route | cts_01 on the place_03 database | open; not yet routed |
 | stream in 400 ps, stream out 410 ps, BUFx2 driver, 5 fF | in the SDC of both modes; early sign-off `sdc` and `constrained` pass | CI rehearsal on bee1670 | met in the constraints; slack at the ports not yet measured routed |
 | outline 5:1, 50% starting utilization | 408.2 x 82.1 um (4.97:1), 50.0% at the floorplan | place_05 | met |
 | signals on M1 to M7 | flow settings M2 to M7, clocks M4 to M7 | check-floorplan on place_05 | met in the settings; not yet routed |
+| clock skew 30 ps, insertion 350 ps at SS (plan) | 203.7 ps skew, 606.5 ps insertion on clk_core after global route | cts_01 | missed; in signoff/pending |
 | static IR drop 3% per rail | not measured | none yet | open |
 | SLVT at most 35% of cells | 0.0% (79,268 cells, all LVT) | check-vt on place_05 | met at placement |
 | spare cells 2% of instances, each type within 30 um of logic | 2.55%, farthest logic 24.7 um | check-floorplan on place_05 | met |
@@ -71,11 +72,12 @@ place. `make model` needs rumur.
 
 ## Open items
 
-- The first full pass is not finished. A clock tree and timing repair have been built on the place_03 database
-  (setup met, hold within 30 ps at the fast corner before routing), but skew (about 180 ps against 30) and insertion
-  delay (376 to 555 ps against 350) miss the clock plan, and the stream-port registers spread up to 94 ps from their
-  mean. Routing, GDS, the hand-off views and the full `signoff run` in both modes have not run yet, so nothing is
-  signed off and the RTL is not frozen.
+- The first full pass is not finished. On the place_03 database the clock trees, timing repair and global route
+  are built (run cts_01): setup is met at global route (+7.5 ps on clk_core, +14.7 ps on clk_noc) and hold is
+  within 1 ps at FF, with no overflow. Skew (203.7 ps against 30) and insertion delay (606.5 ps against 350) miss
+  the clock plan and stand in `signoff/pending`, and the stream-port registers spread up to about 100 ps from their
+  mean. Detailed routing, GDS, the hand-off views and the full `signoff run` in both modes (`make signoff`) have not
+  run, so nothing is signed off and the RTL is not frozen.
 - Static IR drop, DRC and LVS have not been measured.
 - The tile is larger than planned: 75,602 synthesized cells and 14,400 flops against about 47,000 and 9,000. ASAP7
   flops have no enable and only a QN output, which costs a mux and often an inverter per enabled bit; clock gates on
