@@ -85,3 +85,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - not routed
      - 95,358 instances
      - 
+   * - :doc:`cts_02`
+     - 8574448 (place_05 database)
+     - clock tree and repair
+     - +13.1
+     - 0
+     - +16.4
+     - -19.1 clk_core, -19.3 clk_noc at FF
+     - not routed
+     - not routed
+     - 93,809 instances
+     - 

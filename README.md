@@ -36,7 +36,7 @@ come from `signoff run --only lock,design,bench,mutants` on b76f788. Slack at pl
 | stream in 400 ps, stream out 410 ps, BUFx2 driver, 5 fF | in the SDC of both modes; early sign-off `sdc` and `constrained` pass | CI rehearsal on bee1670 | met in the constraints; slack at the ports not yet measured routed |
 | outline 5:1, 50% starting utilization | 408.2 x 82.1 um (4.97:1), 50.0% at the floorplan | place_05 | met |
 | signals on M1 to M7 | flow settings M2 to M7, clocks M4 to M7 | check-floorplan on place_05 | met in the settings; not yet routed |
-| clock skew 30 ps, insertion 350 ps at SS (plan) | 203.7 ps skew, 606.5 ps insertion on clk_core after global route | cts_01 | missed; in signoff/pending |
+| clock skew 30 ps, insertion 350 ps at SS (plan) | clk_core 181.1 ps skew, 571.0 ps insertion after the tree of place_05; 203.7 and 606.5 ps after global route of place_03 | cts_02; cts_01 | missed; in signoff/pending |
 | static IR drop 3% per rail | not measured | none yet | open |
 | SLVT at most 35% of cells | 0.0% (79,268 cells, all LVT) | check-vt on place_05 | met at placement |
 | spare cells 2% of instances, each type within 30 um of logic | 2.55%, farthest logic 24.7 um | check-floorplan on place_05 | met |
