@@ -573,8 +573,42 @@ The first synthesis came out at about twice the plan's cell count, and the outli
 same rules (see "First synthesis"). The floorplan script now derives the outline from the synthesized netlist in
 every run, with each flop counted at the size of its scan twin. The core is one empty row (0.27 um) short of the die
 at the north and south edges, which keeps the vias of the outer rails inside the die, and the macros still sit flush
-with the die edges. The current outline is 406.944 x 82.080 um (run place_03). It will be measured again after the
-final placement, and the figures below that depend on it are taken from place_03.
+with the die edges.
+
+The outline of the frozen RTL comes from run place_05 (RTL of 8574448). The die height is rounded to a multiple of
+2.16 um (eight rows), and the width is then chosen so that the core holds 50% of its area in cells and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - figure
+     - area (um2)
+   * - standard cells, flops at SDFHx1 size
+     - 75,602 cells
+     - 11,034.4
+   * - macros
+     - 16 x 8.36 x 42 um
+     - 5,617.9
+   * - core at 50% utilization
+     -
+     - 33,304.6
+   * - height, sqrt(33,304.6 / 5) = 81.61 um, rounded
+     - 38 x 2.16 um
+     - 82.08 um
+   * - width, 33,304.6 / 81.54 um of core height
+     - 408.45 um, rounded to a 0.432 um step
+     - 408.24 um
+   * - die (aspect 4.97 to 1)
+     - 408.24 x 82.08 um
+     - 33,508.3
+   * - core (one row short at each long edge)
+     - 408.24 x 81.54 um
+     - 33,287.9
+
+The figures below that depend on the column pitch are taken from place_03, whose outline (406.944 x 82.080 um) differs
+from this one by 1.3 um in width.
 
 Macro placement
 ---------------

@@ -3,10 +3,14 @@ include = "signoff/cgra_tile.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's build folder; another run's is judged with -D flow=build/NAME.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -55,3 +59,57 @@ load_ff = 5
 [[timing.port]]
 name = ["clk_core", "clk_noc", "rst_core_n", "rst_noc_n", "scan_en"]
 driver = "BUFx2_ASAP7_75t_R"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_noc_rx.write_gray", "u_noc_rx.read_gray"]
+to = ["u_noc_rx.u_sync_write.meta", "u_noc_rx.u_sync_read.meta"]
+reason = "Gray write and read pointers of the inbound FIFO, each into a two-flop synchronizer"
+
+# Synthesis merges the top bit of each Gray count with the equal top bit of its binary count.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_noc_tx.packets_gray", "u_noc_tx.packets_bin[4]", "u_noc_tx.read_gray", "u_noc_tx.read_bin[4]"]
+to = ["u_noc_tx.u_sync_packets.meta", "u_noc_tx.u_sync_read.meta"]
+reason = "Gray packet count and read pointer of the outbound FIFO, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_rst_core_noc.meta"]
+reason = "the core reset enters clk_noc as a level through a two-flop synchronizer, so s_axis_tready falls from a clk_noc register"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core_core.stage"]
+modes = ["func"]
+reason = "core reset synchronizer in clk_core, asserted asynchronously and released on the second edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_noc_n"]
+to = ["u_rst_noc_noc.stage", "u_rst_noc_core.stage"]
+modes = ["func"]
+reason = "NoC reset synchronizers in clk_noc and clk_core, asserted asynchronously and released on the second edge"
+
+# The reset synchronizers stay off the scan chains and have no bypass, so shift sees the same structure.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_noc_n"]
+to = ["u_rst_core_core.stage", "u_rst_noc_noc.stage", "u_rst_noc_core.stage"]
+modes = ["shift"]
+reason = "reset synchronizers in scan shift, unchanged from functional mode"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_noc_rx.g_entry[*].word"]
+to = ["u_noc_rx.out_word"]
+reason = "inbound FIFO words, taken into the output register only through a clock gate enabled by the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_noc_tx.g_entry[*].word"]
+to = ["u_noc_tx.out_data", "u_noc_tx.out_last", "u_noc_tx.packets_read_bin", "u_noc_tx.packets_read_gray"]
+reason = "outbound FIFO words, loaded into the m_axis slice only while the synchronized packet count is ahead, and their last bit advances the read packet count"
