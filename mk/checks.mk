@@ -16,23 +16,43 @@ check-floorplan: $(CHECK_DB)
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_BUILD)/floorplan.log; \
 	  status=$$?; grep -v "^\[" $(CHECKS_BUILD)/floorplan.log; exit $$status
 
-# The check must fail on a macro turned R90 and on settings that route signals up to M9.
+# $(call floorplan_bad,log name,placed database,floorplan database,settings,failing item,what is wrong)
+define floorplan_bad
+	if CHECK_DB=$(2) CHECK_FLOORPLAN=$(3) CHECK_SETTINGS=$(4) CHECK_CHAINS=$(SCAN_CHAINS) \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_BUILD)/$(1).log; then \
+	  echo "check_floorplan passed $(6)"; exit 1; fi
+	grep "^FAIL $(5)" $(CHECKS_BUILD)/$(1).log
+endef
+
+# The check must fail on a macro turned R90, on settings that route signals up to M9, on a core
+# 10% narrower, without the combinational spares and with no OR4x1 spare near the core centre.
 check-floorplan-bad: $(CHECK_DB)
 	mkdir -p $(CHECKS_BUILD)
 	CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(CHECKS_BUILD)/turned_macro.odb \
 	  $(CHECK_OPENROAD) tests/cases/floorplan_turn_macro.tcl > $(CHECKS_BUILD)/turned_macro_db.log
-	if CHECK_DB=$(CHECKS_BUILD)/turned_macro.odb CHECK_FLOORPLAN=$(FLOW_BUILD)/2_floorplan.odb CHECK_CHAINS=$(SCAN_CHAINS) \
-	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_BUILD)/turned_macro.log; then \
-	  echo "check_floorplan passed a macro turned R90"; exit 1; fi
-	grep "^FAIL macro_orientation" $(CHECKS_BUILD)/turned_macro.log
+	$(call floorplan_bad,turned_macro,$(CHECKS_BUILD)/turned_macro.odb,$(FLOW_BUILD)/2_floorplan.odb,,macro_orientation,a macro turned R90)
 	sed -e 's/^set route_layers .*/set route_layers {M2 M9}/' flow/cgra_tile/setup.tcl > $(CHECKS_BUILD)/setup_top_m9.tcl
 	grep -q '^set route_layers {M2 M9}' $(CHECKS_BUILD)/setup_top_m9.tcl
-	if CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN=$(FLOW_BUILD)/2_floorplan.odb CHECK_CHAINS=$(SCAN_CHAINS) \
-	  CHECK_SETTINGS=$(CHECKS_BUILD)/setup_top_m9.tcl \
-	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_BUILD)/top_m9.log; then \
-	  echo "check_floorplan passed signals routed up to M9"; exit 1; fi
-	grep "^FAIL routing_layers" $(CHECKS_BUILD)/top_m9.log
-	@echo "check-floorplan-bad: both bad inputs failed as expected"
+	$(call floorplan_bad,top_m9,$(CHECK_DB),$(FLOW_BUILD)/2_floorplan.odb,$(CHECKS_BUILD)/setup_top_m9.tcl,routing_layers,signals routed up to M9)
+
+	CHECK_FLOORPLAN=$(FLOW_BUILD)/2_floorplan.odb CHECK_BAD_DB=$(CHECKS_BUILD)/narrow_core.odb \
+	  $(CHECK_OPENROAD) tests/cases/floorplan_narrow_core.tcl > $(CHECKS_BUILD)/narrow_core_db.log \
+	  || { tail -3 $(CHECKS_BUILD)/narrow_core_db.log; exit 1; }
+	grep "^floorplan_narrow_core:" $(CHECKS_BUILD)/narrow_core_db.log
+	$(call floorplan_bad,narrow_core,$(CHECK_DB),$(CHECKS_BUILD)/narrow_core.odb,,utilization_start,a core 10% narrower)
+
+	CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(CHECKS_BUILD)/spares_removed.odb \
+	  $(CHECK_OPENROAD) tests/cases/spares_removed.tcl > $(CHECKS_BUILD)/spares_removed_db.log \
+	  || { tail -3 $(CHECKS_BUILD)/spares_removed_db.log; exit 1; }
+	grep "^spares_removed:" $(CHECKS_BUILD)/spares_removed_db.log
+	$(call floorplan_bad,spares_removed,$(CHECKS_BUILD)/spares_removed.odb,$(FLOW_BUILD)/2_floorplan.odb,,spare_share,only the spare flops)
+
+	CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(CHECKS_BUILD)/spares_hole.odb \
+	  $(CHECK_OPENROAD) tests/cases/spares_hole.tcl > $(CHECKS_BUILD)/spares_hole_db.log \
+	  || { tail -3 $(CHECKS_BUILD)/spares_hole_db.log; exit 1; }
+	grep "^spares_hole:" $(CHECKS_BUILD)/spares_hole_db.log
+	$(call floorplan_bad,spares_hole,$(CHECKS_BUILD)/spares_hole.odb,$(FLOW_BUILD)/2_floorplan.odb,,spare_reach .*OR4x1 [0-9.]* um,no OR4x1 spare near the core centre)
+	@echo "check-floorplan-bad: all five bad inputs failed as expected"
 
 # scan shift simulation of the placed netlist (Icarus, the kit's cell models)
 $(CHECKS_BUILD)/cells/.done: scripts/scan_models.tcl
