@@ -64,9 +64,9 @@ $(FLOW_BUILD)/reports/6_final.png: $(FLOW_BUILD)/6_final.odb
 	$(PYTHON_EXE) flow/cgra_tile/picture.py $(FLOW_BUILD)/6_final.def $@ > $(FLOW_LOGS)/6_final_image.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/6_final_image.log; exit 1; }
 
-# Hand-off views: abstract, Liberty and SPEF per corner, SDC per mode. Each corner's Liberty is
+# Hand-off views: GDS, netlist, abstract, Liberty and SPEF per corner, SDC per mode. Each corner's Liberty is
 # written in a session of its own, so that no view takes another corner's delays.
-$(FLOW_VIEWS)/.done: $(FLOW_STAMPS)/views | $(FLOW_BUILD)/6_final.odb
+$(FLOW_VIEWS)/.done: $(FLOW_STAMPS)/views | $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 	rm -rf $(FLOW_VIEWS) && mkdir -p $(FLOW_VIEWS)
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner $(OPENROAD) flow/cgra_tile/views.tcl > $(FLOW_LOGS)/6_views_$$corner.log 2>&1 \
@@ -76,5 +76,7 @@ $(FLOW_VIEWS)/.done: $(FLOW_STAMPS)/views | $(FLOW_BUILD)/6_final.odb
 	  VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD) flow/cgra_tile/views.tcl > $(FLOW_LOGS)/6_views_$$mode.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/6_views_$$mode.log; exit 1; }; \
 	done
+	cp $(FLOW_BUILD)/6_final.gds $(FLOW_VIEWS)/cgra_tile.gds
+	cp $(FLOW_BUILD)/6_final.v $(FLOW_VIEWS)/cgra_tile.v
 	ls -l $(FLOW_VIEWS)
 	touch $@
