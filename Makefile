@@ -18,15 +18,15 @@ export FLOW_THREADS
 
 .PHONY: help ci ci-sources ci-layout signoff signoff-early signoff-bench
 
-# The CI test: sources, bench and mutants by sign-off, the flow to global
-# placement with its own checks, early sign-off on the placed database, and the
-# floorplan and scan targets (also seen to fail on a bad database).
+# The CI test: sources, bench, mutants and coverage by sign-off, the flow to
+# global placement with its own checks, early sign-off on the placed database,
+# and the floorplan and scan targets (also seen to fail on bad databases).
 ci:
 	$(MAKE) -j 2 -Otarget ci-sources ci-layout
 	@echo "ci: 2 passed, 0 failed"
 
 ci-sources:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci
 
 ci-layout:
 	$(MAKE) flow-ci
@@ -35,7 +35,7 @@ ci-layout:
 	$(MAKE) check-floorplan-bad
 
 help:
-	@echo "make ci          the CI test: sign-off of lock, design and bench, flow to global placement, early sign-off, floorplan check"
+	@echo "make ci          the CI test: sign-off of lock, design, bench, mutants and coverage, flow to global placement, early sign-off, floorplan checks"
 	@echo "make sim         every testbench run on the RTL"
 	@echo "make model       the Murphi protocol models (outside CI)"
 	@echo "make place       synthesis, floorplan, power grid and placement"
@@ -45,9 +45,11 @@ help:
 # both modes, and our own scripts for the targets that signoff does not measure.
 signoff:
 	$(MAKE) place
-	$(MAKE) finish views
+	$(MAKE) eco
+	$(MAKE) finish views FINISH_INPUT=5_eco
 	signoff run $(SIGNOFF_CFG) -j $(FLOW_THREADS)
-	$(MAKE) check-floorplan check-vt reset-x reset-x-placed scan-sim
+	$(MAKE) check-floorplan check-vt reset-x reset-x-placed scan-sim check-clock CHECK_DB=$(FLOW_BUILD)/6_final.odb \
+	  CHECK_VT_DB=$(FLOW_BUILD)/6_final.odb CHECK_CLOCK_DB=$(FLOW_BUILD)/6_final.odb CHECK_CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef
 
 # sign-off of the sources alone
 signoff-bench:

@@ -1,7 +1,7 @@
 # Physical flow of cgra_tile after placement: clock trees, routing, GDS, ECO and hand-off views
 # The stamps, threads and OpenROAD command come from mk/flow.mk.
 
-FLOW_BACK_LIB := flow/cgra_tile/setup_back.tcl flow/cgra_tile/back_stage.tcl flow/cgra_tile/clock_report.tcl
+FLOW_BACK_LIB := flow/cgra_tile/setup_back.tcl flow/cgra_tile/back_stage.tcl flow/cgra_tile/clock_report.tcl flow/cgra_tile/clock_balance.tcl
 FLOW_VIEWS    := $(FLOW_BUILD)/views
 
 # The finish stage takes the routed database, or the ECO's with FINISH_INPUT=5_eco.

@@ -1,4 +1,4 @@
-# Own checks: four-state reset simulation of the netlist, SLVT share
+# Own checks: four-state reset simulation of the netlist, SLVT share, clock skew and insertion delay
 
 OWN_BUILD       ?= $(or $(BUILD),build)/own
 OWN_FLOW        := $(or $(FLOW_BUILD),build/flow)
@@ -7,9 +7,12 @@ RESET_X_CELLS   ?= $(or $(CHECKS_BUILD),build/checks)/cells
 CHECK_VT_DB     ?=
 RESET_X_PLACED  ?= $(OWN_FLOW)/3_place.odb
 VT_BAD_SOURCE   ?= $(or $(CHECK_VT_DB),$(OWN_FLOW)/3_place.odb)
+CHECK_CLOCK_DB   ?= $(OWN_FLOW)/6_final.odb
+CHECK_CLOCK_SPEF ?=
+CLOCK_BAD_DB     ?= $(OWN_FLOW)/3_place.odb
 OWN_OPENROAD     = openroad -exit -no_init -no_splash -threads 1
 
-.PHONY: reset-x reset-x-bad reset-x-placed check-vt check-vt-bad
+.PHONY: reset-x reset-x-bad reset-x-placed check-vt check-vt-bad check-clock check-clock-bad
 
 # no control output unknown after reset
 reset-x: $(RESET_X_NETLIST) $(RESET_X_CELLS)/.done
@@ -56,3 +59,31 @@ check-vt-bad: $(VT_BAD_SOURCE)
 	cat $(OWN_BUILD)/check_vt_bad.log
 	grep -q "^FAIL slvt_share" $(OWN_BUILD)/check_vt_bad.log
 	@echo "check-vt-bad: 40% SLVT failed as expected"
+
+# clk_core skew and insertion delay at SS, stream port registers about their mean at both corners
+check-clock:
+	mkdir -p $(OWN_BUILD)
+	CHECK_CLOCK_DB=$(CHECK_CLOCK_DB) CHECK_CLOCK_SPEF="$(CHECK_CLOCK_SPEF)" \
+	  $(OWN_OPENROAD) scripts/check_clock.tcl > $(OWN_BUILD)/check_clock.log 2>&1; \
+	  status=$$?; grep -v -e "^\[" -e "^  " $(OWN_BUILD)/check_clock.log; exit $$status
+
+# The check must fail on the placed database, whose clocks have no tree yet, rather than report the skew
+# of the bare clock nets, and on its own database with clocks left ideal by an SDC of the clocks alone.
+check-clock-bad: $(CLOCK_BAD_DB)
+	mkdir -p $(OWN_BUILD)
+	if CHECK_CLOCK_DB=$(CLOCK_BAD_DB) CHECK_CLOCK_SPEF= \
+	  $(OWN_OPENROAD) scripts/check_clock.tcl > $(OWN_BUILD)/check_clock_placed.log 2>&1; then \
+	  cat $(OWN_BUILD)/check_clock_placed.log; echo "check_clock passed a database without a clock tree"; exit 1; fi
+	grep -v -e "^\[" -e "^  " $(OWN_BUILD)/check_clock_placed.log
+	grep -q "^FAIL clock_tree_clk_core .* 0 buffers" $(OWN_BUILD)/check_clock_placed.log
+	grep -q "^FAIL clock_skew  *not measured .*no clock tree" $(OWN_BUILD)/check_clock_placed.log
+	! grep -q "^PASS \(clock_skew\|clock_insertion\|port_registers\)" $(OWN_BUILD)/check_clock_placed.log
+	sed -n -e '/^create_clock/p' constraints/cgra_tile.func.sdc > $(OWN_BUILD)/clocks_ideal.sdc
+	test "$$(grep -c '^create_clock' $(OWN_BUILD)/clocks_ideal.sdc)" = 2
+	if CHECK_CLOCK_DB=$(CHECK_CLOCK_DB) CHECK_CLOCK_SPEF="$(CHECK_CLOCK_SPEF)" CHECK_CLOCK_SDC=$(OWN_BUILD)/clocks_ideal.sdc \
+	  $(OWN_OPENROAD) scripts/check_clock.tcl > $(OWN_BUILD)/check_clock_ideal.log 2>&1; then \
+	  cat $(OWN_BUILD)/check_clock_ideal.log; echo "check_clock passed ideal clocks"; exit 1; fi
+	grep -v -e "^\[" -e "^  " $(OWN_BUILD)/check_clock_ideal.log
+	grep -q "^FAIL propagated_clk_core" $(OWN_BUILD)/check_clock_ideal.log
+	grep -q "^FAIL clock_skew  *not measured .*ideal" $(OWN_BUILD)/check_clock_ideal.log
+	@echo "check-clock-bad: the placed database and ideal clocks failed as expected"

@@ -303,6 +303,18 @@ set ports {}
 foreach bterm [$block getBTerms] { dict set ports [plain [$bterm getName]] $bterm }
 set scan_enable [[dict get $ports scan_en] getNet]
 
+# Repair buffers scan_en after the tree, so an SE pin counts as on scan_en through buffers alone.
+proc on_scan_enable {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    if {$net eq $::scan_enable} { return 1 }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set net [[[$driver getInst] getFirstInput] getNet]
+  }
+  return 0
+}
+
 proc next_links {net} {
   set found {}
   set pending [list [list $net 0]]
@@ -390,7 +402,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
     if {[dict get $domain $object] ne $expected_clock} {
       lappend chain_faults "chain $chain holds [plain [$object getName]] clocked by [dict get $domain $object]"
     }
-    if {[[$object findITerm SE] getNet] ne $scan_enable} {
+    if {![on_scan_enable [$object findITerm SE]]} {
       lappend chain_faults "[plain [$object getName]] has SE off scan_en"
     }
     set parity [expr {$parity ^ 1}]
@@ -418,7 +430,7 @@ set gates_off 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   incr gates
-  if {[[$inst findITerm SE] getNet] ne $scan_enable} { incr gates_off }
+  if {![on_scan_enable [$inst findITerm SE]]} { incr gates_off }
 }
 item clock_gate_test [expr {$gates > 0 && $gates_off == 0}] "$gates clock gates, $gates_off with SE off scan_en"
 

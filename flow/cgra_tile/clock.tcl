@@ -5,6 +5,7 @@ source flow/cgra_tile/setup.tcl
 source flow/cgra_tile/setup_back.tcl
 source flow/cgra_tile/back_stage.tcl
 source flow/cgra_tile/clock_report.tcl
+source flow/cgra_tile/clock_balance.tcl
 
 set reports $::env(FLOW_BUILD)/reports
 set start [clock seconds]
@@ -97,6 +98,16 @@ if {[info exists ::env(TREE_REUSE)] && $::env(TREE_REUSE)} {
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     puts "clock: [$inst getName] clocked by [$buffer getName] from [$parent_net getName]"
+  }
+  global_connect
+  detailed_placement
+
+  # leaf balancing
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+  foreach clock {clk_core clk_noc} {
+    balance_leaves $clock $clock_balance_quantile $clock_balance_tolerance $clock_balance_rounds $clock_balance_buffer
   }
   global_connect
   detailed_placement

@@ -14,6 +14,12 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 # The trunk nets get double width and spacing.
 set clock_ndr root_only
+# Leaves whose registers arrive early get buffers until they lie within the tolerance of the 97th
+# percentile of the leaf means (cts_04).
+set clock_balance_quantile 0.97
+set clock_balance_tolerance 6.0
+set clock_balance_rounds 8
+set clock_balance_buffer BUFx2_ASAP7_75t_L
 
 # repair
 set repair_setup_margin 10
