@@ -12,13 +12,18 @@ database with two small scheduler and status changes made from placed spare cell
 **Status: not signed off.** The RTL, testbench, protocol models and the flow through placement are in place; the
 clock tree, routing, GDS and the full sign-off are under way (see "Open items").
 
+## RTL freeze
+
+The RTL is frozen at commit 8574448, the RTL of place_05 and of every later run. From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
 ## Test
 
     make ci
 
 This is what CI runs (`.ci/run`, which first installs the packages it uses). It runs `signoff` on the lock, the
-design description, the testbench and the mutants, then the flow through global placement with its own checks,
-`signoff --early` on the placed database, and our floorplan and scan check on a good and on two bad databases.
+design description, the testbench, the mutants and coverage, then the flow through global placement with its own checks,
+`signoff --early` on the placed database, and our floorplan and scan check on a good database and on five bad inputs.
 
 Other targets: `make sim` (every testbench run), `make model` (the Murphi models, outside CI, needs the apt package
 rumur), `make place` (synthesis to detailed placement), `make scan-sim` (a shift through all nine scan chains).
