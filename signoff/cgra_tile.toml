@@ -12,6 +12,12 @@ synth = "$flow/1_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
+# Feed points that model the chip's bump array: each rail's bumps at a 40 um pitch in both directions,
+# on the M9 strap of that rail nearest the bump (VDD straps at x = 4.6 + 8k um, VSS at 1.0 + 8k um).
+[power]
+sources.VDD = [["M9", 4.6, 21.0], ["M9", 4.6, 61.0], ["M9", 44.6, 21.0], ["M9", 44.6, 61.0], ["M9", 84.6, 21.0], ["M9", 84.6, 61.0], ["M9", 124.6, 21.0], ["M9", 124.6, 61.0], ["M9", 164.6, 21.0], ["M9", 164.6, 61.0], ["M9", 204.6, 21.0], ["M9", 204.6, 61.0], ["M9", 244.6, 21.0], ["M9", 244.6, 61.0], ["M9", 284.6, 21.0], ["M9", 284.6, 61.0], ["M9", 324.6, 21.0], ["M9", 324.6, 61.0], ["M9", 364.6, 21.0], ["M9", 364.6, 61.0], ["M9", 404.6, 21.0], ["M9", 404.6, 61.0]]
+sources.VSS = [["M9", 25.0, 21.0], ["M9", 25.0, 61.0], ["M9", 65.0, 21.0], ["M9", 65.0, 61.0], ["M9", 105.0, 21.0], ["M9", 105.0, 61.0], ["M9", 145.0, 21.0], ["M9", 145.0, 61.0], ["M9", 185.0, 21.0], ["M9", 185.0, 61.0], ["M9", 225.0, 21.0], ["M9", 225.0, 61.0], ["M9", 265.0, 21.0], ["M9", 265.0, 61.0], ["M9", 305.0, 21.0], ["M9", 305.0, 61.0], ["M9", 345.0, 21.0], ["M9", 345.0, 61.0], ["M9", 385.0, 21.0], ["M9", 385.0, 61.0]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cgra_tile.func.sdc"]
