@@ -105,7 +105,8 @@ follow-pins, M5 and M6 straps, and M8 and M9 straps.
 
 The static drop limit is 3% a rail at SS, 18.9 mV at 0.63 V, with each SRAM taken at 1.5 mW. The tile measures it
 from feed points on its M9 pins that model the chip's bump array, with the bumps of each rail at a 40 um pitch in
-both directions (about 10 x 2 bumps a rail over the place_03 outline). Within the tile, 9.45 mV is allowed on M8 and
+both directions. On the 408.24 x 82.08 um outline that is 22 VDD and 20 VSS feed points in two rows (y = 21 and
+61 um), each on the nearest M9 strap of its rail, as listed under ``[power]`` in the sign-off configuration. Within the tile, 9.45 mV is allowed on M8 and
 M9 and 9.45 mV below. The drop in the bumps, the package and any chip-level grid above the tile is not in this
 figure, and it adds to it. If the chip's bump array differs from the model, the tile's drop must be measured again
 with the real bump positions.
