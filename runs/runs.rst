@@ -96,3 +96,25 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - not routed
      - 93,809 instances
      - 
+   * - :doc:`cts_03`
+     - 8574448 (place_05 database)
+     - four trees at the tree step, no repair
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - 
+   * - :doc:`cts_04`
+     - 8574448 (place_05 database), flow of 69b0617
+     - clock tree with leaf balancing, repair, global route and repair
+     - +2.5 (global route)
+     - 0
+     - +12.2
+     - -1.4 clk_core (3 endpoints), +1.2 clk_noc at FF
+     - 0
+     - not routed
+     - 97,623 instances after the tree
+     - 

@@ -72,8 +72,12 @@ check_placement -verbose
 global_connect
 
 # detailed route
+# DRT_END_ITERATION stops the router early, for a first routed database that may still hold violations.
+if {[info exists ::env(DRT_END_ITERATION)]} {
+  set drt_end_iteration $::env(DRT_END_ITERATION)
+}
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $::env(FLOW_BUILD)/maze.log \
-  -droute_end_iter $drt_end_iteration -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $drt_end_iteration -drc_report_iter_step 1 -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so the check must find nothing to repair.
 set antenna_violations [check_antennas -report_file $reports/5_route_antennas.rpt]
