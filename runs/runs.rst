@@ -118,3 +118,25 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - not routed
      - 97,623 instances after the tree
      - 
+   * - :doc:`route_01`
+     - 8574448 (cts_02 tree)
+     - global route and repair; detailed route stopped in its second pass
+     - +10.0 (global route)
+     - 0
+     - +19.0
+     - -14.4 clk_core (2 endpoints) at FF, global route
+     - 0
+     - 22,942 markers after the first pass
+     - 94,834 instances
+     - 
+   * - :doc:`route_02`
+     - 8574448 (cts_04 tree), flow of 034d8bc
+     - detailed route (two passes), GDS, views, full sign-off
+     - +9.7 (sign-off, SS)
+     - 0
+     - +43.3 (flow report)
+     - -9.6 at FF (89 endpoints), -3.6 at SS
+     - 0
+     - 2,574 router violations, 35 deck errors
+     - 91,968 placed cells
+     - 13,109 (cells, sign-off)

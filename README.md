@@ -7,10 +7,10 @@ travel on 64-bit AXI4-Stream ports on the NoC clock at the two short ends of a 5
 1.0 GHz at SS (0.63 V, 100 C). Stepping A0 is the full design; B0 is to be a metal-only respin of A0's routed
 database with two small scheduler and status changes made from placed spare cells.
 
-![placed tile](runs/place_05.png)
+![routed tile](runs/route_02.png)
 
-**Status: not signed off.** The RTL, testbench, protocol models and the flow through placement are in place; the
-clock tree, routing, GDS and the full sign-off are under way (see "Open items").
+**Status: not signed off.** The first full pass has reached a routed GDS and a full `signoff run` (run route_02);
+its misses are listed in `signoff/pending` and under "Open items".
 
 ## RTL freeze
 
@@ -26,32 +26,39 @@ design description, the testbench, the mutants and coverage, then the flow throu
 `signoff --early` on the placed database, and our floorplan and scan check on a good database and on five bad inputs.
 
 Other targets: `make sim` (every testbench run), `make model` (the Murphi models, outside CI, needs the apt package
-rumur), `make place` (synthesis to detailed placement), `make scan-sim` (a shift through all nine scan chains).
+rumur), `make place` (synthesis to detailed placement), `make scan-sim` (a shift through all nine scan chains),
+`make check-clock` (skew, insertion and stream registers of a database with its tree), and `make signoff` (every stage
+from a clean checkout to GDS, the ECO stage and the views, then the full `signoff run` and our own checks; it takes
+hours and runs outside CI).
 
 ## Targets and results
 
-Figures from the runs named; "place_05" is the placement record in runs/ of commit 8574448, and the bench figures
-come from `signoff run --only lock,design,bench,mutants` on b76f788. Slack at placement is with ideal clocks.
+Figures from the runs named in runs/. "route_02" is the first routed pass (place_05 database, RTL of 8574448, flow of
+034d8bc), judged by `signoff run` in both modes (SIGNOFF FAIL, every failing item in `signoff/pending`); the own
+checks ran on its final database. Bench figures come from the same sign-off run.
 
-| target (specification) | measured | run, commit | state |
+| target (specification) | measured | run | state |
 |---|---|---|---|
-| clk_core 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | WNS +67.3 ps at placement; +7.5 ps after the tree and global route of the older place_03 database | place_05, 8574448; cts_01 | met at placement and global route; not yet routed |
-| clk_noc 1.1 GHz, same conditions | WNS +44.4 ps at placement | place_05, 8574448 | met at placement; not yet routed |
-| hold at FF, 8 ps uncertainty | -0.6 ps on clk_core (2 endpoints), +4.1 ps on clk_noc, at global route | cts_01 on the place_03 database | open; not yet routed |
-| stream in 400 ps, stream out 410 ps, BUFx2 driver, 5 fF | in the SDC of both modes; early sign-off `sdc` and `constrained` pass | CI rehearsal on bee1670 | met in the constraints; slack at the ports not yet measured routed |
-| outline 5:1, 50% starting utilization | 408.2 x 82.1 um (4.97:1), 50.0% at the floorplan | place_05 | met |
-| signals on M1 to M7 | flow settings M2 to M7, clocks M4 to M7 | check-floorplan on place_05 | met in the settings; not yet routed |
-| clock skew 30 ps, insertion 350 ps at SS (plan) | clk_core 181.1 ps skew, 571.0 ps insertion after the tree of place_05; 203.7 and 606.5 ps after global route of place_03 | cts_02; cts_01 | missed; in signoff/pending |
-| static IR drop 3% per rail | not measured | none yet | open |
-| SLVT at most 35% of cells | 0.0% (79,268 cells, all LVT) | check-vt on place_05 | met at placement |
-| spare cells 2% of instances, each type within 30 um of logic | 2.55%, farthest logic 24.7 um | check-floorplan on place_05 | met |
-| about 50,000 placed cells | 75,602 cells synthesized, 86,136 placed instances with 6,852 taps | place_05 | over the plan's estimate; see doc/specification.rst, "First synthesis" |
-| sustained workload at least 6.0 ops/cycle | 6.208 | bench, b76f788 | met on the RTL |
+| clk_core 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | +9.7 ps, both modes | route_02, sign-off | met |
+| clk_noc 1.1 GHz, same conditions | met in both modes (+43.3 ps in the flow's report) | route_02 | met |
+| hold at FF, 8 ps uncertainty | -9.6 ps at FF (89 of 30,120 endpoints), -3.6 ps at SS | route_02, sign-off | missed; ECO stage not run |
+| stream in 400 ps, stream out 410 ps, BUFx2 driver, 5 fF | sdc and constrained pass; port registers 33.7 ps of port skew, passing | route_02, sign-off | met |
+| outline 5:1, 50% starting utilization | 408.24 x 82.08 um (33,508 um2), 50.0% at the floorplan | place_05; doc/specification.rst | met |
+| signals on M1 to M7 | no net above M7 | route_02, sign-off routing | met |
+| clock skew 30 ps, insertion 350 ps at SS (plan) | 61.5 ps and 533.9 ps on the extracted route; 31.2 ps skew at the tree | route_02, check-clock; cts_04 | missed; in signoff/pending |
+| clk_noc stream registers within 30 ps of their mean (plan) | 24.2 ps at SS, 32.4 ps at FF | route_02, check-clock | missed at FF |
+| static IR drop 3% per rail | 2.01% (12.7 mV), feed points at a 40 um bump pitch | route_02, sign-off ir | met |
+| SLVT at most 35% of cells | 0.0% (24 of 91,968 cells) | route_02, check-vt | met |
+| spare cells 2% of instances, each type within 30 um of logic | 2.19%, farthest logic 24.7 um | route_02, check-floorplan | met |
+| about 50,000 placed cells | 75,586 synthesized, 91,968 placed | route_02, sign-off | over the plan's estimate, within the ceiling of 100,000 |
+| sustained workload at least 6.0 ops/cycle | 6.208 | route_02, sign-off bench and goals | met |
+| routing, DRC, LVS | 2,574 router violations, 35 deck errors, 114 shorted net groups | route_02, sign-off | missed; detailed route stopped after two passes |
+| slew | 112 pins over 320 ps at SS; 45 clock pins over 60 ps at TT | route_02, sign-off | missed |
 | B0 change in at most 30 gates | 20 cells on a quick netlist of A0 | eco/b0.patch | met as estimated; B0 not built |
-| mutants (26 of 30, 14 of 20 in control logic) | 26 of 30, 18 of 20 | CI rehearsal, b76f788 | met |
-| coverage 90% of lines and branches | 99.5% of lines, 99.0% of branches | `signoff --only coverage` on bee1670 | met |
-| no control output unknown after reset | pass on the synthesized and on the placed, scan-stitched netlist | reset-x, reset-x-placed on place_05 | met |
-| DRC, LVS, routing, antennas | not run | none yet | open |
+| mutants (26 of 30, 14 of 20 in control logic) | 26 of 30, 18 of 20 | route_02, sign-off | met |
+| coverage 90% of lines and branches | 99.52% of lines, 99.02% of branches | route_02, sign-off | met |
+| no control output unknown after reset | pass on the synthesized and on the final netlist | reset-x, reset-x-placed on route_02 | met |
+| scan shift through every chain | pass, 9 chains of the final netlist | scan-sim on route_02 | met |
 
 ## Tools
 
@@ -69,7 +76,7 @@ place. `make model` needs rumur.
 | proto/ | Murphi models of grant-order switching and of the queue and grant protocol |
 | constraints/ | SDC for the functional and scan shift modes |
 | flow/, mk/ | our Tcl flow, driven by make |
-| scripts/ | own checks: floorplan and scan targets, scan shift netlist |
+| scripts/ | own checks: floorplan and scan targets, clock skew and insertion, SLVT share, reset simulation, scan shift netlist |
 | signoff/ | sign-off configuration and the locked limits |
 | eco/ | the B0 change as a patch to the RTL |
 | doc/ | specification, interface, integration notes, design review, models, verification |
@@ -77,18 +84,20 @@ place. `make model` needs rumur.
 
 ## Open items
 
-- The first full pass is not finished. On the place_03 database the clock trees, timing repair and global route
-  are built (run cts_01): setup is met at global route (+7.5 ps on clk_core, +14.7 ps on clk_noc) and hold is
-  within 1 ps at FF, with no overflow. Skew (203.7 ps against 30) and insertion delay (606.5 ps against 350) miss
-  the clock plan and stand in `signoff/pending`, and the stream-port registers spread up to about 100 ps from their
-  mean. Detailed routing, GDS, the hand-off views and the full `signoff run` in both modes (`make signoff`) have not
-  run, so nothing is signed off and the RTL is not frozen.
-- Static IR drop, DRC and LVS have not been measured.
-- The tile is larger than planned: 75,602 synthesized cells and 14,400 flops against about 47,000 and 9,000. ASAP7
-  flops have no enable and only a QN output, which costs a mux and often an inverter per enabled bit; clock gates on
-  wide registers and a smaller bank controller took the count down from 99,550.
-- B0 is written as an RTL patch with a gate count of 20; the ECO on a routed A0 database has not been built. The
-  proof of the patched out_engine netlist against the B0 RTL is still open.
+- route_02 is not clean. Its detailed route was stopped after two passes to reach GDS and sign-off within the
+  session, and it leaves 2,574 router violations, 35 DRC errors and 114 LVS shorts. Three shorts are s_axis pins on
+  M6 against M6 supply straps at the west edge, which the pin placement must avoid.
+- Hold misses by up to 9.6 ps at FF and 112 pins break the slew limit at SS. The scripted ECO stage (`make eco`)
+  is written and was not run on route_02.
+- 45 clock pins break the 60 ps slew limit at TT, the worst at the noc_rx synchronizers; not yet diagnosed.
+- The clock plan is missed: 61.5 ps of skew and 533.9 ps of insertion on clk_core at SS, and the clk_noc stream
+  registers lie 32.4 ps from their mean at FF. Leaf balancing (cts_04) halved the skew. The plan's trunk with
+  column trees was not built.
+- route_02's detailed route, final database and views were started by hand from the make rules' commands (see its
+  record); `make signoff` from a clean checkout has not been run.
+- The tile is larger than planned: 75,586 synthesized cells and 14,500 flops against about 47,000 and 9,000.
+- B0 is written as an RTL patch with a gate count of 20; the ECO on a routed A0 database has not been built, and the
+  proof of the patched out_engine netlist against the B0 RTL is open.
 - A queue that a PE reads and that closes while empty delivers no `last`; the end shows only in status
   (closed = 1, count = 0). The interface document states it.
 - The bench does not compare the order of drain packets across banks or the status packet's place among them.
