@@ -12,7 +12,7 @@ Run names are those of the top-level testbench (``+test=NAME``), the Murphi mode
 ``signoff`` checks. In the result column, "make sim, 4ec779e" means that the named testbench runs pass in ``make sim``
 on the RTL of commit 4ec779e, and "make model" that the named models pass in ``make model`` and each named old-rule
 variant stops with its own error in ``make model-old``. A check that depends on layout or sign-off runs that have
-not been made is marked "not run yet".
+not been made is marked "not run yet". route_02 is the first routed run judged by the full sign-off.
 
 
 First review
@@ -71,7 +71,7 @@ First review
      - Entries forward operand A to any output, DATA headers carry a bank mask, and operations per cycle are measured
        from the first DATA beat accepted on ``s_axis`` to the last result beat on ``m_axis``.
      - ``workload`` (``FIGURE ops_per_cycle``), ``signoff`` goals
-     - pass (make sim, 4ec779e), 6.208 ops/cycle. Sign-off goals not run yet
+     - pass (make sim, 4ec779e), 6.208 ops/cycle. Sign-off bench and goals pass with 6.208 (route_02)
    * - 6
      - A core reset during an outbound packet withdraws ``m_axis_tvalid`` before its last beat is taken. A NoC reset
        during an inbound DATA packet leaves part of it in a bank, and ``pkt_decode`` reads the next packet's payload
@@ -99,7 +99,7 @@ First review
      - Each reset has a synchronizer in each clock domain. The port handshakes are gated by synchronized resets and
        rise only after both releases.
      - ``signoff`` crossings, ``core_reset``, ``noc_reset`` (no transfer while the logic behind a port is in reset)
-     - pass (make sim, 4ec779e). Sign-off crossings not run yet
+     - pass (make sim, 4ec779e). Sign-off crossings pass, 10 schemes (route_02)
    * - 9
      - The host fills bank A to 512 and goes on sending to it. ``pkt_decode`` stalls on the full bank. Bank B gets
        no data, and no control or status packet gets through.
@@ -114,7 +114,8 @@ First review
      - high
      - Macros stay upright (R0 or MY), in staggered north and south rows of face-to-face pairs.
      - first placement, global route, ``signoff`` macros and routing
-     - global route without overflow on any layer (cts_01); detailed routing and sign-off not run yet. The
+     - global route without overflow on any layer (cts_04); sign-off macros pass on route_02, and its routing check finds
+       no open net among 89,630 signal nets (it fails on router violations, listed in signoff/pending). The
        floorplan check finds all 16 macros R0 or MY in place_05
    * - 11
      - The one-cycle PE hop had about 20 ps of margin. The SS clock to Q of SDFHx1 is 77 to 94 ps rather than 60,
@@ -124,7 +125,7 @@ First review
        registered valid, ready and entry bits. The budget was redone with Liberty figures and keeps about 150 ps.
      - first placement (PE hop paths at SS), ``signoff`` slack
      - place_05: the worst PE hop (operand select into the neighbour's input buffer) has +76.8 ps at SS with ideal
-       clocks. Sign-off slack not run yet
+       clocks. Sign-off setup slack on the routed route_02 is +9.7 ps at SS
    * - 12
      - The area estimate used 0.075 um2 per logic cell, below the smallest NAND2 (0.087 um2). At 0.10 um2 the old
        outline would have been at 54% utilization.
@@ -133,7 +134,8 @@ First review
        432.0 x 86.4 um by the same rules, and the floorplan script now derives the outline from each netlist
        (406.944 x 82.080 um in place_03).
      - first synthesis, ``signoff`` size and placement (utilization)
-     - outline recomputed from place_01. Sign-off not run yet
+     - outline recomputed from place_01 and from place_05 (408.24 x 82.08 um). Sign-off placement passes at
+       56.9% final utilization (route_02)
    * - 13
      - The IR budget was taken at 0.7 V, but the targets stand at SS, 0.63 V. The allowed drop is 18.9 mV rather than
        21 mV, and the current is 11% higher.
@@ -141,7 +143,7 @@ First review
      - IR is judged at SS, with 9.45 mV on M8 and M9 from the feed points and 9.45 mV below. The locked limits set the
        power corner to SS.
      - ``signoff`` ir
-     - not run yet
+     - sign-off ir passes at 2.01% (12.7 mV) on route_02, fed at a 40 um bump pitch
    * - 14
      - An SRAM clock pin (25 fF, the load of about 54 flops) hung on a leaf of 20 flops after the tree is built slows
        that leaf by about 39 ps.
@@ -149,7 +151,8 @@ First review
      - Each SRAM clock pin is a tree sink with its own buffer, balanced to its bank controller's registers.
      - ``signoff`` clocks (skew and port registers after the clock tree)
      - cts_01: each SRAM clock pin lands within -25.4 to +17.8 ps of its bank's registers at SS. The tree as a whole
-       misses the plan (203.7 ps of skew after global route), listed in signoff/pending
+       misses the plan (203.7 ps of skew after global route), listed in signoff/pending. On route_02 the 16 SRAM
+       clock pins arrive between 487.2 and 521.0 ps at SS, inside the span of the registers (472.4 to 533.9 ps)
 
 
 Second review
@@ -175,7 +178,7 @@ Second review
        ``s_axis_tready`` falls from a ``clk_noc`` register. ``noc_rx`` is not in core reset and discards the beats it
        takes meanwhile.
      - ``core_reset`` (a published packet held by ``tready`` low through the reset), ``signoff`` crossings
-     - pass (make sim, 4ec779e). Sign-off crossings not run yet
+     - pass (make sim, 4ec779e). Sign-off crossings pass (route_02)
    * - 2
      - A subgraph steers 40 results of each quantum to bank Y, including the ``eoq`` token, and 24 to bank Z. Z gets
        no ``eoq``, keeps 40 elements reserved per quantum, and after 12 quanta has too little room left for any
