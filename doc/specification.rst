@@ -877,6 +877,13 @@ script.
 ``clk_noc`` has about 700 sinks, at the two ends of the strip, on one trunk along it. It is balanced so that the
 port registers at both edges lie within 30 ps of the mean arrival at every corner.
 
+The flow does not build the trunk yet. It runs the stock tree builder over both clocks, with the SRAM clock pins
+taken off and put back on buffers of their own, and then balances the leaves: a leaf whose registers arrive early at
+SS gets BUFx2 stages in front of its driver until its mean lies within 6 ps of the 97th percentile of all leaves.
+Without that step the registers behind the 450 clock gates arrive up to 120 ps before the ungated ones (runs cts_03
+and cts_04). On the routed route_02, clk_core has 61.5 ps of skew and 533.9 ps of insertion at SS, so both targets
+are still missed.
+
 The clocks are asynchronous to each other (1.0 GHz and 1.1 GHz). Every crossing goes through an asynchronous FIFO
 with Gray pointers, a two-flop synchronizer or a reset synchronizer, and nothing else crosses.
 
