@@ -3,7 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: about 50,000 placed cells; a ceiling of twice that
+# planned size: about 50,000 placed cells were estimated; the frozen RTL
+# synthesizes to about 75,600 with four columns, and the size check allows
+# 1.5 times this setting
 cells = 100000
 
 [limits]
@@ -51,3 +53,10 @@ load_ff = 5
 [[goal]]
 figure = "bench_ops_per_cycle"
 min = 6.0
+
+# outline, fixed at RTL freeze: a 5:1 strip at 50% starting utilization
+# (408.24 x 82.08 um for the frozen RTL)
+[[goal]]
+figure = "die_area_um2"
+min = 33400
+max = 33600
