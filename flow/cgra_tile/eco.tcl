@@ -45,6 +45,8 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+# slew and capacitance first, then setup and hold, all on the extracted parasitics
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_hold $repair_hold_margin $repair_hold_buffers_routed
 foreach inst $locked {

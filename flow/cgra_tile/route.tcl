@@ -40,7 +40,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_slack_table $reports/5_1_grt_slack_before_repair.rpt
 
   # electrical repair, then setup and hold on global route parasitics
-  repair_design
+  repair_design -slew_margin $repair_slew_margin
   legalize_routed $reports/5_1_grt_congestion_design.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -verbose

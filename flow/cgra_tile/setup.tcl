@@ -8,8 +8,12 @@ set synth_vt L
 set synth_flop DFFHQNx1_ASAP7_75t_L
 # Only DFFHQNx1 (scan twin SDFHx1) and the set/reset flop of the reset
 # synchronizers may be inferred. The tiny xp cells stay out to ease routing.
+# AO221x1 and AO32x1 stay out because the router cannot reach their pins
+# cleanly: in route_02 they were 1.2% of the cell area and sat under 77% of
+# the M2 end-of-line and 80% of the M2 short markers left after two passes.
+# Their x2 versions have the same function.
 set synth_dont_use {
-  *x1p*_ASAP7* *xp*_ASAP7*
+  *x1p*_ASAP7* *xp*_ASAP7* AO221x1_ASAP7* AO32x1_ASAP7*
   SDF* ICG* DHL* DLL* DFFL*
   DFFHQNx2_* DFFHQNx3_* DFFHQx4_*
 }
@@ -32,7 +36,9 @@ set tap_distance 25
 set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 
 # pins
-set pin_layers {M4 M6}
+# Signal pins are on M4 only. M6 carries supply straps every 5.4 um that run
+# to both short edges, and pins placed on M6 shorted to them (route_02).
+set pin_layers {M4}
 set clock_pins {clk_core clk_noc}
 set west_pins {s_axis_* rst_core_n rst_noc_n scan_en scan_in*}
 set east_pins {m_axis_* scan_out*}
