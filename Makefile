@@ -15,6 +15,8 @@ export FLOW_THREADS
 -include mk/checks.mk
 -include mk/flow_back.mk
 -include mk/own.mk
+-include mk/b0.mk
+-include mk/b0_sim.mk
 
 .PHONY: help ci ci-sources ci-layout signoff signoff-early signoff-bench
 
