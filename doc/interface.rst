@@ -345,9 +345,9 @@ least 29 elements, counting one waiting in its packing register, and at least 28
 ``k`` = 28, so at least one element always stays behind and a later close finds an element to carry ``last``. For
 example, an open bank that receives 56 elements sends one packet of 28 and keeps the other 28 until it is closed, and
 the packet sent at the close carries ``last``. A closed bank is eligible when it is not empty, and its drain takes
-``k`` = min(28, elements in SRAM). The head and count advance by ``k``. Eligible banks are taken round-robin,
-starting after the bank drained last. A bank that is closed while empty sends no packet, and the host sees the close
-only in the status packet.
+``k`` = min(28, elements in SRAM). The head and count advance by ``k``. The order in which eligible banks are
+drained is given under "Outbound order". A bank that is closed while empty sends no packet, and the host sees the
+close only in the status packet.
 
 Status packet
 -------------
@@ -468,9 +468,40 @@ previous status packet.
 Outbound order
 --------------
 
-``out_engine`` writes one packet at a time. A STATUS request stops new drains. The drain packets already commanded,
-at most two, are finished first, and the status packet then comes before any other drain packet. ``noc_tx`` puts a
-packet on ``m_axis`` only when all its beats are in its FIFO, and packets leave in the order they were written.
+``out_engine`` decides one drain at a time and writes one packet at a time, and ``noc_tx`` puts a packet on
+``m_axis`` only when all its beats are in its FIFO. Packets therefore leave in the order in which their drains were
+decided, and the packets of one bank carry its elements in queue order.
+
+Drain decisions are at least 7 ``clk_core`` cycles apart, and a drain is decided only when ``noc_tx`` has room for
+the whole packet. At most two drains are in flight, and two only of one bank. A drain that is decided while the words
+of the previous drain of the same bank are still being read is called a follow-up. Each decision takes a bank by
+these rules:
+
+1. The bank drained last is taken again if it is still eligible and its last drain was not a follow-up.
+2. Otherwise the first eligible bank after it is taken, counting upward from the bank drained last and wrapping from
+   15 to 0. The bank drained last comes after all others.
+
+After a core reset the tile acts as if bank 15 had been drained last, not by a follow-up. A NoC reset leaves the
+rotation as it is. Whether a drain is a follow-up depends on timing, so the number of packets that one bank sends in
+a row is free. At ``m_axis`` the rules give two orders that hold whatever the timing:
+
+- When a DATA packet of bank ``b`` is followed by one of another bank ``c``, no bank after ``b`` and before ``c`` in
+  the rotation was eligible when ``c`` was decided.
+- When a DATA packet of bank ``c`` follows one of another bank, the next DATA packet also comes from ``c`` if ``c``
+  was still eligible when that next drain was decided.
+
+For example, banks 2, 7 and 12 hold 100 elements each, bank 7 was drained last by a follow-up, and ``m_axis``
+takes every beat. The packets then come from banks 12, 12, 2, 2, 7, 7, 12, 2, 7, and each bank keeps 16 elements.
+With a slow ``m_axis`` a drain is often finished before the next one can be decided, so the next drain of the same
+bank is no follow-up and runs of three or more packets of one bank appear. Note that a bank that the host keeps
+eligible can then hold back every other bank for as long as it stays eligible.
+
+A STATUS request reaches ``out_engine`` 4 ``clk_core`` cycles after it is decoded. From then on no drain is decided
+until the status packet has been written. The status packet is written once every drain already decided has been
+written and ``noc_tx`` has room for its 7 beats. It therefore follows every packet decided before the request
+reached ``out_engine`` (the packets already in ``noc_tx`` and at most two drains of one bank) and comes before every
+drain decided after that. For example, with ``m_axis`` stalled and ``noc_tx`` holding two drain packets, the status
+packet of a request sent during the stall leaves third. Status packets do not move the rotation.
 
 
 PE configuration entry
@@ -634,9 +665,11 @@ Where requests meet
        granted with. Whether a grant decided in the cycle of the write sees it is free.
    * - DESC or CONFIG packet and a DATA packet for the same bank
      - stream order
-   * - STATUS request while a drain packet is being written
-     - that packet and at most one more already commanded finish, then the status packet is sent before any other
-       drain packet
+   * - several banks eligible for a drain
+     - taken one at a time by the rotation of "Outbound order"
+   * - STATUS request while drains are in flight or eligible
+     - the drains decided before the request reached ``out_engine`` are written first, then the status packet, then
+       any other drain (see "Outbound order")
    * - STATUS request while an earlier one has not started its packet
      - the order is free: one or two status packets are sent. The host waits for the status packet before it sends
        the next request.

@@ -66,6 +66,22 @@ checked against bounds: 0 after CLEAR on an idle tile, at least the op count sin
 ``clk_core`` cycles since CLEAR or reset. Every status packet, including those the host asks for its credits, must
 also have ``full`` equal to (count = 512), counts of at most 512 and its reserved bits 0.
 
+The order of packets across banks is compared inside drain-order windows, which the ``backpressure`` run opens
+after all elements of the window have been committed while ``m_axis`` is stalled. Within a window the count of a bank
+at any drain decision is known: it is the bank's total less the elements that have arrived, because packets leave in
+the order their drains were decided. The bench then holds every change of bank to the two orders of section
+"Outbound order" of "Qinghai-CGRA tile interface": no eligible bank is skipped in the rotation, and a bank that
+starts a run sends a second packet if it is still eligible. The packets already in ``noc_tx`` when the window opens
+were decided before it and only set the starting bank. A status request sent during the stall must be answered by
+the packet right behind the two drain packets held in ``noc_tx``.
+
+These checks were seen to fail in a scratch copy of the tree, each time in ``backpressure``: with ``follow`` in
+``out_engine`` held at 1 ("bank 7 sent one packet and yielded to bank 8 while still eligible"), with the lowest
+eligible bank taken instead of the rotation ("bank 0 after bank 5 skips eligible bank 7"), and with the status
+place limit set to 1 ("status packet after 2 DATA packets, at most 1 allowed"). A first version of the case sent
+the status request too close to the opening of ``m_axis`` and failed the same way, because the request reached
+``out_engine`` after the next drain had been decided.
+
 On ``m_axis`` the bench checks the AXI4-Stream hold rule in every cycle outside a NoC reset: once ``tvalid`` is high
 it stays high with the same ``tdata`` and ``tlast`` until the handshake. ``tlast`` must mark the final beat of each
 packet, and a status packet may only arrive in answer to a request. At the end of a run the bench waits for every
@@ -151,7 +167,9 @@ outbound packet, status reply and port change, and ``+stepping=b0`` expects the 
    * - backpressure
      - a 3-tap filter streamed with 40 % ``s_axis`` gaps and 30 % ``m_axis_tready``, then ``m_axis_tready`` low for
        2,000 cycles. Then eight closed loopback streams drained at 25 % ``m_axis_tready`` with a status packet
-       after each, so the outbound FIFO runs full from every read position
+       after each, so the outbound FIFO runs full from every read position. Last, two drain-order windows over all
+       16 banks (counts of 0 to 200 elements, two closed banks), one at full ``m_axis`` rate and one at 25 %, each
+       with a status request sent while ``noc_tx`` is full
 
 For a reset run the expected stream of a host-read bank allows one lost stretch. After a core reset it must reach up
 to what the model had drained at the reset, because the bank is cleared. After a NoC reset it may lie anywhere
@@ -332,8 +350,9 @@ reached:
 Open points
 -----------
 
-* Cross-bank order of drain packets is not compared, only each bank's own stream. The round-robin order and the
-  second command to the bank drained last are therefore checked only through the throughput of the workload.
+* The order of drain packets across banks and the place of a status packet are compared only inside the two
+  windows of ``backpressure``, where every element is committed before the drains are decided. Outside them, where
+  the eligibility of a bank at a decision depends on timing, only each bank's own stream is compared.
 * Whether a CONFIG write still in the strip bus lands when a core reset arrives is left open by the interface, so
   the bench cannot tell a strip bus that keeps its strobes through a reset from one that clears them.
 * The busy-cycle counter is checked only against bounds, because its value depends on timing.

@@ -11,6 +11,7 @@ module cgra_tile_tb;
   localparam int MAX_STREAMS   = 64;
   localparam int MAX_REQUESTS  = 64;
   localparam int WATCHDOG      = 400000;
+  localparam int DRAIN_MAX     = 28;
 
   // host directives
   localparam logic [7:0] D_END        = 8'd0;
@@ -24,6 +25,9 @@ module cgra_tile_tb;
   localparam logic [7:0] D_TREADY     = 8'd8;
   localparam logic [7:0] D_GAPS       = 8'd9;
   localparam logic [7:0] D_WAIT_CORE  = 8'd10;
+  localparam logic [7:0] D_ORDER      = 8'd11;
+  localparam logic [7:0] D_ORDER_BANK = 8'd12;
+  localparam logic [7:0] D_PLACE      = 8'd13;
 
   // expected-stream flags
   localparam int EXP_GAP       = 1;
@@ -192,6 +196,19 @@ module cgra_tile_tb;
   int          credit_replies = 0;
   int          pending_record = -1;
 
+  // drain order window: the elements each bank holds in all, its closed flag and its reader
+  bit          order_on = 1'b0;
+  int          order_skip = 0;
+  int          order_total [16];
+  bit          order_closed [16];
+  bit          order_host [16];
+  int          order_previous = -1;
+  bit          order_single = 1'b0;
+
+  // place of the next status packet: DATA packets allowed between its request and the packet
+  int          place_limit = -1;
+  int          place_seen = 0;
+
   // host credit per bank: free space at the last reply, and what was sent since its request
   int          credit_base [16];
   bit          credit_known [16];
@@ -235,6 +252,31 @@ module cgra_tile_tb;
                           rx_packets[bank], count, rx_count[bank]);
   endtask
 
+  // Inside a window every element is committed, so a bank's count at a drain decision is its total less what
+  // has arrived, because packets leave in the order their drains were decided.
+  function automatic bit order_eligible(input int b);
+    int left;
+    if (!order_host[b]) return 1'b0;
+    left = order_total[b] - rx_count[b];
+    return order_closed[b] ? left >= 1 : left >= DRAIN_MAX + 1;
+  endfunction
+
+  task automatic check_drain_order(input int bank);
+    if (place_limit >= 0) place_seen++;
+    if (!order_on) return;
+    if (order_skip == 0 && order_previous >= 0 && bank != order_previous) begin
+      if (order_single && order_eligible(order_previous))
+        fail($sformatf("drain order: bank %0d sent one packet and yielded to bank %0d while still eligible",
+                       order_previous, bank));
+      for (int d = (order_previous + 1) % 16; d != bank; d = (d + 1) % 16)
+        if (order_eligible(d))
+          fail($sformatf("drain order: bank %0d after bank %0d skips eligible bank %0d", bank, order_previous, d));
+    end
+    order_single = (bank != order_previous) && order_skip == 0;
+    if (order_skip > 0) order_skip--;
+    order_previous = bank;
+  endtask
+
   task automatic check_status_fields();
     for (int beat = 1; beat <= 4; beat++)
       for (int j = 0; j < 4; j++) begin
@@ -257,6 +299,11 @@ module cgra_tile_tb;
     end
     record = req_record[req_head];
     check_status_fields();
+    if (place_limit >= 0) begin
+      if (place_seen > place_limit)
+        fail($sformatf("status packet after %0d DATA packets, at most %0d allowed", place_seen, place_limit));
+      place_limit = -1;
+    end
     for (int b = 0; b < 16; b++) begin
       credit_base[b] = 512 - int'(rx_status[1 + b / 4][16 * (b % 4) +: 10]);
       credit_snap[b] = req_snap[req_head][b];
@@ -287,6 +334,7 @@ module cgra_tile_tb;
         if (data[25:16] < 10'd1 || data[25:16] > 10'd28)
           fail($sformatf("DATA header 0x%016h: count %0d", data, data[25:16]));
         rx_total = 1 + (int'(data[25:16]) + 3) / 4;
+        check_drain_order(int'(data[59:56]));
       end else if (data[63:60] == 4'd5) begin
         if (data != 64'h5000_0000_0000_0000) fail($sformatf("STATUS header 0x%016h", data));
         rx_total = 7;
@@ -850,6 +898,23 @@ module cgra_tile_tb;
             automatic int reset_phase = int'(data[15:0]);
             reset_sequence(reset_flags[0], reset_flags[1], reset_flags[2], reset_after, reset_hold, reset_phase);
           join_none
+        end
+        D_ORDER: begin
+          order_on = flags[0];
+          order_skip = arg1;
+          order_previous = -1;
+          order_single = 1'b0;
+        end
+        D_ORDER_BANK: begin
+          order_total[arg1] = arg2 & 32'hffff;
+          order_closed[arg1] = arg2[16];
+          order_host[arg1] = arg2[17];
+        end
+        D_PLACE: begin
+          if (req_count != 0) fail("status place check with a request in flight");
+          request_status(-1);
+          place_limit = arg1;
+          place_seen = 0;
         end
         D_TREADY: begin
           ready_mode = arg1;
