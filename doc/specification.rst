@@ -942,7 +942,12 @@ The first synthesis of the full tile was run place_01, on the RTL of fe07288. It
 The average logic cell is close to the plan's 0.10 um2, but there are about twice as many of them and 57% more flops.
 ASAP7 flops have no enable and only a QN output, so every enabled register bit costs a mux and often an inverter, and
 the netlist held 16,884 AO21x1 and 11,829 INVx1 cells beside its flops. Clock gates on wide registers and the bank
-controller rebuilt from queue positions brought the count down in place_02 and place_03.
+controller rebuilt from queue positions brought the count down in place_02 and place_03. The RTL was then frozen at
+8574448, and its size, about 75,000 synthesized cells and 14,500 flops, is the planned size from there on.
+
+The figures of the frozen RTL come from ``make synth`` at 91ae6e1, whose synthesis settings are those of 5fa6606
+(AO221x1 and AO32x1 barred). Route_02 synthesized the same RTL with the settings of 034d8bc, before that bar, and got
+75,586 cells. Its die, placed instances and utilization are given in the last three rows.
 
 .. list-table::
    :header-rows: 1
@@ -951,27 +956,27 @@ controller rebuilt from queue positions brought the count down in place_02 and p
    * - figure
      - plan estimate
      - first synthesis (place_01)
-     - current (place_03)
+     - frozen RTL (8574448)
    * - synthesized cells
      - 50,500
      - 99,550
-     - 74,994
+     - 75,026
    * - flops
      - 9,000
      - 14,131
-     - not recorded
+     - 14,472
    * - average logic cell area (um2)
      - 0.10
      - 0.092
-     - not recorded
+     - 0.095
    * - standard cell and macro area as synthesized (um2)
      -
      - 17,636
-     - 15,417
+     - 15,478
    * - standard cell area, flops at SDFHx1 size (um2)
      - 7,431
      - 13,048
-     - not recorded
+     - 11,029
    * - macro area (um2)
      - 5,618
      - 5,618
@@ -979,23 +984,23 @@ controller rebuilt from queue positions brought the count down in place_02 and p
    * - core area at 50% (um2)
      - 26,097
      - 37,332
-     -
+     - 33,293
    * - outline at 5:1 (um)
      - 361.8 x 72.36
      - 432.0 x 86.4
-     -
+     - 408.0 x 81.6
    * - die of the run (um)
      -
      - 437.616 x 86.400
-     - 406.944 x 82.080
+     - 408.240 x 82.080 (route_02)
    * - placed instances (with taps, spares and scan)
      - 53,000 to 55,000
      - 112,347 (7,012 taps)
-     - 86,636
+     - 84,711 (route_02, global placement)
    * - utilization
      - 49.8%
      - 52.1%
-     - 52.7%
+     - 50.9% (route_02, global placement)
 
 The outline of the first synthesis is derived the way the plan did it. The 17,636 um2 of place_01 hold 5,618 um2
 of macros, which leaves 12,018 um2 of standard cells. Swapping each of the 14,131 flops from DFFHQNx1 (0.2916 um2)
@@ -1005,7 +1010,132 @@ counts the netlist it reads, rounds the height to steps of 2.16 um and leaves an
 average logic cell is (12,018 - 14,131 x 0.2916) / 85,419 = 0.092 um2. The utilization of the runs is taken after
 placement and counts cells, taps and macros over the core.
 
-The current outline comes from place_03, which placed the bank controller of 4ec779e without the column's drain
-command register, so the final netlist will be slightly larger. Between the two, place_02 (77353df) gave 86,297
-cells, 15,010 flops, 354 clock gates and 16,492 um2, on a die of 422.928 x 84.240 um. The outline is measured again
-after the final placement. ``COLS`` stays 4 for the reason given in "Units".
+The frozen RTL is derived the same way, except that we take the macros out at the area that Yosys gave them, which
+is their Liberty area of 344.0 um2 each, not the 351.1 um2 of their LEF outline. That leaves 9,974 um2 of standard
+cells. The 14,466 DFFHQNx1 flops grow by 1,055 um2 as scan flops (the 6 reset synchronizer flops are not swapped),
+which gives 11,029 um2, and with the LEF area of the macros 16,647 um2 placed. At 50% that is 33,293 um2 of core and
+408.0 x 81.6 um at 5:1. The average logic cell is (9,974 - 4,221) / 60,554 = 0.095 um2, where 4,221 um2 is the area
+of all 14,472 flops and 60,554 counts every other cell, clock gates and tie cells included. The tile also holds 450
+clock gates. The flow's floorplan script derives the die from the netlist it reads, and route_02's
+408.24 x 82.08 um comes from its own netlist of 75,586 cells.
+
+Size per unit
+-------------
+
+The table below sets each unit of the frozen RTL against the plan's estimate in "Units". The flow synthesizes the
+tile flat, so its netlist has no unit boundaries. We therefore ran a second synthesis that keeps them. It is a copy
+of ``flow/scripts/synth.tcl`` with the same settings, with three changes: ``read_slang`` gets
+``--keep-hierarchy``, the unit modules (``noc_rx``, ``pkt_decode``, ``cfg_bus``, ``pe``, ``pe_mul``,
+``bank_ctrl``, ``col_port``, ``scheduler``, ``out_engine``, ``noc_tx`` and ``cgra_column``) get the
+``keep_hierarchy`` attribute before ``synth -flatten``, and ``stat`` reports every module. Smaller modules
+(``prefix_adder``, ``sram_256x32``, ``sync_2ff``, ``reset_sync``) are flattened into the unit that holds them, and
+``pe`` is counted without its ``pe_mul``. Cells are standard cells with clock gates and without the macros. The
+flop column does not come from this run. It counts the flops of the flat netlist of ``make synth`` by the
+hierarchical prefix of their instance names, which the flat netlist keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 16 18 18 16
+
+   * - unit
+     - instances
+     - plan estimate, all instances
+     - cells per instance (by unit)
+     - cells, all instances (by unit)
+     - flops, all instances (flat)
+   * - ``noc_rx``
+     - 1
+     - 1,300
+     - 1,884
+     - 1,884
+     - 685
+   * - ``pkt_decode``
+     - 1
+     - 900
+     - 596
+     - 596
+     - 133
+   * - ``cfg_bus``
+     - 1
+     - 400
+     - 1,082
+     - 1,082
+     - 436
+   * - ``pe``
+     - 8
+     - 20,800
+     - 3,239 to 3,750
+     - 27,949
+     - 4,962
+   * - ``pe_mul``
+     - 4
+     - 8,000
+     - 2,357
+     - 9,428
+     - 464
+   * - ``bank_ctrl``
+     - 16
+     - 11,200
+     - 1,748 to 1,783
+     - 28,147
+     - 4,176
+   * - ``col_port``
+     - 4
+     - 3,600
+     - 1,371
+     - 5,484
+     - 1,568
+   * - ``scheduler``
+     - 1
+     - 1,800
+     - 1,615
+     - 1,615
+     - 398
+   * - ``out_engine``
+     - 1
+     - 1,200
+     - 2,769
+     - 2,769
+     - 307
+   * - ``noc_tx``
+     - 1
+     - 1,300
+     - 3,133
+     - 3,133
+     - 1,163
+   * - ``cgra_column`` outside its units
+     - 4
+     -
+     - 626 to 629
+     - 2,509
+     - 172
+   * - top level (reset synchronizers)
+     - 1
+     -
+     - 23
+     - 23
+     - 8
+   * - sum
+     -
+     - 50,500
+     -
+     - 84,619
+     - 14,472
+   * - flat synthesis (``make synth``)
+     -
+     -
+     -
+     - 75,026
+     - 14,472
+
+The sum by unit is 9,593 cells (13%) above the flat netlist, because each unit is mapped on its own. Logic is
+neither shared nor removed across a unit boundary, and the flow's port constraint (a BUFx2 driver and 3.9 fF of
+load) then applies at every unit's ports, so ABC buffers and upsizes there. The flat synthesis also removes 290 flops
+whose outputs nothing reads once the units are joined, 222 of them in the PEs at the two ends of the strip, where
+column 0 has no west link and column 3 no east link. The by-unit figures show where the cells are, and the flat
+synthesis gives the tile's total. We have no per-unit split of the flat netlist's 75,026 cells.
+
+Against the plan, the bank controllers and the PEs hold most of the growth. A bank controller takes about 1,760
+cells where the plan gave 700, and a PE 3,200 to 3,750 where it gave 2,600. The 14,472 flops account for a large part
+of it, because each enabled register bit costs a mux as described above. The scheduler and ``pkt_decode`` came out
+below their estimates. ``COLS`` stays 4 for the reason given in "Units".
