@@ -1,0 +1,149 @@
+# cgra_tile, stepping B0: the metal-only respin of A0, judged against the same locked limits
+include = "signoff/cgra_tile.limits.toml"
+design = "$design"
+patience = 3
+
+# B0's build folder (the patched RTL, its synthesis and the ECO) and A0's flow build, on which the ECO runs.
+# Another build is judged with -D b0=DIR -D a0=DIR -D design=DIR/design_b0.json, where make b0-design
+# writes that copy of design_b0.json with the sources of DIR.
+[vars]
+b0 = "build/b0"
+a0 = "build/flow"
+design = "design_b0.json"
+
+# files.synth is the resynthesized B0 RTL, so equiv proves the ECO's netlist against the changed RTL.
+[files]
+synth = "$b0/1_synth.v"
+odb = "$b0/6_final.odb"
+gds = "$b0/6_final.gds"
+
+# B0 starts from A0's final database and may change only metal above the cells.
+[frozen]
+start = "$a0/6_final.odb"
+keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports"]
+reason = "B0 is a metal-only respin: the change is wired from placed spares, and every layer below M1 stays A0's"
+
+# B0's own targets: no cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Feed points that model the chip's bump array: each rail's bumps at a 40 um pitch in both directions,
+# on the M9 strap of that rail nearest the bump (VDD straps at x = 4.6 + 8k um, VSS at 1.0 + 8k um).
+[power]
+sources.VDD = [["M9", 4.6, 21.0], ["M9", 4.6, 61.0], ["M9", 44.6, 21.0], ["M9", 44.6, 61.0], ["M9", 84.6, 21.0], ["M9", 84.6, 61.0], ["M9", 124.6, 21.0], ["M9", 124.6, 61.0], ["M9", 164.6, 21.0], ["M9", 164.6, 61.0], ["M9", 204.6, 21.0], ["M9", 204.6, 61.0], ["M9", 244.6, 21.0], ["M9", 244.6, 61.0], ["M9", 284.6, 21.0], ["M9", 284.6, 61.0], ["M9", 324.6, 21.0], ["M9", 324.6, 61.0], ["M9", 364.6, 21.0], ["M9", 364.6, 61.0], ["M9", 404.6, 21.0], ["M9", 404.6, 61.0]]
+sources.VSS = [["M9", 25.0, 21.0], ["M9", 25.0, 61.0], ["M9", 65.0, 21.0], ["M9", 65.0, 61.0], ["M9", 105.0, 21.0], ["M9", 105.0, 61.0], ["M9", 145.0, 21.0], ["M9", 145.0, 61.0], ["M9", 185.0, 21.0], ["M9", 185.0, 61.0], ["M9", 225.0, 21.0], ["M9", 225.0, 61.0], ["M9", 265.0, 21.0], ["M9", 265.0, 61.0], ["M9", 305.0, 21.0], ["M9", 305.0, 61.0], ["M9", 345.0, 21.0], ["M9", 345.0, 61.0], ["M9", 385.0, 21.0], ["M9", 385.0, 61.0]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cgra_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cgra_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement; the RTL declares the ports and ties scan_out low"
+
+# Port budgets the locked limits leave to the implementation: the stream ports in
+# scan shift, the scan ports in both modes, and the drivers of clocks, resets and
+# scan_en. The stream budgets are the functional ones; scan ports shift at 100 MHz.
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.410]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.410]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["clk_core", "clk_noc", "rst_core_n", "rst_noc_n", "scan_en"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_noc_rx.write_gray", "u_noc_rx.read_gray"]
+to = ["u_noc_rx.u_sync_write.meta", "u_noc_rx.u_sync_read.meta"]
+reason = "Gray write and read pointers of the inbound FIFO, each into a two-flop synchronizer"
+
+# Synthesis merges the top bit of each Gray count with the equal top bit of its binary count.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_noc_tx.packets_gray", "u_noc_tx.packets_bin[4]", "u_noc_tx.read_gray", "u_noc_tx.read_bin[4]"]
+to = ["u_noc_tx.u_sync_packets.meta", "u_noc_tx.u_sync_read.meta"]
+reason = "Gray packet count and read pointer of the outbound FIFO, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_rst_core_noc.meta"]
+reason = "the core reset enters clk_noc as a level through a two-flop synchronizer, so s_axis_tready falls from a clk_noc register"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core_core.stage"]
+modes = ["func"]
+reason = "core reset synchronizer in clk_core, asserted asynchronously and released on the second edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_noc_n"]
+to = ["u_rst_noc_noc.stage", "u_rst_noc_core.stage"]
+modes = ["func"]
+reason = "NoC reset synchronizers in clk_noc and clk_core, asserted asynchronously and released on the second edge"
+
+# The reset synchronizers stay off the scan chains and have no bypass, so shift sees the same structure.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_noc_n"]
+to = ["u_rst_core_core.stage", "u_rst_noc_noc.stage", "u_rst_noc_core.stage"]
+modes = ["shift"]
+reason = "reset synchronizers in scan shift, unchanged from functional mode"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_noc_rx.g_entry[*].word"]
+to = ["u_noc_rx.out_word"]
+reason = "inbound FIFO words, taken into the output register only through a clock gate enabled by the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_noc_tx.g_entry[*].word"]
+to = ["u_noc_tx.out_data", "u_noc_tx.out_last", "u_noc_tx.packets_read_bin", "u_noc_tx.packets_read_gray"]
+reason = "outbound FIFO words, loaded into the m_axis slice only while the synchronized packet count is ahead, and their last bit advances the read packet count"
