@@ -714,8 +714,8 @@ No port accepts a transfer while the logic behind it is in reset. Behind ``s_axi
      - falls 2 to 3 ``clk_noc`` cycles after the assertion, from a ``clk_noc`` register
      - falls as soon as the reset is asserted
    * - rise of ``s_axis_tready``
-     - within 4 ``clk_noc`` cycles after both resets are released
-     - within 4 ``clk_noc`` cycles after both resets are released
+     - low at the first three ``clk_noc`` edges after both resets are released, high from the fourth
+     - low at the first three ``clk_noc`` edges after both resets are released, high from the fourth
    * - inbound beats
      - beats accepted before ``tready`` falls are discarded. After the release, the rest of the packet in progress
        is dropped up to and including its ``tlast``, and the next beat is a header.
@@ -746,8 +746,10 @@ No port accepts a transfer while the logic behind it is in reset. Behind ``s_axi
      - kept
      - kept
 
-With both resets asserted, everything listed under either reset is reset. The rise of ``s_axis_tready`` within 4
-cycles of the later release comes from two synchronizer stages and the ``clk_noc`` register that drives the port.
+With both resets asserted, everything listed under either reset is reset. The rise of ``s_axis_tready`` at the
+fourth edge after the later release comes from two synchronizer stages and the ``clk_noc`` register that drives the
+port, which is itself held by the synchronized reset. In silicon a first synchronizer stage that misses the release
+adds one cycle, so a host must not rely on the exact edge. A simulation has no such miss.
 
 
 Inputs outside the contract

@@ -513,6 +513,8 @@ class Tile:
         final = any(last for _, last in streams.values())
         writes = {b: 0 for b in banks_of(self.sg_out[sg])}
         closes = set()
+        dropping = set()
+        dropped = 0
         for i in range(q):
             is_last = final and i == q - 1
             outputs = {}
@@ -557,7 +559,10 @@ class Tile:
                         target = bank_index(col, e.k ^ 1)
                     bank = self.banks[target]
                     if bank.closed:
-                        raise MappingError(f"subgraph {sg}: PE {p} writes closed bank {target}")
+                        # dropped and counted, one drop cycle per firing
+                        dropping.add(p)
+                        dropped += 1
+                        continue
                     if bank.count >= BANK_ELEMS:
                         raise MappingError(f"subgraph {sg}: PE {p} write to full bank {target} would wait")
                     bank.elements.append(value)
@@ -571,6 +576,9 @@ class Tile:
                 raise MappingError(f"subgraph {sg}: {n} writes to bank {b} exceed wpq {self.banks[b].wpq}")
         for b in closes:
             self.banks[b].closed = True
+        if len(dropping) > 1:
+            raise MappingError(f"subgraph {sg}: PEs {sorted(dropping)} write closed banks, so drops may share cycles")
+        self.drop(dropped)
         fired = q * len(entries)
         self.ops = (self.ops + fired) & 0xFFFFFFFF
         self.ops_since_clear += fired

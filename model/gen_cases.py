@@ -467,6 +467,21 @@ def run_bank_full():
             run.data_packet([bank_index(col, in_k + 2 * row)], values[:470], close=True)
         run.status(check_cur=False)
         run.retire(range(NUM_PE))
+
+    # PE writes into a closed bank are dropped and counted, one bank at a time so that each drop has its cycle
+    run.all_banks_idle()
+    run.clear()
+    for p in range(NUM_PE):
+        row, col = divmod(p, 4)
+        source, target = bank_index(col, 2 - row), bank_index(col, 3 * row)
+        run.banks({source: (PORT_HOST, PORT_TOP + row, 0, 0), target: (PORT_TOP + row, PORT_HOST, 0, 64)})
+        run.close([target])
+        run.subgraph(0, {p: entry(OP_ADD, SRC_BANK, SRC_IMM, bank=OUT_RESULT, k=target % 4, imm=p)}, [source],
+                     [target])
+        run.data_packet([source], values[:66 + p], close=True)
+        run.status(check_cur=False)
+        run.retire([0])
+        run.banks({source: (PORT_NONE, PORT_NONE, 0, 0), target: (PORT_NONE, PORT_NONE, 0, 0)})
     run.end()
     return run
 
@@ -826,6 +841,41 @@ def run_scheduler():
     run.close([12])
     run.wait_all()
     run.status()
+
+    # Steered pairs in columns 0, 2 and 3, drained while they are written, and bottom lanes of columns 1 to 3
+    # reading banks that the host keeps writing. Irregular steered pairs make a PE write lose the port to a
+    # drain read now and then, so the write register has to hold it.
+    run.retire(range(7))
+    run.all_banks_idle()
+    run.banks({8: (PORT_HOST, PORT_BOT, 0, 0), 10: (PORT_BOT, PORT_HOST, 0, 64), 11: (PORT_BOT, PORT_HOST, 0, 64),
+               14: (PORT_HOST, PORT_TOP, 0, 0), 12: (PORT_TOP, PORT_HOST, 0, 64), 13: (PORT_TOP, PORT_HOST, 0, 64),
+               15: (PORT_HOST, PORT_BOT, 0, 0), 9: (PORT_BOT, PORT_HOST, 0, 64),
+               2: (PORT_HOST, PORT_TOP, 0, 0), 0: (PORT_TOP, PORT_HOST, 0, 64), 1: (PORT_TOP, PORT_HOST, 0, 64),
+               5: (PORT_HOST, PORT_BOT, 0, 0), 7: (PORT_BOT, PORT_HOST, 0, 64)})
+    run.subgraph(0, {pe(1, 2): entry(OP_CLT, SRC_BANK, SRC_IMM, bank=OUT_OPA, k=2, steer=1, imm=0)}, [8], [10, 11])
+    run.subgraph(1, {pe(0, 3): entry(OP_CLT, SRC_BANK, SRC_IMM, bank=OUT_OPA, k=0, steer=1, imm=-500)},
+                 [14], [12, 13])
+    run.subgraph(2, {pe(1, 3): entry(OP_PASS, SRC_BANK, west=OUT_RESULT),
+                     pe(1, 2): entry(OP_ADD, SRC_EAST, SRC_IMM, bank=OUT_RESULT, k=1, imm=0x0101)}, [15], [9])
+    run.subgraph(3, {pe(0, 0): entry(OP_CLT, SRC_BANK, SRC_IMM, bank=OUT_OPA, k=0, steer=1, imm=0)}, [2], [0, 1])
+    run.subgraph(4, {pe(1, 1): entry(OP_SUB, SRC_BANK, SRC_IMM, bank=OUT_RESULT, k=3, imm=77)}, [5], [7])
+
+    def signs(n):
+        values = []
+        while len(values) < n:
+            side = rng.random() < 0.5
+            values += [rng.randrange(1, 30000) if side else rng.randrange(-30000, 0)
+                       for _ in range(rng.choice((1, 3, 20, 70)))]
+        return values[:n]
+
+    run.stream(0, [8], signs(700), chunk=64, close=True)
+    run.stream(0, [14], [v - 500 for v in signs(700)], chunk=64, close=True)
+    run.stream(0, [2], signs(700), chunk=64, close=True)
+    for b in (15, 5):
+        run.stream(0, [b], [rng.randrange(0, 0x10000) for _ in range(600)], chunk=64, close=True)
+    run.flush()
+    run.wait_all()
+    run.status(check_cur=False)
     run.end()
     return run
 
@@ -976,6 +1026,30 @@ def run_multiply():
     run.data_packet([5], [5], close=True)
     run.wait_all()
     run.status()
+
+    # The same in every top PE, with the reader's operand coming up from the bottom PE. The reader is granted
+    # while the third MAC quantum is still being injected, so its token waits in the vertical buffer and the
+    # reader becomes active in the cycle after the last MAC issues. At PE(0,0) the reader also writes R0.
+    run.retire(range(1, 7))
+    readers = {0: (SRC_R0, WREG_R0), 1: (SRC_R1, WREG_NONE), 2: (SRC_R1, WREG_NONE), 3: (SRC_R0, WREG_NONE)}
+    descriptors = {}
+    for col, (register, rewrite) in readers.items():
+        mac_bank, up_bank, out_bank = bank_index(col, 0), bank_index(col, 3), bank_index(col, 1)
+        descriptors.update({mac_bank: (PORT_HOST, PORT_TOP, 0, 0), up_bank: (PORT_HOST, PORT_BOT, 0, 0),
+                            out_bank: (PORT_TOP, PORT_HOST, 0, 64)})
+    run.banks(descriptors)
+    run.regs({(pe(0, c), r): rng.getrandbits(16) for c in range(4) for r in (0, 1)})
+    for col, (register, rewrite) in readers.items():
+        mac_bank, up_bank, out_bank = bank_index(col, 0), bank_index(col, 3), bank_index(col, 1)
+        run.subgraph(2 * col, {pe(0, col): entry(OP_MAC, SRC_BANK, SRC_IMM, wreg=register - SRC_R0 + 1,
+                                                 imm=rng.getrandbits(16))}, [mac_bank], [])
+        run.subgraph(2 * col + 1, {pe(1, col): entry(OP_PASS, SRC_BANK, vert=OUT_RESULT),
+                                   pe(0, col): entry(OP_SUB, SRC_VERT, register, bank=OUT_RESULT, k=1,
+                                                     wreg=rewrite, wsrc=1)}, [up_bank], [out_bank])
+        run.data_packet([mac_bank], [rng.randrange(0, 0x10000) for _ in range(192)], close=True)
+        run.data_packet([up_bank], [rng.randrange(0, 0x10000) for _ in range(3)], close=True)
+    run.wait_all()
+    run.status(check_cur=False)
     run.end()
     return run
 

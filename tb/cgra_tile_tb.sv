@@ -431,6 +431,9 @@ module cgra_tile_tb;
       end
       if (rise_edges >= 0 && rst_core_n && rst_noc_n) begin
         rise_edges++;
+        if (s_tready && rise_edges < 4)
+          fail($sformatf("s_axis_tready high at clk_noc edge %0d after the reset release, before the fourth",
+                         rise_edges));
         if (s_tready) rise_edges = -1;
         else if (rise_edges == 4) fail("s_axis_tready not back 4 clk_noc cycles after the reset release");
       end
