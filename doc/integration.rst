@@ -2,50 +2,145 @@
 Qinghai-CGRA tile integration notes
 ===========================================
 
-``cgra_tile`` is a hard block of 406.944 x 82.080 um that abuts two neighbouring tiles along its long edges. The
-outline is that of placement run place_03 and will be measured again after the final placement. The tile takes data
-and configuration on a 64-bit AXI4-Stream at its west edge and returns results and status on a second stream at its
-east edge, both on the NoC clock. The chip instantiates 32 of them. These notes cover what the chip must supply and
-what it receives. The packet formats and port rules are in "Qinghai-CGRA tile interface".
+``cgra_tile`` is a hard block of 408.24 x 82.08 um (the outline of place_05) that abuts two neighbouring tiles along
+its long edges. The chip instantiates 32 of them. Each tile takes data and configuration on a 64-bit AXI4-Stream at
+its west edge and returns results and status on a second stream at its east edge, both on the NoC clock. The packet
+formats and port rules are in "Qinghai-CGRA tile interface".
 
-Two steppings are delivered. A0 is the full build. B0 is a metal-only respin of A0 with two scheduler and status
-changes, and it has the same outline, pins and base layers as A0.
+Two steppings are delivered. A0 is the full design. B0 is a metal-only respin of A0 with two changes in the
+scheduler and the status, and it keeps A0's outline, pins and base layers.
+
+The figures in these notes come from run route_02, the first routed pass of A0. That run is not signed off: its
+detailed route was stopped after two passes and leaves router, DRC and LVS errors. Every figure below will be
+replaced by the figure of the final run.
 
 
-Clocks and resets
-=================
+Pins
+====
+
+Signal pins sit on the two short edges only. The long edges abut the neighbouring tiles and carry no pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 62 10 16
 
-   * - input
+   * - edge
+     - pins
+     - count
+     - layer
+   * - west
+     - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``clk_core``, ``clk_noc``,
+       ``rst_core_n``, ``rst_noc_n``, ``scan_en``, ``scan_in[8:0]``
+     - 81
+     - M4
+   * - east
+     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``, ``scan_out[8:0]``
+     - 76
+     - M4
+   * - north, south
+     - none
+     - 0
+     -
+   * - top of the grid
+     - ``VDD``, ``VSS``
+     - 2
+     - M9
+
+Both clock pins lie within 2 um of the middle of the west edge, where the clock trees start (in route_02
+``clk_core`` is at y = 42.96 um and ``clk_noc`` at y = 43.01 um). The other pins are spread along their edge with at
+least two tracks between them.
+
+Note that route_02 still has 47 of its 157 signal pins on M6 and the rest on M4. Three of the M6 pins shorted to the
+M6 supply straps that run to the west edge, so the flow now places every signal pin on M4. ``make views`` fails on a
+signal pin on any other layer, and on route_02 it fails for this reason alone.
+
+Signals inside the tile use M1 to M7, and M8 and M9 carry only the power grid. The abstract obstructs M1 to M9 over
+the whole outline, so the chip routes nothing across the tile.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - clock
      - what the chip supplies
    * - ``clk_core``
-     - 1.0 GHz in functional mode, 100 MHz in shift mode. It runs during reset.
+     - 1.0 GHz in functional mode and 100 MHz in shift mode. It runs during reset.
    * - ``clk_noc``
-     - 1.1 GHz (909.09 ps) in functional mode, 100 MHz in shift mode. It runs during reset and needs no relation to
-       ``clk_core``. It is the clock of both stream ports.
-   * - ``rst_core_n``
-     - active low, asserted and released at any time. A pulse lasts at least 16 cycles of each clock.
-   * - ``rst_noc_n``
-     - same as ``rst_core_n``. Either reset may be asserted alone.
-   * - ``scan_en``
-     - 0 in functional mode, 1 in shift mode
+     - 1.1 GHz (909.09 ps) in functional mode and 100 MHz in shift mode. It runs during reset and needs no relation
+       to ``clk_core``. It is the clock of both stream ports.
 
-Both clocks enter as ports at the west edge, and neither is divided or generated inside the tile. Each reset is
-synchronized inside the tile into both clock domains, and no outside synchronizer is needed. The tile is timed with
-30 ps of setup and 8 ps of hold uncertainty on each clock, and the chip's jitter at the pins must fit within these.
-What a reset of one domain alone does to traffic on the ports is given in "Qinghai-CGRA tile interface", section
-"Resets".
+Neither clock is divided or generated inside the tile. The tile is timed with 30 ps of setup and 8 ps of hold
+uncertainty on each clock, and the chip's jitter at the pins must fit within these.
+
+Each clock has its own tree from its pin. The chip sees the tree as insertion delay in the Liberty views, where
+each clock pin has a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. The figures below are the rise values
+of these arcs in the views that ``make views`` writes from route_02's final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - ``clk_core`` (ps)
+     - ``clk_noc`` (ps)
+     - conditions
+   * - SS
+     - 429.4 to 502.9
+     - 396.2 to 451.1
+     - 0.63 V, 100 C
+   * - TT
+     - 323.5 to 383.4
+     - 302.7 to 358.9
+     - 0.70 V, 25 C
+   * - FF
+     - 262.8 to 314.9
+     - 249.5 to 305.6
+     - 0.77 V, 0 C
+
+The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 533.9 ps
+and 61.5 ps on route_02 (arrivals midway between early and late, macro clock pins included), so both are missed. The
+chip must balance its clock distribution against the views rather than against the plan.
+
+
+Resets and scan
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - input
+     - use
+   * - ``rst_core_n``
+     - Active low. It can be asserted and released at any time, and a pulse lasts at least 16 cycles of each clock.
+   * - ``rst_noc_n``
+     - Same as ``rst_core_n``. Either reset may be asserted alone, or both in any order.
+   * - ``scan_en``
+     - 0 in functional mode and 1 in shift mode. It is a static test input and is not timed.
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - Nine scan chains. Chains 0 to 7 shift on ``clk_core`` and chain 8 on ``clk_noc``.
+
+Each reset is synchronized inside the tile into both clock domains, so no outside synchronizer is needed. The reset
+pins are asynchronous inputs: the views bound them to one ``clk_noc`` period inside the tile and give them no hold
+or removal relation. What a reset of one domain alone does to traffic on the ports is given in "Qinghai-CGRA tile
+interface", section "Resets".
+
+Every flop except the synchronizer flops is a scan flop, and the chains are stitched by location. In shift mode both
+clocks run at 100 MHz, the scan ports have 4,000 ps outside the tile in each direction, every clock gate is open and
+the SRAMs are not enabled. The scan flops have a QN output only, so every hop inverts, and a chain of odd length
+returns its input inverted. In route_02 chains 0 and 2 to 7 hold 1,734 flops, chain 1 holds 1,730 and chain 8 holds
+680, all even. The lengths change with every placement, and the chain order can be traced in the netlist view.
 
 
 Port timing
 ===========
 
 The budgets are the specification's. They are timed at SS (0.63 V, 100 C) for setup and at FF (0.77 V, 0 C) for
-hold, with 5% OCV, and count from the mean arrival of ``clk_noc`` at the tile's port registers. Those registers lie
-within 30 ps of that mean at every corner.
+hold, with 5% OCV, and count from the mean arrival of ``clk_noc`` at the tile's port registers.
 
 .. list-table::
    :header-rows: 1
@@ -66,89 +161,118 @@ within 30 ps of that mean at every corner.
 
 Every stream input goes to a register within 10 um of its pin, and every stream output is driven from a register
 within 10 um of its pin. The chip can therefore use the whole 400 ps and 410 ps for its own wires and logic between
-tiles.
+tiles. Sign-off reads 33.7 ps of port skew on route_02 and passes it. The plan keeps the port registers within
+30 ps of their mean arrival at every corner, and on route_02 our own clock check finds one 32.4 ps from it at FF, so
+that target is missed.
 
-The scan ports are timed in shift mode only, at 100 MHz. ``rst_core_n``, ``rst_noc_n`` and ``scan_en`` are
-asynchronous inputs.
-
-
-Pins
-====
+The Liberty views count from the clock pin instead, with the tree included. For example, on route_02:
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 65 20
+   :widths: 40 20 20 20
 
-   * - edge
-     - pins
-     - count
-   * - west
-     - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``clk_core``, ``clk_noc``,
-       ``rst_core_n``, ``rst_noc_n``, ``scan_en``, ``scan_in[8:0]``
-     - 81
-   * - east
-     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``, ``scan_out[8:0]``
-     - 76
-   * - north, south
-     - none (these edges abut the neighbouring tiles)
-     - 0
-
-Signal pins are on M4 and M6. Signals inside the tile use M1 to M7, and M8 and M9 carry only the power grid. Routing
-over the tile is limited to what its LEF leaves free.
+   * - arc (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk_noc`` to ``m_axis_tvalid`` rise, 5.76 fF
+     - 687.1
+     - 507.6
+     - 404.6
+   * - ``s_axis_tvalid`` hold to ``clk_noc`` rise
+     - 309.6
+     - 240.2
+     - 199.5
 
 
 Power
 =====
 
-The supply nets are ``VDD`` and ``VSS``. Their pins are on M9 at the top of the tile's grid, which runs M1 and M2
-follow-pins, M5 and M6 straps, and M8 and M9 straps.
+The supply nets are ``VDD`` and ``VSS``. Their pins are the M9 straps at the top of the tile's grid, which runs M1
+and M2 follow-pins, M5 and M6 straps, and M8 and M9 straps.
 
-The static drop limit is 3% a rail at SS, 18.9 mV at 0.63 V, with each SRAM taken at 1.5 mW. The tile measures it
-from feed points on its M9 pins that model the chip's bump array, with the bumps of each rail at a 40 um pitch in
-both directions. On the 408.24 x 82.08 um outline that is 22 VDD and 20 VSS feed points in two rows (y = 21 and
-61 um), each on the nearest M9 strap of its rail, as listed under ``[power]`` in the sign-off configuration. Within the tile, 9.45 mV is allowed on M8 and
-M9 and 9.45 mV below. The drop in the bumps, the package and any chip-level grid above the tile is not in this
-figure, and it adds to it. If the chip's bump array differs from the model, the tile's drop must be measured again
-with the real bump positions.
+The static drop limit is 3% a rail at SS, 18.9 mV at 0.63 V. We split it into
+9.45 mV on M8 and M9 and 9.45 mV below. The sign-off IR check feeds the tile from points on its M9 straps that model
+the chip's bump array, with the bumps of each rail at a 40 um pitch in both directions. On the 408.24 x 82.08 um
+outline that gives these feed points, each on the M9 strap of its rail nearest the bump:
 
-The plan's power estimate is 64 mW a tile, 101.6 mA a rail at 0.63 V. The measured figure is given below once the
-sign-off power run has been made.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - rail
+     - x (um)
+     - y (um)
+     - points
+   * - ``VDD``
+     - 4.6, 44.6, 84.6 and so on every 40 um to 404.6
+     - 21.0 and 61.0
+     - 22
+   * - ``VSS``
+     - 25.0, 65.0, 105.0 and so on every 40 um to 385.0
+     - 21.0 and 61.0
+     - 20
+
+The sign-off IR check reads 2.01% (12.7 mV) on route_02 with these feed points, and its power run reads 88.9 mW on
+the workload at SS. The drop in the bumps, the package and any chip-level grid above the tile is not in this figure,
+and it adds to it. If the chip's bump array differs from this model, the tile's drop must be measured again with the
+real bump positions.
+
+Both figures take each of the 16 SRAMs at the specification's 1.5 mW, which is 24 mW of the 88.9 mW. That share is
+an assumption and not a measured figure, so the power and the IR drop are estimates. The plan's estimate was 64 mW.
 
 
 Hand-off views
 ==============
 
-``make views`` builds every view of A0 from a clean checkout into ``build/flow/views/``. B0 is built by its ECO
-script on A0's routed database and delivers the same set.
+``make views`` writes every view of A0 from its final database into ``build/flow/views/``, together with
+``MANIFEST.txt``, which lists each file with its size and SHA-256 checksum. Beyond the ASAP7 kit and the
+fakeram7_256x32 views, they need nothing from the build machine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 54
+   :widths: 14 30 56
 
    * - view
      - file
      - content
    * - GDS
      - ``cgra_tile.gds``
-     - full layout with the SRAM macros merged
+     - full layout with the cells and SRAM macros merged
    * - LEF
      - ``cgra_tile.lef``
-     - abstract with the pins and the obstructions of every layer
+     - abstract with the pins and an obstruction over every layer
    * - Liberty
-     - ``cgra_tile_SS.lib``, ``cgra_tile_TT.lib``, ``cgra_tile_FF.lib``
-     - timing model at each corner, each written in its own session
+     - ``cgra_tile_ss.lib``, ``cgra_tile_tt.lib``, ``cgra_tile_ff.lib``
+     - timing model of the functional mode at each corner, each written in an OpenROAD session that has only that
+       corner loaded
    * - netlist
      - ``cgra_tile.v``
-     - final netlist, with the scan chains and spare cells
+     - final netlist with the scan chains and spare cells, without taps, fill and decap
    * - SPEF
      - ``cgra_tile.spef``
-     - parasitics extracted from the final layout (ASAP7 has one set of extraction rules)
+     - parasitics extracted from the final layout. ASAP7 has one set of extraction rules, so this file serves every
+       corner.
    * - SDC
      - ``cgra_tile.func.sdc``, ``cgra_tile.shift.sdc``
-     - constraints of the functional and the shift mode
+     - constraints of the functional and the shift mode, as written by ``write_sdc`` with every helper resolved
 
-The SRAM timing inside these views comes from the typical-only fakeram7_256x32 model with a 10% derate, and any figure
-that depends on it is an estimate.
+The Liberty models are written from constraints without the port driving cell, because ``write_timing_model`` would
+otherwise add the driver's delay to every arc. Each model carries the clock trees as insertion delay.
+
+``make views`` checks the views before it finishes, and fails if any check fails:
+
+- each Liberty carries its own corner's voltage and temperature, and its clock-to-output, hold and insertion arcs
+  fall by at least 5% from SS to TT and from TT to FF, so a model written with another corner's delays fails
+- the abstract reads into OpenROAD, its pins are those of the Liberty, every signal pin is on its own edge and on M4,
+  the clock pins are at mid-west, and both supplies have M9 shapes
+- each SDC holds only plain constraints and object queries, creates both clocks and sets ``scan_en`` for its mode.
+
+``make views-check-bad`` shows the check failing on views with one fault of each kind.
+
+Inside the Liberty views the SRAM timing comes from the typical-only fakeram7_256x32 model, with a 10% derate at
+every corner, so any arc that passes through an SRAM is an estimate. The stream port arcs do not pass through one,
+because each stream port has its own register beside its pin.
 
 
 Stream rates
@@ -180,46 +304,60 @@ packets keeps three rules.
 A dropped element shows in the drop counter of the status packet (and in B0 in the sticky flag).
 
 
-Figures
-=======
+A0 figures
+==========
 
-These figures come from the sign-off runs of each stepping. Until those runs are made, a figure from an earlier run
-is given with the name of that run.
+These are the figures of route_02 (place_05 database, RTL of 8574448), judged by ``signoff run`` in both modes. The
+run ended in SIGNOFF FAIL, so A0 is not signed off. They will be replaced by the figures of the final run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 44 36 20
 
    * - figure
-     - A0
-     - B0
-   * - outline (um)
-     - 406.944 x 82.080 (place_03), to be measured again after the final placement
-     - same as A0
+     - route_02
+     - source
+   * - outline
+     - 408.24 x 82.08 um (33,508 um2)
+     - place_05
    * - placed cells
-     - 86,636 instances (place_03), to be measured
-     - to be measured
-   * - worst setup slack at SS, ``clk_core`` and ``clk_noc`` (ps)
-     - to be measured
-     - to be measured
-   * - worst hold slack at FF (ps)
-     - to be measured
-     - to be measured
-   * - ``clk_core`` insertion delay and skew at SS (ps)
-     - to be measured
-     - to be measured
-   * - ``clk_noc`` arrival at the west and east port registers, every corner (ps)
-     - to be measured
-     - to be measured
-   * - power on the workload (mW)
-     - to be measured
-     - to be measured
-   * - static IR drop, ``VDD`` and ``VSS`` (% of 0.63 V)
-     - to be measured
-     - to be measured
-   * - sustained workload (operations per ``clk_core`` cycle)
-     - 6.208 on the RTL (``make sim``, 4ec779e), netlist run to be made
-     - to be measured
-   * - sign-off verdict
-     - to be measured
-     - to be measured
+     - 91,968 (75,586 synthesized), 56.9% utilization
+     - sign-off
+   * - worst setup slack at SS, both modes
+     - +9.7 ps (``clk_noc`` +43.3 ps in the flow's report)
+     - sign-off
+   * - worst hold slack
+     - -3.6 ps at SS, -8.4 ps at TT, -9.6 ps at FF (89 of 30,120 endpoints)
+     - sign-off
+   * - ``clk_core`` insertion and skew at SS
+     - 533.9 ps and 61.5 ps
+     - check-clock
+   * - power on the workload at SS (estimate)
+     - 88.9 mW
+     - sign-off
+   * - static IR drop (estimate)
+     - 2.01% (12.7 mV)
+     - sign-off
+   * - sustained workload
+     - 6.208 operations per ``clk_core`` cycle
+     - sign-off bench
+   * - routing, DRC and LVS
+     - 2,574 router violations, 35 DRC errors, 114 shorted net groups
+     - sign-off
+
+The hold misses and the routing errors are open. The ECO stage that repairs hold and slew has not run on route_02.
+Setup and hold slack include the paths to and from the SRAMs, timed on the typical-only model, so they are estimates
+where such a path is the worst.
+
+
+B0
+==
+
+B0 changes two things, both taken from placed spare cells with at most 30 gates. At each 64-token boundary the
+scheduler keeps the current subgraph while it stays ready, instead of yielding to a lower-numbered ready one. A
+sticky flag is set when an element is dropped at a full or closed bank, and a status request reads it (status beat
+6, bit 12) and clears it. No cell moves and every layer below M1 matches A0, so the outline, the pins and the views'
+pin layout stay those of A0.
+
+B0 is built by ``make b0-eco`` on A0's final database. Its own timing, IR and throughput figures come from the B0
+run and are given in the README.
