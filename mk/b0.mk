@@ -10,16 +10,19 @@ B0_OPENROAD = openroad -exit -no_init -no_splash -threads 4
 B0_RTL    := $(addprefix $(B0_SRC)/,$(shell sed -e 's/\#.*//' rtl/files.f))
 
 B0_DRT_END_ITERATION ?=
+B0_DETAIL_ROUTE      ?= 1
 
 .PHONY: b0-src b0-synth b0-design b0-patch b0-eco check-b0 check-b0-bad b0-signoff b0-clean
 
 # patched copy
-# The patch may reach the bench and its cases as well as the RTL, so all three are copied.
+# The patch also reaches the bench, its cases and the model, so every folder that it names is copied.
+B0_COPY := $(sort rtl $(shell sed -n -e 's|^+++ b/\([^/]*\)/.*|\1|p' eco/b0.patch))
+
 b0-src: $(B0_SRC)/.done
 
-$(B0_SRC)/.done: eco/b0.patch $(wildcard rtl/* tb/*)
+$(B0_SRC)/.done: eco/b0.patch $(wildcard $(addsuffix /*,$(B0_COPY)))
 	rm -rf $(B0_SRC) && mkdir -p $(B0_SRC)
-	cp -r rtl tb tests $(B0_SRC)/
+	cp -r $(B0_COPY) $(B0_SRC)/
 	cd $(B0_SRC) && patch -p1 --forward --batch < $(CURDIR)/eco/b0.patch
 	touch $@
 
@@ -66,11 +69,13 @@ $(B0_BUILD)/b0_edits.tcl: $(B0_BUILD)/a0_cells.txt $(B0_BUILD)/b0_struct.v flow/
 	grep -h "^b0_\(cones\|map\):" $(B0_LOGS)/b0_cones.log $(B0_LOGS)/b0_map.log | grep -v " at "
 
 # The ECO on A0's final database, written as B0's final database, DEF, netlist and SPEF, then the GDS.
-# B0_DRT_END_ITERATION=N stops the router early on a development database that still holds violations.
+# B0_DRT_END_ITERATION=N stops the router early on a development database that still holds violations, and
+# B0_DETAIL_ROUTE=0 skips it, for the checks that need no wires.
 b0-eco: $(B0_BUILD)/6_final.gds
 
 $(B0_BUILD)/6_final.odb: $(B0_BUILD)/b0_edits.tcl flow/cgra_tile/b0_eco.tcl
-	B0_BUILD=$(B0_BUILD) B0_A0_DB=$(B0_A0)/6_final.odb FLOW_THREADS=4 $(if $(B0_DRT_END_ITERATION),DRT_END_ITERATION=$(B0_DRT_END_ITERATION)) \
+	B0_BUILD=$(B0_BUILD) B0_A0_DB=$(B0_A0)/6_final.odb FLOW_THREADS=4 B0_DETAIL_ROUTE=$(B0_DETAIL_ROUTE) \
+	  $(if $(B0_DRT_END_ITERATION),DRT_END_ITERATION=$(B0_DRT_END_ITERATION)) \
 	  $(B0_OPENROAD) flow/cgra_tile/b0_eco.tcl > $(B0_LOGS)/b0_eco.log 2>&1 || { tail -20 $(B0_LOGS)/b0_eco.log; exit 1; }
 	cat $(B0_BUILD)/reports/b0_eco.rpt $(B0_BUILD)/reports/6_final_slack.rpt
 

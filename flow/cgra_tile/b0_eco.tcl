@@ -158,9 +158,14 @@ close $handle
 puts [read [set handle [open $reports/b0_eco.rpt]]][close $handle]
 
 # DRT_END_ITERATION stops the router early while the patch is developed on a database that still
-# holds router violations.
+# holds router violations. B0_DETAIL_ROUTE=0 leaves the touched nets with their global route only, for
+# the checks that need no wires; such a database is never a B0 to sign off.
 set drt_end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : $drt_end_iteration}]
-detailed_route -output_drc $reports/b0_route_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+if {[info exists ::env(B0_DETAIL_ROUTE)] && $::env(B0_DETAIL_ROUTE) eq "0"} {
+  puts "WARNING: detailed route skipped, $rerouted nets have no wires"
+} else {
+  detailed_route -output_drc $reports/b0_route_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+}
 check_placement -verbose
 global_connect
 
