@@ -48,7 +48,9 @@ global_route -start_incremental
 # slew and capacitance first, then setup and hold, all on the extracted parasitics
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_hold $repair_hold_margin $repair_hold_buffers_routed
+# route_02 came to the ECO with 4,286 endpoints within the hold margin at FF, far more than the 1% cap
+# of global route allows, so the ECO gets the cap of the tree stage.
+repair_hold $repair_hold_margin $repair_hold_buffers
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

@@ -45,6 +45,11 @@ if {$::env(ROUTE_STEP) eq "global"} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -verbose
   repair_hold $repair_hold_margin $repair_hold_buffers_routed
+
+  # Setup and hold repair and the reroute after them left 40 pins over the slew limit in route_02,
+  # so slew is repaired once more before the stage is saved.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $repair_slew_margin
   legalize_routed $reports/5_1_grt_congestion_timing.rpt
   check_placement -verbose
   global_connect
