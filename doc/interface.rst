@@ -308,7 +308,7 @@ CTRL
      - closes the queues in the mask in header bits [15:0]. A queue with an odd count writes its half pair.
    * - 3
      - STATUS
-     - ``out_engine`` sends one status packet (in B0 the sticky flag is also cleared, see "Status packet")
+     - ``out_engine`` sends one status packet (in B0 it also clears the sticky drop flag, see "Stepping B0")
    * - 4
      - CLEAR
      - clears the op, busy-cycle and drop counters
@@ -404,7 +404,7 @@ Beat 6:
    * - [11]
      - running
    * - [12]
-     - sticky full-write flag (0 in A0)
+     - sticky drop flag of B0 (0 in A0), see "Stepping B0"
    * - [15:13]
      - 0
    * - [31:16]
@@ -460,10 +460,6 @@ ready.
 The reservations ``rsv_data`` and ``rsv_room`` are not visible at the ports. They follow the rules of section
 "Scratchpad queues" of "Qinghai-CGRA tile specification". At a grant, an input bank reserves 64 elements if it is
 open and min(64, count - ``rsv_data``) if it is closed, and an output bank reserves ``wpq``.
-
-In B0 the sticky flag is set by every drop and cleared by a STATUS request. It is sampled for beat 6 and cleared in
-the same cycle, and a drop in that cycle leaves it set. Each status packet therefore reports every drop since the
-previous status packet.
 
 Outbound order
 --------------
@@ -623,7 +619,8 @@ count is given.
   pipeline. A multiply that writes the same register does not wait.
 - Local registers are written by a firing (``wreg``) and by CONFIG, and are shared by all IDs.
 - A subgraph is ready when the scheduler is running, its descriptor is valid, its input mask is not 0, every input
-  bank has data and every output bank has room. A0 grants the lowest-numbered ready subgraph.
+  bank has data and every output bank has room. A0 grants the lowest-numbered ready subgraph. B0 keeps the current
+  one while it is ready (see "Stepping B0").
 - At a grant, each ``col_port`` lane takes the bank of its column that is in the input mask and names the lane as
   reader, reads that quantum's elements in queue order and injects them with the granted ID, ``eoq`` on the last of
   the quantum and ``last`` on the final element of a closed queue.
@@ -685,8 +682,10 @@ Where requests meet
      - no effect
    * - CLEAR and a counter increment in the same cycle
      - the order is free
-   * - drop and status sampling of the sticky flag in the same cycle (B0)
-     - the flag stays set
+   * - drop in the cycle in which a status packet reads the sticky flag (B0)
+     - the flag stays set, and the next status packet reports the drop
+   * - current subgraph and a lower-numbered one both ready at a grant decision (B0)
+     - the current subgraph is granted
 
 
 Host credit rule
@@ -750,6 +749,57 @@ With both resets asserted, everything listed under either reset is reset. The ri
 fourth edge after the later release comes from two synchronizer stages and the ``clk_noc`` register that drives the
 port, which is itself held by the synchronized reset. In silicon a first synchronizer stage that misses the release
 adds one cycle, so a host must not rely on the exact edge. A simulation has no such miss.
+
+
+Stepping B0
+===========
+
+B0 differs from A0 in the grant rule and in a sticky drop flag. Everything else in this document holds for both
+steppings.
+
+Grant rule
+----------
+
+The scheduler decides a grant at most every 7 ``clk_core`` cycles and only while every column has grant credit, so
+in steady state it decides once per quantum, about a quantum ahead of the PEs. This decision is the 64-token
+boundary. A0 grants the lowest-numbered ready subgraph at every decision. B0 grants the current subgraph (the ID of
+the last grant, field current ID of status beat 6) again if it is ready, and otherwise the lowest-numbered ready
+subgraph, which then becomes the current one. Only readiness at the decision counts:
+
+- The current subgraph stays ready while a lower-numbered one also becomes ready. B0 keeps granting the current
+  subgraph, and A0 switches to the lower-numbered one.
+- The current subgraph stops being ready at the boundary, for example because the grant just decided took its last
+  full quantum of data. Both steppings grant the lowest-numbered ready subgraph. In B0 that subgraph then keeps the
+  array while it stays ready, even when the old one becomes ready again.
+- The current subgraph becomes not ready in the middle of a quantum. The quantum already granted runs to its end
+  and is never cut short. If the subgraph is ready again at the next decision it is kept, else the lowest-numbered
+  ready subgraph is granted.
+- STOP and START leave the current ID as it is. A core reset sets it to 0.
+
+For example, subgraph 1 was granted last and the scheduler is stopped. Open input queues hold 192 elements for
+subgraph 0, 256 for subgraph 1 and 128 for subgraph 2, which give 2, 3 and 1 quanta. After START, B0 grants 1, 1, 1,
+0, 0, 2 and A0 grants 0, 0, 1, 1, 1, 2.
+
+Sticky drop flag
+----------------
+
+B0 reports a sticky drop flag in bit 12 of status beat 6, which A0 holds at 0.
+
+- The flag is set by every drop: a DATA element at a full or a closed bank, and a PE write to a closed bank. It is
+  set in the same cycle as the drop counter counts the drop.
+- A status packet reads the flag and clears it. The flag is sampled when beat 6 is written into ``noc_tx`` and
+  cleared in that cycle.
+- A drop counted in the cycle of that read is in neither the flag nor the drop counter of that packet, and the flag
+  stays set. Every drop is therefore reported by exactly one status packet, the first one whose beat 6 is written
+  after the drop is counted.
+- CLEAR clears the drop counter and leaves the flag.
+- A core reset alone clears the flag. A NoC reset alone keeps it, with one hazard: a status packet that the NoC reset
+  destroys after its beat 6 was written has already cleared the flag, so the drops it reported are lost to the host.
+  A STATUS request that the NoC reset drops before its packet starts leaves the flag as it is.
+
+For example, a host sends a STATUS request and, soon after, one word to a full bank. If the drop is counted before
+beat 6 is written, that packet has the flag set and a drop counter one higher, and the next packet has the flag
+clear. If it is counted in the cycle of beat 6 or later, that packet has the flag clear and the next one has it set.
 
 
 Inputs outside the contract

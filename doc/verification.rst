@@ -92,7 +92,8 @@ During a reset in mid-traffic the bench checks the port rules of the interface d
 * ``s_axis_tready`` and ``m_axis_tvalid`` are low at every ``clk_noc`` edge while ``rst_noc_n`` is asserted, and in
   the first cycle after its release.
 * ``s_axis_tready`` is low from the fourth ``clk_noc`` edge of a core reset until the first edge after its release.
-* ``s_axis_tready`` is back within 4 ``clk_noc`` cycles after both resets are released.
+* ``s_axis_tready`` is low at the first three ``clk_noc`` edges after both resets are released and high at the
+  fourth.
 * A beat is offered on ``s_axis`` in the first cycle after every reset release.
 
 A run passes only when its last line is ``BENCH PASS``. Any mismatch prints ``BENCH FAIL`` with the run, the reason,
@@ -104,7 +105,8 @@ Runs
 
 The run is chosen with ``+test=NAME``, and ``+period_ns`` sets the ``clk_core`` period (1 by default).
 ``clk_noc`` runs at 10/11 ns with its own phase, so the two clocks drift against each other. ``+verbose`` prints every
-outbound packet, status reply and port change, and ``+stepping=b0`` expects the B0 sticky flag.
+outbound packet, status reply and port change, and ``+stepping=b0`` expects the B0 sticky flag. The B0 copy of the
+bench expects the flag by default (see "Stepping B0" below).
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +136,9 @@ outbound packet, status reply and port change, and ``+stepping=b0`` expects the 
    * - scheduler
      - a producer and a consumer sharing the bank input of one PE with tight output room, a steered split with
        unbalanced quanta over 1,400 elements, a close after the data has been read, a closed queue still being read,
-       a close while quanta are in flight
+       a close while quanta are in flight. Then steered pairs in columns 0, 2 and 3 that the host drains while they
+       are written, so that a PE write loses the port to a drain now and then, and the bottom lanes of columns 1 to
+       3 reading banks that the host keeps writing
    * - switch
      - the two deadlock mappings of the design review (a newer ID on a bank input while an older one is on the west
        input, and a multiply followed by an ALU quantum on the same output), with interleaved data and random
@@ -143,13 +147,16 @@ outbound packet, status reply and port change, and ``+stepping=b0`` expects the 
        in a full buffer
    * - multiply
      - back-to-back multiplies into a PE still busy with an earlier subgraph, MAC into R0 and R1 followed at once by
-       a subgraph that reads the register, MULH and MUL on all corner operands
+       a subgraph that reads the register, MULH and MUL on all corner operands. Then in every top PE a MAC over
+       three quanta followed by a reader of its register whose operand waits in the vertical buffer, so that the
+       reader is held by the register hazard in the cycle after the last MAC issues
    * - bank_full
      - DATA past the room of a bank and into a closed bank, the drop counter and CLEAR, 4,352 drop cycles that
        carry the counter past bit 12, a word of two elements offered with one element of room, a status request
        answered after the drops, the full bank read out afterwards. Then room accounting in all 16 banks: each PE
        copies 470 elements into a bank that nothing reads, with ``wpq`` = 66 or 90 for 64 writes a quantum, so
-       exactly seven quanta fit
+       exactly seven quanta fit. Last, each PE in turn writes into a closed bank, and every element must be dropped
+       and counted
    * - odd_count
      - 101 elements through a two-input subgraph and through a loopback bank (drains of 28, 28, 28 and 17), a
        multiply with an odd count, a packing register left open between packets, and open loopback banks holding
@@ -186,9 +193,10 @@ corrected copy of the kit's ``fakeram7_256x32`` model into ``build/sim/``, in wh
 Results
 -------
 
-On the RTL of commits 4ec779e and 8574448, ``make sim`` at ``+period_ns=1`` gives the results below, with the same
-cycle counts on both. The 11 runs take about 7 s together. The cycle counts are the ``FIGURE cycles`` lines, which for the workload count from the first DATA beat in
-to the last result beat out.
+On the frozen RTL (8574448), ``make sim`` at ``+period_ns=1`` gives the results below with the bench and cases of
+the commit that added the drain-order windows and the tests for the mutants of ``--seed 2``. The 11 runs take about
+10 s together on the shared machine. The cycle counts are the ``FIGURE cycles`` lines, which for the workload count
+from the first DATA beat in to the last result beat out.
 
 .. list-table::
    :header-rows: 1
@@ -201,73 +209,71 @@ to the last result beat out.
      - note
    * - workload
      - pass
-     - 0.66
+     - 1.35
      - 8,395
      - ``FIGURE ops_per_cycle 6.208``, 52,120 ops
    * - config
      - pass
-     - 1.10
+     - 1.64
      - 14,032
      -
    * - stream
      - pass
-     - 0.14
+     - 0.22
      - 1,753
      -
    * - scheduler
      - pass
-     - 0.69
-     - 8,622
+     - 1.71
+     - 12,287
      -
    * - switch
      - pass
-     - 0.63
+     - 1.43
      - 8,996
      -
    * - multiply
      - pass
-     - 0.21
-     - 2,937
+     - 0.43
+     - 4,103
      -
    * - bank_full
      - pass
-     - 2.02
-     - 20,840
+     - 2.31
+     - 22,842
      -
    * - odd_count
      - pass
-     - 0.21
+     - 0.19
      - 1,332
      -
    * - core_reset
      - pass
-     - 0.32
+     - 0.50
      - 3,093
      -
    * - noc_reset
      - pass
-     - 0.32
+     - 0.33
      - 2,787
      -
    * - backpressure
      - pass
-     - 0.93
-     - 11,997
+     - 1.43
+     - 16,322
      -
 
 Mutants and coverage
 --------------------
 
-The bench is graded by the sign-off mutants and coverage checks, run with the commands below on the RTL of commit
-4ec779e. Both checks have been part of CI since the RTL freeze (8574448). A CI rehearsal in a clean clone of
-ffd22ac, on the frozen RTL, gave the same figures: 26 of 30 mutants, 18 of 20 in control logic, 99.52% of lines
-and 99.02% of branches. Each mutants run takes about 8 minutes on 4 jobs.
+The bench is graded by the sign-off mutants and coverage checks. Both checks have been part of CI since the RTL freeze
+(8574448). The figures below come from the commands below, run on a copy of the tree at the commit that added the
+tests for the mutants of ``--seed 2`` (frozen RTL). Each mutants run takes about 10 minutes on 4 jobs.
 
 .. code-block:: sh
 
-   signoff run signoff/cgra_tile.toml --only mutants -j 4 --out build/signoff/mut_tb7
-   signoff run signoff/cgra_tile.toml --only mutants -j 4 --seed 2 --out build/signoff/mut_tb6
-   signoff run signoff/cgra_tile.toml --only coverage --out build/signoff/cov_tb
+   signoff run signoff/cgra_tile.toml --only mutants --seed 2 -j 4 --out <scratch>/mut2b
+   signoff run signoff/cgra_tile.toml --only mutants -j 4 --out <scratch>/mut1b
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -277,16 +283,23 @@ and 99.02% of branches. Each mutants run takes about 8 minutes on 4 jobs.
      - all modules (26 of 30 needed)
      - control logic (14 of 20 needed)
    * - default
-     - 26
+     - 27 (26 before the drain-order windows)
      - 18
    * - ``--seed 2``
-     - 26, and 2 more proved equivalent
-     - 14
+     - 27, and 2 more proved equivalent (26 before)
+     - 19 (14 before)
 
 The sweeps in ``config`` catch store bits and op decode of single PEs, the register read-back catches stray register
 writes, the joins in ``switch`` catch buffer counts, ``bank_full`` catches room accounting, the full outbound FIFO in
 ``backpressure`` catches a Gray pointer bit, and the banks opened just before the resets in ``noc_reset`` catch the
-reset of the committed packing flag. The survivors, with the reason each one was not caught:
+reset of the committed packing flag. The drain-order windows of ``backpressure`` catch ``follow`` in ``out_engine``
+held at 1. Of the survivors of ``--seed 2`` before this revision, the steered pairs of ``scheduler`` catch a stuck
+element bit of bank 11's write buffer and the missing write register hold of bank 0, its bottom lanes under host
+writes catch ``rd_ack`` held at 1 in column 2, the MAC and reader in every top PE of ``multiply`` catch the inverted
+register term of PE (0,3)'s hazard, the PE writes into closed banks of ``bank_full`` catch ``!closed`` held at 1 in
+bank 8, and the check that ``s_axis_tready`` stays low for three edges after a reset catches the NoC reset lost from
+``noc_rx``'s ready register (which only made the port rise one cycle early). The survivors now, with the reason each
+one is not caught:
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -297,11 +310,9 @@ reset of the committed packing flag. The survivors, with the reason each one was
      - reason
    * - both
      - ``bank_ctrl`` read hazard compare (``write_address == head``), a bit inverted or the compare stuck at 1
+       (banks 10, 8 and 12)
      - A pair leaves the write register within two cycles, long before a grant or drain command that covers it
-       reaches the bank, so the interlock only costs or saves cycles
-   * - default
-     - ``out_engine`` ``follow`` stuck at 1
-     - Changes only the order of drain packets across banks, which the bench does not compare
+       reaches the bank, so the interlock only costs or saves cycles. The interface leaves that timing free
    * - default
      - ``col_port`` lane 1 of column 0, ``match[3]`` stuck at 1 in the bank select
      - The select is used only when a bank matches, and a lower bank then overrides it. The proof did not finish
@@ -309,33 +320,18 @@ reset of the committed packing flag. The survivors, with the reason each one was
      - ``cfg_bus`` strobes lose their core reset
      - A CONFIG write still in the strip bus then lands after a core reset, which the interface leaves open
    * - default
-     - ``bank_ctrl`` ``sram_write`` reset value, and ``buffer_head_valid`` reset value
-     - The first changes SRAM pins while ``ce`` is low. The second puts an element into a bank whose descriptor is
-       not valid, where the count reads 0, and the next descriptor write clears it
+     - ``bank_ctrl`` bank 4, ``sram_write`` reset value
+     - Changes SRAM pins only while ``ce`` is low
+   * - default
+     - ``bank_ctrl`` bank 11, ``buffer_head_valid`` stuck at 1
+     - Equivalent by reasoning: an empty write buffer head is a cleared entry with no element, ``eoq`` or ``last``,
+       and popping it has no effect. The proof did not finish
    * - seed 2
-     - ``bank_ctrl`` port priority (``host_writer`` stuck at 1 in the write grant) and ``write_valid`` cleared on a
-       descriptor write
-     - Cycles only
+     - ``bank_ctrl`` bank 13 port priority (``host_writer`` stuck at 1 in the write grant)
+     - Cycles only: a PE write then always wins the port, and the read follows a cycle later
    * - seed 2
      - ``col_port`` ``lane_clear`` stuck at 1 in column 2
      - Lets a grant through with one more quantum not yet injected, which only moves grants in time
-   * - seed 2
-     - ``pe`` (0,3) ``alu_hazard`` register term inverted
-     - Not caught. No run issues a MAC into R0 at PE (0,3) with a register access right behind it
-   * - seed 2
-     - ``col_port`` column 2 bottom lane, ``rd_ack`` stuck at 1
-     - Not caught. No run writes a bank while the bottom lane of columns 1 to 3 reads it, so the port never refuses
-       that lane
-   * - seed 2
-     - ``u_rst_noc_noc`` output stuck at 0
-     - Not caught and not yet understood. The same output tied to 0 by hand in a copy of the RTL is caught in
-       ``noc_reset`` (``s_axis_tready`` high during the reset), while under the drawn mutant both ports still fall
-   * - seed 2
-     - ``bank_ctrl`` bank 11 ``buffer_head`` element bit stuck at 1
-     - Not caught. No run steers between banks 10 and 11
-   * - seed 2
-     - ``bank_ctrl`` bank 8, ``!closed`` stuck at 1 in the PE absorb
-     - Not caught. The model refuses a PE write into a closed bank, so no run makes one
 
 Coverage is 99.52 % of lines (1,036 of 1,041) and 99.01 % of branches (401 of 405), with no exclusion. What is not
 reached:
@@ -346,6 +342,142 @@ reached:
   writes one.
 * ``pe_mul``, the default arm of the result select. The PE issues only MUL, MULH and MAC.
 * ``pkt_decode``, the default arm of the state machine. No input leads to an unused state code.
+
+Stepping B0
+-----------
+
+B0 is checked by the same bench on a patched copy of the tree. Besides the RTL change, ``eco/b0.patch`` changes the
+bench and the case generator:
+
+* The bench expects the B0 sticky flag in every single status check unless ``+stepping=a0`` is given.
+* A status check may be marked "either": the flag and the drop counter of that packet are not compared, and its flag
+  and counter are kept. The next check, marked "complement", must then have the opposite flag and a drop counter one
+  above the kept one, or equal to it when the kept flag was set. This holds when exactly one drop cycle falls near
+  the read of the flag.
+* A status request can be sent without waiting, and its packet compared later, so that traffic can follow the
+  request.
+* The generator builds every run with the B0 model (``Tile("b0")``) and adds two runs, ``keep`` and ``sticky``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - what it checks
+   * - keep
+     - PE(0,0) serves subgraphs 0, 1 and 2 from banks 0, 2 and 3 into bank 1, so the order of their quanta shows in
+       one result stream. First, with subgraph 1 current, all three are ready at START: subgraph 1 keeps the array
+       for its three quanta while the lower-numbered subgraph 0 is ready, then stops being ready at a boundary, and
+       the lowest ready subgraph (0, not 2) follows. Second, with subgraph 2 current and ready for one quantum, it
+       becomes not ready as that quantum is granted, subgraph 0 takes over and keeps the array for its three
+       quanta although subgraph 2 gets new data meanwhile. Status checks compare the current ID
+   * - sticky
+     - a DATA word dropped at a full bank sets the flag and the status packet that reports it clears it, a word
+       dropped at a closed bank, a word that only one bank of its mask drops, CLEAR with the flag set, a NoC reset
+       alone (flag kept) and a core reset alone (flag cleared), each with a packet in the first cycle after the
+       reset. Then 24 status requests, each followed after 0 to 23 ``clk_noc`` cycles by one word for a full bank,
+       with an "either" check of that packet and a "complement" check of the next
+
+``make sim-b0`` (``mk/b0_sim.mk``) copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to ``$(BUILD)/b0/sim/src``,
+applies the patch with ``patch -p1 --fuzz=0`` and stops if it does not apply, writes every case again with the
+patched generator, names the A0 runs whose case files B0 changes, and runs the 11 A0 runs and the two B0 runs with
+the rules of ``mk/sim.mk``. The B0 model changes only ``config``, whose sweeps grant several ready subgraphs from one
+STOP, so its cases hold the B0 grant order. ``make sim-b0-netlist`` builds the same bench on the B0 netlist
+``$(BUILD)/b0/1_synth.v`` and runs the same 13 runs from a random start of every flop and memory. Its cell models are
+the kit's combinational models without their UDP tables and timing blocks, renamed to LVT, and
+``tb/asap7_seq_models.v`` for the flops and the clock gate, because Verilator cannot read the kit's UDP tables.
+
+``make sim-b0 BUILD=<scratch folder>`` on the frozen RTL and the patch of this revision passes all 13 runs. The
+cycle counts differ from A0 where several subgraphs are ready at one decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 14 40
+
+   * - run
+     - result
+     - cycles on B0
+     - cycles on A0
+     - note
+   * - workload
+     - pass
+     - 8,395
+     - 8,395
+     - ``FIGURE ops_per_cycle 6.208``, as on A0
+   * - config
+     - pass
+     - 14,022
+     - 14,032
+     - cases written with the B0 grant order
+   * - stream
+     - pass
+     - 1,753
+     - 1,753
+     -
+   * - scheduler
+     - pass
+     - 12,412
+     - 12,287
+     -
+   * - switch
+     - pass
+     - 8,999
+     - 8,996
+     -
+   * - multiply
+     - pass
+     - 4,103
+     - 4,103
+     -
+   * - bank_full
+     - pass
+     - 23,366
+     - 22,842
+     -
+   * - odd_count
+     - pass
+     - 1,332
+     - 1,332
+     -
+   * - core_reset
+     - pass
+     - 3,093
+     - 3,093
+     -
+   * - noc_reset
+     - pass
+     - 2,787
+     - 2,787
+     -
+   * - backpressure
+     - pass
+     - 16,322
+     - 16,322
+     -
+   * - keep
+     - pass
+     - 2,729
+     -
+     -
+   * - sticky
+     - pass
+     - 7,672
+     -
+     -
+
+The B0 runs fail on the A0 RTL where A0 differs. With the patched bench and cases built against the A0 RTL in a
+scratch copy, ``keep`` fails at element 64 of bank 1 (A0 grants subgraph 0 first), ``sticky`` at its second status
+check (flag 0 after a drop) and ``config`` at element 150 of bank 1 (A0 grant order). A probe of ``out_engine``,
+compiled only into a scratch copy, showed that 2 of the 24 drops of the sweep are counted in the very cycle in which
+beat 6 reads the flag, so the same-cycle rule is exercised. With the flag's update changed in a scratch copy so that
+the read clears a drop of the same cycle, ``sticky`` fails at status check 25, the "complement" check after such a
+drop.
+
+``make sim-b0-netlist B0_SIM_NETLIST=<netlist>`` on a B0 netlist synthesized in a scratch folder with
+``flow/scripts/synth.tcl`` from the patched RTL passes all 13 runs with the same cycle counts as the B0 RTL and
+``FIGURE ops_per_cycle 6.208``. The build takes about 5 minutes and the runs 30 s.
+The same rule on the A0 netlist of route_02 (``B0_SIM_RUNS="keep sticky"``) fails both B0 runs, at the same places as
+the A0 RTL.
 
 Open points
 -----------
@@ -360,4 +492,10 @@ Open points
   runs that grant one subgraph at a time and masked in the others.
 * Internal invariants (no write to a full buffer, bank-read latency, the bank read hazard) cannot be seen at the
   ports. They are left to assertions in the RTL and show here only as wrong or missing data or lost cycles.
-* The bench has been run on the RTL only. Netlist runs have not been made.
+* The A0 bench has been run on the RTL only, outside the sign-off gate-level check. The B0 runs are not in
+  ``design.json``, so the A0 sign-off does not run them, and their place in the B0 sign-off configuration is open.
+* The keep rule is checked where readiness at every decision is fixed by data loaded before START or by data that
+  can only come later. A case in which the current subgraph becomes not ready and ready again between two decisions
+  depends on the cycle of the decision and is not run.
+* A NoC reset that destroys a status packet after its beat 6 cleared the sticky flag is stated in the interface
+  document and not run.

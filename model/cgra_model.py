@@ -6,6 +6,11 @@ the status fields that do not depend on timing. It is not cycle accurate. After 
 quiescence: the scheduler grants the lowest-numbered ready subgraph, and a granted quantum is evaluated at once,
 element by element, through the subgraph's PEs in dataflow order. For a mapping that keeps the mapping rules the
 results equal those of the tile, because every link carries quanta in grant order.
+
+Tile("b0") follows stepping B0: a grant keeps the current subgraph while it is ready, else it takes the lowest-numbered
+ready one, and status() also returns the sticky drop flag, which every drop sets and every status read clears. Where a
+drop and the read of the flag are close in time, the outcome depends on the cycle, and the case marks the pair of
+status packets instead of a value.
 """
 
 from collections import deque
