@@ -25,7 +25,8 @@ define floorplan_bad
 endef
 
 # The check must fail on a macro turned R90, on settings that route signals up to M9, on a core
-# 10% narrower, without the combinational spares and with no OR4x1 spare near the core centre.
+# 10% narrower, without the combinational spares, with no OR4x1 spare near the core centre, with
+# spares taken into logic until fewer than 2% are unused, and with too few left over for B0.
 check-floorplan-bad: $(CHECK_DB)
 	mkdir -p $(CHECKS_BUILD)
 	CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(CHECKS_BUILD)/turned_macro.odb \
@@ -52,7 +53,23 @@ check-floorplan-bad: $(CHECK_DB)
 	  || { tail -3 $(CHECKS_BUILD)/spares_hole_db.log; exit 1; }
 	grep "^spares_hole:" $(CHECKS_BUILD)/spares_hole_db.log
 	$(call floorplan_bad,spares_hole,$(CHECKS_BUILD)/spares_hole.odb,$(FLOW_BUILD)/2_floorplan.odb,,spare_reach .*OR4x1 [0-9.]* um,no OR4x1 spare near the core centre)
-	@echo "check-floorplan-bad: all five bad inputs failed as expected"
+
+	CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(CHECKS_BUILD)/spares_connected.odb \
+	  $(CHECK_OPENROAD) tests/cases/spares_connected.tcl > $(CHECKS_BUILD)/spares_connected_db.log \
+	  || { tail -3 $(CHECKS_BUILD)/spares_connected_db.log; exit 1; }
+	grep "^spares_connected:" $(CHECKS_BUILD)/spares_connected_db.log
+	$(call floorplan_bad,spares_connected,$(CHECKS_BUILD)/spares_connected.odb,$(FLOW_BUILD)/2_floorplan.odb,,spare_share_b0,spares in logic below 2%)
+	unused=$$(sed -n 's/^spares_connected: .* leaves \([0-9]*\) unused$$/\1/p' $(CHECKS_BUILD)/spares_connected_db.log); \
+	  grep "^FAIL spare_share  *$$unused unused spares" $(CHECKS_BUILD)/spares_connected.log
+
+	SPARES_LEFT=15 CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(CHECKS_BUILD)/spares_short_b0.odb \
+	  $(CHECK_OPENROAD) tests/cases/spares_connected.tcl > $(CHECKS_BUILD)/spares_short_b0_db.log \
+	  || { tail -3 $(CHECKS_BUILD)/spares_short_b0_db.log; exit 1; }
+	grep "^spares_connected:" $(CHECKS_BUILD)/spares_short_b0_db.log
+	$(call floorplan_bad,spares_short_b0,$(CHECKS_BUILD)/spares_short_b0.odb,$(FLOW_BUILD)/2_floorplan.odb,,spare_share_b0 .*margin -15 spares,15 spares over 2% before B0)
+	grep "^PASS spare_share  *[0-9]* unused spares.*margin 15 spares" $(CHECKS_BUILD)/spares_short_b0.log
+
+	@echo "check-floorplan-bad: all seven bad inputs failed as expected"
 
 # scan shift simulation of the placed netlist (Icarus, the kit's cell models)
 $(CHECKS_BUILD)/cells/.done: scripts/scan_models.tcl

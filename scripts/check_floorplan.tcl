@@ -434,10 +434,66 @@ foreach inst [$block getInsts] {
 }
 item clock_gate_test [expr {$gates > 0 && $gates_off == 0}] "$gates clock gates, $gates_off with SE off scan_en"
 
-# Spares: share of all instances and reach of every type
+# Spares: unused share of all instances, room for the B0 change, reach of every type
 
+# Spares are found by the names that the spare script gives them (spare_<cluster>_<type>_<n>). Only unused
+# ones count, since repair buffers and the B0 change both take spares into logic. A spare gate is unused when
+# its output drives nothing and every input sits on a tie cell. A spare flop is a link of a scan chain, so it is
+# unused when its D pin is tied and its QN reaches nothing but scan inputs and scan_out.
+proc on_tie {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  set driver [driver_of $net]
+  return [expr {$driver ne "" && [regexp {^TIE(HI|LO)} [[[$driver getInst] getMaster] getName]]}]
+}
+proc drives_nothing {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 1 }
+  if {[llength [$net getBTerms]]} { return 0 }
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal]} { return 0 }
+  }
+  return 1
+}
+proc drives_scan_only {iterm} {
+  set pending [list [$iterm getNet]]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {![string match scan_out* [plain [$bterm getName]]]} { return 0 }
+    }
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      set inst [$sink getInst]
+      set master [$inst getMaster]
+      if {[string match SDF* [$master getName]] && [[$sink getMTerm] getName] eq "SI"} continue
+      if {[is_buffer $master] || ([string match AND2* [$master getName]] && [scan_gated $inst $sink])} {
+        lappend pending [[$inst getFirstOutput] getNet]
+        continue
+      }
+      return 0
+    }
+  }
+  return 1
+}
+proc unused_spare {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    return [expr {[on_tie [$inst findITerm D]] && [drives_scan_only [$inst findITerm QN]]}]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![on_tie $iterm]} { return 0 }
+    if {[$iterm isOutputSignal] && ![drives_nothing $iterm]} { return 0 }
+  }
+  return 1
+}
+
+set b0_gates 30
 set types {}
 set spare_count 0
+set unused_count 0
 set instance_count 0
 set logic {}
 foreach inst [$block getInsts] {
@@ -448,17 +504,32 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set unused 0
   if {[regexp {^spare_\d+_(\w+)_\d+$} $name -> type]} {
-    dict lappend types [regsub {_ASAP7_75t_\w+$} [$master getName] ""] [list $x $y]
     incr spare_count
-  } elseif {[$master getType] eq "CORE" && ![string match spare_* $name]} {
+    set unused [unused_spare $inst]
+  }
+  if {$unused} {
+    dict lappend types [regsub {_ASAP7_75t_\w+$} [$master getName] ""] [list $x $y]
+    incr unused_count
+  } elseif {[$master getType] eq "CORE" && ![regexp {^spare_\d+_tie$} $name]} {
     # logic positions on a 1 um grid, which the figure below allows for
     dict set logic [expr {round($x)}],[expr {round($y)}] 1
   }
 }
-set share [expr {$instance_count ? double($spare_count) / $instance_count : 0}]
-item spare_share [expr {$share >= $spare_share}] \
-  [format "%d spares in %d instances, %.2f%% (%.0f%%)" $spare_count $instance_count [expr {100 * $share}] [expr {100 * $spare_share}]]
+set needed [expr {int(ceil($spare_share * $instance_count))}]
+set share [expr {$instance_count ? double($unused_count) / $instance_count : 0}]
+item spare_share [expr {$instance_count && $share >= $spare_share}] \
+  [format "%d unused spares in %d instances, %.3f%% (%.0f%%), margin %d spares, %d of %d spares in use" \
+    $unused_count $instance_count [expr {100 * $share}] [expr {100 * $spare_share}] [expr {$unused_count - $needed}] \
+    [expr {$spare_count - $unused_count}] $spare_count]
+
+# B0 takes its gates from these spares and adds no instance.
+set left [expr {$unused_count - $b0_gates}]
+set share_b0 [expr {$instance_count ? double($left) / $instance_count : 0}]
+item spare_share_b0 [expr {$instance_count && $share_b0 >= $spare_share}] \
+  [format "%d unused spares after B0 takes %d, %.3f%% (%.0f%%), margin %d spares" \
+    $left $b0_gates [expr {100 * $share_b0}] [expr {100 * $spare_share}] [expr {$left - $needed}]]
 
 set wanted {INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 OR4x1 AO22x1 AOI22x1 OAI22x1 XOR2x1 AO22x2 TIEHIx1 TIELOx1 SDFHx1}
 set reach_faults {}
@@ -496,7 +567,7 @@ foreach type $wanted {
   if {$worst > $spare_reach} { lappend reach_faults [format "%s %.1f um" $type $worst] }
 }
 item spare_reach [expr {![llength $reach_faults]}] \
-  [format "%d types, farthest logic %.1f um from a spare of some type (%.0f um)%s" [llength $wanted] $worst_all $spare_reach \
+  [format "%d types, farthest logic %.1f um from an unused spare of some type (%.0f um)%s" [llength $wanted] $worst_all $spare_reach \
     [expr {[llength $reach_faults] ? ", [join $reach_faults {, }]" : ""}]]
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
