@@ -26,7 +26,8 @@ endef
 
 # The check must fail on a macro turned R90, on settings that route signals up to M9, on a core
 # 10% narrower, without the combinational spares, with no OR4x1 spare near the core centre, with
-# spares taken into logic until fewer than 2% are unused, and with too few left over for B0.
+# spares taken into logic until fewer than 2% are unused, with too few left over for B0, and with
+# two west pins moved onto M6 beside the supply straps.
 check-floorplan-bad: $(CHECK_DB)
 	mkdir -p $(CHECKS_BUILD)
 	CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(CHECKS_BUILD)/turned_macro.odb \
@@ -69,7 +70,12 @@ check-floorplan-bad: $(CHECK_DB)
 	$(call floorplan_bad,spares_short_b0,$(CHECKS_BUILD)/spares_short_b0.odb,$(FLOW_BUILD)/2_floorplan.odb,,spare_share_b0 .*margin -15 spares,15 spares over 2% before B0)
 	grep "^PASS spare_share  *[0-9]* unused spares.*margin 15 spares" $(CHECKS_BUILD)/spares_short_b0.log
 
-	@echo "check-floorplan-bad: all seven bad inputs failed as expected"
+	CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(CHECKS_BUILD)/pins_on_straps.odb \
+	  $(CHECK_OPENROAD) tests/cases/pins_on_straps.tcl > $(CHECKS_BUILD)/pins_on_straps_db.log \
+	  || { tail -3 $(CHECKS_BUILD)/pins_on_straps_db.log; exit 1; }
+	grep "^pins_on_straps:" $(CHECKS_BUILD)/pins_on_straps_db.log
+	$(call floorplan_bad,pins_on_straps,$(CHECKS_BUILD)/pins_on_straps.odb,$(FLOW_BUILD)/2_floorplan.odb,,pins_off_straps .* 2 faults,two pins on or beside M6 straps)
+	@echo "check-floorplan-bad: all eight bad inputs failed as expected"
 
 # scan shift simulation of the placed netlist (Icarus, the kit's cell models)
 $(CHECKS_BUILD)/cells/.done: scripts/scan_models.tcl

@@ -119,6 +119,128 @@ foreach bterm [$block getBTerms] {
 item pins [expr {![llength $misplaced]}] \
   "west [dict get $sides west], east [dict get $sides east], misplaced [llength $misplaced][expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 4] {, }]" : ""}]"
 
+# Pins off the supply: no signal pin on or within spacing of a supply shape of its own layer
+# Supply shapes are the special wires, the metal of their vias and the supply pins. The spacing is the
+# layer's table value for the wider of the two shapes, which is 0.072 um beside an M6 strap.
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      dict lappend pin_boxes [[$box getTechLayer] getName] [list [plain [$bterm getName]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set reach_dbu 0
+foreach layer [dict keys $pin_boxes] {
+  set reach_dbu [expr {max($reach_dbu, [[$tech findLayer $layer] findV55Spacing 1000000 0])}]
+}
+
+# x ranges that hold pins, so that supply shapes far from every pin are skipped at once
+set pin_ranges {}
+foreach layer [dict keys $pin_boxes] {
+  foreach entry [dict get $pin_boxes $layer] {
+    lassign $entry name x0 y0 x1 y1
+    dict lappend pin_ranges $layer [list [expr {$x0 - $reach_dbu}] [expr {$x1 + $reach_dbu}]]
+  }
+  set merged {}
+  foreach range [lsort -integer -index 0 [dict get $pin_ranges $layer]] {
+    if {[llength $merged] && [lindex $range 0] <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $range 1])}]
+    } else {
+      lappend merged $range
+    }
+  }
+  dict set pin_ranges $layer $merged
+}
+
+set supply_shapes {}
+proc add_supply_shape {net layer x0 y0 x1 y1} {
+  if {![dict exists $::pin_ranges $layer]} return
+  foreach range [dict get $::pin_ranges $layer] {
+    if {$x1 >= [lindex $range 0] && $x0 <= [lindex $range 1]} {
+      dict lappend ::supply_shapes $layer [list $net $x0 $y0 $x1 $y1]
+      return
+    }
+  }
+}
+set via_metal {}
+set supply_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  set name [plain [$net getName]]
+  lappend supply_nets $name
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        add_supply_shape $name [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+      set via_name [$via getName]
+      if {![dict exists $via_metal $via_name]} {
+        dict set via_metal $via_name {}
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getType] ne "ROUTING"} continue
+          dict lappend via_metal $via_name [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lassign [$sbox getViaXY] x y
+      foreach metal [dict get $via_metal $via_name] {
+        lassign $metal layer x0 y0 x1 y1
+        add_supply_shape $name $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      add_supply_shape [plain [[$bterm getNet] getName]] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
+set strap_faults {}
+set pin_count 0
+set closest 1e9
+foreach layer [dict keys $pin_boxes] {
+  set tech_layer [$tech findLayer $layer]
+  foreach entry [dict get $pin_boxes $layer] {
+    incr pin_count
+    lassign $entry name px0 py0 px1 py1
+    if {![dict exists $supply_shapes $layer]} continue
+    foreach shape [dict get $supply_shapes $layer] {
+      lassign $shape net sx0 sy0 sx1 sy1
+      set dx [expr {max(0, $sx0 - $px1, $px0 - $sx1)}]
+      set dy [expr {max(0, $sy0 - $py1, $py0 - $sy1)}]
+      set gap [expr {$dx && $dy ? hypot($dx, $dy) : max($dx, $dy)}]
+      set overlap [expr {!$dx && !$dy && $sx0 < $px1 && $px0 < $sx1 && $sy0 < $py1 && $py0 < $sy1}]
+      set width [expr {max(min($px1 - $px0, $py1 - $py0), min($sx1 - $sx0, $sy1 - $sy0))}]
+      set run [expr {max(0, $dx ? min($py1, $sy1) - max($py0, $sy0) : min($px1, $sx1) - max($px0, $sx0))}]
+      set spacing [$tech_layer findV55Spacing $width $run]
+      set closest [expr {min($closest, $gap / double($dbu))}]
+      # one fault per pin and supply net, an overlap before a spacing miss
+      set key "$name $net"
+      if {$overlap} {
+        dict set strap_faults $key "$name on $layer over $net"
+      } elseif {$gap < $spacing && ![string match "* over *" [expr {[dict exists $strap_faults $key] ? [dict get $strap_faults $key] : ""}]]} {
+        dict set strap_faults $key [format "%s on %s %.3f um from %s (%.3f um)" $name $layer [expr {$gap / double($dbu)}] $net [expr {$spacing / double($dbu)}]]
+      }
+    }
+  }
+}
+set strap_faults [dict values $strap_faults]
+set shape_count [tcl::mathop::+ 0 {*}[lmap layer [dict keys $supply_shapes] {llength [dict get $supply_shapes $layer]}]]
+item pins_off_straps [expr {$pin_count && [llength $supply_nets] && ![llength $strap_faults]}] \
+  [format "%d signal pin shapes on %s, %d supply shapes near them, %d faults, closest %s%s" $pin_count \
+    [join [lsort [dict keys $pin_boxes]] /] $shape_count [llength $strap_faults] \
+    [expr {$closest < 1e9 ? [format "%.3f um" $closest] : "none"}] \
+    [expr {[llength $strap_faults] ? ": [join [lrange $strap_faults 0 4] {, }]" : ""}]]
+
 # Macros: upright, staggered rows flush with the long edges, face-to-face pairs, columns west to east
 
 set macros {}
