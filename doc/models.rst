@@ -113,6 +113,15 @@ the queue and its reservation when the lane reads it), multi-element DATA packet
 and STOP (the scheduler always runs), the bottom lane and the other columns, drain round-robin and status packets.
 The host follows no credit rule, so drops happen.
 
+Stepping B0
+-----------
+
+The keep rule of B0 changes only which ready subgraph the scheduler grants. The grant-order model already lets the
+scheduler grant any ID that credit allows, so its results cover B0 as they are. The queue and grant model fixes the
+A0 choice (the lowest ready subgraph). The B0 choice is made among the same ready subgraphs under the same credit and
+wait rules, so we expect its checks to hold for B0 too, but no B0 variant of that model has been run. The sticky drop
+flag is outside both models.
+
 Results
 -------
 

@@ -333,8 +333,10 @@ one is not caught:
      - ``col_port`` ``lane_clear`` stuck at 1 in column 2
      - Lets a grant through with one more quantum not yet injected, which only moves grants in time
 
-Coverage is 99.52 % of lines (1,036 of 1,041) and 99.01 % of branches (401 of 405), with no exclusion. What is not
-reached:
+``signoff run signoff/cgra_tile.toml --only bench,mutants,coverage -j 4`` on the checkout at the B0 commit gave
+SIGNOFF PARTIAL with all three checks passing: 11 of 11 runs, ``bench_ops_per_cycle`` 6.208, mutants 27 of 30 and
+18 of 20 (the default draw above). Coverage is 99.52 % of lines (1,037 of 1,042) and 99.02 % of branches (403 of
+407), with no exclusion. What is not reached:
 
 * ``cgra_column``, drain word from the upper half of a word (``rsp_offset``). A drain starts at an even element,
   because an open queue is drained in packets of 28 and only the final drain of a closed queue is odd.
@@ -349,7 +351,8 @@ Stepping B0
 B0 is checked by the same bench on a patched copy of the tree. Besides the RTL change, ``eco/b0.patch`` changes the
 bench and the case generator:
 
-* The bench expects the B0 sticky flag in every single status check unless ``+stepping=a0`` is given.
+* The bench compares the B0 sticky flag in every status check that sends one request (polled checks leave it out)
+  unless ``+stepping=a0`` is given.
 * A status check may be marked "either": the flag and the drop counter of that packet are not compared, and its flag
   and counter are kept. The next check, marked "complement", must then have the opposite flag and a drop counter one
   above the kept one, or equal to it when the kept flag was set. This holds when exactly one drop cycle falls near
