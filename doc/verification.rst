@@ -480,7 +480,8 @@ drop.
 ``flow/scripts/synth.tcl`` from the patched RTL passes all 13 runs with the same cycle counts as the B0 RTL and
 ``FIGURE ops_per_cycle 6.208``. The build takes about 5 minutes and the runs 30 s.
 The same rule on the A0 netlist of route_02 (``B0_SIM_RUNS="keep sticky"``) fails both B0 runs, at the same places as
-the A0 RTL.
+the A0 RTL. In a scratch copy with one context line of the bench hunk changed, ``make sim-b0-src`` stops with
+"eco/b0.patch does not apply cleanly".
 
 Open points
 -----------
