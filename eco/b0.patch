@@ -1,5 +1,5 @@
 B0 stepping: the scheduler keeps the current subgraph while it stays ready, and a sticky drop flag is read and cleared through status beat 6 bit 12.
-The bench expects the B0 flag unless +stepping=a0 is given, and the case generator builds every run with the B0 model, plus the runs keep and sticky.
+The bench expects the B0 flag unless +stepping=a0 is given and reads its cases from +cases=FOLDER, and the case generator builds every run with the B0 model, plus the run keep_sticky.
 --- a/rtl/scheduler.sv
 +++ b/rtl/scheduler.sv
 @@ -1,6 +1,7 @@
@@ -146,16 +146,21 @@ The bench expects the B0 flag unless +stepping=a0 is given, and the case generat
      busy = longint'(reply[5][63:32]);
      mode = int'(status_mem[16 * record + 14][1:0]);
      limit = reply_cycle - clear_cycle;
-@@ -796,7 +824,7 @@
+@@ -796,9 +824,11 @@
        $display("BENCH FAIL no +test=NAME given");
        $finish;
      end
 -    b0 = $test$plusargs("stepping=b0");
 +    b0 = !$test$plusargs("stepping=a0");
      verbose = $test$plusargs("verbose");
-     dir = {"tests/cases/", test_name};
+-    dir = {"tests/cases/", test_name};
++    // The sign-off bench runs from the checkout, so B0's generated cases are named by +cases=FOLDER.
++    if (!$value$plusargs("cases=%s", dir)) dir = "tests/cases";
++    dir = {dir, "/", test_name};
      $readmemh({dir, "/program.hex"}, program_mem);
-@@ -868,7 +896,7 @@
+     $readmemh({dir, "/data.hex"}, data_mem);
+     $readmemh({dir, "/status.hex"}, status_mem);
+@@ -868,7 +898,7 @@
          end
          D_IDLE: repeat (arg2) @(posedge clk_noc);
          D_WAIT_CORE: repeat (arg2) @(posedge clk_core);
@@ -214,14 +219,13 @@ The bench expects the B0 flag unless +stepping=a0 is given, and the case generat
  
      def stream(self, group, banks, elements, chunk=64, close=False):
          offset = len(self.data)
-@@ -1253,8 +1264,128 @@
+@@ -1253,8 +1264,132 @@
      run.status(check_cur=False)
  
  
-+def run_keep():
++def keep_part(run):
 +    """Keep rule of B0. PE(0,0) serves three subgraphs from three banks of column 0 into one result bank, so the
 +    result stream shows the order of their quanta. An open bank holding 64 q + 64 elements gives q quanta."""
-+    run = Run("keep", 12)
 +    rng = run.rng
 +    run.all_banks_idle()
 +    run.banks({0: (PORT_HOST, PORT_TOP, 0, 0), 2: (PORT_HOST, PORT_TOP, 0, 0), 3: (PORT_HOST, PORT_TOP, 0, 0),
@@ -267,14 +271,11 @@ The bench expects the B0 flag unless +stepping=a0 is given, and the case generat
 +    run.close([1])
 +    run.wait_all()
 +    run.status()
-+    run.end()
-+    return run
 +
 +
-+def run_sticky():
++def sticky_part(run):
 +    """Sticky drop flag of B0: set by a drop, read and cleared by the status request, kept by CLEAR and by a NoC
 +    reset, cleared by a core reset, and a drop swept across the cycle in which the flag is read."""
-+    run = Run("sticky", 13)
 +    rng = run.rng
 +
 +    def values(n):
@@ -334,13 +335,21 @@ The bench expects the B0 flag unless +stepping=a0 is given, and the case generat
 +        run.data_packet([4 if gap % 2 else 6], values(1))
 +        run.status_wait(record)
 +        run.status(poll=False, sticky_rule=STICKY_COMPLEMENT)
++
++
++def run_keep_sticky():
++    """Both B0 cases in one run, because the bench may have twelve runs and A0 has eleven. The sticky part starts
++    from whatever the keep part leaves in the tile."""
++    run = Run("keep_sticky", 12)
++    keep_part(run)
++    sticky_part(run)
 +    run.end()
 +    return run
 +
 +
  RUNS = [run_workload, run_config, run_stream, run_scheduler, run_switch, run_multiply, run_bank_full, run_odd_count,
 -        run_core_reset, run_noc_reset, run_backpressure]
-+        run_core_reset, run_noc_reset, run_backpressure, run_keep, run_sticky]
++        run_core_reset, run_noc_reset, run_backpressure, run_keep_sticky]
  
  
  def fir_subgraph(taps, fir_in, out_k):

@@ -1,9 +1,9 @@
-# Stepping B0 in simulation: a patched copy of the RTL, bench, model and cases, run on the B0 RTL and netlist
+# Stepping B0 in simulation: the patched copy of mk/b0.mk, run on the B0 RTL and netlist
 
-B0_SIM_DIR     ?= $(or $(BUILD),build)/b0/sim
-B0_SIM_SRC     := $(B0_SIM_DIR)/src
-B0_SIM_RUNS    ?= $(SIM_RUNS) keep sticky
-B0_SIM_NETLIST ?= $(or $(BUILD),build)/b0/1_synth.v
+B0_SIM_DIR     ?= $(B0_BUILD)/sim
+B0_SIM_SRC     := $(B0_SRC)
+B0_SIM_RUNS    ?= $(SIM_RUNS) keep_sticky
+B0_SIM_NETLIST ?= $(B0_BUILD)/1_synth.v
 B0_SIM_CELLS   := $(B0_SIM_DIR)/cells.v
 B0_SIM_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 B0_SIM_GATES   := $(B0_SIM_DIR)/netlist
@@ -11,22 +11,8 @@ B0_SIM_RAM     := $(B0_SIM_DIR)/rtl/fakeram7_256x32.v
 
 .PHONY: sim-b0 sim-b0-src sim-b0-netlist
 
-sim-b0-src: $(B0_SIM_SRC)/.done
-
-# The patch must apply without fuzz. The patched generator writes every case again with the B0 model, and the
-# runs whose cases it changes are listed.
-$(B0_SIM_SRC)/.done: eco/b0.patch $(wildcard rtl/*.sv tb/*.sv model/*.py)
-	rm -rf $(B0_SIM_SRC) && mkdir -p $(B0_SIM_SRC)
-	cp -r rtl tb model tests $(B0_SIM_SRC)/
-	cd $(B0_SIM_SRC) && patch -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/eco/b0.patch > patch.log 2>&1 \
-	  || { cat $(B0_SIM_SRC)/patch.log; echo "eco/b0.patch does not apply cleanly"; exit 1; }
-	cd $(B0_SIM_SRC) && $(PYTHON) model/gen_cases.py > cases.log
-	@changed=; for run in $(SIM_RUNS); do \
-	  for file in program status expect; do \
-	    cmp -s tests/cases/$$run/$$file.hex $(B0_SIM_SRC)/tests/cases/$$run/$$file.hex || { changed="$$changed $$run"; break; }; \
-	  done; \
-	done; echo "A0 runs whose cases B0 changes:$${changed:- none}"
-	touch $@
+# the patched copy and its cases, from mk/b0.mk
+sim-b0-src: b0-src
 
 # every run on the B0 RTL, with the A0 rules of mk/sim.mk applied to the patched copy
 sim-b0: $(B0_SIM_SRC)/.done
