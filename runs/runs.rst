@@ -140,3 +140,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 2,574 router violations, 35 deck errors
      - 91,968 placed cells
      - 13,109 (cells, sign-off)
+   * - :doc:`cts_05`
+     - 8574448 (place_05 database), ``flow/cgra_tile/clock_trunk.tcl``
+     - clock trunks with column trees, leaf balancing and repair; not routed
+     - +32.4
+     - 0
+     - +16.9
+     - +0.7 clk_core, +1.8 clk_noc at FF
+     - not routed
+     - not routed
+     - 97,178 instances after repair
+     - 
