@@ -151,3 +151,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - not routed
      - 97,178 instances after repair
      - 
+   * - :doc:`cts_06`
+     - 8574448 (placed database of the flow of 5fa6606), ``flow/cgra_tile/clock_split.tcl`` on adf514b
+     - clock tree with leaf copies, leaf balancing and repair, not routed
+     - +17.6
+     - 0
+     - +12.7
+     - -3.8 clk_core (58 endpoints), -2.4 clk_noc (8 endpoints) at FF
+     - not routed
+     - not routed
+     - 96,910 instances after repair
+     - 
