@@ -5,7 +5,7 @@ patience = 3
 
 # B0's build folder (the patched RTL, its synthesis and the ECO) and A0's flow build, on which the ECO runs.
 # Another build is judged with -D b0=DIR -D a0=DIR -D design=DIR/design_b0.json, where make b0-design
-# writes that copy of design_b0.json with the sources of DIR.
+# writes that copy of design_b0.json with the sources and generated cases of DIR.
 [vars]
 b0 = "build/b0"
 a0 = "build/flow"

@@ -14,6 +14,30 @@ set ::clock_tree_built 1
 
 load_back_stage $::env(B0_A0_DB)
 set block [ord::get_db_block]
+
+# router markers that the last detailed route stored in a database, or -1 when it stored none
+proc router_violations {block} {
+  foreach category [$block getMarkerCategories] {
+    if {[$category getName] eq "DRC"} {
+      return [$category getMarkerCount]
+    }
+  }
+  return -1
+}
+
+# The ECO's route takes up only the touched nets when A0 is routed clean. On a database that still holds
+# router violations it would work on the whole block for hours, so it stops here unless DRT_END_ITERATION
+# bounds the route or B0_DETAIL_ROUTE=0 skips it.
+set detail_route [expr {!([info exists ::env(B0_DETAIL_ROUTE)] && $::env(B0_DETAIL_ROUTE) eq "0")}]
+set a0_violations [router_violations $block]
+if {$a0_violations < 0} {
+  puts "b0_eco: A0's database holds no router markers, so it is taken as routed clean"
+} else {
+  puts "b0_eco: A0's database holds $a0_violations router violations"
+}
+if {$detail_route && $a0_violations > 0 && ![info exists ::env(DRT_END_ITERATION)]} {
+  error "b0_eco: A0 holds $a0_violations router violations, and a detailed route would rework the whole block"
+}
 set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -146,12 +170,65 @@ dict for {name net} $touched {
   }
   incr rerouted
 }
+
+# The router can stop with DRT-1231 on a pin without an access point, on a net that was not touched.
+# The make rule then starts again with the router's messages in B0_ACCESS, and the nets they name
+# lose their wires too, to be routed again along their A0 guides.
+proc named_net {token} {
+  set token [string trim [string map {\\ ""} $token] "()'\",.;:"]
+  if {[dict exists $::nets $token]} {
+    return [dict get $::nets $token]
+  }
+  regsub {^PIN/} $token "" port
+  set bterm [$::block findBTerm $port]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
+  }
+  set slash [string last / $token]
+  if {$slash > 0} {
+    set inst [string range $token 0 [expr {$slash - 1}]]
+    if {[dict exists $::insts $inst]} {
+      set iterm [[dict get $::insts $inst] findITerm [string range $token [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+set access_nets [dict create]
+if {[info exists ::env(B0_ACCESS)] && [file exists $::env(B0_ACCESS)]} {
+  foreach line [split [read [set handle [open $::env(B0_ACCESS)]]][close $handle] "\n"] {
+    if {![regexp {DRT-1231\]?(.*)$} $line -> text]} continue
+    set found 0
+    foreach token [split $text] {
+      set net [named_net $token]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      incr found
+      if {![dict exists $touched [$net getName]]} {
+        dict set access_nets [$net getName] $net
+      }
+    }
+    if {!$found} {
+      error "b0_eco: no signal net named in '$line'"
+    }
+  }
+}
+dict for {name net} $access_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 global_route -end_incremental -congestion_report_file $reports/b0_congestion.rpt
 
 set handle [open $reports/b0_eco.rpt w]
 puts $handle "spares used: [llength $used] ([llength $used] of at most 30), of which $spare_flops flops"
 puts $handle "registers rewired: [join [lmap record $rewired {lindex $record 0}] {, }]"
 puts $handle "new nets: $new_nets, nets rerouted: $rerouted"
+puts $handle "nets rerouted for pin access (DRT-1231): [expr {[dict size $access_nets] ? [join [dict keys $access_nets] {, }] : {none}}]"
+puts $handle "A0 router violations: [expr {$a0_violations < 0 ? {no markers} : $a0_violations}]"
 puts $handle "gates left without a load: [expr {[llength $dead] ? [join $dead {, }] : {none}}]"
 puts $handle "spares: [join $used {, }]"
 close $handle
@@ -161,11 +238,15 @@ puts [read [set handle [open $reports/b0_eco.rpt]]][close $handle]
 # holds router violations. B0_DETAIL_ROUTE=0 leaves the touched nets with their global route only, for
 # the checks that need no wires; such a database is never a B0 to sign off.
 set drt_end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : $drt_end_iteration}]
-if {[info exists ::env(B0_DETAIL_ROUTE)] && $::env(B0_DETAIL_ROUTE) eq "0"} {
+set handle [open $reports/b0_eco.rpt a]
+if {!$detail_route} {
   puts "WARNING: detailed route skipped, $rerouted nets have no wires"
+  puts $handle "B0 router violations: not routed (B0_DETAIL_ROUTE=0)"
 } else {
   detailed_route -output_drc $reports/b0_route_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+  puts $handle "B0 router violations: [router_violations $block]"
 }
+close $handle
 check_placement -verbose
 global_connect
 
