@@ -707,8 +707,10 @@ Pins
      - none, because these edges abut the neighbouring tiles
      - 0
 
-Pins are on M4 (pitch 48 nm) and M6 (pitch 64 nm). The 82.08 um edge has about 1,710 M4 tracks, and pin density is
-not a constraint.
+Signal pins are on M4 (pitch 48 nm). The 82.08 um edge has about 1,710 M4 tracks, and pin density is not a
+constraint. M6 was planned as a second pin layer, but the M6 supply straps run every 5.4 um to both short edges, and
+in route_02 three pins placed on M6 shorted to them. M4 has no straps outside the macros, so every signal pin now
+goes there, and check-floorplan fails a pin that lies on or beside a supply shape of its own layer.
 
 
 Timing budgets
