@@ -41,17 +41,22 @@ help:
 	@echo "make sim         every testbench run on the RTL"
 	@echo "make model       the Murphi protocol models (outside CI)"
 	@echo "make place       synthesis, floorplan, power grid and placement"
-	@echo "make signoff     every level from a clean checkout to GDS, then the full sign-off"
+	@echo "make signoff     A0 from a clean checkout to GDS, ECO and views, its sign-off and own checks, then B0 (make b0)"
 
 # The whole build from a clean checkout to GDS and views, the full sign-off in
 # both modes, and our own scripts for the targets that signoff does not measure.
+# A failing sign-off or check does not stop the ones after it, and the target fails if any of them failed.
 signoff:
 	$(MAKE) place
 	$(MAKE) eco
 	$(MAKE) finish views FINISH_INPUT=5_eco
-	signoff run $(SIGNOFF_CFG) -j $(FLOW_THREADS)
-	$(MAKE) check-floorplan check-vt reset-x reset-x-placed scan-sim check-clock CHECK_DB=$(FLOW_BUILD)/6_final.odb \
-	  CHECK_VT_DB=$(FLOW_BUILD)/6_final.odb CHECK_CLOCK_DB=$(FLOW_BUILD)/6_final.odb CHECK_CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef
+	status=0; \
+	signoff run $(SIGNOFF_CFG) -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) -k check-floorplan check-vt reset-x reset-x-placed scan-sim check-clock CHECK_DB=$(FLOW_BUILD)/6_final.odb \
+	  CHECK_VT_DB=$(FLOW_BUILD)/6_final.odb CHECK_CLOCK_DB=$(FLOW_BUILD)/6_final.odb \
+	  CHECK_CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef || status=1; \
+	$(MAKE) b0 || status=1; \
+	exit $$status
 
 # sign-off of the sources alone
 signoff-bench:
