@@ -359,7 +359,8 @@ bench and the case generator:
   the read of the flag.
 * A status request can be sent without waiting, and its packet compared later, so that traffic can follow the
   request.
-* The generator builds every run with the B0 model (``Tile("b0")``) and adds two runs, ``keep`` and ``sticky``.
+* The generator builds every run with the B0 model (``Tile("b0")``) and adds one run, ``keep_sticky``, in two
+  parts. The locked limits allow twelve bench runs, so the two B0 parts share one run and every A0 run stays.
 
 .. list-table::
    :header-rows: 1
@@ -367,14 +368,14 @@ bench and the case generator:
 
    * - run
      - what it checks
-   * - keep
+   * - keep_sticky, first part
      - PE(0,0) serves subgraphs 0, 1 and 2 from banks 0, 2 and 3 into bank 1, so the order of their quanta shows in
        one result stream. First, with subgraph 1 current, all three are ready at START: subgraph 1 keeps the array
        for its three quanta while the lower-numbered subgraph 0 is ready, then stops being ready at a boundary, and
        the lowest ready subgraph (0, not 2) follows. Second, with subgraph 2 current and ready for one quantum, it
        becomes not ready as that quantum is granted, subgraph 0 takes over and keeps the array for its three
        quanta although subgraph 2 gets new data meanwhile. Status checks compare the current ID
-   * - sticky
+   * - keep_sticky, second part
      - a DATA word dropped at a full bank sets the flag and the status packet that reports it clears it, a word
        dropped at a closed bank, a word that only one bank of its mask drops, CLEAR with the flag set, a NoC reset
        alone (flag kept) and a core reset alone (flag cleared), each with a packet in the first cycle after the
@@ -383,14 +384,14 @@ bench and the case generator:
 
 ``make sim-b0`` (``mk/b0_sim.mk``) copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to ``$(BUILD)/b0/sim/src``,
 applies the patch with ``patch -p1 --fuzz=0`` and stops if it does not apply, writes every case again with the
-patched generator, names the A0 runs whose case files B0 changes, and runs the 11 A0 runs and the two B0 runs with
+patched generator, names the A0 runs whose case files B0 changes, and runs the 11 A0 runs and the B0 run with
 the rules of ``mk/sim.mk``. The B0 model changes only ``config``, whose sweeps grant several ready subgraphs from one
 STOP, so its cases hold the B0 grant order. ``make sim-b0-netlist`` builds the same bench on the B0 netlist
-``$(BUILD)/b0/1_synth.v`` and runs the same 13 runs from a random start of every flop and memory. Its cell models are
+``$(BUILD)/b0/1_synth.v`` and runs the same 12 runs from a random start of every flop and memory. Its cell models are
 the kit's combinational models without their UDP tables and timing blocks, renamed to LVT, and
 ``tb/asap7_seq_models.v`` for the flops and the clock gate, because Verilator cannot read the kit's UDP tables.
 
-``make sim-b0 BUILD=<scratch folder>`` on the frozen RTL and the patch of this revision passes all 13 runs. The
+``make sim-b0 BUILD=<scratch folder>`` on the frozen RTL and the patch of this revision passes all 12 runs (43 s). The
 cycle counts differ from A0 where several subgraphs are ready at one decision.
 
 .. list-table::
@@ -457,19 +458,14 @@ cycle counts differ from A0 where several subgraphs are ready at one decision.
      - 16,322
      - 16,322
      -
-   * - keep
+   * - keep_sticky
      - pass
-     - 2,729
-     -
-     -
-   * - sticky
-     - pass
-     - 7,672
+     - 9,956
      -
      -
 
-The B0 runs fail on the A0 RTL where A0 differs. With the patched bench and cases built against the A0 RTL in a
-scratch copy, ``keep`` fails at element 64 of bank 1 (A0 grants subgraph 0 first), ``sticky`` at its second status
+The B0 checks fail on the A0 RTL where A0 differs. These probes ran while the two parts were still two runs, ``keep``
+and ``sticky``. With the patched bench and cases built against the A0 RTL in a scratch copy, ``keep`` fails at element 64 of bank 1 (A0 grants subgraph 0 first), ``sticky`` at its second status
 check (flag 0 after a drop) and ``config`` at element 150 of bank 1 (A0 grant order). A probe of ``out_engine``,
 compiled only into a scratch copy, showed that 2 of the 24 drops of the sweep are counted in the very cycle in which
 beat 6 reads the flag, so the same-cycle rule is exercised. With the flag's update changed in a scratch copy so that
@@ -477,7 +473,7 @@ the read clears a drop of the same cycle, ``sticky`` fails at status check 25, t
 drop.
 
 ``make sim-b0-netlist B0_SIM_NETLIST=<netlist>`` on a B0 netlist synthesized in a scratch folder with
-``flow/scripts/synth.tcl`` from the patched RTL passes all 13 runs with the same cycle counts as the B0 RTL and
+``flow/scripts/synth.tcl`` from the patched RTL passed all runs of that revision (the two B0 parts then as two runs) with the same cycle counts as the B0 RTL and
 ``FIGURE ops_per_cycle 6.208``. The build takes about 5 minutes and the runs 30 s.
 The same rule on the A0 netlist of route_02 (``B0_SIM_RUNS="keep sticky"``) fails both B0 runs, at the same places as
 the A0 RTL. In a scratch copy with one context line of the bench hunk changed, ``make sim-b0-src`` stops with
