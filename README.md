@@ -9,8 +9,11 @@ database with two small scheduler and status changes made from placed spare cell
 
 ![routed tile](runs/route_02.png)
 
-**Status: not signed off.** The first full pass has reached a routed GDS and a full `signoff run` (run route_02);
-its misses are listed in `signoff/pending` and under "Open items".
+**Status: not signed off, no release.** Stepping A0 reached a routed GDS and a full `signoff run` once (run
+route_02, detailed route stopped after two passes); its misses are in `signoff/pending` and under "Open items".
+route_03 is the first build of every stage by `make signoff` from a clean checkout, with the router fixes that
+route_02's markers called for; its record in runs/ gives how far it has come. B0 is built by `make b0` on A0's
+final database and has so far run only on a development copy of route_02's database.
 
 ## RTL freeze
 
@@ -23,13 +26,14 @@ reason from a report, a review or a failing test, named in its commit.
 
 This is what CI runs (`.ci/run`, which first installs the packages it uses). It runs `signoff` on the lock, the
 design description, the testbench, the mutants and coverage, then the flow through global placement with its own checks,
-`signoff --early` on the placed database, and our floorplan and scan check on a good database and on five bad inputs.
+`signoff --early` on the placed database, and our floorplan and scan check on a good database and on eight bad inputs.
 
 Other targets: `make sim` (every testbench run), `make model` (the Murphi models, outside CI, needs the apt package
 rumur), `make place` (synthesis to detailed placement), `make scan-sim` (a shift through all nine scan chains),
-`make check-clock` (skew, insertion and stream registers of a database with its tree), and `make signoff` (every stage
-from a clean checkout to GDS, the ECO stage and the views, then the full `signoff run` and our own checks; it takes
-hours and runs outside CI).
+`make check-clock` (skew, insertion and stream registers of a database with its tree), `make sim-b0` (every A0 run
+that B0 keeps and the B0 run on the patched RTL), `make b0` (the B0 ECO on A0's final database, its checks, views and
+sign-off), and `make signoff` (every A0 stage from a clean checkout to GDS, the ECO stage and the views, the full
+`signoff run` and our own checks, then `make b0`; it takes hours and runs outside CI).
 
 ## Targets and results
 
@@ -49,13 +53,14 @@ checks ran on its final database. Bench figures come from the same sign-off run.
 | clk_noc stream registers within 30 ps of their mean (plan) | 24.2 ps at SS, 32.4 ps at FF | route_02, check-clock | missed at FF |
 | static IR drop 3% per rail | 2.01% (12.7 mV), feed points at a 40 um bump pitch | route_02, sign-off ir | met |
 | SLVT at most 35% of cells | 0.0% (24 of 91,968 cells) | route_02, check-vt | met |
-| spare cells 2% of instances, each type within 30 um of logic | 2.19%, farthest logic 24.7 um | route_02, check-floorplan | met |
+| spare cells 2% of instances, each type within 30 um of logic | 2.185% unused spares (2.155% after B0's 30 gates), farthest logic 24.7 um | route_02, check-floorplan of c2f5611 | met |
 | about 50,000 placed cells | 75,586 synthesized, 91,968 placed | route_02, sign-off | over the plan's estimate, within the ceiling of 100,000 |
 | sustained workload at least 6.0 ops/cycle | 6.208 | route_02, sign-off bench and goals | met |
 | routing, DRC, LVS | 2,574 router violations, 35 deck errors, 114 shorted net groups | route_02, sign-off | missed; detailed route stopped after two passes |
 | slew | 112 pins over 320 ps at SS; 45 clock pins over 60 ps at TT | route_02, sign-off | missed |
-| B0 change in at most 30 gates | 20 cells on a quick netlist of A0 | eco/b0.patch | met as estimated; B0 not built |
-| mutants (26 of 30, 14 of 20 in control logic) | 26 of 30, 18 of 20 | route_02, sign-off | met |
+| B0 change in at most 30 gates, from placed spares | 23 spares, no cell added, moved or removed; base layers equal to A0's (KLayout XOR) | make b0 on a development copy of route_02's database, router skipped | met on the copy; not built on a clean A0 |
+| B0 sustained workload at least 6.0 ops/cycle | 6.208, and every A0 run that B0 keeps | make sim-b0; B0 sign-off bench on 6ee15bb | met |
+| mutants (26 of 30, 14 of 20 in control logic) | 27 of 30, 18 of 20 (default draw); 27 of 30, 19 of 20 (seed 2) | signoff --only mutants on fef2d9c | met |
 | coverage 90% of lines and branches | 99.52% of lines, 99.02% of branches | route_02, sign-off | met |
 | no control output unknown after reset | pass on the synthesized and on the final netlist | reset-x, reset-x-placed on route_02 | met |
 | scan shift through every chain | pass, 9 chains of the final netlist | scan-sim on route_02 | met |
@@ -84,20 +89,25 @@ place. `make model` needs rumur.
 
 ## Open items
 
-- route_02 is not clean. Its detailed route was stopped after two passes to reach GDS and sign-off within the
-  session, and it leaves 2,574 router violations, 35 DRC errors and 114 LVS shorts. Three shorts are s_axis pins on
-  M6 against M6 supply straps at the west edge, which the pin placement must avoid.
-- Hold misses by up to 9.6 ps at FF and 112 pins break the slew limit at SS. The scripted ECO stage (`make eco`)
-  is written and was not run on route_02.
-- 45 clock pins break the 60 ps slew limit at TT, the worst at the noc_rx synchronizers; not yet diagnosed.
-- The clock plan is missed: 61.5 ps of skew and 533.9 ps of insertion on clk_core at SS, and the clk_noc stream
-  registers lie 32.4 ps from their mean at FF. Leaf balancing (cts_04) halved the skew. The plan's trunk with
-  column trees was not built.
-- route_02's detailed route, final database and views were started by hand from the make rules' commands (see its
-  record); `make signoff` from a clean checkout has not been run.
-- The tile is larger than planned: 75,586 synthesized cells and 14,500 flops against about 47,000 and 9,000.
-- B0 is written as an RTL patch with a gate count of 20; the ECO on a routed A0 database has not been built, and the
-  proof of the patched out_engine netlist against the B0 RTL is open.
+- Detailed route. route_02's router was stopped after two passes and left 2,574 violations, 35 DRC errors and 114
+  LVS shorts. Its markers pointed at AO221x1 and AO32x1 (now barred), at the via stacks under the M5 straps and at
+  three s_axis pins on M6 straps (pins now on M4 only). route_03 tests these fixes; its first router pass took
+  69 minutes on 8 threads, as long as route_02's, so a full route may outlast a session, and the router cannot
+  resume from a saved pass.
+- Hold (-9.6 ps at FF on route_02) and slew (112 pins over 320 ps at SS) wait for the ECO stage on a clean route.
+  Slew at global route was not underestimated by the wire model (extraction gave 0.81 times the estimated
+  capacitance) but by repair order, and slew is now repaired again after hold repair.
+- Clock pins over 60 ps of slew at TT (45 on route_02): the clk_noc leaf buffers of the stock tree sit mid-strip,
+  100 to 135 um from their registers. Leaf copies (cts_06, `flow/cgra_tile/clock_split.tcl`) cleared every clk_noc
+  pin at the tree; the step is not in the flow yet.
+- Clock plan. The plan's trunk with a tap per column (cts_05, `flow/cgra_tile/clock_trunk.tcl`) gave 28.0 ps of
+  skew and 422.4 ps of insertion at the tree, against 31.2 and 545.0 for the stock tree with leaf balancing that the
+  flow still uses. Insertion misses 350 ps in both, and the extracted skew of route_02 was 61.5 ps.
+- `make signoff` from a clean checkout has not yet finished (route_03).
+- B0's metal-only ECO has run only on a development copy of route_02's database with the router skipped, since that
+  database still holds router violations. Its route, sign-off and views on a clean A0 database are open.
+- The tile is larger than planned: 75,042 synthesized cells and 14,472 flops against the plan's 50,500 cells
+  (doc/specification.rst gives the table by unit).
+- Four control-logic mutants survive on the default draw; doc/verification.rst lists why each one is not caught.
 - A queue that a PE reads and that closes while empty delivers no `last`; the end shows only in status
   (closed = 1, count = 0). The interface document states it.
-- The bench does not compare the order of drain packets across banks or the status packet's place among them.
