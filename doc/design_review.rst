@@ -265,3 +265,99 @@ Implementation
      - placement runs (worst ``clk_core`` slack at SS)
      - place_04 showed the four column registers merged by synthesis (-56.0 ps); with each column loading only its
        own commands, place_05 has +67.3 ps on this path
+
+
+Review of the first routed pass
+===============================
+
+route_02 was the first run to reach a routed GDS and a full sign-off. Its records were worked through for the
+causes of its misses, and each was traced in the database or the reports before a change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 22 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 1
+     - The detailed route does not finish inside a session. route_01's first pass took 74 minutes on 8 threads,
+       route_02 peaked at 35.3 GB, and route_02's second pass left 3,240 markers, mostly end-of-line keep-out on M2
+       and spacing on M3, while global route used 22% of its resources.
+     - high
+     - The markers were placed against the cells under them and the strap columns (``scripts/drc_markers.tcl``).
+       AO221x1 and AO32x1, 1.4% of the cell area, sat under 77% of the M2 keep-out markers and are barred. 320 of
+       380 M3 spacing markers lie in the via-stack columns under the M5 straps. The grid has the platform's own
+       5.4 um pitch, not twice its density, and was kept for now. Fillers, decaps and hold buffers were not
+       over-represented at the markers and were kept.
+     - route_03 (router passes and markers)
+     - first pass unchanged (23,245 markers in 69 minutes on 8 threads); later passes under way
+   * - 2
+     - Hold after routing: -9.6 ps at FF, -8.4 ps at TT, -3.6 ps at SS, on QN-to-SI scan paths. Hold repair at
+       global route stopped at its 1% buffer cap with 3,313 endpoints still inside the 10 ps margin, and extraction
+       moved 89 of them below zero (clock skew on the worst path 35.9 to 44.4 ps).
+     - high
+     - The ECO stage repairs hold on the extracted parasitics with the tree stage's 5% buffer cap.
+     - ``make eco``, ``signoff`` slack
+     - not run yet on a clean route
+   * - 3
+     - 112 pins over 320 ps of slew at SS after extraction that repair at global route did not see.
+     - medium
+     - The wire model was not optimistic: over all nets, extraction gave 0.81 times the estimated capacitance. 40 of
+       the pins were already over the limit on the saved global-route database, made by the setup and hold repair
+       that followed the slew repair, and the rest sat 2 to 36% above the average capacitance of their layers.
+       Repair at global route now aims 20% under the limit and runs again after hold repair, and the ECO stage
+       repairs slew on the extracted parasitics.
+     - ``signoff`` electrical
+     - not run yet on a clean route
+   * - 4
+     - 45 clock pins over 60 ps of slew at TT, the worst 113.2 ps at ``u_noc_rx.u_sync_read``. Six clk_noc leaf
+       buffers of the tree sit mid-strip while their registers lie 100 to 135 um away at the two ends.
+     - medium
+     - Leaf copies for registers farther than 40 um from their leaf (``flow/cgra_tile/clock_split.tcl``). At the
+       tree, register clock pins over 60 ps went from 53 to 20 and every clk_noc pin cleared, with skew unchanged.
+       Two side effects (a leaf left with only its dummy load, slower inputs to the copies) must be settled before
+       the step enters the flow.
+     - cts_06, ``signoff`` clocks
+     - not in the flow yet
+   * - 5
+     - The clock plan is not built. The stock tree with leaf balancing had 61.5 ps of skew and 533.9 ps of
+       insertion on clk_core once extracted.
+     - medium
+     - A trunk from the clock pin with a tap per column, trees under the taps and every gate, and leaf balancing
+       (``flow/cgra_tile/clock_trunk.tcl``).
+     - cts_05, check-clock
+     - 28.0 ps of skew and 422.4 ps of insertion at the tree (31.2 and 545.0 for the flow's tree); insertion still
+       misses 350 ps, and the trunk is not in the flow yet
+   * - 6
+     - No figure came from ``make signoff`` on a clean checkout, and route_02's later stages were started by hand.
+     - high
+     - route_03 is a clean clone with an empty build folder, run by ``make signoff``.
+     - route_03
+     - under way
+   * - 7
+     - The specification's size table still showed place_03 with its flops not recorded.
+     - low
+     - A table of cells and flops by unit of the frozen RTL against the plan's estimates, from a synthesis that keeps
+       the unit boundaries, with the flat total.
+     - doc/specification.rst
+     - 75,026 cells and 14,472 flops flat (5b5ae6d)
+   * - 8
+     - The bench did not check the order of drain packets across banks nor a status packet's place among them, and
+       control-logic mutants on a second draw were at the bar (14 of 20).
+     - medium
+     - The interface gives the order that ``out_engine`` keeps, and ``backpressure`` checks it in two windows. New
+       tests in existing runs for the survivors of the second draw.
+     - ``backpressure``; ``signoff`` mutants
+     - 27 of 30 and 18 of 20 (default draw), 27 of 30 and 19 of 20 (seed 2)
+   * - 9
+     - The spare share counted every spare by name, so repair buffers and the spares that B0 uses could erode the 2%
+       unseen.
+     - medium
+     - check-floorplan counts only unused spares and also holds 2% after B0 takes 30 gates. A bad input with spares
+       wired into logic passes the old count and fails the new one.
+     - check-floorplan, check-floorplan-bad
+     - 2.185% on route_02's final database, 2.155% after 30 gates
