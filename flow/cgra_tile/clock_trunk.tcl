@@ -7,6 +7,7 @@ source flow/cgra_tile/setup_trunk.tcl
 source flow/cgra_tile/back_stage.tcl
 source flow/cgra_tile/clock_report.tcl
 source flow/cgra_tile/clock_balance.tcl
+source flow/cgra_tile/clock_split.tcl
 
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
@@ -183,6 +184,26 @@ if {[info exists ::env(TREE_REUSE)] && $::env(TREE_REUSE)} {
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets -apply_ndr $clock_ndr
 
+  # taps out
+  # The builder hangs two root buffers on every listed net, one for the registers and one for the clock
+  # gates, and moves the tap beside them, so the tap cost a stage on every path (cts_05). The tap only
+  # marks the roots, and the node now drives both root buffers directly.
+  foreach net $tap_nets {
+    set tap [[$net getFirstOutput] getInst]
+    set node [[$tap findITerm A] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach load $loads {
+      if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+        error "clock trunk: [[$load getInst] getName] on [$net getName] is no buffer of the tree"
+      }
+      $load disconnect
+      $load connect $node
+    }
+    puts "clock trunk: [$tap getName] removed, [llength $loads] root buffers driven from [$node getName]"
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $net
+  }
+
   # SRAM clock pins back on the tree
   # Each macro gets its own buffer, a copy of the leaf buffer that clocks most of its bank controller's
   # ungated registers, driven from that leaf buffer's input net.
@@ -236,6 +257,9 @@ if {[info exists ::env(TREE_REUSE)] && $::env(TREE_REUSE)} {
     $buffer setPlacementStatus PLACED
     puts "clock trunk: [$inst getName] clocked by [$buffer getName] from [$parent_net getName]"
   }
+
+  # copies of leaves with far registers
+  split_far_leaves $clock_cluster_diameter $clock_buffers
   global_connect
   detailed_placement
 
