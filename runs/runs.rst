@@ -162,3 +162,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - not routed
      - 96,910 instances after repair
      - 
+   * - :doc:`cts_07`
+     - 8574448 (placed database of the flow of 5fa6606), ``flow/cgra_tile/clock_trunk.tcl`` with ``clock_split.tcl`` on 4449d52
+     - clock trunks with leaf copies, leaf balancing and repair (two trees), global route and repair on the second
+     - +12.8 (global route)
+     - 0
+     - +0.6
+     - -11.0 clk_core (4 endpoints), +2.1 clk_noc at FF, global route
+     - 0
+     - not routed
+     - 99,417 instances after global route
+     - 
