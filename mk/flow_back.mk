@@ -3,11 +3,13 @@
 
 FLOW_BACK_LIB := flow/cgra_tile/setup_back.tcl flow/cgra_tile/back_stage.tcl flow/cgra_tile/clock_report.tcl flow/cgra_tile/clock_balance.tcl
 FLOW_VIEWS    := $(FLOW_BUILD)/views
+# Both clocks get a trunk with taps and trees under them (cts_05, cts_07), in place of the stock tree.
+FLOW_CLOCK    := flow/cgra_tile/clock_trunk.tcl flow/cgra_tile/setup_trunk.tcl flow/cgra_tile/clock_split.tcl
 
 # The finish stage takes the routed database, or the ECO's with FINISH_INPUT=5_eco.
 FINISH_INPUT ?= 5_route
 
-$(call flow_stamp,cts,$(FLOW_STAMPS)/place flow/cgra_tile/add_slvt.tcl flow/cgra_tile/clock.tcl $(FLOW_BACK_LIB) $(FLOW_LIB) $(FLOW_SDC),$(FLOW_THREADS))
+$(call flow_stamp,cts,$(FLOW_STAMPS)/place flow/cgra_tile/add_slvt.tcl $(FLOW_CLOCK) $(FLOW_BACK_LIB) $(FLOW_LIB) $(FLOW_SDC),$(FLOW_THREADS))
 $(call flow_stamp,route_global,$(FLOW_STAMPS)/cts flow/cgra_tile/route.tcl)
 $(call flow_stamp,route,$(FLOW_STAMPS)/route_global)
 $(call flow_stamp,eco,$(FLOW_STAMPS)/route flow/cgra_tile/eco.tcl)
@@ -27,7 +29,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_STAMPS)/cts | $(FLOW_BUILD)/3_place.odb
 	SLVT_INPUT=$(FLOW_BUILD)/3_place.odb SLVT_OUTPUT=$(FLOW_BUILD)/4_0_slvt.odb \
 	  $(OPENROAD) flow/cgra_tile/add_slvt.tcl > $(FLOW_LOGS)/4_0_slvt.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/4_0_slvt.log; exit 1; }
-	CTS_INPUT=$(FLOW_BUILD)/4_0_slvt.odb $(OPENROAD) flow/cgra_tile/clock.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 \
+	CTS_INPUT=$(FLOW_BUILD)/4_0_slvt.odb $(OPENROAD) flow/cgra_tile/clock_trunk.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/4_cts.log; exit 1; }
 	cat $(FLOW_BUILD)/reports/4_cts_slack.rpt $(FLOW_BUILD)/reports/4_cts_run.rpt
 

@@ -8,12 +8,12 @@ set synth_vt L
 set synth_flop DFFHQNx1_ASAP7_75t_L
 # Only DFFHQNx1 (scan twin SDFHx1) and the set/reset flop of the reset
 # synchronizers may be inferred. The tiny xp cells stay out to ease routing.
-# AO221x1 and AO32x1 stay out because the router cannot reach their pins
-# cleanly: in route_02 they were 1.2% of the cell area and sat under 77% of
-# the M2 end-of-line and 80% of the M2 short markers left after two passes.
-# Their x2 versions have the same function.
+# AO221 and AO32x1 stay out because the router cannot reach their pins
+# cleanly. In route_02 AO221x1 and AO32x1 sat under 77% of the M2
+# end-of-line markers left after two passes, and in route_03 AO221x2 took
+# AO221x1's place under 37% of all markers at 2% of the cell area.
 set synth_dont_use {
-  *x1p*_ASAP7* *xp*_ASAP7* AO221x1_ASAP7* AO32x1_ASAP7*
+  *x1p*_ASAP7* *xp*_ASAP7* AO221x1_ASAP7* AO221x2_ASAP7* AO32x1_ASAP7*
   SDF* ICG* DHL* DLL* DFFL*
   DFFHQNx2_* DFFHQNx3_* DFFHQx4_*
 }

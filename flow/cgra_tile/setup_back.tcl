@@ -23,10 +23,10 @@ set clock_balance_buffer BUFx2_ASAP7_75t_L
 
 # repair
 set repair_setup_margin 10
-# Slew on global route parasitics read up to 19% under the extracted value (route_02: 112 pins over
-# Liberty's 320 ps at SS after routing, none before), so repair at global route aims 20% lower. The
-# ECO stage repairs what is left on the extracted parasitics.
-set repair_slew_margin 20
+# Near the limit, extracted slew ran up to 1.3 times the global-route estimate on nets with more
+# neighbours than their layer's average (route_02), so repair at global route aims 25% lower. The ECO
+# stage repairs what is left on the extracted parasitics.
+set repair_slew_margin 25
 # Hold is repaired at both corners with margin, so that extraction after routing keeps it. The
 # kit's hold buffers (HB*xp67, barred from placement by the xp rule) are freed for hold repair alone:
 # without them 9,000 BUFx2 fixed well under half of the misses. With them the misses fell to -0.18 ns
