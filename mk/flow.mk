@@ -27,9 +27,10 @@ FLOW_VERSIONS := $(shell yosys -V 2>&1; openroad -version 2>&1 | tail -1)
 # A stage's stamp holds a hash of its inputs' content, its settings and the
 # stamp of the stage before it, and is rewritten only when the hash changes.
 # Rules depend on stamps, so touching a file without changing it redoes nothing.
+# The settings go through a file, since they may hold quotes that a shell command line would break on.
 define flow_stamp
-$(shell mkdir -p $(FLOW_STAMPS); \
-  new=$$({ cat $(2) /dev/null; echo '$(3)'; } | sha256sum | cut -d' ' -f1); \
+$(shell mkdir -p $(FLOW_STAMPS))$(file >$(FLOW_STAMPS)/$(1).settings,$(3))$(shell \
+  new=$$(cat $(2) $(FLOW_STAMPS)/$(1).settings | sha256sum | cut -d' ' -f1); \
   [ "$$new" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ] || echo $$new > $(FLOW_STAMPS)/$(1))
 endef
 
