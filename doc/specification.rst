@@ -879,12 +879,14 @@ script.
 ``clk_noc`` has about 700 sinks, at the two ends of the strip, on one trunk along it. It is balanced so that the
 port registers at both edges lie within 30 ps of the mean arrival at every corner.
 
-The flow does not build the trunk yet. It runs the stock tree builder over both clocks, with the SRAM clock pins
-taken off and put back on buffers of their own, and then balances the leaves: a leaf whose registers arrive early at
-SS gets BUFx2 stages in front of its driver until its mean lies within 6 ps of the 97th percentile of all leaves.
-Without that step the registers behind the 450 clock gates arrive up to 120 ps before the ungated ones (runs cts_03
-and cts_04). On the routed route_02, clk_core has 61.5 ps of skew and 533.9 ps of insertion at SS, so both targets
-are still missed.
+The flow builds this structure in ``flow/cgra_tile/clock_trunk.tcl``. Each clock gets a root buffer beside its
+pin and a node at the middle of the span of its taps. ``clk_core`` has one tap per column, at the centre of the
+column's sinks, and ``clk_noc`` one at each end. The trunk nets carry a rule of double width and spacing. The tree
+builder then builds trees under the taps and under every one of the 450 clock gates, the SRAM clock pins go back on
+buffers of their own, registers that lie far from their leaf buffer get a copy of it, and the leaves are balanced
+with BUFx2 stages. At the tree this gave 26.3 ps of skew and 407.4 ps of insertion on clk_core at SS, and on
+global-route parasitics 61.5 ps and 446.1 ps (run cts_07). The stock tree builder with leaf balancing, which route_02
+used, had 61.5 ps and 533.9 ps on the extracted route. Both targets are still missed.
 
 The clocks are asynchronous to each other (1.0 GHz and 1.1 GHz). Every crossing goes through an asynchronous FIFO
 with Gray pointers, a two-flop synchronizer or a reset synchronizer, and nothing else crosses.
