@@ -86,3 +86,56 @@ That is route_02's first pass almost exactly (23,882, 7,215 M2 keep-out markers)
 The first pass's markers are mostly its own transient conflicts, which the second pass clears, so the barred cells
 only show in what the later passes leave. The router writes no report of its first pass, so its markers could not
 be placed.
+
+The second pass took 113 minutes and peaked at 33.6 GB::
+
+   [INFO DRT-0199]   Number of violations = 3043.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0     53      0     31      0     13      0      1
+   EOL                  0    208      0     12      0     11      0      0      0      1      0
+   Metal Spacing       49     58      0    374      0     43      0     14      0      5      0
+   Recheck             17    382      0    225      0     20      0      6      0      1      0
+   Short                0    145      3     67      0     22      0      1      0      1      0
+   eolKeepOut           0   1143      0     73      0     58      0      3      0      3      0
+
+``scripts/drc_markers.tcl`` on that report (cells of the global-route database)::
+
+   cell under       markers   share %     area %   ratio
+   AO221x2             1135      37.2       1.99    18.7
+   SDFHx1               968      31.7      39.97     0.8
+   AO21x1               163       5.3       5.52     1.0
+   AO22x1               104       3.4       2.62     1.3
+
+AO32x2 no longer stands out, but AO221x2 has taken AO221x1's place: the whole AO221 family has pins that the
+router reaches only with M2 ends facing each other. The M3 spacing markers are unchanged (329 of 374 in the
+via-stack columns), and the shorts on the M6 pins are gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the second router pass
+     - route_02
+     - route_03
+   * - markers
+     - 3,240
+     - 3,043
+   * - M2 end-of-line keep-out
+     - 1,347
+     - 1,143
+   * - markers on AO221 cells
+     - 1,274 (x1)
+     - 1,135 (x2)
+   * - M3 spacing, in the via-stack columns
+     - 380, 320
+     - 374, 329
+   * - shorts on signal pins at the edges
+     - 3
+     - 0
+
+What followed
+-------------
+
+The fix for the next run (commit 109ae7f) bars AO221x2 as well, so that synthesis builds the function from other
+cells. That run also takes the clock trunk of cts_07 and a 25% slew margin at global route. route_03's router was left
+running for its later passes, which show whether the via-stack markers clear, but at about two hours a pass on 8
+threads its ECO stage and sign-off do not fit in the time left, so route_03 gives no sign-off figures.
