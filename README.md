@@ -11,8 +11,8 @@ database with two small scheduler and status changes made from placed spare cell
 
 **Status: not signed off, no release.** Stepping A0 reached a routed GDS and a full `signoff run` once (run
 route_02, detailed route stopped after two passes); its misses are in `signoff/pending` and under "Open items".
-route_03 is the first build of every stage by `make signoff` from a clean checkout, with the router fixes that
-route_02's markers called for; its record in runs/ gives how far it has come. B0 is built by `make b0` on A0's
+route_03 was the first build by `make signoff` from a clean checkout; its router needed about two hours a pass,
+and it reached no GDS. Its markers led to the flow of this revision, which has not been routed yet. B0 is built by `make b0` on A0's
 final database and has so far run only on a development copy of route_02's database.
 
 ## RTL freeze
@@ -90,20 +90,20 @@ place. `make model` needs rumur.
 ## Open items
 
 - Detailed route. route_02's router was stopped after two passes and left 2,574 violations, 35 DRC errors and 114
-  LVS shorts. Its markers pointed at AO221x1 and AO32x1 (now barred), at the via stacks under the M5 straps and at
-  three s_axis pins on M6 straps (pins now on M4 only). route_03 tests these fixes; its first router pass took
-  69 minutes on 8 threads, as long as route_02's, so a full route may outlast a session, and the router cannot
-  resume from a saved pass.
+  LVS shorts. route_03, the first `make signoff` from a clean checkout, barred AO221x1 and AO32x1 and moved the pins
+  to M4. Its second pass left 3,043 markers: the pin shorts are gone, but AO221x2 took AO221x1's place under 37% of
+  them, and 329 M3 spacing markers lie in the via-stack columns under the M5 straps. A pass takes about two hours on
+  8 threads, so route_03 reached no GDS or sign-off. The flow now bars AO221x2 too; that build has not been routed.
+  The router cannot resume from a saved pass, so a full route must fit in one session.
 - Hold (-9.6 ps at FF on route_02) and slew (112 pins over 320 ps at SS) wait for the ECO stage on a clean route.
   Slew at global route was not underestimated by the wire model (extraction gave 0.81 times the estimated
   capacitance) but by repair order, and slew is now repaired again after hold repair.
-- Clock pins over 60 ps of slew at TT (45 on route_02): the clk_noc leaf buffers of the stock tree sit mid-strip,
-  100 to 135 um from their registers. Leaf copies (cts_06, `flow/cgra_tile/clock_split.tcl`) cleared every clk_noc
-  pin at the tree; the step is not in the flow yet.
-- Clock plan. The plan's trunk with a tap per column (cts_05, `flow/cgra_tile/clock_trunk.tcl`) gave 28.0 ps of
-  skew and 422.4 ps of insertion at the tree, against 31.2 and 545.0 for the stock tree with leaf balancing that the
-  flow still uses. Insertion misses 350 ps in both, and the extracted skew of route_02 was 61.5 ps.
-- `make signoff` from a clean checkout has not yet finished (route_03).
+- Clock plan and clock-pin slew. The flow now builds the plan's trunks with a tap per column and leaf copies for
+  far registers (cts_05, cts_07): 26.3 ps of skew and 407.4 ps of insertion at the tree, 61.5 ps and 446.1 ps on
+  global-route parasitics, with 14 register clock pins over 60 ps at TT. route_02 used the stock tree (61.5 ps,
+  533.9 ps extracted, 45 clock pins over 60 ps). Skew and insertion are still missed after three different trees
+  and stay in `signoff/pending`.
+- `make signoff` from a clean checkout has not yet reached GDS (route_03 got no further than the detailed route).
 - B0's metal-only ECO has run only on a development copy of route_02's database with the router skipped, since that
   database still holds router violations. Its route, sign-off and views on a clean A0 database are open.
 - The tile is larger than planned: 75,042 synthesized cells and 14,472 flops against the plan's 50,500 cells
