@@ -284,7 +284,7 @@ causes of its misses, and each was traced in the database or the reports before 
      - covered by
      - result
    * - 1
-     - The detailed route does not finish inside a session. route_01's first pass took 74 minutes on 8 threads,
+     - The detailed route does not finish in a working day. route_01's first pass took 74 minutes on 8 threads,
        route_02 peaked at 35.3 GB, and route_02's second pass left 3,240 markers, mostly end-of-line keep-out on M2
        and spacing on M3, while global route used 22% of its resources.
      - high

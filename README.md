@@ -94,7 +94,7 @@ place. `make model` needs rumur.
   to M4. Its second pass left 3,043 markers: the pin shorts are gone, but AO221x2 took AO221x1's place under 37% of
   them, and 329 M3 spacing markers lie in the via-stack columns under the M5 straps. A pass takes about two hours on
   8 threads, so route_03 reached no GDS or sign-off. The flow now bars AO221x2 too; that build has not been routed.
-  The router cannot resume from a saved pass, so a full route must fit in one session.
+  The router cannot resume from a saved pass, so a full route must finish in one uninterrupted run.
 - Hold (-9.6 ps at FF on route_02) and slew (112 pins over 320 ps at SS) wait for the ECO stage on a clean route.
   Slew at global route was not underestimated by the wire model (extraction gave 0.81 times the estimated
   capacitance) but by repair order, and slew is now repaired again after hold repair.
