@@ -184,3 +184,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 3,043 router markers after two passes
      - 75,042 (98,141 instances after global route)
      - 15,478 (cells)
+   * - :doc:`eco_01`
+     - 8574448, route_02's routed database, ``eco.tcl`` of 324434e without its detailed route
+     - ECO repair on the extracted SPEF, not routed
+     - +9.7
+     - 0
+     - +43.3
+     - +10.0 at FF after repair (from -9.6), 4,087 hold buffers
+     - not routed
+     - not routed
+     - route_02's cells and 4,111 buffers
+     - 
