@@ -302,7 +302,8 @@ causes of its misses, and each was traced in the database or the reports before 
      - high
      - The ECO stage repairs hold on the extracted parasitics with the tree stage's 5% buffer cap.
      - ``make eco``, ``signoff`` slack
-     - not run yet on a clean route
+     - eco_01: on route_02's SPEF the repair reaches +10.0 ps at FF with setup unchanged, for 4,087 buffers; not
+       yet routed or signed off
    * - 3
      - 112 pins over 320 ps of slew at SS after extraction that repair at global route did not see.
      - medium

@@ -96,6 +96,8 @@ place. `make model` needs rumur.
   8 threads, so route_03 reached no GDS or sign-off. The flow now bars AO221x2 too; that build has not been routed.
   The router cannot resume from a saved pass, so a full route must finish in one uninterrupted run.
 - Hold (-9.6 ps at FF on route_02) and slew (112 pins over 320 ps at SS) wait for the ECO stage on a clean route.
+  Its repair alone, run on route_02's SPEF (eco_01), brought hold to +10.0 ps at FF with 4,087 buffers, which its
+  incremental route has yet to take up.
   Slew at global route was not underestimated by the wire model (extraction gave 0.81 times the estimated
   capacitance) but by repair order, and slew is now repaired again after hold repair.
 - Clock plan and clock-pin slew. The flow now builds the plan's trunks with a tap per column and leaf copies for
