@@ -132,10 +132,43 @@ via-stack columns), and the shorts on the M6 pins are gone.
      - 3
      - 0
 
+The third pass took 74 minutes and left 2,267 markers: 882 M2 end-of-line keep-out, 269 M3 spacing (239 of them in
+the via-stack columns) and 97 shorts on M2. AO221x2 lay under 1,051 of them, 46.5% at 2% of the cell area, so the
+router hardly reduces them while it clears the rest::
+
+   cell under       markers   share %     area %   ratio
+   AO221x2             1051      46.5       1.99    23.3
+   SDFHx1               659      29.2      39.97     0.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - route_03, after pass
+     - 1
+     - 2
+     - 3
+   * - markers
+     - 23,245
+     - 3,043
+     - 2,267
+   * - on AO221x2
+     - not reported
+     - 1,135
+     - 1,051
+   * - M3 spacing in the via-stack columns
+     - not reported
+     - 329
+     - 239
+   * - time on 8 threads (minutes)
+     - 69
+     - 113
+     - 74
+
 What followed
 -------------
 
 The fix for the next run (commit 109ae7f) bars AO221x2 as well, so that synthesis builds the function from other
 cells. That run also takes the clock trunk of cts_07 and a 25% slew margin at global route. route_03's router was left
-running for its later passes, which show whether the via-stack markers clear, but at about two hours a pass on 8
-threads its ECO stage and sign-off do not fit in the time left, so route_03 gives no sign-off figures.
+running for its later passes. The via-stack markers fall slowly from pass to pass, the AO221x2 markers hardly at
+all. At over an hour a pass on 8 threads its ECO stage and sign-off did not fit in the time left, so route_03 gives
+no sign-off figures.

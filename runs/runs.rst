@@ -175,13 +175,13 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 
    * - :doc:`route_03`
      - 8574448, flow of adf514b, ``make signoff`` in a clean clone on 8 threads
-     - detailed route, two passes done and later passes running; no ECO, GDS or sign-off
+     - detailed route, three passes (2,267 markers), not finished; no ECO, GDS or sign-off
      - +9.0 (global route)
      - 0
      - +10.9 (global route)
      - -5.6 at FF (3 endpoints), global route
      - 0
-     - 3,043 router markers after two passes
+     - 2,267 router markers after three passes
      - 75,042 (98,141 instances after global route)
      - 15,478 (cells)
    * - :doc:`eco_01`
