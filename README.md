@@ -91,9 +91,9 @@ place. `make model` needs rumur.
 
 - Detailed route. route_02's router was stopped after two passes and left 2,574 violations, 35 DRC errors and 114
   LVS shorts. route_03, the first `make signoff` from a clean checkout, barred AO221x1 and AO32x1 and moved the pins
-  to M4. Its second pass left 3,043 markers: the pin shorts are gone, but AO221x2 took AO221x1's place under 37% of
-  them, and 329 M3 spacing markers lie in the via-stack columns under the M5 straps. A pass takes about two hours on
-  8 threads, so route_03 reached no GDS or sign-off. The flow now bars AO221x2 too; that build has not been routed.
+  to M4. After three passes 2,267 markers were left: the pin shorts are gone, but AO221x2 took AO221x1's place under
+  1,051 of them, and 239 M3 spacing markers lie in the via-stack columns under the M5 straps. A pass takes one to two
+  hours on 8 threads, so route_03 reached no GDS or sign-off. The flow now bars AO221x2 too; that build has not been routed.
   The router cannot resume from a saved pass, so a full route must finish in one uninterrupted run.
 - Hold (-9.6 ps at FF on route_02) and slew (112 pins over 320 ps at SS) wait for the ECO stage on a clean route.
   Its repair alone, run on route_02's SPEF (eco_01), brought hold to +10.0 ps at FF with 4,087 buffers, which its
