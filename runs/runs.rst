@@ -195,3 +195,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - not routed
      - route_02's cells and 4,111 buffers
      - 
+   * - :doc:`route_04`
+     - 8574448, flow of 1529160, ``make route-global`` in a clean clone on 12 threads
+     - global route and repair; not yet routed
+     - +11.2 (global route)
+     - 0
+     - +42.7 (global route)
+     - -6.1 at FF (4 endpoints), -3.4 at SS (1), global route
+     - 0
+     - not routed
+     - 77,135 (103,107 instances after global route)
+     - 15,571 (cells)
