@@ -6,14 +6,15 @@ FLOW_VIEWS    := $(FLOW_BUILD)/views
 # Both clocks get a trunk with taps and trees under them (cts_05, cts_07), in place of the stock tree.
 FLOW_CLOCK    := flow/cgra_tile/clock_trunk.tcl flow/cgra_tile/setup_trunk.tcl flow/cgra_tile/clock_split.tcl
 
-# The finish stage takes the routed database, or the ECO's with FINISH_INPUT=5_eco.
+# The finish stage takes the routed database, or the ECO's with FINISH_INPUT=5_eco; its stamp follows
+# the stage that it takes.
 FINISH_INPUT ?= 5_route
 
 $(call flow_stamp,cts,$(FLOW_STAMPS)/place flow/cgra_tile/add_slvt.tcl $(FLOW_CLOCK) $(FLOW_BACK_LIB) $(FLOW_LIB) $(FLOW_SDC),$(FLOW_THREADS))
 $(call flow_stamp,route_global,$(FLOW_STAMPS)/cts flow/cgra_tile/route.tcl)
 $(call flow_stamp,route,$(FLOW_STAMPS)/route_global)
 $(call flow_stamp,eco,$(FLOW_STAMPS)/route flow/cgra_tile/eco.tcl)
-$(call flow_stamp,finish,$(FLOW_STAMPS)/route flow/cgra_tile/finish.tcl flow/cgra_tile/stream.py flow/cgra_tile/picture.py,$(FINISH_INPUT))
+$(call flow_stamp,finish,$(FLOW_STAMPS)/$(if $(filter 5_eco,$(FINISH_INPUT)),eco,route) flow/cgra_tile/finish.tcl flow/cgra_tile/stream.py flow/cgra_tile/picture.py,$(FINISH_INPUT))
 $(call flow_stamp,views,$(FLOW_STAMPS)/finish flow/cgra_tile/views.tcl constraints/cgra_tile.shift.sdc)
 
 .PHONY: cts route-global route eco finish views
@@ -43,9 +44,25 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/route | $(FLOW_BUILD)/5_1_grt.odb
 	  || { tail -20 $(FLOW_LOGS)/5_route.log; exit 1; }
 	cat $(FLOW_BUILD)/reports/5_route_slack.rpt $(FLOW_BUILD)/reports/5_route_run.rpt
 
-$(FLOW_BUILD)/5_eco.odb: $(FLOW_STAMPS)/eco | $(FLOW_BUILD)/5_route.odb
-	$(OPENROAD) flow/cgra_tile/eco.tcl > $(FLOW_LOGS)/5_eco.log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/5_eco.log; exit 1; }
+# The ECO's repair is saved, so that its route can start again from it: an incremental route can
+# stop with DRT-1231 on a pin without an access point, and the nets named there are then rerouted too.
+$(FLOW_BUILD)/5_2_eco_repair.odb: $(FLOW_STAMPS)/eco | $(FLOW_BUILD)/5_route.odb
+	ECO_STEP=repair $(OPENROAD) flow/cgra_tile/eco.tcl > $(FLOW_LOGS)/5_2_eco_repair.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/5_2_eco_repair.log; exit 1; }
+	grep '^eco:' $(FLOW_LOGS)/5_2_eco_repair.log; cat $(FLOW_BUILD)/reports/5_eco_repair_run.rpt
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_2_eco_repair.odb
+	rm -f $(FLOW_BUILD)/eco_access.txt
+	for attempt in 1 2 3; do \
+	  log=$(FLOW_LOGS)/5_eco_$$attempt.log; \
+	  if ECO_STEP=detail ECO_ACCESS=$(FLOW_BUILD)/eco_access.txt $(OPENROAD) flow/cgra_tile/eco.tcl > $$log 2>&1; then \
+	    cp $$log $(FLOW_LOGS)/5_eco.log; break; \
+	  fi; \
+	  tail -20 $$log; \
+	  if [ $$attempt = 3 ] || ! grep -q '^\[ERROR DRT-1231\]' $$log; then exit 1; fi; \
+	  grep '^\[ERROR DRT-1231\]' $$log >> $(FLOW_BUILD)/eco_access.txt; \
+	  echo "eco: pins without an access point, attempt $$((attempt + 1)) takes up their nets too"; \
+	done
 	cat $(FLOW_BUILD)/reports/5_eco_slack.rpt $(FLOW_BUILD)/reports/5_eco_run.rpt
 
 # Final database, netlist and DEF, then the GDS by KLayout

@@ -1,4 +1,7 @@
-# cgra_tile timing ECO on the routed database: repair on extracted parasitics, then reroute what moved
+# cgra_tile timing ECO on the routed database, in two steps: repair on the extracted parasitics and
+# take the wires off every net that the repair touched (ECO_STEP=repair, saved as 5_2_eco_repair), then
+# route those nets again and fill (ECO_STEP=detail). The router can stop on a pin without an access
+# point (DRT-1231); the make rule then runs the second step again from the saved repair.
 source flow/lib/views.tcl
 source flow/lib/report.tcl
 source flow/cgra_tile/setup.tcl
@@ -10,74 +13,142 @@ set reports $::env(FLOW_BUILD)/reports
 set start [clock seconds]
 set ::clock_tree_built 1
 
-load_back_stage $::env(FLOW_BUILD)/5_route.odb
-set_dont_use $repair_dont_use
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_BUILD)/5_route.spef
-}
-set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
-report_slack_table $reports/5_eco_slack_before.rpt
+if {$::env(ECO_STEP) eq "repair"} {
+  load_back_stage $::env(FLOW_BUILD)/5_route.odb
+  set_dont_use $repair_dont_use
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_BUILD)/5_route.spef
+  }
+  set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
+  report_slack_table $reports/5_eco_slack_before.rpt
 
-# Each net's pins and their places, to find the nets that the repair touches
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend list [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]
+  # Each net's pins and their places, to find the nets that the repair touches
+  proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set list {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend list [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]
+      }
+      dict set pins [$net getName] [lsort $list]
     }
-    dict set pins [$net getName] [lsort $list]
+    return $pins
   }
-  return $pins
+
+  set block [ord::get_db_block]
+  remove_fillers
+  set before [net_pins $block]
+
+  # Unchanged cells are locked so that only new and resized cells move in legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  # slew and capacitance first, then setup and hold, all on the extracted parasitics
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  # route_02 came to the ECO with 4,286 endpoints within the hold margin at FF, far more than the 1% cap
+  # of global route allows, so the ECO gets the cap of the tree stage.
+  repair_hold $repair_hold_margin $repair_hold_buffers
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # The wires of every net whose pins changed or moved go, so that the router takes them up again.
+  set after [net_pins $block]
+  set touched 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "eco: $touched nets rerouted"
+  global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+  save_stage 5_2_eco_repair
+  report_run $reports/5_eco_repair_run.rpt $start
+  exit
 }
 
+load_back_stage $::env(FLOW_BUILD)/5_2_eco_repair.odb
 set block [ord::get_db_block]
-remove_fillers
-set before [net_pins $block]
+set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
 
-# Unchanged cells are locked so that only new and resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend locked $inst
-  }
-}
-global_route -start_incremental
-# slew and capacitance first, then setup and hold, all on the extracted parasitics
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-# route_02 came to the ECO with 4,286 endpoints within the hold margin at FF, far more than the 1% cap
-# of global route allows, so the ECO gets the cap of the tree stage.
-repair_hold $repair_hold_margin $repair_hold_buffers
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# The wires of every net whose pins changed or moved go, so that the router takes them up again.
-set after [net_pins $block]
-set touched 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+# Nets that the router named in DRT-1231 on an earlier attempt (ECO_ACCESS) lose their wires too and
+# are routed again along their guides.
+# The database keeps brackets in instance names escaped (meta\[1\]), so a name is tried as the router
+# wrote it, without escapes and with the brackets escaped.
+proc access_net {block token} {
+  set token [string trim $token "()'\",.;:"]
+  set plain [string map {\\ ""} $token]
+  foreach name [lsort -unique [list $token $plain [string map {[ \\[ ] \\]} $plain]]] {
     set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      return $net
+    }
+    regsub {^PIN/} $name "" port
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL"} {
+      return [$bterm getNet]
+    }
+    set slash [string last / $name]
+    if {$slash > 0} {
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL"} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+set access_nets [dict create]
+if {[info exists ::env(ECO_ACCESS)] && [file exists $::env(ECO_ACCESS)]} {
+  foreach line [split [read [set handle [open $::env(ECO_ACCESS)]]][close $handle] "\n"] {
+    if {![regexp {DRT-1231\]?(.*)$} $line -> text]} continue
+    set found 0
+    foreach token [split $text] {
+      set net [access_net $block $token]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      incr found
+      dict set access_nets [$net getName] $net
+    }
+    if {!$found} {
+      error "eco: no signal net named in '$line'"
+    }
+  }
+}
+if {[dict size $access_nets]} {
+  global_route -start_incremental
+  dict for {name net} $access_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr touched
   }
+  global_route -end_incremental -congestion_report_file $reports/5_eco_congestion_access.rpt
 }
-puts "eco: $touched nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+puts "eco: [dict size $access_nets] more nets rerouted for pin access (DRT-1231)"
 
 detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
 filler_placement [concat $decap_cells $fill_cells]
