@@ -294,7 +294,10 @@ causes of its misses, and each was traced in the database or the reports before 
        5.4 um pitch, not twice its density, and was kept for now. Fillers, decaps and hold buffers were not
        over-represented at the markers and were kept.
      - route_03 (router passes and markers)
-     - first pass unchanged (23,245 markers in 69 minutes on 8 threads); later passes under way
+     - route_03: first pass unchanged (23,245 markers in 69 minutes on 8 threads). route_04, with AO221x2 barred
+       too: 20,510 after the first pass in 62.8 minutes on 12 threads at 32.3 GB, then cut off by a machine shutdown.
+       Not yet routed to zero; the route stage does not yet restart from a saved pass (route_05's probe shows the
+       router can)
    * - 2
      - Hold after routing: -9.6 ps at FF, -8.4 ps at TT, -3.6 ps at SS, on QN-to-SI scan paths. Hold repair at
        global route stopped at its 1% buffer cap with 3,313 endpoints still inside the 10 ps margin, and extraction
@@ -323,7 +326,7 @@ causes of its misses, and each was traced in the database or the reports before 
        Two side effects (a leaf left with only its dummy load, slower inputs to the copies) must be settled before
        the step enters the flow.
      - cts_06, ``signoff`` clocks
-     - not in the flow yet
+     - in the tree stage since route_04; the clock-pin slew on a routed database is not yet measured
    * - 5
      - The clock plan is not built. The stock tree with leaf balancing had 61.5 ps of skew and 533.9 ps of
        insertion on clk_core once extracted.
@@ -337,8 +340,9 @@ causes of its misses, and each was traced in the database or the reports before 
      - No figure came from ``make signoff`` on a clean checkout, and route_02's later stages were started by hand.
      - high
      - route_03 is a clean clone with an empty build folder, run by ``make signoff``.
-     - route_03
-     - under way
+     - route_03, route_04, route_05
+     - not yet reached: route_03 stopped in its router, route_04 was cut off in its second router pass, route_05
+       stands at global route
    * - 7
      - The specification's size table still showed place_03 with its flops not recorded.
      - low

@@ -197,12 +197,24 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 
    * - :doc:`route_04`
      - 8574448, flow of 1529160, ``make route-global`` in a clean clone on 12 threads
-     - global route and repair; not yet routed
+     - global route and repair; detailed route cut off in its second pass by a machine shutdown (20,510
+       violations after the first pass, 62.8 minutes, 32.3 GB, 12 threads)
      - +11.2 (global route)
      - 0
      - +42.7 (global route)
      - -6.1 at FF (4 endpoints), -3.4 at SS (1), global route
      - 0
-     - not routed
+     - 20,510 router violations after the first pass; no later figure
      - 77,135 (103,107 instances after global route)
+     - 15,571 (cells)
+   * - :doc:`route_05`
+     - 8574448, flow of 7b2a7bc, ``make route-global`` in a clean clone on 12 threads, new machine
+     - global route and repair; not yet routed
+     - +6.1 (global route)
+     - 0
+     - +19.7 (global route)
+     - -18.5 at FF (7 endpoints), -1.6 at SS (1), global route
+     - 0
+     - not routed
+     - 77,135 (103,079 instances after global route)
      - 15,571 (cells)

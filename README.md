@@ -12,9 +12,11 @@ database with two small scheduler and status changes made from placed spare cell
 **Status: not signed off, no release.** Stepping A0 reached a routed GDS and a full `signoff run` once (run
 route_02, detailed route stopped after two passes); its misses are in `signoff/pending` and under "Open items".
 route_03 was the first build by `make signoff` from a clean checkout; its router needed about two hours a pass,
-and it reached no GDS. Its markers led to the flow of this revision, which has reached global route (route_04: no
-overflow, setup met, hold -6.1 ps at FF before the ECO stage) but not yet the detailed route. B0 is built by `make b0` on A0's
-final database and has so far run only on a development copy of route_02's database.
+and it reached no GDS. Its markers led to the flow of this revision. route_04 built it from a clean clone to global
+route (no overflow, setup met, hold -6.1 ps at FF before the ECO stage) and its router's first pass left 20,510
+violations (route_03: 23,245); the machine was shut down during the second pass and the build was lost. route_05
+starts the same flow again on a new machine. B0 is built by `make b0` on A0's final database and has so far run
+only on a development copy of route_02's database.
 
 ## RTL freeze
 
@@ -94,8 +96,11 @@ place. `make model` needs rumur.
   LVS shorts. route_03, the first `make signoff` from a clean checkout, barred AO221x1 and AO32x1 and moved the pins
   to M4. After three passes 2,267 markers were left: the pin shorts are gone, but AO221x2 took AO221x1's place under
   1,051 of them, and 239 M3 spacing markers lie in the via-stack columns under the M5 straps. A pass takes one to two
-  hours on 8 threads, so route_03 reached no GDS or sign-off. The flow now bars AO221x2 too; that build (route_04) stands at global route.
-  The router cannot resume from a saved pass, so a full route must finish in one uninterrupted run.
+  hours on 8 threads, so route_03 reached no GDS or sign-off. The flow now bars AO221x2 too; route_04's first
+  pass took 62.8 minutes on 12 threads at a 32.3 GB peak and left 20,510 violations, and its second pass was cut
+  off with the machine. The detailed route stage does not yet restart from a saved pass: a stop loses the whole
+  route. A probe on the flow scripts' gcd example (runs/route_05.rst) showed that the
+  router continues to zero violations from a database saved after a pass, which the route stage can use to restart.
 - Hold (-9.6 ps at FF on route_02) and slew (112 pins over 320 ps at SS) wait for the ECO stage on a clean route.
   Its repair alone, run on route_02's SPEF (eco_01), brought hold to +10.0 ps at FF with 4,087 buffers, which its
   incremental route has yet to take up.
