@@ -72,7 +72,8 @@ checks ran on its final database. Bench figures come from the same sign-off run.
 
 The project needs `signoff` (the project's sign-off command), Yosys with read_slang, OpenROAD, OpenSTA, KLayout,
 Verilator, Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, read in
-place. `make model` needs rumur.
+place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (Debian package xvfb, which
+`.ci/run` installs; on a new machine `make signoff` stopped without it in route_05). `make model` needs rumur.
 
 ## Layout of the repository
 
