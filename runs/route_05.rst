@@ -37,8 +37,29 @@ looked for. Global route: no overflow (22.33% of the resources). The flow's slac
      - 103,107
      - 103,079
 
-Hold at FF is left to the ECO stage on extracted parasitics. Not run: the detailed route and every later stage,
-our clock script on this database.
+Hold at FF is left to the ECO stage on extracted parasitics. Our clock script has not run on this database.
+
+Detailed route
+--------------
+
+``make signoff FLOW_THREADS=12`` then ran in the same build folder at 3fb1d9a (the same stage inputs). It found
+every stage up to global route current by its stamps, drew the placement picture (its first try had stopped because
+``xvfb-run`` was missing on the new machine), and started the detailed route at 15:18. The router's own lines::
+
+   pin access    elapsed 00:02:56
+   pass 0        Number of violations = 20715   cpu 03:32:04, elapsed 00:18:32, peak 32217 MB
+   pass 1        Number of violations = 2063    cpu 05:34:04, elapsed 00:29:03, peak 35227 MB
+
+route_04 had taken about 8 minutes for pin access and 62.8 minutes for pass 0 (20,510 violations) on the earlier
+machine, also on 12 threads. Markers after pass 1 by type and layer, counted from the router's report of that pass
+(``5_route_drc.rpt-1.rpt``)::
+
+   358 Metal Spacing M3       355 EOL keep-out M2     333 Recheck M2     227 Recheck M3
+   105 Rect Only M5            77 Short M3             72 EOL keep-out M4  68 EOL keep-out M3
+    64 EOL spacing M2          55 Metal Spacing M4     50 Metal Spacing M2 40 cut spacing V3
+    (the rest under 40 each)
+
+They were not yet placed against cells and straps.
 
 Router restart probe
 --------------------
