@@ -49,6 +49,11 @@ every stage up to global route current by its stamps, drew the placement picture
    pin access    elapsed 00:02:56
    pass 0        Number of violations = 20715   cpu 03:32:04, elapsed 00:18:32, peak 32217 MB
    pass 1        Number of violations = 2063    cpu 05:34:04, elapsed 00:29:03, peak 35227 MB
+   pass 2        Number of violations = 1364    cpu 02:59:08, elapsed 00:15:52
+   pass 3        Number of violations = 182     cpu 01:31:44, elapsed 00:08:18
+   pass 4        Number of violations = 131     cpu 00:09:42, elapsed 00:01:40
+   pass 5        Number of violations = 100     cpu 00:06:38, elapsed 00:01:25
+   (pass 6 running at 16:53; the session ends before the later stages can run)
 
 route_04 had taken about 8 minutes for pin access and 62.8 minutes for pass 0 (20,510 violations) on the earlier
 machine, also on 12 threads. Markers after pass 1 by type and layer, counted from the router's report of that pass

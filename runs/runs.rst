@@ -209,12 +209,12 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 15,571 (cells)
    * - :doc:`route_05`
      - 8574448, flow of 7b2a7bc, ``make route-global`` in a clean clone on 12 threads, new machine
-     - detailed route under way (2,063 violations after its second pass)
+     - detailed route under way (100 violations after its sixth pass, 75 minutes with pin access)
      - +6.1 (global route)
      - 0
      - +19.7 (global route)
      - -18.5 at FF (7 endpoints), -1.6 at SS (1), global route
      - 0
-     - 2,063 router violations after the second pass
+     - 100 router violations after the sixth pass
      - 77,135 (103,079 instances after global route)
      - 15,571 (cells)

@@ -15,7 +15,9 @@ route_03 was the first build by `make signoff` from a clean checkout; its router
 and it reached no GDS. Its markers led to the flow of this revision. route_04 built it from a clean clone to global
 route (no overflow, setup met, hold -6.1 ps at FF before the ECO stage) and its router's first pass left 20,510
 violations (route_03: 23,245); the machine was shut down during the second pass and the build was lost. route_05
-starts the same flow again on a new machine. B0 is built by `make b0` on A0's final database and has so far run
+ran the same flow again by `make signoff` on a new machine: its router went from 20,715 violations after the first
+pass to 100 after the sixth, 75 minutes in, at a 35.2 GB peak on 12 threads; its ECO stage, GDS and sign-off have not
+run yet. B0 is built by `make b0` on A0's final database and has so far run
 only on a development copy of route_02's database.
 
 ## RTL freeze
