@@ -53,7 +53,9 @@ every stage up to global route current by its stamps, drew the placement picture
    pass 3        Number of violations = 182     cpu 01:31:44, elapsed 00:08:18
    pass 4        Number of violations = 131     cpu 00:09:42, elapsed 00:01:40
    pass 5        Number of violations = 100     cpu 00:06:38, elapsed 00:01:25
-   (pass 6 running at 16:53; the session ends before the later stages can run)
+   pass 6        Number of violations = 99
+   pass 7        Number of violations = 99
+   (still routing at 17:15, 117 minutes in; the session ends before the route finishes or later stages run)
 
 route_04 had taken about 8 minutes for pin access and 62.8 minutes for pass 0 (20,510 violations) on the earlier
 machine, also on 12 threads. Markers after pass 1 by type and layer, counted from the router's report of that pass
