@@ -29,14 +29,21 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
+# Fixed at RTL freeze (setup.tcl). The outline that this netlist alone would give by the same rule is
+# printed beside it, with the utilization of the fixed core.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set height [expr {round(sqrt($core_area / $core_aspect) / $core_height_step) * $core_height_step}]
-set width [expr {round($core_area / ($height - 2 * $core_margin) / $core_width_step) * $core_width_step}]
+set derived_height [expr {round(sqrt($core_area / $core_aspect) / $core_height_step) * $core_height_step}]
+set derived_width [expr {round($core_area / ($derived_height - 2 * $core_margin) / $core_width_step) * $core_width_step}]
+set width $die_width
+set height $die_height
 initialize_floorplan -die_area "0 0 $width $height" \
   -core_area "0 $core_margin $width [expr {$height - $core_margin}]" -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "outline %.3f x %.3f um, std cells %.1f um2, macros %.1f um2" \
-  $width $height $cell_area $macro_area]
+puts [format "outline %.3f x %.3f um (fixed), std cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $width $height $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($width * ($height - 2 * $core_margin))}]]
+puts [format "outline derived from this netlist at %.0f%%: %.3f x %.3f um" \
+  [expr {100 * $core_utilization}] $derived_width $derived_height]
 
 # SRAM rows
 # Column c owns banks 4c..4c+3. West to east it holds the north pair (banks 0

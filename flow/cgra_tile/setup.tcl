@@ -19,7 +19,14 @@ set synth_dont_use {
 }
 
 # floorplan
-# Cells and macros over the core, as OpenROAD counts utilization.
+# The outline is fixed at RTL freeze: 408.24 x 82.08 um, derived from the netlist of place_05 at 50%
+# utilization and 5:1 ("Qinghai-CGRA tile specification", Floorplan, Area and outline). It is the
+# outline that integration plans with and that the locked die_area_um2 goal holds. Deriving it again from
+# each netlist gave 410.40 um of width once the flow's cell bars had grown synthesis to 77,135 cells, which
+# misses that goal; the floorplan now reports the utilization of the fixed outline instead.
+set die_width 408.24
+set die_height 82.08
+# Cells and macros over the core, as OpenROAD counts utilization (the rule that derived the outline).
 set core_utilization 0.50
 set core_aspect 5.0
 # The height steps by 2.16 um, a multiple of the row (0.27) and of the M4
