@@ -570,8 +570,11 @@ Utilization counts cells and macros over the core area, as OpenROAD does. The st
 hold buffers.
 
 The first synthesis came out at about twice the plan's cell count, and the outline was derived again from it by the
-same rules (see "First synthesis"). The floorplan script now derives the outline from the synthesized netlist in
-every run, with each flop counted at the size of its scan twin. The core is one empty row (0.27 um) short of the die
+same rules (see "First synthesis"), with each flop counted at the size of its scan twin. At RTL freeze the outline
+was fixed at 408.24 x 82.08 um (below), and the floorplan script uses it in every run; it prints beside it the
+utilization on that outline and the outline that the netlist of the run would give by the same rules. The flow's
+later cell bars grew synthesis to 77,135 cells, which would give 410.40 um of width (route_06), and the outline
+stays fixed so that integration and the locked die area hold. The core is one empty row (0.27 um) short of the die
 at the north and south edges, which keeps the vias of the outer rails inside the die, and the macros still sit flush
 with the die edges.
 
