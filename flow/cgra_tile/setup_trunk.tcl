@@ -6,8 +6,11 @@
 # column trees and are removed after them.
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_tap_buffer BUFx12_ASAP7_75t_L
+# The trunk's rule doubles the spacing only. At double width, each via on a trunk wire left a shape of wire
+# and via landing that is not a rectangle, which M2 to M6 forbid (RECTONLY): route_06's router ended its
+# sixth pass with 121 violations, 105 of them Rect Only on the trunk nets, and route_05 stalled at 99.
 set trunk_ndr clock_trunk
-set trunk_ndr_width {*2}
+set trunk_ndr_width {*1}
 set trunk_ndr_spacing {*2}
 
 # leaf balancing
