@@ -167,7 +167,7 @@ if {[info exists ::env(TREE_REUSE)] && $::env(TREE_REUSE)} {
   lassign [trunk_root clk_noc] root_net trunk_y
   build_trunk clk_noc $root_net $groups $trunk_y
 
-  # trunk wires at double width and spacing
+  # trunk wires under their own rule (setup_trunk.tcl)
   create_ndr -name $trunk_ndr -width $trunk_ndr_width -spacing $trunk_ndr_spacing
   foreach net $trunk_nets {
     assign_ndr -ndr $trunk_ndr -net [$net getName]
