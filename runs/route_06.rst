@@ -80,6 +80,13 @@ Detailed route
 Started at 19:08. Pin access took 2:59. The router's own lines by pass::
 
    pass 0   Number of violations = 21007   cpu 03:39:58, elapsed 00:19:21, peak 31747 MB
+   pass 1   Number of violations = 2152    cpu 05:03:43, elapsed 00:26:28, peak 34058 MB
+   pass 2   Number of violations = 1250    cpu 02:29:13, elapsed 00:13:24
+   pass 3   Number of violations = 190     cpu 01:15:01, elapsed 00:07:30
+   pass 4   Number of violations = 138     cpu 00:17:39, elapsed 00:04:02
+   pass 5   Number of violations = 121     cpu 00:12:06, elapsed 00:02:01
+
+(passes 2 to 5 shared the machine with the tree stage of the next run from about 20:05.)
 
 Pass 0 by type and layer (the router's table), against route_05's 20,715::
 
@@ -91,3 +98,26 @@ Pass 0 by type and layer (the router's table), against route_05's 20,715::
    Rect Only            0      0      6      0     15      0    129      0    106      0      3      0      0
    Short                0      1   1455     53    410     16    405     30    130      8    118      5     11
    eolKeepOut           0      0   4425      0    541      0    591      0     60      0     33      0      3
+
+After pass 5 the router's table read::
+
+   Viol/Layer          M2     M3     V3     M4     V4     M5     M6
+   CutSpcTbl            0      0      1      0      1      0      0
+   Metal Spacing        0      2      0     11      0      0      0
+   Recheck              1      0      0      0      0      0      0
+   Rect Only            6      0      0     12      0     84      3
+
+Diagnosis
+---------
+
+Rect Only markers had not fallen with the rest: 106 on M5 after pass 0, 120 after pass 1, 87, 87, 90 and 84 after
+passes 2 to 5. The 205 Rect Only markers of pass 1's report (``5_route_drc.rpt-1.rpt``), counted by the net named
+in each, all lie on clock trunk nets (``clk_core_trunk_node_net`` 97, ``net7466`` 33, ``net7465`` 21,
+``clk_core_trunk_root_net`` 9, ``clk_noc_trunk_root_net`` 12, ``clk_noc_trunk_node_net`` 11, ``net7464`` 9, ``clk_core``
+and ``clk_noc`` at the pins 9), in threes at single points of 0.024 x 0.027 um: the corners where a via's landing
+meets a trunk wire. The trunk rule gave those wires double width, and ASAP7's technology LEF makes M2 to M6
+rect-only (``LEF58_RECTONLY``), so every via on a double-width wire leaves a shape that is not a rectangle, which
+no pass can repair. route_05's stall at 99 violations from its sixth pass is the same count of the same kind.
+
+Fix: the trunk rule keeps double spacing and drops double width (78cc5da). The route was stopped at 20:27, in its
+sixth pass; route_07 runs the whole flow again from the tree stage with that rule.
