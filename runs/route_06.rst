@@ -112,9 +112,9 @@ Diagnosis
 
 Rect Only markers had not fallen with the rest: 106 on M5 after pass 0, 120 after pass 1, 87, 87, 90 and 84 after
 passes 2 to 5. The 205 Rect Only markers of pass 1's report (``5_route_drc.rpt-1.rpt``), counted by the net named
-in each, all lie on clock trunk nets (``clk_core_trunk_node_net`` 97, ``net7466`` 33, ``net7465`` 21,
-``clk_core_trunk_root_net`` 9, ``clk_noc_trunk_root_net`` 12, ``clk_noc_trunk_node_net`` 11, ``net7464`` 9, ``clk_core``
-and ``clk_noc`` at the pins 9), in threes at single points of 0.024 x 0.027 um: the corners where a via's landing
+in each, all lie on clock trunk nets (``clk_core_trunk_node_net`` 97, ``net7466`` 36, ``net7465`` 21,
+``clk_noc_trunk_root_net`` 12, ``clk_noc_trunk_node_net`` 12, ``clk_core_trunk_root_net`` 9, ``net7464`` 9, and
+``clk_core`` 6 and ``clk_noc`` 3 at the clock pins), in threes at single points of 0.024 x 0.027 um: the corners where a via's landing
 meets a trunk wire. The trunk rule gave those wires double width, and ASAP7's technology LEF makes M2 to M6
 rect-only (``LEF58_RECTONLY``), so every via on a double-width wire leaves a shape that is not a rectangle, which
 no pass can repair. route_05's stall at 99 violations from its sixth pass is the same count of the same kind.
