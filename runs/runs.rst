@@ -209,7 +209,7 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 15,571 (cells)
    * - :doc:`route_05`
      - 8574448, flow of 7b2a7bc, ``make route-global`` in a clean clone on 12 threads, new machine
-     - detailed route under way (100 violations after its sixth pass, 75 minutes with pin access)
+     - detailed route, 99 violations after passes 5 to 7; stopped with the session (route_06 found the cause)
      - +6.1 (global route)
      - 0
      - +19.7 (global route)
@@ -217,4 +217,16 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 0
      - 100 router violations after the sixth pass
      - 77,135 (103,079 instances after global route)
+     - 15,571 (cells)
+   * - :doc:`route_06`
+     - 8574448, flow of 0d430a0 (outline fixed at 408.24 x 82.08 um), ``make signoff`` in a clean clone on 12 threads
+     - detailed route, stopped in its sixth pass: 121 violations after pass 5, 105 of them rect-only at the vias of
+       the double-width clock trunk
+     - -6.7 (global route)
+     - -9.9
+     - +49.8 (global route)
+     - -0.6 at FF (2 endpoints), global route
+     - 0
+     - 121 router violations after pass 5
+     - 77,135 (101,572 instances after global route)
      - 15,571 (cells)
