@@ -11,14 +11,14 @@ database with two small scheduler and status changes made from placed spare cell
 
 **Status: not signed off, no release.** Stepping A0 reached a routed GDS and a full `signoff run` once (run
 route_02, detailed route stopped after two passes); its misses are in `signoff/pending` and under "Open items".
-route_03 was the first build by `make signoff` from a clean checkout; its router needed about two hours a pass,
-and it reached no GDS. Its markers led to the flow of this revision. route_04 built it from a clean clone to global
-route (no overflow, setup met, hold -6.1 ps at FF before the ECO stage) and its router's first pass left 20,510
-violations (route_03: 23,245); the machine was shut down during the second pass and the build was lost. route_05
-ran the same flow again by `make signoff` on a new machine: its router went from 20,715 violations after the first
-pass to 100 after the sixth, 75 minutes in, at a 35.2 GB peak on 12 threads; its ECO stage, GDS and sign-off have not
-run yet. B0 is built by `make b0` on A0's final database and has so far run
-only on a development copy of route_02's database.
+route_03 to route_05 were builds by `make signoff` from clean checkouts that did not reach GDS: route_03's router
+needed about two hours a pass on the old machine, route_04 was lost with its machine, and route_05's router, on the
+faster machine of today, stalled at 99 violations after its sixth pass. route_06 found why: 105 of its 121
+violations after pass 5 were rect-only markers at the vias of the double-width clock trunk, which no router pass can
+repair. The trunk rule now doubles only the spacing (78cc5da). route_06 also fixed the outline at the 408.24 x
+82.08 um of RTL freeze, which the floorplan had derived again at 410.40 um from the grown netlist, outside the locked
+die area. route_07, `make signoff` from a clean clone of f17cf88, is running. B0 is built by `make b0` on A0's final
+database and has so far run only on a development copy of route_02's database.
 
 ## RTL freeze
 
