@@ -1,0 +1,48 @@
+route_07: make signoff from a clean clone with the trunk rule at double spacing only
+=====================================================================================
+
+``make signoff FLOW_THREADS=12`` in a clean clone of f17cf88 (flow of 78cc5da: the clock trunk's rule doubles the
+spacing and no longer the width; f17cf88 changes two comments on it), with ``build`` a link to a folder under
+/var/cache. Synthesis, floorplan and placement were copied from route_06's build folder, whose inputs are the same:
+make found them current by their content stamps and started at the tree stage at 20:31. No other run shared the
+machine from then on.
+
+Front end
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - clock trees and repair
+     - 7.5 min
+     - 100,679 instances; setup +16.4 ps (clk_core) and +21.6 ps (clk_noc) at SS, hold -4.7 ps at FF (48 endpoints)
+   * - global route and repair
+     - 20.4 min
+     - 102,203 instances; no overflow (22.95% of the resources, 678,832 um of wire); SLVT 49 of 95,041 cells
+
+The flow's slack table after global route and repair::
+
+   clock    corner check    WNS_ps      TNS_ps  failing
+   clk_core slow   setup       6.6         0.0        0
+   clk_core slow   hold        8.3         0.0        0
+   clk_core fast   hold        0.7         0.0        0
+   clk_noc  slow   setup      41.1         0.0        0
+   clk_noc  fast   hold        3.2         0.0        0
+
+The single-width trunk costs clock insertion. The flow's tree report (latency from the port to every sink at SS,
+estimated parasitics, clock gate pins included), against route_06's double-width trunk on the same placement::
+
+   clock     route_06 (double width)       route_07 (double spacing only)
+   clk_core  349.5 to 439.3 ps (89.9)      383.7 to 485.5 ps (101.8)
+   clk_noc   248.3 to 306.6 ps (58.2)      277.5 to 340.1 ps (62.6)
+
+Insertion and skew on clk_core were already missed (``signoff/pending``); this trades about 45 ps of insertion for
+a route that can end clean.
+
+Detailed route
+--------------
+
+Started at 20:58.
