@@ -45,4 +45,17 @@ a route that can end clean.
 Detailed route
 --------------
 
-Started at 20:58.
+Started at 20:58; pin access took about 3 minutes. The router's own lines by pass::
+
+   pass 0   Number of violations = 20818   cpu 03:37:05, elapsed 00:19:06, peak 31166 MB
+   pass 1   Number of violations = 1863    cpu 05:16:16, elapsed 00:27:35, peak 35056 MB
+
+No Rect Only marker in either pass (route_06: 259 and 205 on M2 to M6). After pass 1::
+
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0     45      0     29      0     13      0
+   EOL                  0     79     11      0     10      0      0      0      0
+   Metal Spacing       36     30    332      0     36      0     16      0      2
+   Recheck             12    375    239      0     24      0      0      0      0
+   Short                0     30     55      0     19      0      0      0      0
+   eolKeepOut           0    345     73      0     52      0      0      0      0
