@@ -49,6 +49,11 @@ Started at 20:58; pin access took about 3 minutes. The router's own lines by pas
 
    pass 0   Number of violations = 20818   cpu 03:37:05, elapsed 00:19:06, peak 31166 MB
    pass 1   Number of violations = 1863    cpu 05:16:16, elapsed 00:27:35, peak 35056 MB
+   pass 2   Number of violations = 969     cpu 02:47:59, elapsed 00:15:03
+   pass 3   Number of violations = 17      cpu 01:17:01, elapsed 00:07:10
+   pass 4   Number of violations = 0       cpu 00:01:54, elapsed 00:00:38
+   Complete detail routing: 533,224 um of wire, 885,008 vias (M2 98,557, M3 167,370, M4 110,427, M5 48,157,
+   M6 104,267, M7 4,444 um); router total elapsed 01:09:35, peak 35,056 MB
 
 No Rect Only marker in either pass (route_06: 259 and 205 on M2 to M6). After pass 1::
 
@@ -59,3 +64,20 @@ No Rect Only marker in either pass (route_06: 259 and 205 on M2 to M6). After pa
    Recheck             12    375    239      0     24      0      0      0      0
    Short                0     30     55      0     19      0      0      0      0
    eolKeepOut           0    345     73      0     52      0      0      0      0
+
+The route stage took 75.8 minutes in all, pin access and extraction included, at a peak of 34.2 GB (the stage's
+own report), and reached zero router violations after five passes. Its slack table on the extracted route::
+
+   clock    corner check    WNS_ps      TNS_ps  failing
+   clk_core slow   setup      12.3         0.0        0
+   clk_core slow   hold        5.9         0.0        0
+   clk_core fast   hold       -0.7        -1.7        3
+   clk_noc  slow   setup      48.9         0.0        0
+   clk_noc  fast   hold        2.4         0.0        0
+
+ECO stage
+---------
+
+The repair step (5.5 minutes) found no setup violation, 3,779 endpoints inside the 10 ps hold margin, and inserted
+89 hold buffers, which brought the worst hold slack up to the margin (+10.0 ps at FF). Legalization moved 3,776
+cells (3,390.9 um in all, at most 8.3 um), and the step took the wires off 7,552 nets for the router.
