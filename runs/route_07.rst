@@ -78,6 +78,8 @@ own report), and reached zero router violations after five passes. Its slack tab
 ECO stage
 ---------
 
-The repair step (5.5 minutes) found no setup violation, 3,779 endpoints inside the 10 ps hold margin, and inserted
-89 hold buffers, which brought the worst hold slack up to the margin (+10.0 ps at FF). Legalization moved 3,776
-cells (3,390.9 um in all, at most 8.3 um), and the step took the wires off 7,552 nets for the router.
+The repair step (5.5 minutes) found no setup violation and 3,779 endpoints inside the 10 ps hold margin, and its
+hold repair ended at the margin (+10.0 ps at FF). Its last line reads "Inserted 89 hold buffers", but a comparison of
+the two databases by instance name finds 3,776 new instances, all HB4xp67, and no earlier cell moved; legalization
+placed the 3,776 within 8.3 um of where repair put them (3,390.9 um in all). The step took the wires off 7,552
+nets, the two nets of each new buffer, for the router.
