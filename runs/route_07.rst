@@ -83,3 +83,9 @@ hold repair ended at the margin (+10.0 ps at FF). Its last line reads "Inserted 
 the two databases by instance name finds 3,776 new instances, all HB4xp67, and no earlier cell moved; legalization
 placed the 3,776 within 8.3 um of where repair put them (3,390.9 um in all). The step took the wires off 7,552
 nets, the two nets of each new buffer, for the router.
+
+The ECO's detailed route (``5_eco_1.log``) redid pin access (3:09) and its first pass took 21:09 on 12 threads
+(32.8 GB) and left 6,481 violations: the 3,776 buffers lie all along the strip, so nearly every window of the router
+holds a changed net, and the incremental route costs about as much as the full one. The 10 ps hold margin of the
+ECO, on top of sign-off's 8 ps hold uncertainty and on parasitics that are already extracted, is what asks for so
+many buffers; it was left as it is for this run.
