@@ -296,8 +296,11 @@ causes of its misses, and each was traced in the database or the reports before 
      - route_03 (router passes and markers)
      - route_03: first pass unchanged (23,245 markers in 69 minutes on 8 threads). route_04, with AO221x2 barred
        too: 20,510 after the first pass in 62.8 minutes on 12 threads at 32.3 GB, then cut off by a machine shutdown.
-       Not yet routed to zero; the route stage does not yet restart from a saved pass (route_05's probe shows the
-       router can)
+       route_05 and route_06 stalled at about 100 violations from the sixth pass: 105 of route_06's 121 were
+       rect-only markers at the vias of the double-width clock trunk (M2 to M6 are rect-only), which no pass can
+       repair. With the trunk rule at double spacing only (78cc5da), route_07 routed to 0 violations in five passes,
+       69.6 minutes of router time on 12 threads at a 35.1 GB peak. The route stage does not restart from a saved
+       pass; at this length it fits a session
    * - 2
      - Hold after routing: -9.6 ps at FF, -8.4 ps at TT, -3.6 ps at SS, on QN-to-SI scan paths. Hold repair at
        global route stopped at its 1% buffer cap with 3,313 endpoints still inside the 10 ps margin, and extraction
@@ -334,15 +337,16 @@ causes of its misses, and each was traced in the database or the reports before 
      - A trunk from the clock pin with a tap per column, trees under the taps and every gate, and leaf balancing
        (``flow/cgra_tile/clock_trunk.tcl``).
      - cts_05, check-clock
-     - 28.0 ps of skew and 422.4 ps of insertion at the tree (31.2 and 545.0 for the flow's tree); insertion still
-       misses 350 ps, and the trunk is not in the flow yet
+     - 28.0 ps of skew and 422.4 ps of insertion at the tree (31.2 and 545.0 for the flow's tree). The trunk is in
+       the flow since route_04, at double spacing only since route_07. On route_07's extracted route before the ECO:
+       48.4 ps of skew and 435.5 ps of insertion on clk_core at SS (check-clock), both still missed
    * - 6
      - No figure came from ``make signoff`` on a clean checkout, and route_02's later stages were started by hand.
      - high
      - route_03 is a clean clone with an empty build folder, run by ``make signoff``.
-     - route_03, route_04, route_05
-     - not yet reached: route_03 stopped in its router, route_04 was cut off in its second router pass, route_05
-       stands at global route
+     - route_03 to route_07
+     - route_07 (clean clone of f17cf88, ``make signoff``) routed to zero violations and went on to the ECO stage;
+       see runs/route_07.rst for how far it got
    * - 7
      - The specification's size table still showed place_03 with its flops not recorded.
      - low
