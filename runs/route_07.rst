@@ -89,3 +89,12 @@ The ECO's detailed route (``5_eco_1.log``) redid pin access (3:09) and its first
 holds a changed net, and the incremental route costs about as much as the full one. The 10 ps hold margin of the
 ECO, on top of sign-off's 8 ps hold uncertainty and on parasitics that are already extracted, is what asks for so
 many buffers; it was left as it is for this run.
+
+Its second pass left 3,101 violations after 21:24 (34.1 GB). In the third pass, at 10% of the windows, the router
+stopped with::
+
+   [ERROR DRT-1231] Pin g_col\[3\].u_column.u_pe_bot.g_store\[1\].entry_value\[19\]$_DFF_P_/D does not have access point
+
+on a register input that the repair had not touched. The make rule then started its second attempt from the saved
+repair (``5_2_eco_repair.odb``) at 23:18, with that pin's net taken up as well, which repeats the whole incremental
+route.

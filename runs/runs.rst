@@ -230,3 +230,15 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 121 router violations after pass 5
      - 77,135 (101,572 instances after global route)
      - 15,571 (cells)
+   * - :doc:`route_07`
+     - 8574448, flow of 78cc5da (trunk at double spacing only), ``make signoff`` in a clean clone of f17cf88 on
+       12 threads
+     - detailed route at 0 violations (five passes); ECO stage under way
+     - +12.3 (extracted route)
+     - 0
+     - +48.9 (extracted route)
+     - -0.7 at FF (3 endpoints) before the ECO; +10.0 at FF after its repair (3,776 buffers)
+     - 0
+     - 0 router violations after the route stage
+     - 77,135 (102,203 instances after global route)
+     - 15,571 (cells)
