@@ -12,13 +12,16 @@ database with two small scheduler and status changes made from placed spare cell
 **Status: not signed off, no release.** Stepping A0 reached a routed GDS and a full `signoff run` once (run
 route_02, detailed route stopped after two passes); its misses are in `signoff/pending` and under "Open items".
 route_03 to route_05 were builds by `make signoff` from clean checkouts that did not reach GDS: route_03's router
-needed about two hours a pass on the old machine, route_04 was lost with its machine, and route_05's router, on the
-faster machine of today, stalled at 99 violations after its sixth pass. route_06 found why: 105 of its 121
-violations after pass 5 were rect-only markers at the vias of the double-width clock trunk, which no router pass can
-repair. The trunk rule now doubles only the spacing (78cc5da). route_06 also fixed the outline at the 408.24 x
-82.08 um of RTL freeze, which the floorplan had derived again at 410.40 um from the grown netlist, outside the locked
-die area. route_07, `make signoff` from a clean clone of f17cf88, is running. B0 is built by `make b0` on A0's final
-database and has so far run only on a development copy of route_02's database.
+needed about two hours a pass on the old machine, route_04 was lost with its machine, and route_05's router stalled
+at 99 violations. route_06 found why: 105 of its 121 violations after pass 5 were rect-only markers at the vias of
+the double-width clock trunk, which no router pass can repair; the trunk rule now doubles only the spacing
+(78cc5da). route_06 also fixed the outline at the 408.24 x 82.08 um of RTL freeze (0d430a0): the floorplan had
+derived it again at 410.40 um from the grown netlist, outside the locked die area. route_07, `make signoff` from a
+clean clone of f17cf88, routed the tile to **zero router violations** in five passes (75.8 minutes for the stage, a
+35.1 GB peak, 12 threads), with setup +12.3 ps (clk_core) and +48.9 ps (clk_noc) at SS on the extracted route and
+hold -0.7 ps at FF before the ECO stage. Its ECO stage added 3,776 hold buffers and was rerouting them when this
+revision was written; GDS, views, sign-off and B0 of route_07 are in runs/route_07.rst as far as they got. B0 is
+built by `make b0` on A0's final database and has so far run only on a development copy of route_02's database.
 
 ## RTL freeze
 
@@ -95,7 +98,9 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 
 ## Open items
 
-- Detailed route. route_02's router was stopped after two passes and left 2,574 violations, 35 DRC errors and 114
+- Detailed route. route_07 routed to zero router violations (runs/route_07.rst); its ECO route, GDS and
+  sign-off were not finished when this revision was written, so the figures below from route_02 still stand.
+  route_02's router was stopped after two passes and left 2,574 violations, 35 DRC errors and 114
   LVS shorts. route_03, the first `make signoff` from a clean checkout, barred AO221x1 and AO32x1 and moved the pins
   to M4. After three passes 2,267 markers were left: the pin shorts are gone, but AO221x2 took AO221x1's place under
   1,051 of them, and 239 M3 spacing markers lie in the via-stack columns under the M5 straps. A pass takes one to two
