@@ -54,7 +54,13 @@ if {$::env(ECO_STEP) eq "repair"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
   # route_02 came to the ECO with 4,286 endpoints within the hold margin at FF, far more than the 1% cap
   # of global route allows, so the ECO gets the cap of the tree stage.
-  repair_hold $repair_hold_margin $repair_hold_buffers
+  # The ECO repairs on extracted parasitics, and sign-off's 8 ps hold uncertainty is already in the SDC, so
+  # its margin only covers the reroute of the repaired nets. At the earlier stages' 10 ps, route_07's ECO
+  # added 3,776 buffers along the whole strip for 3 endpoints below zero (worst -0.7 ps at FF), and its
+  # incremental route cost as much as the full route. Extraction moved the worst hold by 1.4 ps from global
+  # route to the routed database in route_07; the ECO allows twice that.
+  set eco_hold_margin 3
+  repair_hold $eco_hold_margin $repair_hold_buffers
   foreach inst $locked {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
