@@ -98,3 +98,8 @@ stopped with::
 on a register input that the repair had not touched. The make rule then started its second attempt from the saved
 repair (``5_2_eco_repair.odb``) at 23:18, with that pin's net taken up as well, which repeats the whole incremental
 route.
+
+That second attempt was stopped at 23:22, before its first pass ended. 1889404 gives the ECO a hold margin of its own,
+3 ps in place of 10 (the reasons are in its commit and in ``flow/cgra_tile/eco.tcl``), and ``make signoff`` went on
+in the same folder at 1889404 from 23:22. By the content stamps, every stage up to the route was current, and the
+ECO stage and everything after it ran again. From here on, route_07's figures come from the flow of 1889404.
