@@ -103,3 +103,6 @@ That second attempt was stopped at 23:22, before its first pass ended. 1889404 g
 3 ps in place of 10 (the reasons are in its commit and in ``flow/cgra_tile/eco.tcl``), and ``make signoff`` went on
 in the same folder at 1889404 from 23:22. By the content stamps, every stage up to the route was current, and the
 ECO stage and everything after it ran again. From here on, route_07's figures come from the flow of 1889404.
+
+With the 3 ps margin the repair (2.2 minutes) found 246 endpoints inside it and ended at +3.0 ps at FF; the databases
+differ by 245 new HB4xp67 (its last line says 228), and 490 nets lost their wires for the router.
