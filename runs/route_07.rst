@@ -106,3 +106,8 @@ ECO stage and everything after it ran again. From here on, route_07's figures co
 
 With the 3 ps margin the repair (2.2 minutes) found 246 endpoints inside it and ended at +3.0 ps at FF; the databases
 differ by 245 new HB4xp67 (its last line says 228), and 490 nets lost their wires for the router.
+
+The incremental route of those 490 nets cost as much as before: pin access 3:12, then a first pass of 19:37 that left
+3,185 violations (32.8 GB). So the router's time here does not follow the number of changed nets. It redoes pin
+access for the whole block and visits the windows of the whole strip. A scripted ECO that needs the router costs
+about one full route on this tile, however small it is, and hold is better settled before the detailed route.
