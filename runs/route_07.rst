@@ -111,3 +111,20 @@ The incremental route of those 490 nets cost as much as before: pin access 3:12,
 3,185 violations (32.8 GB). So the router's time here does not follow the number of changed nets. It redoes pin
 access for the whole block and visits the windows of the whole strip. A scripted ECO that needs the router costs
 about one full route on this tile, however small it is, and hold is better settled before the detailed route.
+
+Its second pass left 2,931 violations. In the third pass the router stopped again with DRT-1231 on the same pin,
+``g_col[3].u_column.u_pe_bot.g_store[1].entry_value[19]$_DFF_P_/D``, at 00:29. That SDFHx1 stands where it stood in
+the route stage, and its net ``cfg_col[220]`` (17 pins) was not among those that the repair took up. Beside it, only
+the fillers differ (they are taken out for the repair and put back before the route), and one new hold buffer stands
+two rows below. The cause was not found. The make rule's second attempt, with ``cfg_col[220]`` taken up too,
+started at 00:30 and cannot end before the session does. Neither A0's final database nor its GDS, views, sign-off
+and own checks, nor B0, was reached in route_07.
+
+What follows for the next run:
+
+- The ECO's route costs about one full route (pin access for the whole block and passes over the whole strip),
+  whatever the size of the change, and it has stopped twice on the same untouched pin. Hold should be repaired far
+  enough before the detailed route that the ECO has nothing left to route: at global route the repair stops at its
+  1% buffer cap (+0.7 ps at FF in route_07, against a 10 ps margin), and the route left only 3 endpoints below zero
+  (-0.7 ps).
+- The ECO stage should skip its router when the repair changed no net.
