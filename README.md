@@ -19,9 +19,11 @@ the double-width clock trunk, which no router pass can repair; the trunk rule no
 derived it again at 410.40 um from the grown netlist, outside the locked die area. route_07, `make signoff` from a
 clean clone of f17cf88, routed the tile to **zero router violations** in five passes (75.8 minutes for the stage, a
 35.1 GB peak, 12 threads), with setup +12.3 ps (clk_core) and +48.9 ps (clk_noc) at SS on the extracted route and
-hold -0.7 ps at FF before the ECO stage. Its ECO stage added 3,776 hold buffers and was rerouting them when this
-revision was written; GDS, views, sign-off and B0 of route_07 are in runs/route_07.rst as far as they got. B0 is
-built by `make b0` on A0's final database and has so far run only on a development copy of route_02's database.
+hold -0.7 ps at FF before the ECO stage. Its ECO stage did not finish: the incremental route costs about as much as
+the full one however few nets it takes up (3,776 hold buffers at a 10 ps margin, then 245 at the ECO's own 3 ps
+margin of 1889404), and it stopped twice with DRT-1231 on the same untouched register pin, so route_07 reached no
+final database, GDS, views or sign-off. B0 is built by `make b0` on A0's final database and has so far run only on
+a development copy of route_02's database.
 
 ## RTL freeze
 
@@ -98,8 +100,13 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 
 ## Open items
 
-- Detailed route. route_07 routed to zero router violations (runs/route_07.rst); its ECO route, GDS and
-  sign-off were not finished when this revision was written, so the figures below from route_02 still stand.
+- Detailed route and ECO. route_07 routed to zero router violations (runs/route_07.rst). Its ECO route stopped
+  twice on a pin without an access point (DRT-1231) on a net that the repair had not touched, with the cause not
+  found, and each attempt costs a full route. Hold should be settled before the detailed route, and the ECO should
+  skip its router when the repair changes no net. Until a final database is judged, route_02's figures below
+  stand.
+- Repeatability. The tree stage's `optimize_mirroring` gave three different databases from the same input
+  (runs/route_06.rst), so the flow does not repeat exactly from the tree stage on.
   route_02's router was stopped after two passes and left 2,574 violations, 35 DRC errors and 114
   LVS shorts. route_03, the first `make signoff` from a clean checkout, barred AO221x1 and AO32x1 and moved the pins
   to M4. After three passes 2,267 markers were left: the pin shorts are gone, but AO221x2 took AO221x1's place under
