@@ -59,14 +59,14 @@ checks ran on its final database. Bench figures come from the same sign-off run.
 | stream in 400 ps, stream out 410 ps, BUFx2 driver, 5 fF | sdc and constrained pass; port registers 33.7 ps of port skew, passing | route_02, sign-off | met |
 | outline 5:1, 50% starting utilization | 408.24 x 82.08 um (33,508 um2), 50.0% at the floorplan | place_05; doc/specification.rst | met |
 | signals on M1 to M7 | no net above M7 | route_02, sign-off routing | met |
-| clock skew 30 ps, insertion 350 ps at SS (plan) | 61.5 ps and 533.9 ps on the extracted route; 31.2 ps skew at the tree | route_02, check-clock; cts_04 | missed; in signoff/pending |
-| clk_noc stream registers within 30 ps of their mean (plan) | 24.2 ps at SS, 32.4 ps at FF | route_02, check-clock | missed at FF |
+| clock skew 30 ps, insertion 350 ps at SS (plan) | 61.5 ps and 533.9 ps on the extracted route; 31.2 ps skew at the tree. route_07's routed database before the ECO: 48.4 ps and 435.5 ps | route_02, check-clock; cts_04; route_07, check_clock.tcl on 5_route.odb at f17cf88 | missed; in signoff/pending |
+| clk_noc stream registers within 30 ps of their mean (plan) | 24.2 ps at SS, 32.4 ps at FF (route_02); 12.0 ps at SS, 10.4 ps at FF on route_07's routed database before the ECO | route_02, check-clock; route_07, check_clock.tcl on 5_route.odb | missed at FF on the last judged database; met on route_07's route |
 | static IR drop 3% per rail | 2.01% (12.7 mV), feed points at a 40 um bump pitch | route_02, sign-off ir | met |
 | SLVT at most 35% of cells | 0.0% (24 of 91,968 cells) | route_02, check-vt | met |
 | spare cells 2% of instances, each type within 30 um of logic | 2.185% unused spares (2.155% after B0's 30 gates), farthest logic 24.7 um | route_02, check-floorplan of c2f5611 | met |
 | about 50,000 placed cells | 75,586 synthesized, 91,968 placed | route_02, sign-off | over the plan's estimate, within the ceiling of 100,000 |
 | sustained workload at least 6.0 ops/cycle | 6.208 | route_02, sign-off bench and goals | met |
-| routing, DRC, LVS | 2,574 router violations, 35 deck errors, 114 shorted net groups | route_02, sign-off | missed; detailed route stopped after two passes |
+| routing, DRC, LVS | 2,574 router violations, 35 deck errors, 114 shorted net groups (route_02); 0 router violations after route_07's route stage, not yet judged by signoff | route_02, sign-off; route_07 router log | missed on the last judged database |
 | slew | 112 pins over 320 ps at SS; 45 clock pins over 60 ps at TT | route_02, sign-off | missed |
 | B0 change in at most 30 gates, from placed spares | 23 spares, no cell added, moved or removed; base layers equal to A0's (KLayout XOR) | make b0 on a development copy of route_02's database, router skipped | met on the copy; not built on a clean A0 |
 | B0 sustained workload at least 6.0 ops/cycle | 6.208, and every A0 run that B0 keeps | make sim-b0; B0 sign-off bench on 6ee15bb | met |
