@@ -116,14 +116,20 @@ Its second pass left 2,931 violations. In the third pass the router stopped agai
 ``g_col[3].u_column.u_pe_bot.g_store[1].entry_value[19]$_DFF_P_/D``, at 00:29. That SDFHx1 stands where it stood in
 the route stage, and its net ``cfg_col[220]`` (17 pins) was not among those that the repair took up. Beside it, only
 the fillers differ (they are taken out for the repair and put back before the route), and one new hold buffer stands
-two rows below. The cause was not found. The make rule's second attempt, with ``cfg_col[220]`` taken up too,
-started at 00:30 and cannot end before the session does. Neither A0's final database nor its GDS, views, sign-off
-and own checks, nor B0, was reached in route_07.
+two rows below. The make rule's second attempt, with ``cfg_col[220]`` taken up too, went 3,191 and 2,931 violations
+in its first two passes and stopped in the third with DRT-1231 on two other register pins that the repair had not
+touched, ``g_col[2].u_column.u_pe_bot.bank_stage[20]$_DFF_P_/SI`` and ``u_noc_tx.g_entry[3].word[43]$_DFF_P_/SE``.
+The stop comes in the third pass each time, not in pin access. ``pin_access`` alone on the saved repair (3 threads,
+12 minutes, without the fillers that the route step puts back) gave every signal pin of the first flop and of its
+neighbour one preferred access point. The cause was not found. The third attempt started at 01:03 and could not end
+before the session did. So route_07 reached no final database for A0, and no GDS, views, sign-off, own checks or
+B0.
 
 What follows for the next run:
 
 - The ECO's route costs about one full route (pin access for the whole block and passes over the whole strip),
-  whatever the size of the change, and it has stopped twice on the same untouched pin. Hold should be repaired far
+  whatever the size of the change, and in three attempts it stopped in its third pass on pins that the repair had
+  not touched. Hold should be repaired far
   enough before the detailed route that the ECO has nothing left to route: at global route the repair stops at its
   1% buffer cap (+0.7 ps at FF in route_07, against a 10 ps margin), and the route left only 3 endpoints below zero
   (-0.7 ps).
