@@ -21,8 +21,8 @@ clean clone of f17cf88, routed the tile to **zero router violations** in five pa
 35.1 GB peak, 12 threads), with setup +12.3 ps (clk_core) and +48.9 ps (clk_noc) at SS on the extracted route and
 hold -0.7 ps at FF before the ECO stage. Its ECO stage did not finish: the incremental route costs about as much as
 the full one however few nets it takes up (3,776 hold buffers at a 10 ps margin, then 245 at the ECO's own 3 ps
-margin of 1889404), and it stopped twice with DRT-1231 on the same untouched register pin, so route_07 reached no
-final database, GDS, views or sign-off. B0 is built by `make b0` on A0's final database and has so far run only on
+margin of 1889404), and each attempt stopped in its third pass with DRT-1231 on register pins that the repair had not
+touched, so route_07 reached no final database, GDS, views or sign-off. B0 is built by `make b0` on A0's final database and has so far run only on
 a development copy of route_02's database.
 
 ## RTL freeze
@@ -100,9 +100,9 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 
 ## Open items
 
-- Detailed route and ECO. route_07 routed to zero router violations (runs/route_07.rst). Its ECO route stopped
-  twice on a pin without an access point (DRT-1231) on a net that the repair had not touched, with the cause not
-  found, and each attempt costs a full route. Hold should be settled before the detailed route, and the ECO should
+- Detailed route and ECO. route_07 routed to zero router violations (runs/route_07.rst). Each attempt of its ECO
+  route stopped on a pin without an access point (DRT-1231), on nets that the repair had not touched. The cause was
+  not found, and each attempt costs a full route. Hold should be settled before the detailed route, and the ECO should
   skip its router when the repair changes no net. Until a final database is judged, route_02's figures below
   stand.
 - Repeatability. The tree stage's `optimize_mirroring` gave three different databases from the same input
