@@ -105,7 +105,7 @@ in the same folder at 1889404 from 23:22. By the content stamps, every stage up 
 ECO stage and everything after it ran again. From here on, route_07's figures come from the flow of 1889404.
 
 With the 3 ps margin the repair (2.2 minutes) found 246 endpoints inside it and ended at +3.0 ps at FF; the databases
-differ by 245 new HB4xp67 (its last line says 228), and 490 nets lost their wires for the router.
+differ by 245 new HB4xp67 (its last line says 228; ``scripts/db_changes.tcl``, the comparison also used for the 3,776), and 490 nets lost their wires for the router.
 
 The incremental route of those 490 nets cost as much as before: pin access 3:12, then a first pass of 19:37 that left
 3,185 violations (32.8 GB). So the router's time here does not follow the number of changed nets. It redoes pin
