@@ -87,3 +87,16 @@ proc repair_hold {margin buffer_percent} {
   set_dont_use $::hold_cells
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# Worst hold slack over both corners and clocks, in ps, with the shift paths checked as in repair_hold
+# The slack is read before the case is set again, which frees the paths found.
+proc worst_hold {} {
+  unset_case_analysis [get_ports scan_en]
+  set paths [find_timing_paths -path_delay min -group_path_count 1]
+  set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+  set_case_analysis 0 [get_ports scan_en]
+  if {$worst eq "none"} {
+    error "worst_hold: no hold path found"
+  }
+  return $worst
+}

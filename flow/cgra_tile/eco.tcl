@@ -156,7 +156,23 @@ if {[dict size $access_nets]} {
 }
 puts "eco: [dict size $access_nets] more nets rerouted for pin access (DRT-1231)"
 
-detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+# Signal nets with two or more pins and no wire are what the router has to take up. With none (the
+# repair changed no net), the routed wires stand and the router is not run: an incremental route still
+# works every window of the strip, about 20 minutes a pass (route_07).
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted signal nets without wires"
+if {$unrouted > 0} {
+  detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+} else {
+  puts "eco: every signal net keeps its routed wires, so the router is not run"
+}
 filler_placement [concat $decap_cells $fill_cells]
 check_placement -verbose
 global_connect

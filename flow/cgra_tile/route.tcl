@@ -44,7 +44,17 @@ if {$::env(ROUTE_STEP) eq "global"} {
   legalize_routed $reports/5_1_grt_congestion_design.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -verbose
-  repair_hold $repair_hold_margin $repair_hold_buffers_routed
+  # Hold in rounds, each legalized and routed again before the next: on route_07's global route, the
+  # 3,045 buffers of the first round reached the 10 ps margin at FF, the reroute of their nets took it to
+  # 2.2 ps, and a second round of 76 buffers brought it back to 10.0 ps after its reroute.
+  for {set round 1} {$round <= 3} {incr round} {
+    repair_hold $repair_hold_margin $repair_hold_buffers_routed
+    legalize_routed $reports/5_1_grt_congestion_hold$round.rpt
+    estimate_parasitics -global_routing
+    set worst [worst_hold]
+    puts [format "hold round %d: worst hold %.1f ps after the reroute" $round $worst]
+    if {$worst >= $repair_hold_margin - 1} break
+  }
 
   # Setup and hold repair and the reroute after them left 40 pins over the slew limit in route_02,
   # so slew is repaired once more before the stage is saved.

@@ -31,11 +31,14 @@ set repair_slew_margin 25
 # kit's hold buffers (HB*xp67, barred from placement by the xp rule) are freed for hold repair alone:
 # without them 9,000 BUFx2 fixed well under half of the misses. With them the misses fell to -0.18 ns
 # in all within 3,900 buffers, after which 2,800 more changed nothing, so buffers are capped at 5% of
-# the instances. After global route the repair stalled the same way on a miss of 0.3 ps (within the
-# margin), one useless buffer an iteration, so there the cap is 1%.
+# the instances. After global route, a cap of 1% left route_07 at +0.7 ps at FF (1,012 buffers on
+# 4,676 endpoints within the margin), and extraction took it to -0.7 ps, so that the ECO had to add
+# buffers and route again on the routed block. On route_07's saved global route (with those 1,012
+# buffers in), a further round capped at 3% reached the
+# full margin of 10 ps with 3,045 buffers in 3 to 4.5 minutes (probe hold_01), so that is the cap there.
 set repair_hold_margin 10
 set repair_hold_buffers 5
-set repair_hold_buffers_routed 1
+set repair_hold_buffers_routed 3
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
