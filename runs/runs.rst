@@ -242,3 +242,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 0 router violations after the route stage
      - 77,135 (102,203 instances after global route)
      - 15,571 (cells)
+   * - :doc:`hold_01`
+     - 8574448, route_07's saved global route (probe sessions, flow of 78cc5da)
+     - hold repair at global route in rounds; no database kept
+     - +7.7 (global route)
+     - 0
+     - +41.1 (global route)
+     - +10.0 at FF after two rounds (3,045 and 76 buffers)
+     - 0
+     - not routed
+     - 77,135 (route_07's database plus the buffers)
+     - 15,571 (cells)
