@@ -7,7 +7,9 @@ B0_SRC    := $(B0_BUILD)/src
 B0_LOGS   := $(B0_BUILD)/logs
 B0_CHECKS := $(B0_BUILD)/checks
 B0_VIEWS  := $(B0_BUILD)/views
-B0_OPENROAD = openroad -exit -no_init -no_splash -threads 4
+# B0's sessions take the flow's thread count: the ECO's incremental route works every window of the strip,
+# about 20 minutes a pass on 12 threads (route_07's ECO), three times that on 4.
+B0_OPENROAD = openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 B0_RTL    := $(addprefix $(B0_SRC)/,$(shell sed -e 's/\#.*//' rtl/files.f))
 
 B0_DRT_END_ITERATION ?=
@@ -112,7 +114,7 @@ $(B0_BUILD)/6_final.odb: $(B0_BUILD)/b0_edits.tcl flow/cgra_tile/b0_eco.tcl
 	rm -f $(B0_BUILD)/b0_access.txt $(B0_LOGS)/b0_eco*.log
 	for attempt in 1 2 3; do \
 	  log=$(B0_LOGS)/b0_eco_$$attempt.log; \
-	  if B0_BUILD=$(B0_BUILD) B0_A0_DB=$(B0_A0)/6_final.odb B0_ACCESS=$(B0_BUILD)/b0_access.txt FLOW_THREADS=4 \
+	  if B0_BUILD=$(B0_BUILD) B0_A0_DB=$(B0_A0)/6_final.odb B0_ACCESS=$(B0_BUILD)/b0_access.txt \
 	    B0_DETAIL_ROUTE=$(B0_DETAIL_ROUTE) $(if $(B0_DRT_END_ITERATION),DRT_END_ITERATION=$(B0_DRT_END_ITERATION)) \
 	    $(B0_OPENROAD) flow/cgra_tile/b0_eco.tcl > $$log 2>&1; then \
 	    cp $$log $(B0_LOGS)/b0_eco.log; break; \
