@@ -25,6 +25,25 @@ proc legalize_routed {congestion_file} {
   global_route -end_incremental -congestion_report_file $congestion_file
 }
 
+# Hold in rounds, each legalized and routed again before the next, until the worst hold (shift paths
+# included) is within 1 ps of the margin: on route_07's global route, the 3,045 buffers of a first round
+# reached the 10 ps margin at FF, the reroute of their nets took it to 2.2 ps, and a second round of 76
+# buffers brought it back to 10.0 ps after its reroute (hold_01).
+# A round that gains less than 0.1 ps ends them (route_08's first start: rounds 2 and 3 both stopped at
+# +7.4 ps without a buffer, on endpoints that the repair could not take further).
+proc hold_rounds {name} {
+  set last ""
+  for {set round 1} {$round <= 3} {incr round} {
+    repair_hold $::repair_hold_margin $::repair_hold_buffers_routed
+    legalize_routed $::reports/5_1_grt_congestion_hold_${name}_$round.rpt
+    estimate_parasitics -global_routing
+    set worst [worst_hold]
+    puts [format "hold round %s %d: worst hold %.1f ps after the reroute" $name $round $worst]
+    if {$worst >= $::repair_hold_margin - 1 || ($last ne "" && $worst < $last + 0.1)} break
+    set last $worst
+  }
+}
+
 if {$::env(ROUTE_STEP) eq "global"} {
   load_back_stage $::env(FLOW_BUILD)/4_cts.odb
   set_dont_use $repair_dont_use
@@ -44,23 +63,24 @@ if {$::env(ROUTE_STEP) eq "global"} {
   legalize_routed $reports/5_1_grt_congestion_design.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -verbose
-  # Hold in rounds, each legalized and routed again before the next: on route_07's global route, the
-  # 3,045 buffers of the first round reached the 10 ps margin at FF, the reroute of their nets took it to
-  # 2.2 ps, and a second round of 76 buffers brought it back to 10.0 ps after its reroute.
-  for {set round 1} {$round <= 3} {incr round} {
-    repair_hold $repair_hold_margin $repair_hold_buffers_routed
-    legalize_routed $reports/5_1_grt_congestion_hold$round.rpt
-    estimate_parasitics -global_routing
-    set worst [worst_hold]
-    puts [format "hold round %d: worst hold %.1f ps after the reroute" $round $worst]
-    if {$worst >= $repair_hold_margin - 1} break
-  }
+  hold_rounds first
 
   # Setup and hold repair and the reroute after them left 40 pins over the slew limit in route_02,
-  # so slew is repaired once more before the stage is saved.
+  # so slew is repaired once more. In route_08's first start that repair and its reroute took the worst
+  # hold from +7.4 to -20.4 ps at FF (a scan path in u_scheduler), so hold rounds follow it again.
   estimate_parasitics -global_routing
   repair_design -slew_margin $repair_slew_margin
   legalize_routed $reports/5_1_grt_congestion_timing.rpt
+  estimate_parasitics -global_routing
+  puts [format "hold after the last slew repair: worst hold %.1f ps" [worst_hold]]
+  hold_rounds last
+  # The hold buffers and their reroutes left setup at -4.8 ps at SS on three clk_core endpoints in
+  # route_08's first start (from +10.3 after the setup repair), so setup is repaired once more, and hold
+  # rounds check what that repair did.
+  repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -verbose
+  legalize_routed $reports/5_1_grt_congestion_setup.rpt
+  estimate_parasitics -global_routing
+  hold_rounds final
   check_placement -verbose
   global_connect
   estimate_parasitics -global_routing
