@@ -253,3 +253,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - not routed
      - 77,135 (route_07's database plus the buffers)
      - 15,571 (cells)
+   * - :doc:`mirror_01`
+     - 8574448, route_08's balanced tree (probe sessions, flow of 31725f9)
+     - the tree stage after the tree, twice on 12 threads, and the mirroring alone three times on one thread
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 77,135
+     - 15,571 (cells)

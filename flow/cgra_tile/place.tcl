@@ -78,7 +78,11 @@ global_connect
 # legalization
 detailed_placement
 improve_placement
+# optimize_mirroring runs on one thread: on 12 it mirrored 34,728 to 34,731 cells of the same tree-stage
+# database in four runs, and on one thread it gave the same database three times (mirror_01).
+set_thread_count 1
 optimize_mirroring
+set_thread_count $::env(FLOW_THREADS)
 check_placement -verbose
 estimate_parasitics -placement
 
