@@ -22,7 +22,9 @@ if {$::env(ECO_STEP) eq "repair"} {
   set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
   report_slack_table $reports/5_eco_slack_before.rpt
 
-  # Each net's pins and their places, to find the nets that the repair touches
+  # Each net's pins, their cells' footprints and places, to find the nets that the repair touches. A
+  # footprint is the master without its threshold flavour: ASAP7's L, SL and R cells of one size share
+  # their abstract, so a threshold swap keeps every wire, and any other resize takes its nets up.
   proc net_pins {block} {
     set pins [dict create]
     foreach net [$block getNets] {
@@ -30,7 +32,8 @@ if {$::env(ECO_STEP) eq "repair"} {
       set list {}
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend list [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]
+        set footprint [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] ""]
+        lappend list [$inst getName]/[[$iterm getMTerm] getName]@$footprint@[join [$inst getLocation] ,]/[$inst getOrient]
       }
       dict set pins [$net getName] [lsort $list]
     }
@@ -51,15 +54,21 @@ if {$::env(ECO_STEP) eq "repair"} {
   global_route -start_incremental
   # slew and capacitance first, then setup and hold, all on the extracted parasitics
   repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  # Setup is repaired by threshold swaps alone, which keep every wire: any other move on the routed block
+  # takes nets up, and an incremental route works every window of the strip, about 20 minutes a pass, and
+  # met about 2,000 markers in its first pass for 6 nets in route_08 (3,185 for 490 in route_07).
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
   # route_02 came to the ECO with 4,286 endpoints within the hold margin at FF, far more than the 1% cap
   # of global route allows, so the ECO gets the cap of the tree stage.
   # The ECO repairs on extracted parasitics, and sign-off's 8 ps hold uncertainty is already in the SDC, so
   # its margin only covers the reroute of the repaired nets. At the earlier stages' 10 ps, route_07's ECO
   # added 3,776 buffers along the whole strip for 3 endpoints below zero (worst -0.7 ps at FF), and its
-  # incremental route cost as much as the full route. Extraction moved the worst hold by 1.4 ps from global
-  # route to the routed database in route_07; the ECO allows twice that.
-  set eco_hold_margin 3
+  # incremental route cost as much as the full route. At 3 ps, route_08's ECO added 2 buffers for two
+  # endpoints under 3 ps (the worst at +0.8 ps), and their route met about 2,000 markers in its first
+  # pass. Hold is repaired at global route with a 10 ps margin in rounds, so the ECO adds buffers only
+  # below zero.
+  set eco_hold_margin 0
   repair_hold $eco_hold_margin $repair_hold_buffers
   foreach inst $locked {
     if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -1,0 +1,71 @@
+route_08: make signoff with hold settled at global route
+========================================================
+
+``make signoff FLOW_THREADS=12`` in a clean clone, with ``build`` a link to an empty folder under /var/cache, alone
+on the machine (15 cores, 48 GB). The run had a first start at a6b635e, which was stopped in its detailed route, and
+a second start from 31725f9 in the same clone and build folder, where make found synthesis, floorplan, placement and
+the tree stage current by their content stamps and began at global route. The A0 stages that ran in the second
+start all ran at 31725f9.
+
+First start (a6b635e)
+---------------------
+
+``make signoff FLOW_THREADS=12`` in a clean clone of a6b635e, with ``build`` a link to an empty folder under
+/var/cache, alone on the machine (15 cores, 48 GB), from 01:34. 6122d6e (mk/b0.mk only: B0's sessions take the
+flow's thread count) was pulled into the clone during synthesis; no input of an A0 stage differs between the two.
+
+* Synthesis, floorplan and placement took 14 minutes and repeated route_06's figures (clk_core +56.6 ps, clk_noc
+  -9.4 ps at SS with ideal clocks, global-route estimate 20.20%, no overflow). The placed database is bit for bit
+  route_07's.
+* The tree stage took 7.0 minutes and gave route_07's figures (100,679 instances, setup +16.4 / +21.6 ps at SS,
+  hold -4.7 ps at FF on 48 endpoints). Its balanced tree (``4_1_tree.odb``) is bit for bit route_07's; its final
+  database is not (``optimize_mirroring`` mirrored 34,729 cells against route_07's 34,731).
+* Global route took 38.8 minutes (20.4 in route_07). The first hold round reached its 3% cap (3,033 buffers,
+  ``RSZ-0060``) at +6.1 ps by the repair's count; after legalization and the reroute the worst hold was -8.4 ps.
+  The second round reached +7.4 ps and the third gained nothing. The last slew repair came after the rounds
+  (``Found 53 slew violations``, 84 buffers in 45 nets, 12 cells resized), and after it and its reroute the stage
+  ended with::
+
+     clock    corner check    WNS_ps      TNS_ps  failing
+     clk_core slow   setup      -4.8       -10.5        3
+     clk_core slow   hold      -17.9       -17.9        1
+     clk_core fast   hold      -20.4       -54.4        4
+     clk_noc  slow   setup      19.1         0.0        0
+     clk_noc  fast   hold       10.0         0.0        0
+
+  The worst hold path is a shift path, ``u_scheduler.g_stage[3].in_bits[13]$_DFF_P_/QN`` straight to
+  ``u_scheduler.has_room_q[14]$_DFF_P_/SI``, with its capture clock 61 ps after its launch clock at FF (seven
+  balance buffers on the capture side, the launch behind the ``u_scheduler.u_stage_gate`` clock gate).
+  Which of the slew repair's changes moved it was not traced.
+
+The run was stopped at 02:31, 3 minutes into the detailed route, since the route would have left the ECO stage
+hold and setup misses to repair and route again. A hold round on the saved global route (a probe session) added 34
+buffers and reached +10.0 ps at FF and +16.7 ps at SS, with setup unchanged at -4.8 ps. 31725f9 runs the hold
+rounds again after the last slew repair, then a setup repair and hold rounds once more, and ends the rounds when one
+gains less than 0.1 ps.
+
+Second start (31725f9): global route
+------------------------------------
+
+From 02:32. The stage took 40.4 minutes. Before repair (``5_1_grt_slack_before_repair.rpt``)::
+
+   clk_core slow   setup     -67.8     -1613.4       69
+   clk_core fast   hold      -10.8      -333.9      190
+
+Its repairs, by the repair's own lines: slew (``Found 165 slew violations``, 296 buffers in 138 nets, 32 resized),
+setup (116 buffers), hold rounds ``first`` (3,033 buffers at the 3% cap; worst hold -8.4, +7.4 and +7.4 ps after
+each reroute), the last slew repair (``Found 53 slew violations``, 84 buffers in 45 nets, 12 resized, after which
+the worst hold was -20.4 ps again), hold round ``last`` (34 buffers, +10.0 ps), setup (1 buffer, 9 changes in all)
+and hold round ``final`` (1 buffer, +9.8 ps). Global route: 22.52% of the resources, no overflow, 666,617 um.
+
+The stage's slack table::
+
+   clock    corner check    WNS_ps      TNS_ps  failing
+   clk_core slow   setup      10.0         0.0        0
+   clk_core slow   hold       16.7         0.0        0
+   clk_core fast   hold        9.8         0.0        0
+   clk_noc  slow   setup      19.1         0.0        0
+   clk_noc  slow   hold       26.8         0.0        0
+   clk_noc  fast   hold       10.0         0.0        0
+
+106,126 instances (route_07: 102,203), 58.8% utilization, SLVT 73 of 98,964 cells.
