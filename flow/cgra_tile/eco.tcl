@@ -44,6 +44,14 @@ if {$::env(ECO_STEP) eq "repair"} {
   remove_fillers
   set before [net_pins $block]
 
+  # Setup is repaired by threshold swaps alone, which keep every wire: any other move on the routed block
+  # takes nets up, and an incremental route works every window of the strip, about 20 minutes a pass, and
+  # met about 2,000 markers in its first pass for 6 nets in route_08 (3,185 for 490 in route_07). The
+  # swaps come before the incremental global route opens: inside it, route_08's one swap lost the wires of
+  # its cell's three nets.
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+
   # Unchanged cells are locked so that only new and resized cells move in legalization.
   set locked {}
   foreach inst [$block getInsts] {
@@ -52,13 +60,8 @@ if {$::env(ECO_STEP) eq "repair"} {
     }
   }
   global_route -start_incremental
-  # slew and capacitance first, then setup and hold, all on the extracted parasitics
+  # slew and capacitance, then hold, all on the extracted parasitics
   repair_design
-  # Setup is repaired by threshold swaps alone, which keep every wire: any other move on the routed block
-  # takes nets up, and an incremental route works every window of the strip, about 20 minutes a pass, and
-  # met about 2,000 markers in its first pass for 6 nets in route_08 (3,185 for 490 in route_07).
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
   # route_02 came to the ECO with 4,286 endpoints within the hold margin at FF, far more than the 1% cap
   # of global route allows, so the ECO gets the cap of the tree stage.
   # The ECO repairs on extracted parasitics, and sign-off's 8 ps hold uncertainty is already in the SDC, so
