@@ -13,6 +13,19 @@ set reports $::env(FLOW_BUILD)/reports
 set start [clock seconds]
 set ::clock_tree_built 1
 
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {block} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  return $unrouted
+}
+
 if {$::env(ECO_STEP) eq "repair"} {
   load_back_stage $::env(FLOW_BUILD)/5_route.odb
   set_dont_use $repair_dont_use
@@ -43,14 +56,6 @@ if {$::env(ECO_STEP) eq "repair"} {
   set block [ord::get_db_block]
   remove_fillers
   set before [net_pins $block]
-
-  # Setup is repaired by threshold swaps alone, which keep every wire: any other move on the routed block
-  # takes nets up, and an incremental route works every window of the strip, about 20 minutes a pass, and
-  # met about 2,000 markers in its first pass for 6 nets in route_08 (3,185 for 490 in route_07). The
-  # swaps come before the incremental global route opens: inside it, route_08's one swap lost the wires of
-  # its cell's three nets.
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
 
   # Unchanged cells are locked so that only new and resized cells move in legalization.
   set locked {}
@@ -100,6 +105,15 @@ if {$::env(ECO_STEP) eq "repair"} {
   }
   puts "eco: $touched nets rerouted"
   global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+  # Setup is repaired by threshold swaps alone, which keep every wire: any other move on the routed block
+  # takes nets up, and an incremental route works every window of the strip, about 20 minutes a pass, and
+  # met about 2,000 markers in its first pass for 6 nets in route_08 (3,185 for 490 in route_07). The
+  # swaps come after the incremental global route has closed: inside it, route_08's one swap lost the
+  # wires of its cell's three nets, and before global route has run, the swap stopped the session in the
+  # global router's callback (signal 11 in grt::GlobalRouter::addDirtyNet).
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+  puts "eco: [unrouted_nets $block] signal nets without wires after the swaps"
   save_stage 5_2_eco_repair
   report_run $reports/5_eco_repair_run.rpt $start
   exit
@@ -171,14 +185,7 @@ puts "eco: [dict size $access_nets] more nets rerouted for pin access (DRT-1231)
 # Signal nets with two or more pins and no wire are what the router has to take up. With none (the
 # repair changed no net), the routed wires stand and the router is not run: an incremental route still
 # works every window of the strip, about 20 minutes a pass (route_07).
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
+set unrouted [unrouted_nets $block]
 puts "eco: $unrouted signal nets without wires"
 if {$unrouted > 0} {
   detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
