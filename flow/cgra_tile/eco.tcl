@@ -105,16 +105,53 @@ if {$::env(ECO_STEP) eq "repair"} {
   }
   puts "eco: $touched nets rerouted"
   global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+  save_stage 5_2_eco_repair
+
   # Setup is repaired by threshold swaps alone, which keep every wire: any other move on the routed block
   # takes nets up, and an incremental route works every window of the strip, about 20 minutes a pass, and
-  # met about 2,000 markers in its first pass for 6 nets in route_08 (3,185 for 490 in route_07). The
-  # swaps come after the incremental global route has closed: inside it, route_08's one swap lost the
-  # wires of its cell's three nets, and before global route has run, the swap stopped the session in the
-  # global router's callback (signal 11 in grt::GlobalRouter::addDirtyNet).
+  # met about 2,000 markers in its first pass for 6 nets in route_08 (3,185 for 490 in route_07).
+  # In this session the global router's callback takes the wires of a swapped cell's nets (route_08: one
+  # swap, three nets), inside the incremental global route and after it, and stops the session before any
+  # global route (signal 11 in grt::GlobalRouter::addDirtyNet). So the repair here only finds the swaps,
+  # and they are made on the saved repair in a database of its own, which no router watches.
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
-  puts "eco: [unrouted_nets $block] signal nets without wires after the swaps"
-  save_stage 5_2_eco_repair
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set was [dict get $masters [$inst getName]]
+    set now [[$inst getMaster] getName]
+    if {$was eq $now} continue
+    if {[regsub {_ASAP7_75t_(L|SL|R)$} $was ""] ne [regsub {_ASAP7_75t_(L|SL|R)$} $now ""]} {
+      error "eco: [$inst getName] changed from $was to $now, not a threshold swap"
+    }
+    lappend swaps [list [$inst getName] $was $now]
+  }
+  set handle [open $reports/5_eco_swaps.txt w]
+  foreach swap $swaps {
+    puts $handle [join $swap " "]
+  }
+  close $handle
+  set saved [odb::dbDatabase_create]
+  odb::read_db $saved $::env(FLOW_BUILD)/5_2_eco_repair.odb
+  set saved_block [[$saved getChip] getBlock]
+  set wireless [unrouted_nets $saved_block]
+  foreach swap $swaps {
+    lassign $swap name was now
+    set inst [$saved_block findInst $name]
+    set master [$saved findMaster $now]
+    if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+      error "eco: the swap of $name to $now failed on the saved repair"
+    }
+  }
+  if {[unrouted_nets $saved_block] != $wireless} {
+    error "eco: the threshold swaps left [expr {[unrouted_nets $saved_block] - $wireless}] more nets without wires"
+  }
+  odb::write_db $saved $::env(FLOW_BUILD)/5_2_eco_repair.odb
+  puts "eco: [llength $swaps] threshold swaps; $wireless signal nets without wires"
   report_run $reports/5_eco_repair_run.rpt $start
   exit
 }
