@@ -299,8 +299,9 @@ causes of its misses, and each was traced in the database or the reports before 
        route_05 and route_06 stalled at about 100 violations from the sixth pass: 105 of route_06's 121 were
        rect-only markers at the vias of the double-width clock trunk (M2 to M6 are rect-only), which no pass can
        repair. With the trunk rule at double spacing only (78cc5da), route_07 routed to 0 violations in five passes,
-       69.6 minutes of router time on 12 threads at a 35.1 GB peak. The route stage does not restart from a saved
-       pass; at this length it fits a session
+       69.6 minutes of router time on 12 threads at a 35.1 GB peak. route_08 routed to 0 in seven passes (78.6
+       minutes, 35.0 GB), and signoff found 0 router violations, 0 deck errors and 0 LVS shorts or opens on its
+       final database. The route stage does not restart from a saved pass; at this length it fits a session
    * - 2
      - Hold after routing: -9.6 ps at FF, -8.4 ps at TT, -3.6 ps at SS, on QN-to-SI scan paths. Hold repair at
        global route stopped at its 1% buffer cap with 3,313 endpoints still inside the 10 ps margin, and extraction
@@ -308,8 +309,11 @@ causes of its misses, and each was traced in the database or the reports before 
      - high
      - The ECO stage repairs hold on the extracted parasitics with the tree stage's 5% buffer cap.
      - ``make eco``, ``signoff`` slack
-     - eco_01: on route_02's SPEF the repair reaches +10.0 ps at FF with setup unchanged, for 4,087 buffers; not
-       yet routed or signed off
+     - eco_01: on route_02's SPEF the repair reaches +10.0 ps at FF with setup unchanged, for 4,087 buffers. An
+       incremental route of ECO buffers costs about a full route (route_07, route_08), so hold is now settled at
+       global route in rounds with a 3% cap a round (hold_01, 31725f9), and the ECO adds buffers only below zero
+       and repairs setup by threshold swaps, which keep every wire (1d94bfd). route_08: hold +0.8 ps at FF,
+       +6.7 ps at TT, +12.6 ps at SS in both modes by signoff, shift paths included, with no ECO route
    * - 3
      - 112 pins over 320 ps of slew at SS after extraction that repair at global route did not see.
      - medium
@@ -319,7 +323,7 @@ causes of its misses, and each was traced in the database or the reports before 
        Repair at global route now aims 20% under the limit and runs again after hold repair, and the ECO stage
        repairs slew on the extracted parasitics.
      - ``signoff`` electrical
-     - not run yet on a clean route
+     - route_08: 0 pins over the slew or capacitance limits at any corner (worst slew 286.8 ps at SS)
    * - 4
      - 45 clock pins over 60 ps of slew at TT, the worst 113.2 ps at ``u_noc_rx.u_sync_read``. Six clk_noc leaf
        buffers of the tree sit mid-strip while their registers lie 100 to 135 um away at the two ends.
@@ -329,7 +333,8 @@ causes of its misses, and each was traced in the database or the reports before 
        Two side effects (a leaf left with only its dummy load, slower inputs to the copies) must be settled before
        the step enters the flow.
      - cts_06, ``signoff`` clocks
-     - in the tree stage since route_04; the clock-pin slew on a routed database is not yet measured
+     - in the tree stage since route_04. route_08: 14 of 14,643 clock pins over 60 ps at TT, worst 68.0 ps at
+       ``u_noc_tx.g_entry[6].word[14]``; still in signoff/pending
    * - 5
      - The clock plan is not built. The stock tree with leaf balancing had 61.5 ps of skew and 533.9 ps of
        insertion on clk_core once extracted.
@@ -339,14 +344,18 @@ causes of its misses, and each was traced in the database or the reports before 
      - cts_05, check-clock
      - 28.0 ps of skew and 422.4 ps of insertion at the tree (31.2 and 545.0 for the flow's tree). The trunk is in
        the flow since route_04, at double spacing only since route_07. On route_07's extracted route before the ECO:
-       48.4 ps of skew and 435.5 ps of insertion on clk_core at SS (check-clock), both still missed
+       48.4 ps of skew and 435.5 ps of insertion on clk_core at SS (check-clock); on route_08's final database 86.0
+       and 473.9 ps, both still missed, while the clk_noc stream registers lie within 10.2 ps of their mean
    * - 6
      - No figure came from ``make signoff`` on a clean checkout, and route_02's later stages were started by hand.
      - high
      - route_03 is a clean clone with an empty build folder, run by ``make signoff``.
      - route_03 to route_07
      - route_07 (clean clone of f17cf88, ``make signoff``) routed to zero violations and went on to the ECO stage;
-       see runs/route_07.rst for how far it got
+       see runs/route_07.rst for how far it got. route_08 reached GDS, views, a full sign-off and the own checks
+       from one clean clone, but its stages after the detailed route ran by make with ``-o`` on the earlier
+       databases, across four ECO attempts (runs/route_08.rst), so no figure yet comes from one ``make signoff``
+       of one commit
    * - 7
      - The specification's size table still showed place_03 with its flops not recorded.
      - low
@@ -369,4 +378,5 @@ causes of its misses, and each was traced in the database or the reports before 
      - check-floorplan counts only unused spares and also holds 2% after B0 takes 30 gates. A bad input with spares
        wired into logic passes the old count and fails the new one.
      - check-floorplan, check-floorplan-bad
-     - 2.185% on route_02's final database, 2.155% after 30 gates
+     - 2.185% on route_02's final database, 2.155% after 30 gates; route_08: 2.041% (2,166 of 106,126), 2.013%
+       after 30 gates

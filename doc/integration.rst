@@ -10,9 +10,10 @@ formats and port rules are in "Qinghai-CGRA tile interface".
 Two steppings are delivered. A0 is the full design. B0 is a metal-only respin of A0 with two changes in the
 scheduler and the status, and it keeps A0's outline, pins and base layers.
 
-The figures in these notes come from run route_02, the first routed pass of A0. That run is not signed off: its
-detailed route was stopped after two passes and leaves router, DRC and LVS errors. Every figure below will be
-replaced by the figure of the final run.
+The figures in these notes come from run route_08 of A0 (runs/route_08.rst): zero router violations, no DRC or
+LVS error, setup and hold met at every corner in both modes by ``signoff run``. A0 is not signed off: 14 clock pins
+break the sign-off's 60 ps clock-slew limit at TT, and the plan's clock skew and insertion are missed (see
+"Clocks").
 
 
 Pins
@@ -46,13 +47,12 @@ Signal pins sit on the two short edges only. The long edges abut the neighbourin
      - 2
      - M9
 
-Both clock pins lie within 2 um of the middle of the west edge, where the clock trees start (in route_02
-``clk_core`` is at y = 42.96 um and ``clk_noc`` at y = 43.01 um). The other pins are spread along their edge with at
-least two tracks between them.
+Both clock pins lie within 2 um of the middle of the west edge, where the clock trees start. The other pins are
+spread along their edge with at least two tracks between them.
 
-Note that route_02 still has 47 of its 157 signal pins on M6 and the rest on M4. Three of the M6 pins shorted to the
-M6 supply straps that run to the west edge, so the flow now places every signal pin on M4. ``make views`` fails on a
-signal pin on any other layer, and on route_02 it fails for this reason alone.
+Every signal pin is on M4, clear of the supply straps (route_02 had 47 pins on M6, three of them shorted to the M6
+straps at the west edge; the flow has placed every pin on M4 since route_03). ``make views`` fails on a signal pin
+on any other layer, and on route_08 it passes.
 
 Signals inside the tile use M1 to M7, and M8 and M9 carry only the power grid. The abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across the tile.
@@ -78,7 +78,7 @@ uncertainty on each clock, and the chip's jitter at the pins must fit within the
 
 Each clock has its own tree from its pin. The chip sees the tree as insertion delay in the Liberty views, where
 each clock pin has a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. The figures below are the rise values
-of these arcs in the views that ``make views`` writes from route_02's final database.
+of these arcs in the views that ``make views`` writes from route_08's final database.
 
 .. list-table::
    :header-rows: 1
@@ -89,21 +89,23 @@ of these arcs in the views that ``make views`` writes from route_02's final data
      - ``clk_noc`` (ps)
      - conditions
    * - SS
-     - 429.4 to 502.9
-     - 396.2 to 451.1
+     - 365.8 to 470.3
+     - 262.1 to 296.9
      - 0.63 V, 100 C
    * - TT
-     - 323.5 to 383.4
-     - 302.7 to 358.9
+     - 284.6 to 366.9
+     - 205.1 to 234.2
      - 0.70 V, 25 C
    * - FF
-     - 262.8 to 314.9
-     - 249.5 to 305.6
+     - 237.9 to 307.5
+     - 171.9 to 197.8
      - 0.77 V, 0 C
 
-The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 533.9 ps
-and 61.5 ps on route_02 (arrivals midway between early and late, macro clock pins included), so both are missed. The
-chip must balance its clock distribution against the views rather than against the plan.
+The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 473.9 ps
+and 86.0 ps on route_08 (register clock pins, arrivals midway between early and late, macro clock pins included),
+so both are missed; on ``clk_noc`` it measures 304.9 ps and 23.0 ps. Sign-off finds 14 of 14,643 clock pins over
+its 60 ps slew limit at TT, the worst 68.0 ps at ``u_noc_tx.g_entry[6].word[14]``. The chip must balance its clock
+distribution against the views rather than against the plan.
 
 
 Resets and scan
@@ -132,8 +134,9 @@ interface", section "Resets".
 Every flop except the synchronizer flops is a scan flop, and the chains are stitched by location. In shift mode both
 clocks run at 100 MHz, the scan ports have 4,000 ps outside the tile in each direction, every clock gate is open and
 the SRAMs are not enabled. The scan flops have a QN output only, so every hop inverts, and a chain of odd length
-returns its input inverted. In route_02 chains 0 and 2 to 7 hold 1,734 flops, chain 1 holds 1,730 and chain 8 holds
-680, all even. The lengths change with every placement, and the chain order can be traced in the netlist view.
+returns its input inverted. In route_08 chains 0 to 3 and 5 to 7 hold 1,740 flops, chain 4 holds 1,739 (so it
+returns its input inverted) and chain 8 holds 680. The lengths change with every placement, and the chain order can
+be traced in the netlist view. ``make scan-sim`` shifts through all nine chains of route_08's final netlist.
 
 
 Port timing
@@ -161,11 +164,12 @@ hold, with 5% OCV, and count from the mean arrival of ``clk_noc`` at the tile's 
 
 Every stream input goes to a register within 10 um of its pin, and every stream output is driven from a register
 within 10 um of its pin. The chip can therefore use the whole 400 ps and 410 ps for its own wires and logic between
-tiles. Sign-off reads 33.7 ps of port skew on route_02 and passes it. The plan keeps the port registers within
-30 ps of their mean arrival at every corner, and on route_02 our own clock check finds one 32.4 ps from it at FF, so
-that target is missed.
+tiles. Sign-off reads 16.9 ps of port skew on ``clk_noc`` at SS on route_08 (limit 45.5 ps) and passes it. The
+plan keeps the port registers within 30 ps of their mean arrival at every corner; on route_08 our own clock check
+finds them within 10.2 ps at SS and 9.0 ps at FF.
 
-The Liberty views count from the clock pin instead, with the tree included. For example, on route_02:
+The Liberty views count from the clock pin instead, with the tree included. For example, on route_08 (the first
+entry of each table, as the check of ``make views`` reads it):
 
 .. list-table::
    :header-rows: 1
@@ -175,14 +179,14 @@ The Liberty views count from the clock pin instead, with the tree included. For 
      - SS
      - TT
      - FF
-   * - ``clk_noc`` to ``m_axis_tvalid`` rise, 5.76 fF
-     - 687.1
-     - 507.6
-     - 404.6
+   * - ``clk_noc`` to ``m_axis_tvalid`` rise
+     - 686.0
+     - 519.9
+     - 423.5
    * - ``s_axis_tvalid`` hold to ``clk_noc`` rise
-     - 309.6
-     - 240.2
-     - 199.5
+     - 152.9
+     - 128.6
+     - 113.0
 
 
 Power
@@ -213,13 +217,14 @@ outline that gives these feed points, each on the M9 strap of its rail nearest t
      - 21.0 and 61.0
      - 20
 
-The sign-off IR check reads 2.01% (12.7 mV) on route_02 with these feed points, and its power run reads 88.9 mW on
-the workload at SS. The drop in the bumps, the package and any chip-level grid above the tile is not in this figure,
+The sign-off IR check reads 2.37% (14.9 mV) on VSS and 1.91% (12.0 mV) on VDD on route_08 with these feed points,
+and its power run reads 89.1 mW on the workload at SS. The drop in the bumps, the package and any chip-level grid above the tile is not in this figure,
 and it adds to it. If the chip's bump array differs from this model, the tile's drop must be measured again with the
 real bump positions.
 
-Both figures take each of the 16 SRAMs at the specification's 1.5 mW, which is 24 mW of the 88.9 mW. That share is
-an assumption and not a measured figure, so the power and the IR drop are estimates. The plan's estimate was 64 mW.
+Sign-off puts 69.3 mW of the 89.1 mW in the 16 SRAM macros, from the typical-only fakeram7_256x32 model and the
+locked limits' 1.5 mW a macro; how sign-off combines the two was not checked. That share is not a measured figure,
+so the power and the IR drop are estimates. The plan's estimate was 64 mW.
 
 
 Hand-off views
@@ -307,48 +312,54 @@ A dropped element shows in the drop counter of the status packet (and in B0 in t
 A0 figures
 ==========
 
-These are the figures of route_02 (place_05 database, RTL of 8574448), judged by ``signoff run`` in both modes. The
-run ended in SIGNOFF FAIL, so A0 is not signed off. They will be replaced by the figures of the final run.
+These are the figures of route_08 (RTL of 8574448; runs/route_08.rst gives the commits of its stages), judged by
+``signoff run`` in both modes and by our own checks. A0 is not signed off: the sign-off's clock-slew limit and the
+plan's clock skew and insertion are missed, and they stand in signoff/pending.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 36 20
 
    * - figure
-     - route_02
+     - route_08
      - source
    * - outline
      - 408.24 x 82.08 um (33,508 um2)
-     - place_05
-   * - placed cells
-     - 91,968 (75,586 synthesized), 56.9% utilization
-     - sign-off
+     - sign-off goals
+   * - cells
+     - 77,119 synthesized; 106,126 instances placed (taps, spares, tree and repair buffers included), 58.2%
+       utilization
+     - sign-off, check-floorplan
    * - worst setup slack at SS, both modes
-     - +9.7 ps (``clk_noc`` +43.3 ps in the flow's report)
+     - +4.0 ps (``clk_noc`` +29.0 ps in the flow's report)
      - sign-off
    * - worst hold slack
-     - -3.6 ps at SS, -8.4 ps at TT, -9.6 ps at FF (89 of 30,120 endpoints)
+     - +12.6 ps at SS, +6.7 ps at TT, +0.8 ps at FF, both modes
+     - sign-off
+   * - slew and capacitance
+     - no pin over Liberty's limits at any corner
      - sign-off
    * - ``clk_core`` insertion and skew at SS
-     - 533.9 ps and 61.5 ps
+     - 473.9 ps and 86.0 ps
      - check-clock
+   * - clock-pin slew at TT
+     - 14 of 14,643 pins over 60 ps, worst 68.0 ps
+     - sign-off
    * - power on the workload at SS (estimate)
-     - 88.9 mW
+     - 89.1 mW
      - sign-off
    * - static IR drop (estimate)
-     - 2.01% (12.7 mV)
+     - 2.37% (14.9 mV) on VSS, 1.91% on VDD
      - sign-off
    * - sustained workload
      - 6.208 operations per ``clk_core`` cycle
      - sign-off bench
    * - routing, DRC and LVS
-     - 2,574 router violations, 35 DRC errors, 114 shorted net groups
+     - 0 router violations, 0 deck errors, 0 shorts and 0 opens
      - sign-off
 
-The hold misses and the routing errors are open. The ECO stage that repairs hold and slew has not run on route_02.
 Setup and hold slack include the paths to and from the SRAMs, timed on the typical-only model, so they are estimates
-where such a path is the worst.
-
+where such a path is the worst. On route_08 neither worst path touches an SRAM.
 
 B0
 ==

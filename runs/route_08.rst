@@ -69,3 +69,65 @@ The stage's slack table::
    clk_noc  fast   hold       10.0         0.0        0
 
 106,126 instances (route_07: 102,203), 58.8% utilization, SLVT 73 of 98,964 cells.
+
+Second start: detailed route
+----------------------------
+
+From 03:13. Fill, then the router on 12 threads: violations by pass 20,815 / 1,982 / 1,036 / 25 / 2 / 2 / 0 (route_07:
+20,818 / 1,863 / 969 / 17 / 0), 78.6 minutes of router time (``cpu time = 14:41:05, elapsed time = 01:18:36``), a
+34,969 MB peak, antenna check 0. The stage took 84.0 minutes. Extracted, the flow's slack table::
+
+   clock    corner check    WNS_ps      TNS_ps  failing
+   clk_core slow   setup      -5.1        -5.1        1
+   clk_core slow   hold       12.6         0.0        0
+   clk_core fast   hold        0.8         0.0        0
+   clk_noc  slow   setup      29.0         0.0        0
+   clk_noc  slow   hold       27.6         0.0        0
+   clk_noc  fast   hold        8.6         0.0        0
+
+Setup lost 15.1 ps on clk_core from global route (+10.0) to extraction, where route_07 gained 5.7 ps. The one
+failing path runs between columns, ``g_col[1].u_column.u_pe_bot.head[70]$_DFF_P_`` to
+``g_col[2].u_column.u_pe_bot.head[54]$_DFF_P_``.
+
+ECO stage, four attempts
+------------------------
+
+1. At 31725f9 (3 ps hold margin, all setup moves): the repair sized one cell up and added 2 hold buffers (two
+   endpoints under 3 ps, the worst at +0.8 ps), 4 nets rerouted, 6 signal nets without wires. The incremental route
+   took 3 minutes of pin access and stood at ``Completing 70% with 1885 violations`` after 13.5 minutes of its first
+   pass. It was stopped: at about 20 minutes a pass it would have cost as much as the full route, with the DRT-1231
+   stops of route_07 still possible.
+2. 89c8645 repairs setup by threshold swaps alone (L, SL and R cells of one size share their abstract) and adds hold
+   buffers only below zero. The swap (``_073950_``, NOR2x1 L to SL, ``Resized 1 instances: ... 1 VT``) took setup to
+   +4.0 ps, and no hold buffer was needed (``No hold violations found``). The swap was made inside the incremental
+   global route, and the global router took the wires of its cell's three nets (``eco: 3 signal nets without
+   wires``), so the router would have run again; stopped.
+3. e881240 made the swap before the incremental global route opened: the session stopped with signal 11 in
+   ``grt::GlobalRouter::addDirtyNet``, called from ``odb::dbInst::swapMaster``.
+4. 6a98acf made it after the incremental global route had closed: the wires of the same three nets went again.
+   1d94bfd finds the swaps in the repair session and makes them on the saved repair, read into a database of its
+   own that no router watches: ``eco: 1 threshold swaps; 0 signal nets without wires``, then ``eco: every signal
+   net keeps its routed wires, so the router is not run``. The stage took 1.7 minutes after a 3-minute repair.
+
+The ECO's slack table on the extracted final wires::
+
+   clock    corner check    WNS_ps      TNS_ps  failing
+   clk_core slow   setup       4.0         0.0        0
+   clk_core slow   hold       12.6         0.0        0
+   clk_core fast   hold        0.8         0.0        0
+   clk_noc  slow   setup      29.0         0.0        0
+   clk_noc  slow   hold       27.6         0.0        0
+   clk_noc  fast   hold        8.6         0.0        0
+
+How the stages were run after the detailed route
+------------------------------------------------
+
+The second start of ``make signoff`` pulled 2aea878 (``optimize_mirroring`` on one thread, in place.tcl and
+clock_trunk.tcl) into the clone along with the ECO change, so make began placement again; it was stopped within
+two minutes. The content stamps of every stage had been written again by then, so make would have redone every
+stage even with the two files back. The rest of the run therefore went by make with ``-o`` on each earlier stage's
+output (``make eco``, ``make finish views FINISH_INPUT=5_eco``, ``signoff run``, the own checks and ``make b0`` as
+the ``signoff`` recipe runs them), in the clone at 1d94bfd. Those earlier databases are the outputs of 31725f9; the
+mirroring change is in none of them. The detailed placement that make had deleted was written again by 31725f9's
+place.tcl from the same global placement, and came out bit for bit the database of the first start and of
+route_07 (md5 47081cc7...). So route_08 is not one ``make signoff`` of one commit.

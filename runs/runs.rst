@@ -264,3 +264,15 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - not routed
      - 77,135
      - 15,571 (cells)
+   * - :doc:`route_08`
+     - 8574448; global and detailed route by 31725f9 (``make signoff`` in a clean clone), ECO, final stages and
+       checks by 1d94bfd through make with ``-o`` on the earlier databases
+     - GDS, views, ``signoff run`` in both modes, own checks, B0
+     - +4.0 (sign-off)
+     - 0
+     - +29.0 (flow's report)
+     - +0.8 at FF, +6.7 at TT, +12.6 at SS (sign-off)
+     - 0
+     - 0 router violations, 0 deck errors, 0 LVS shorts or opens
+     - 77,119 (106,126 instances)
+     - 13,758 (cells, sign-off)
