@@ -131,3 +131,66 @@ the ``signoff`` recipe runs them), in the clone at 1d94bfd. Those earlier databa
 mirroring change is in none of them. The detailed placement that make had deleted was written again by 31725f9's
 place.tcl from the same global placement, and came out bit for bit the database of the first start and of
 route_07 (md5 47081cc7...). So route_08 is not one ``make signoff`` of one commit.
+
+Final database, views and sign-off
+-----------------------------------
+
+``make finish views FINISH_INPUT=5_eco`` took 5.5 minutes: the GDS (126 cells, 1,192,183 instances in the top cell),
+the picture (runs/route_08.png), and every view with its check passing (``views check: 0 failed``). The Liberty
+views' clock insertion at SS: clk_core 365.8 to 470.3 ps, clk_noc 262.1 to 296.9 ps.
+
+``signoff run signoff/cgra_tile.toml -j 12`` at 1d94bfd (05:25 to 05:37) ended in SIGNOFF FAIL, with these fails
+only::
+
+   FAIL  electrical   fail pending/slew/*: nothing fails under the pending row cgra_tile:electrical:slew/*: remove the row
+   FAIL  slack        fail pending/hold/*: nothing fails under the pending row cgra_tile:slack:hold/*: remove the row
+   FAIL  lvs          fail pending/shorts: nothing fails under the pending row cgra_tile:lvs:shorts: remove the row
+   FAIL  drc          fail pending/*: nothing fails under the pending row cgra_tile:drc: remove the row
+   FAIL  routing      fail pending/*: nothing fails under the pending row cgra_tile:routing: remove the row
+   OPEN  clocks       fail slew/func/TT: 68.032 ps (at most 60), u_noc_tx.g_entry[6].word[14]$_DFF_P_/CLK; 14 of 14643 pins over
+   FAIL  record       fail cell_area_um2: 13758, recorded as 13109 (within 262)
+                      fail synth_cells: 77119, recorded as 75586 (within 1.51e+03)
+                      fail wire_length_um: 5.4185e+05, recorded as 5.22e+05 (within 1.04e+04)
+
+043600e takes the five stale rows out of signoff/pending and gives the clock rows route_08's figures. The second
+``signoff run ... --record -j 4`` at 043600e (05:46 to 06:24) wrote runs/signoff.csv and ended::
+
+   SIGNOFF OPEN cgra_tile (not signed off): 26 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its main lines: setup +4.039 ps at SS (``g_col[1].u_column.u_pe_bot.active_source_b[4]$_SDFF_PN0_/QN`` to
+``g_col[2].u_column.u_pe_bot.head[54]$_DFF_P_/D``), hold +0.81 ps at FF and +6.7 ps at TT on a shift path in
+``g_col[3].u_column.g_bank[3].u_bank``, +12.6 ps at SS; 0 pins over slew or capacitance at any corner (worst slew
+286.8 ps at SS); routing 0 opens of 96,936 signal nets, 0 shorts, 0 violations, 541,846 um of wire; DRC 0 errors on
+the deck's 258 rules (``the deck ran on 74 of the die's 369 windows``; 59,264 markers in 17 rules that stock blocks
+break too, not judged); LVS by traced metal 0 shorts and 0 opens of 96,938 nets; IR 2.37% on VSS and 1.91% on VDD;
+power 89.1 mW at SS; bench 6.208 ops/cycle; mutants 27 of 30 and 18 of 20; coverage 99.52% of lines and 99.02% of
+branches. The clone lies under /var/cache with no lock beside it, so ``lock`` was not applicable there; in the
+repository's own place ``signoff run --only lock`` passes (2 of 2).
+
+Own checks
+----------
+
+On the final database, by make as the ``signoff`` recipe runs them: check-floorplan PASS (spare share 2.041%, 2.013%
+after B0's 30 gates, farthest logic 24.8 um from a spare; nine scan chains of 1,740 x 7, 1,739 and 680 flops);
+check-vt PASS (0.1% SLVT); reset-x PASS; check-clock::
+
+   clock    corner  sinks      min      max     skew  insertion
+   clk_core slow    13957    387.9    473.9     86.0      473.9
+   clk_core fast    13957    248.5    308.2     59.7      308.2
+   clk_noc  slow      702    281.9    304.9     23.0      304.9
+   clk_noc  fast      702    182.0    201.0     19.0      201.0
+   FAIL clock_skew                   86.0 ps          limit 30.0 ps    clk_core at slow
+   FAIL clock_insertion              473.9 ps         limit 350.0 ps   clk_core at slow
+   PASS port_registers_clk_noc_slow  10.2 ps          within 30.0 ps   clk_noc at slow, 152 registers
+   PASS port_registers_clk_noc_fast  9.0 ps           within 30.0 ps   clk_noc at fast, 152 registers
+
+The recipe ran scan-sim and reset-x-placed on the placed database (their default); 043600e names the final one, and
+both were run again on the final database: ``SCAN PASS`` through all nine chains and ``RESET-X PASS``.
+
+B0
+--
+
+``make b0`` began at 05:45. The patch took 22 spares (one flop) and rerouted 58 nets (``spares used: 22 (22 of at
+most 30)``). Its incremental route was killed by the kernel's out-of-memory killer at 06:03, 6.8 minutes into its
+first pass at 28 GB (``Out of memory: Killed process 12522 (openroad.bin) ... anon-rss:33793136kB``), while the
+second A0 sign-off ran its DRC beside it. It was started again at 06:23 with nothing else running.

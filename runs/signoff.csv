@@ -1,16 +1,16 @@
 name,figure,value
 cgra_tile,bench_cycles,8395
 cgra_tile,bench_ops_per_cycle,6.208
-cgra_tile,cell_area_um2,13109.2
+cgra_tile,cell_area_um2,13757.6
 cgra_tile,core_area_um2,33287.9
 cgra_tile,die_area_um2,33508.3
 cgra_tile,excepted_endpoints,656
 cgra_tile,exceptions,22
-cgra_tile,hold_slack_ns,-0.00964
+cgra_tile,hold_slack_ns,0.00081
 cgra_tile,max_delays_ns,0.9
 cgra_tile,period_ns,1
-cgra_tile,power_mw,88.922
-cgra_tile,setup_slack_ns,0.009748
-cgra_tile,synth_cells,75586
-cgra_tile,timed_endpoints,60417
-cgra_tile,wire_length_um,522005
+cgra_tile,power_mw,89.0905
+cgra_tile,setup_slack_ns,0.004039
+cgra_tile,synth_cells,77119
+cgra_tile,timed_endpoints,60519
+cgra_tile,wire_length_um,541846

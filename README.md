@@ -4,26 +4,22 @@
 processing elements between two rows of SRAM banks (16 x 256 x 32 bits), with a scheduler that runs a kernel's
 subgraphs in turn, in quanta of 64 tokens, and switches configuration with no bubble. Data, configuration and status
 travel on 64-bit AXI4-Stream ports on the NoC clock at the two short ends of a 5:1 strip. It is built on ASAP7 for
-1.0 GHz at SS (0.63 V, 100 C). Stepping A0 is the full design; B0 is to be a metal-only respin of A0's routed
-database with two small scheduler and status changes made from placed spare cells.
+1.0 GHz at SS (0.63 V, 100 C). Stepping A0 is the full design; B0 is a metal-only respin of A0's routed database
+with two small scheduler and status changes made from placed spare cells.
 
-![routed tile](runs/route_02.png)
+![routed tile, route_08](runs/route_08.png)
 
-**Status: not signed off, no release.** Stepping A0 reached a routed GDS and a full `signoff run` once (run
-route_02, detailed route stopped after two passes); its misses are in `signoff/pending` and under "Open items".
-route_03 to route_05 were builds by `make signoff` from clean checkouts that did not reach GDS: route_03's router
-needed about two hours a pass on the old machine, route_04 was lost with its machine, and route_05's router stalled
-at 99 violations. route_06 found why: 105 of its 121 violations after pass 5 were rect-only markers at the vias of
-the double-width clock trunk, which no router pass can repair; the trunk rule now doubles only the spacing
-(78cc5da). route_06 also fixed the outline at the 408.24 x 82.08 um of RTL freeze (0d430a0): the floorplan had
-derived it again at 410.40 um from the grown netlist, outside the locked die area. route_07, `make signoff` from a
-clean clone of f17cf88, routed the tile to **zero router violations** in five passes (75.8 minutes for the stage, a
-35.1 GB peak, 12 threads), with setup +12.3 ps (clk_core) and +48.9 ps (clk_noc) at SS on the extracted route and
-hold -0.7 ps at FF before the ECO stage. Its ECO stage did not finish: the incremental route costs about as much as
-the full one however few nets it takes up (3,776 hold buffers at a 10 ps margin, then 245 at the ECO's own 3 ps
-margin of 1889404), and each attempt stopped in its third pass with DRT-1231 on register pins that the repair had not
-touched, so route_07 reached no final database, GDS, views or sign-off. B0 is built by `make b0` on A0's final database and has so far run only on
-a development copy of route_02's database.
+**Status: A0 is not signed off, and there is no release.** route_08 (runs/route_08.rst) took A0 through every stage
+to GDS and views: zero router violations, setup +4.0 ps and hold +0.8 ps at the worst corner by `signoff run`, no
+slew or capacitance miss, and no DRC, LVS or routing error. `signoff run` in both modes at 043600e gives
+**SIGNOFF OPEN**: 26 groups pass, and clocks is open on its pending row. What stands open: 14 clock pins over the
+60 ps clock-slew limit at TT (signoff's clocks group), and our own clock check's skew (86.0 ps against 30) and
+insertion (473.9 ps against 350) on clk_core. route_08 is also not one `make signoff` of one commit (see "Open
+items").
+
+B0 is built by `make b0` on A0's final database. Its first ECO on route_08's database was killed by the machine's
+memory limit in its first route pass, while the A0 sign-off ran beside it, and was started again; until it lands,
+B0's only layout figures are those of a development copy of route_02's database, with the router skipped.
 
 ## RTL freeze
 
@@ -43,37 +39,42 @@ rumur), `make place` (synthesis to detailed placement), `make scan-sim` (a shift
 `make check-clock` (skew, insertion and stream registers of a database with its tree), `make sim-b0` (every A0 run
 that B0 keeps and the B0 run on the patched RTL), `make b0` (the B0 ECO on A0's final database, its checks, views and
 sign-off), and `make signoff` (every A0 stage from a clean checkout to GDS, the ECO stage and the views, the full
-`signoff run` and our own checks, then `make b0`; it takes hours and runs outside CI).
+`signoff run` and our own checks, then `make b0`; it takes about four hours on 12 threads and runs outside CI).
 
 ## Targets and results
 
-Figures from the runs named in runs/. "route_02" is the first routed pass (place_05 database, RTL of 8574448, flow of
-034d8bc), judged by `signoff run` in both modes (SIGNOFF FAIL, every failing item in `signoff/pending`); the own
-checks ran on its final database. Bench figures come from the same sign-off run.
+A0 figures come from route_08 (RTL of 8574448; global and detailed route by the flow of 31725f9; ECO, final
+database, views and checks by 1d94bfd; runs/route_08.rst says how the stages were run), judged by `signoff run` in
+both modes at 043600e and by our own checks. Bench figures come from the same sign-off run. B0 figures are given with
+their own run.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| clk_core 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | +9.7 ps, both modes | route_02, sign-off | met |
-| clk_noc 1.1 GHz, same conditions | met in both modes (+43.3 ps in the flow's report) | route_02 | met |
-| hold at FF, 8 ps uncertainty | -9.6 ps at FF (89 of 30,120 endpoints), -3.6 ps at SS | route_02, sign-off | missed; ECO stage not run |
-| stream in 400 ps, stream out 410 ps, BUFx2 driver, 5 fF | sdc and constrained pass; port registers 33.7 ps of port skew, passing | route_02, sign-off | met |
-| outline 5:1, 50% starting utilization | 408.24 x 82.08 um (33,508 um2), 50.0% at the floorplan | place_05; doc/specification.rst | met |
-| signals on M1 to M7 | no net above M7 | route_02, sign-off routing | met |
-| clock skew 30 ps, insertion 350 ps at SS (plan) | 61.5 ps and 533.9 ps on the extracted route; 31.2 ps skew at the tree. route_07's routed database before the ECO: 48.4 ps and 435.5 ps | route_02, check-clock; cts_04; route_07, check_clock.tcl on 5_route.odb at f17cf88 | missed; in signoff/pending |
-| clk_noc stream registers within 30 ps of their mean (plan) | 24.2 ps at SS, 32.4 ps at FF (route_02); 12.0 ps at SS, 10.4 ps at FF on route_07's routed database before the ECO | route_02, check-clock; route_07, check_clock.tcl on 5_route.odb | missed at FF on the last judged database; met on route_07's route |
-| static IR drop 3% per rail | 2.01% (12.7 mV), feed points at a 40 um bump pitch | route_02, sign-off ir | met |
-| SLVT at most 35% of cells | 0.0% (24 of 91,968 cells) | route_02, check-vt | met |
-| spare cells 2% of instances, each type within 30 um of logic | 2.185% unused spares (2.155% after B0's 30 gates), farthest logic 24.7 um | route_02, check-floorplan of c2f5611 | met |
-| about 50,000 placed cells | 75,586 synthesized, 91,968 placed | route_02, sign-off | over the plan's estimate, within the ceiling of 100,000 |
-| sustained workload at least 6.0 ops/cycle | 6.208 | route_02, sign-off bench and goals | met |
-| routing, DRC, LVS | 2,574 router violations, 35 deck errors, 114 shorted net groups (route_02); 0 router violations after route_07's route stage, not yet judged by signoff | route_02, sign-off; route_07 router log | missed on the last judged database |
-| slew | 112 pins over 320 ps at SS; 45 clock pins over 60 ps at TT | route_02, sign-off | missed |
-| B0 change in at most 30 gates, from placed spares | 23 spares, no cell added, moved or removed; base layers equal to A0's (KLayout XOR) | make b0 on a development copy of route_02's database, router skipped | met on the copy; not built on a clean A0 |
+| clk_core 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | +4.0 ps in both modes (worst path from column 1's PE to column 2's) | route_08, sign-off | met |
+| clk_noc 1.1 GHz, same conditions | met in both modes (+29.0 ps in the flow's report) | route_08, sign-off; flow report | met |
+| hold at every corner, 8 ps uncertainty | +0.8 ps at FF, +6.7 ps at TT, +12.6 ps at SS, in both modes (shift paths included) | route_08, sign-off | met |
+| stream in 400 ps, stream out 410 ps, BUFx2 driver, 5 fF | sdc and constrained pass; port skew 16.9 ps on clk_noc at SS (limit 45.5) | route_08, sign-off | met |
+| outline 5:1, 50% starting utilization | 408.24 x 82.08 um (33,508 um2), 50.3% at the floorplan, 58.2% placed | route_08, sign-off and check-floorplan | met |
+| signals on M1 to M7 | no net above M7; 541,846 um of wire | route_08, sign-off routing | met |
+| routing, DRC, LVS | 0 router violations, 0 opens, 0 shorts; 0 deck errors (59,264 markers in 17 rules that stock blocks break too, not judged); LVS by traced metal: 0 opens and 0 shorts of 96,938 nets | route_08, sign-off | met |
+| slew and capacitance (Liberty) | 0 pins over at SS, TT and FF (worst slew 286.8 ps at SS against 320) | route_08, sign-off | met |
+| clock-pin slew 60 ps at TT (sign-off) | 14 of 14,643 pins over, worst 68.0 ps at `u_noc_tx.g_entry[6].word[14]` | route_08, sign-off clocks | missed; in signoff/pending |
+| clock skew 30 ps, insertion 350 ps at SS (plan) | 86.0 ps and 473.9 ps on clk_core at SS (59.7 ps skew at FF) | route_08, check-clock on the final database | missed; in signoff/pending |
+| clk_noc stream registers within 30 ps of their mean (plan) | 10.2 ps at SS, 9.0 ps at FF | route_08, check-clock | met |
+| static IR drop 3% per rail | 2.37% on VSS (14.9 mV), 1.91% on VDD, feed points at a 40 um bump pitch | route_08, sign-off ir | met (estimate: SRAM power is the specification's) |
+| power on the workload at SS | 89.1 mW, of which signoff puts 69.3 mW in the 16 SRAM macros (typical-only model) | route_08, sign-off power | estimate |
+| SLVT at most 35% of cells | 0.1% (74 cells) | route_08, check-vt | met |
+| spare cells 2% of instances, each type within 30 um of logic | 2.041% unused spares (2,166 of 106,126 instances; 2.013% after B0's 30 gates), farthest logic 24.8 um | route_08, check-floorplan | met |
+| about 50,000 placed cells | 77,119 synthesized, 106,126 instances placed with taps, spares, tree and repair buffers | route_08, sign-off and check-floorplan | over the plan's estimate, within the ceiling of 100,000 synthesized cells |
+| sustained workload at least 6.0 ops/cycle | 6.208 | route_08, sign-off bench and goals | met |
+| mutants (26 of 30, 14 of 20 in control logic) | 27 of 30, 18 of 20 (default draw; doc/verification.rst lists the survivors) | route_08, sign-off mutants | met |
+| coverage 90% of lines and branches | 99.52% of lines, 99.02% of branches | route_08, sign-off coverage | met |
+| gate-level runs of the synthesized and final netlists | every bench run passes from four initial states | route_08, sign-off gatesim | met |
+| no control output unknown after reset | pass on the synthesized netlist and on the final netlist | reset-x, reset-x-placed on route_08's final database | met |
+| scan shift through every chain | pass, 9 chains (8 x 1,739 to 1,740 flops, 1 x 680) of the final netlist | scan-sim on route_08's final database | met |
+| B0 change in at most 30 gates, from placed spares | 22 spares (1 flop), 58 nets rerouted, no cell added, moved or removed | make b0 on route_08's final database (ECO report; its route had not finished) | route and checks open |
+| B0 change, first build | 23 spares, no cell added, moved or removed; base layers equal to A0's (KLayout XOR) | make b0 on a development copy of route_02's database, router skipped | met on the copy |
 | B0 sustained workload at least 6.0 ops/cycle | 6.208, and every A0 run that B0 keeps | make sim-b0; B0 sign-off bench on 6ee15bb | met |
-| mutants (26 of 30, 14 of 20 in control logic) | 27 of 30, 18 of 20 (default draw); 27 of 30, 19 of 20 (seed 2) | signoff --only mutants on fef2d9c | met |
-| coverage 90% of lines and branches | 99.52% of lines, 99.02% of branches | route_02, sign-off | met |
-| no control output unknown after reset | pass on the synthesized and on the final netlist | reset-x, reset-x-placed on route_02 | met |
-| scan shift through every chain | pass, 9 chains of the final netlist | scan-sim on route_02 | met |
 
 ## Tools
 
@@ -93,44 +94,34 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 | constraints/ | SDC for the functional and scan shift modes |
 | flow/, mk/ | our Tcl flow, driven by make |
 | scripts/ | own checks: floorplan and scan targets, clock skew and insertion, SLVT share, reset simulation, scan shift netlist |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configuration, the locked limits and the pending misses |
 | eco/ | the B0 change as a patch to the RTL |
 | doc/ | specification, interface, integration notes, design review, models, verification |
-| runs/ | the run table and one record for each run that decided something |
+| runs/ | the run table, one record for each run that decided something, layout pictures and `signoff.csv` |
 
 ## Open items
 
-- Detailed route and ECO. route_07 routed to zero router violations (runs/route_07.rst). Each attempt of its ECO
-  route stopped on a pin without an access point (DRT-1231), on nets that the repair had not touched. The cause was
-  not found, and each attempt costs a full route. Hold should be settled before the detailed route, and the ECO should
-  skip its router when the repair changes no net. Until a final database is judged, route_02's figures below
-  stand.
-- Repeatability. The tree stage's `optimize_mirroring` gave three different databases from the same input
-  (runs/route_06.rst), so the flow does not repeat exactly from the tree stage on.
-  route_02's router was stopped after two passes and left 2,574 violations, 35 DRC errors and 114
-  LVS shorts. route_03, the first `make signoff` from a clean checkout, barred AO221x1 and AO32x1 and moved the pins
-  to M4. After three passes 2,267 markers were left: the pin shorts are gone, but AO221x2 took AO221x1's place under
-  1,051 of them, and 239 M3 spacing markers lie in the via-stack columns under the M5 straps. A pass takes one to two
-  hours on 8 threads, so route_03 reached no GDS or sign-off. The flow now bars AO221x2 too; route_04's first
-  pass took 62.8 minutes on 12 threads at a 32.3 GB peak and left 20,510 violations, and its second pass was cut
-  off with the machine. The detailed route stage does not yet restart from a saved pass: a stop loses the whole
-  route. A probe on the flow scripts' gcd example (runs/route_05.rst) showed that the
-  router continues to zero violations from a database saved after a pass, which the route stage can use to restart.
-- Hold (-9.6 ps at FF on route_02) and slew (112 pins over 320 ps at SS) wait for the ECO stage on a clean route.
-  Its repair alone, run on route_02's SPEF (eco_01), brought hold to +10.0 ps at FF with 4,087 buffers, which its
-  incremental route has yet to take up.
-  Slew at global route was not underestimated by the wire model (extraction gave 0.81 times the estimated
-  capacitance) but by repair order, and slew is now repaired again after hold repair.
-- Clock plan and clock-pin slew. The flow now builds the plan's trunks with a tap per column and leaf copies for
-  far registers (cts_05, cts_07): 26.3 ps of skew and 407.4 ps of insertion at the tree, 61.5 ps and 446.1 ps on
-  global-route parasitics, with 14 register clock pins over 60 ps at TT. route_02 used the stock tree (61.5 ps,
-  533.9 ps extracted, 45 clock pins over 60 ps). Skew and insertion are still missed after three different trees
-  and stay in `signoff/pending`.
-- `make signoff` from a clean checkout has not yet reached GDS (route_03 got no further than the detailed route).
-- B0's metal-only ECO has run only on a development copy of route_02's database with the router skipped, since that
-  database still holds router violations. Its route, sign-off and views on a clean A0 database are open.
-- The tile is larger than planned: 75,042 synthesized cells and 14,472 flops against the plan's 50,500 cells
-  (doc/specification.rst gives the table by unit).
-- Four control-logic mutants survive on the default draw; doc/verification.rst lists why each one is not caught.
+- Clock tree. Skew (86.0 ps) and insertion (473.9 ps) on clk_core at SS miss the plan's 30 and 350 ps after three
+  different trees (signoff/pending), and 14 clock pins break signoff's 60 ps slew limit at TT. On route_08 the
+  latest register clock pins are the `u_noc_tx` entry registers at the east end, which also carry the worst clock
+  slew; route_07's routed database had 48.4 ps of skew, and what moved the east end from there to route_08 was not
+  traced.
+- route_08 is not one `make signoff` of one commit. Its first start at a6b635e was stopped in the detailed route;
+  the second began at global route at 31725f9, and the ECO stage needed four attempts (1d94bfd is the one that
+  stood). Pulling 2aea878 (the mirroring on one thread) into its clone wrote every stage's content stamp again, so
+  the stages after the detailed route were run by make with `-o` on the earlier databases (runs/route_08.rst). The
+  next `make signoff` from a clean checkout also runs placement and the tree with 2aea878 and is the first to
+  show whether the flow now repeats exactly.
+- The incremental detailed route on a routed database works every window of the strip, about 20 minutes a pass on
+  12 threads, and its first pass met about 2,000 markers for 6 rerouted nets (route_08) and 3,185 for 490
+  (route_07); what those markers are was not found. The A0 ECO now avoids the router (threshold swaps only, hold
+  buffers only below zero); B0's ECO must still route the nets that its spares take.
+- The route stage does not restart from a saved pass. At 84 minutes it fits a session.
+- The tile is larger than planned: 77,119 synthesized cells by signoff's count against the plan's 50,500
+  (doc/specification.rst gives the table by unit: 75,026 cells and 14,472 flops in the flat synthesis of 5b5ae6d).
+- Control-logic mutants: two of the twenty survive on the default draw; doc/verification.rst lists why each one is
+  not caught.
 - A queue that a PE reads and that closes while empty delivers no `last`; the end shows only in status
   (closed = 1, count = 0). The interface document states it.
+- The SRAM model is typical only, with a 10% derate at every corner: every figure through an SRAM, the power and the
+  IR drop are estimates.
