@@ -104,8 +104,9 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 - Clock tree. Skew (86.0 ps) and insertion (473.9 ps) on clk_core at SS miss the plan's 30 and 350 ps after three
   different trees (signoff/pending), and 14 clock pins break signoff's 60 ps slew limit at TT. On route_08 the
   latest register clock pins are the `u_noc_tx` entry registers at the east end, which also carry the worst clock
-  slew; route_07's routed database had 48.4 ps of skew, and what moved the east end from there to route_08 was not
-  traced.
+  slew: behind each entry's clock gate sit three leaf-balancing buffers and a leaf whose wire to the worst pin takes
+  18.7 ps at SS. route_07's routed database had 48.4 ps of skew; what moved the east end from there to route_08 was
+  not traced.
 - route_08 is not one `make signoff` of one commit. Its first start at a6b635e was stopped in the detailed route;
   the second began at global route at 31725f9, and the ECO stage needed four attempts (1d94bfd is the one that
   stood). Pulling 2aea878 (the mirroring on one thread) into its clone wrote every stage's content stamp again, so
