@@ -194,3 +194,8 @@ B0
 most 30)``). Its incremental route was killed by the kernel's out-of-memory killer at 06:03, 6.8 minutes into its
 first pass at 28 GB (``Out of memory: Killed process 12522 (openroad.bin) ... anon-rss:33793136kB``), while the
 second A0 sign-off ran its DRC beside it. It was started again at 06:23 with nothing else running.
+The second start reached its detailed route at 06:28 and stood at ``Completing 50% with 1254 violations`` after
+11.7 minutes and ``Completing 60% with 2054 violations`` after 13.9 minutes (33.3 GB). route_07's A0 ECO route,
+on another change of another database of the same flow, read 1,254 and 2,062 at the same points and had not
+converged after three passes. The markers therefore come from the routed database as the router reads it back, not
+from the patch. It was stopped at 06:42, so B0 has no routed database, views or sign-off from route_08.

@@ -17,9 +17,12 @@ slew or capacitance miss, and no DRC, LVS or routing error. `signoff run` in bot
 insertion (473.9 ps against 350) on clk_core. route_08 is also not one `make signoff` of one commit (see "Open
 items").
 
-B0 is built by `make b0` on A0's final database. Its first ECO on route_08's database was killed by the machine's
-memory limit in its first route pass, while the A0 sign-off ran beside it, and was started again; until it lands,
-B0's only layout figures are those of a development copy of route_02's database, with the router skipped.
+B0 is built by `make b0` on A0's final database. On route_08's database the patch takes 22 spares and 58 nets, but
+its incremental route did not finish: the first start was killed by the machine's memory limit while the A0
+sign-off ran beside it, and the second met 2,054 markers by 60% of its first pass, the same count as route_07's A0
+ECO route at that point, which had not converged in three passes; it was stopped. So B0 has no routed database,
+views or sign-off yet, and its only layout figures are those of a development copy of route_02's database, with the
+router skipped.
 
 ## RTL freeze
 
@@ -72,7 +75,7 @@ their own run.
 | gate-level runs of the synthesized and final netlists | every bench run passes from four initial states | route_08, sign-off gatesim | met |
 | no control output unknown after reset | pass on the synthesized netlist and on the final netlist | reset-x, reset-x-placed on route_08's final database | met |
 | scan shift through every chain | pass, 9 chains (8 x 1,739 to 1,740 flops, 1 x 680) of the final netlist | scan-sim on route_08's final database | met |
-| B0 change in at most 30 gates, from placed spares | 22 spares (1 flop), 58 nets rerouted, no cell added, moved or removed | make b0 on route_08's final database (ECO report; its route had not finished) | route and checks open |
+| B0 change in at most 30 gates, from placed spares | 22 spares (1 flop), 58 nets rerouted, no cell added, moved or removed | make b0 on route_08's final database (ECO report; its route was stopped) | route, checks, views and sign-off open |
 | B0 change, first build | 23 spares, no cell added, moved or removed; base layers equal to A0's (KLayout XOR) | make b0 on a development copy of route_02's database, router skipped | met on the copy |
 | B0 sustained workload at least 6.0 ops/cycle | 6.208, and every A0 run that B0 keeps | make sim-b0; B0 sign-off bench on 6ee15bb | met |
 
@@ -116,7 +119,9 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 - The incremental detailed route on a routed database works every window of the strip, about 20 minutes a pass on
   12 threads, and its first pass met about 2,000 markers for 6 rerouted nets (route_08) and 3,185 for 490
   (route_07); what those markers are was not found. The A0 ECO now avoids the router (threshold swaps only, hold
-  buffers only below zero); B0's ECO must still route the nets that its spares take.
+  buffers only below zero); B0's ECO must still route the nets that its spares take, and on route_08's database
+  its first pass stood at 1,254 markers at 50% and 2,054 at 60%, the very counts of route_07's A0 ECO route, so the
+  markers come from the routed database as it is read back, not from the change.
 - The route stage does not restart from a saved pass. At 84 minutes it fits a session.
 - The tile is larger than planned: 77,119 synthesized cells by signoff's count against the plan's 50,500
   (doc/specification.rst gives the table by unit: 75,026 cells and 14,472 flops in the flat synthesis of 5b5ae6d).
