@@ -197,5 +197,5 @@ second A0 sign-off ran its DRC beside it. It was started again at 06:23 with not
 The second start reached its detailed route at 06:28 and stood at ``Completing 50% with 1254 violations`` after
 11.7 minutes and ``Completing 60% with 2054 violations`` after 13.9 minutes (33.3 GB). route_07's A0 ECO route,
 on another change of another database of the same flow, read 1,254 and 2,062 at the same points and had not
-converged after three passes. The markers therefore come from the routed database as the router reads it back, not
-from the patch. It was stopped at 06:42, so B0 has no routed database, views or sign-off from route_08.
+converged after three passes. The markers most likely come from the routed database as the router reads it back,
+not from the patch; what they are was not found. It was stopped at 06:42, so B0 has no routed database, views or sign-off from route_08.

@@ -19,8 +19,8 @@ items").
 
 B0 is built by `make b0` on A0's final database. On route_08's database the patch takes 22 spares and 58 nets, but
 its incremental route did not finish: the first start was killed by the machine's memory limit while the A0
-sign-off ran beside it, and the second met 2,054 markers by 60% of its first pass, the same count as route_07's A0
-ECO route at that point, which had not converged in three passes; it was stopped. So B0 has no routed database,
+sign-off ran beside it, and the second met 1,254 markers at 50% of its first pass and 2,054 at 60%, against 1,254
+and 2,062 at the same points in route_07's A0 ECO route, which had not converged in three passes; it was stopped. So B0 has no routed database,
 views or sign-off yet, and its only layout figures are those of a development copy of route_02's database, with the
 router skipped.
 
@@ -120,8 +120,9 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
   12 threads, and its first pass met about 2,000 markers for 6 rerouted nets (route_08) and 3,185 for 490
   (route_07); what those markers are was not found. The A0 ECO now avoids the router (threshold swaps only, hold
   buffers only below zero); B0's ECO must still route the nets that its spares take, and on route_08's database
-  its first pass stood at 1,254 markers at 50% and 2,054 at 60%, the very counts of route_07's A0 ECO route, so the
-  markers come from the routed database as it is read back, not from the change.
+  its first pass stood at 1,254 markers at 50% and 2,054 at 60%, against 1,254 and 2,062 in route_07's A0 ECO
+  route, so the markers most likely come from the routed database as the router reads it back, not from the change;
+  what they are was not found.
 - The route stage does not restart from a saved pass. At 84 minutes it fits a session.
 - The tile is larger than planned: 77,119 synthesized cells by signoff's count against the plan's 50,500
   (doc/specification.rst gives the table by unit: 75,026 cells and 14,472 flops in the flat synthesis of 5b5ae6d).
