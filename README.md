@@ -42,7 +42,8 @@ rumur), `make place` (synthesis to detailed placement), `make scan-sim` (a shift
 `make check-clock` (skew, insertion and stream registers of a database with its tree), `make sim-b0` (every A0 run
 that B0 keeps and the B0 run on the patched RTL), `make b0` (the B0 ECO on A0's final database, its checks, views and
 sign-off), and `make signoff` (every A0 stage from a clean checkout to GDS, the ECO stage and the views, the full
-`signoff run` and our own checks, then `make b0`; A0's stages took about three hours on 12 threads in route_08, and it runs outside CI).
+`signoff run` and our own checks, then `make b0`; A0's stages took about three hours on 12 threads in route_08,
+and it runs outside CI).
 
 ## Targets and results
 
