@@ -65,18 +65,18 @@ their own run.
 | clock-pin slew 60 ps at TT (sign-off) | 14 of 14,643 pins over, worst 68.0 ps at `u_noc_tx.g_entry[6].word[14]` | route_08, sign-off clocks | missed; in signoff/pending |
 | clock skew 30 ps, insertion 350 ps at SS (plan) | 86.0 ps and 473.9 ps on clk_core at SS (59.7 ps skew at FF) | route_08, check-clock on the final database | missed; in signoff/pending |
 | clk_noc stream registers within 30 ps of their mean (plan) | 10.2 ps at SS, 9.0 ps at FF | route_08, check-clock | met |
-| static IR drop 3% per rail | 2.37% on VSS (14.9 mV), 1.91% on VDD, feed points at a 40 um bump pitch | route_08, sign-off ir | met (estimate: SRAM power is the specification's) |
+| static IR drop 3% per rail | 2.37% on VSS (14.9 mV), 1.91% on VDD, feed points at a 40 um bump pitch | route_08, sign-off ir | met (estimate: the SRAM model is typical only) |
 | power on the workload at SS | 89.1 mW, of which signoff puts 69.3 mW in the 16 SRAM macros (typical-only model) | route_08, sign-off power | estimate |
 | SLVT at most 35% of cells | 0.1% (74 cells) | route_08, check-vt | met |
 | spare cells 2% of instances, each type within 30 um of logic | 2.041% unused spares (2,166 of 106,126 instances; 2.013% after B0's 30 gates), farthest logic 24.8 um | route_08, check-floorplan | met |
 | about 50,000 placed cells | 77,119 synthesized, 106,126 instances placed with taps, spares, tree and repair buffers | route_08, sign-off and check-floorplan | over the plan's estimate, within the ceiling of 100,000 synthesized cells |
 | sustained workload at least 6.0 ops/cycle | 6.208 | route_08, sign-off bench and goals | met |
-| mutants (26 of 30, 14 of 20 in control logic) | 27 of 30, 18 of 20 (default draw; doc/verification.rst lists the survivors) | route_08, sign-off mutants | met |
+| mutants (26 of 30, 14 of 20 in control logic) | 27 of 30, 18 of 20 (default draw; the run lists its five survivors) | route_08, sign-off mutants | met |
 | coverage 90% of lines and branches | 99.52% of lines, 99.02% of branches | route_08, sign-off coverage | met |
 | gate-level runs of the synthesized and final netlists | every bench run passes from four initial states | route_08, sign-off gatesim | met |
 | no control output unknown after reset | pass on the synthesized netlist and on the final netlist | reset-x, reset-x-placed on route_08's final database | met |
 | scan shift through every chain | pass, 9 chains (8 x 1,739 to 1,740 flops, 1 x 680) of the final netlist | scan-sim on route_08's final database | met |
-| B0 change in at most 30 gates, from placed spares | 22 spares (1 flop), 58 nets rerouted, no cell added, moved or removed | make b0 on route_08's final database (ECO report; its route was stopped) | route, checks, views and sign-off open |
+| B0 change in at most 30 gates, from placed spares | 22 spares (1 flop), 21 new nets, 58 nets to route again, by the ECO's report; check-b0 not run, since its route was stopped | make b0 on route_08's final database | route, checks, views and sign-off open |
 | B0 change, first build | 23 spares, no cell added, moved or removed; base layers equal to A0's (KLayout XOR) | make b0 on a development copy of route_02's database, router skipped | met on the copy |
 | B0 sustained workload at least 6.0 ops/cycle | 6.208, and every A0 run that B0 keeps | make sim-b0; B0 sign-off bench on 6ee15bb | met |
 
@@ -127,8 +127,8 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 - The route stage does not restart from a saved pass. At 84 minutes it fits a session.
 - The tile is larger than planned: 77,119 synthesized cells by signoff's count against the plan's 50,500
   (doc/specification.rst gives the table by unit: 75,026 cells and 14,472 flops in the flat synthesis of 5b5ae6d).
-- Control-logic mutants: two of the twenty survive on the default draw; doc/verification.rst lists why each one is
-  not caught.
+- Mutants: three of thirty survive on the default draw, two of them in control logic (route_08's sign-off lists
+  them); doc/verification.rst gives the reasons found for earlier survivors.
 - A queue that a PE reads and that closes while empty delivers no `last`; the end shows only in status
   (closed = 1, count = 0). The interface document states it.
 - The SRAM model is typical only, with a 10% derate at every corner: every figure through an SRAM, the power and the
