@@ -127,8 +127,8 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 - The route stage does not restart from a saved pass. At 84 minutes it fits a session.
 - The tile is larger than planned: 77,119 synthesized cells by signoff's count against the plan's 50,500
   (doc/specification.rst gives the table by unit: 75,026 cells and 14,472 flops in the flat synthesis of 5b5ae6d).
-- Mutants: three of thirty survive on the default draw, two of them in control logic (route_08's sign-off lists
-  them); doc/verification.rst gives the reasons found for earlier survivors.
+- Mutants: three of the thirty and two of the twenty control-logic mutants survive on the default draw (route_08's
+  sign-off lists them); doc/verification.rst gives the reasons found for earlier survivors.
 - A queue that a PE reads and that closes while empty delivers no `last`; the end shows only in status
   (closed = 1, count = 0). The interface document states it.
 - The SRAM model is typical only, with a 10% derate at every corner: every figure through an SRAM, the power and the
