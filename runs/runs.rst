@@ -276,3 +276,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 0 router violations, 0 deck errors, 0 LVS shorts or opens
      - 77,119 (106,126 instances)
      - 13,758 (cells, sign-off)
+   * - :doc:`drt_01`
+     - 8574448, route_08's routed and final databases (probe sessions)
+     - one detailed-route pass on a routed database with no change
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 2,855 router markers (M1 1,882, M2 971 metal spacing), 2,848 of them on clock nets
+     - 77,119
+     - 13,758 (cells, sign-off)
