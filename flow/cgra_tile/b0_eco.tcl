@@ -243,6 +243,7 @@ if {!$detail_route} {
   puts "WARNING: detailed route skipped, $rerouted nets have no wires"
   puts $handle "B0 router violations: not routed (B0_DETAIL_ROUTE=0)"
 } else {
+  clear_clock_ndrs $block
   detailed_route -output_drc $reports/b0_route_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
   puts $handle "B0 router violations: [router_violations $block]"
 }

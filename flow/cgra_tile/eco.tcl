@@ -225,6 +225,7 @@ puts "eco: [dict size $access_nets] more nets rerouted for pin access (DRT-1231)
 set unrouted [unrouted_nets $block]
 puts "eco: $unrouted signal nets without wires"
 if {$unrouted > 0} {
+  clear_clock_ndrs $block
   detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
 } else {
   puts "eco: every signal net keeps its routed wires, so the router is not run"
