@@ -37,3 +37,19 @@ block. signoff holds these nets to the LEF's spacing (its routing note on route_
 on the same wires, so the rule is apparently held differently when the router reads the wires back: at M1 and
 M2, where the clock nets reach their cells' pins. This was inferred from the report and not traced in the router.
 
+A third session took every non-default rule off (``$net setNonDefaultRule NULL`` on the 927 nets) and ran the
+same pass on ``5_route.odb``::
+
+   probe: cleared 927
+       Completing 30% with 0 violations.
+       Completing 100% with 0 violations.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 01:03:34, elapsed time = 00:06:13, memory = 29705.19 (MB), peak = 32753.18 (MB)
+   Total wire length = 541846 um.
+
+Decision
+--------
+
+833e259 takes the clock nets' non-default rules off before the ECO's and B0's detailed route on a routed database
+(``clear_clock_ndrs`` in flow/cgra_tile/back_stage.tcl). The wires stay as they were routed under the rules. The
+full route keeps the rules. B0's route on route_08's database is the first stage to run with it.

@@ -124,7 +124,9 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
   its first pass stood at 1,254 markers at 50% and 2,054 at 60%, against 1,254 and 2,062 in route_07's A0 ECO
   route. drt_01 ran the same pass on route_08's routed database with no change at all and found 2,855 markers,
   metal spacing on M1 and M2, 2,848 of them on clock nets, most of which carry the tree builder's non-default rule:
-  the markers come from the routed database as the router reads it back, not from any change.
+  the markers come from the routed database as the router reads it back, not from any change. With every
+  non-default rule taken off first, the same pass found 0 markers in 6 minutes; 833e259 does that before the ECO's
+  and B0's route.
 - The route stage does not restart from a saved pass. At 84 minutes it fits a session.
 - The tile is larger than planned: 77,119 synthesized cells by signoff's count against the plan's 50,500
   (doc/specification.rst gives the table by unit: 75,026 cells and 14,472 flops in the flat synthesis of 5b5ae6d).
