@@ -199,3 +199,32 @@ The second start reached its detailed route at 06:28 and stood at ``Completing 5
 on another change of another database of the same flow, read 1,254 and 2,062 at the same points and had not
 converged after three passes. The markers most likely come from the routed database as the router reads it back,
 not from the patch; what they are was not found. It was stopped at 06:42, so B0 has no routed database, views or sign-off from route_08.
+
+B0, third start (833e259)
+-------------------------
+
+After drt_01, 833e259 takes the clock nets' non-default rules off before the route. ``make b0-eco check-b0`` in the
+clone at 833e259 (with ``-o`` on A0's outputs), from 08:06: ``non-default rules taken off 927 nets before the
+route``, then violations by pass 261 / 6 / 3 / 1 / 1 / 0 in 11.9 minutes of router time (34.0 GB peak). The ECO's
+report::
+
+   spares used: 22 (22 of at most 30), of which 1 flops
+   new nets: 21, nets rerouted: 58
+   nets rerouted for pin access (DRT-1231): none
+   B0 router violations: 0
+
+The flow's slack table on B0's extracted wires: setup +4.2 ps (clk_core) and +28.7 ps (clk_noc) at SS, hold +0.8 ps
+at FF. check-b0::
+
+   PASS cells_added          0 of 212946 instances in B0
+   PASS cells_removed        0 of 212946 instances of A0
+   PASS cells_moved          0 moved or turned
+   PASS cells_swapped        0 with another master
+   PASS spares_used          22 spares (at most 30): 2 INVx1, 5 AOI22x1, 4 AO22x1, 4 OAI22x1, 1 AND2x2, 2 NAND2x1, 1 OR2x2, 1 OR4x1, 1 NOR2x1, 1 SDFHx1
+   PASS spare_share          2144 free spares in 106126 instances, 2.02% (2%)
+   PASS spare_reach          15 types, farthest logic 24.8 um from a free spare of some type (30 um)
+   B0 GATES CHECK PASS
+   17 base layers, 16919639 shapes in the first file
+   XOR PASS
+
+check-b0-bad and b0-views were not run in this session.

@@ -17,12 +17,12 @@ slew or capacitance miss, and no DRC, LVS or routing error. `signoff run` in bot
 insertion (473.9 ps against 350) on clk_core. route_08 is also not one `make signoff` of one commit (see "Open
 items").
 
-B0 is built by `make b0` on A0's final database. On route_08's database the patch takes 22 spares and 58 nets, but
-its incremental route did not finish: the first start was killed by the machine's memory limit while the A0
-sign-off ran beside it, and the second met 1,254 markers at 50% of its first pass and 2,054 at 60%, against 1,254
-and 2,062 at the same points in route_07's A0 ECO route, which had not converged in three passes; it was stopped. So B0 has no routed database,
-views or sign-off yet, and its only layout figures are those of a development copy of route_02's database, with the
-router skipped.
+B0 is built by `make b0` on A0's final database. On route_08's database the patch takes 22 spares and reroutes 58
+nets. Its route met thousands of markers until drt_01 found them to come from the clock nets' non-default rules as
+the router reads a routed database back; with the rules taken off first (833e259), B0 routed to zero violations in
+11.9 minutes, with no cell added, removed, moved or swapped and its 17 base layers equal to A0's by KLayout XOR.
+B0's `signoff run` on this database was under way when this was written; B0's views and the bad-input checks of
+check-b0 were not run in this session.
 
 ## RTL freeze
 
@@ -76,7 +76,7 @@ their own run.
 | gate-level runs of the synthesized and final netlists | every bench run passes from four initial states | route_08, sign-off gatesim | met |
 | no control output unknown after reset | pass on the synthesized netlist and on the final netlist | reset-x, reset-x-placed on route_08's final database | met |
 | scan shift through every chain | pass, 9 chains (8 x 1,739 to 1,740 flops, 1 x 680) of the final netlist | scan-sim on route_08's final database | met |
-| B0 change in at most 30 gates, from placed spares | 22 spares (1 flop), 21 new nets, 58 nets to route again, by the ECO's report; check-b0 not run, since its route was stopped | make b0 on route_08's final database | route, checks, views and sign-off open |
+| B0 change in at most 30 gates, from placed spares | 22 spares (1 flop), 0 cells added, removed, moved or swapped; 0 router violations; base layers equal to A0's (XOR of 17 layers); 2.02% free spares left | make b0-eco check-b0 at 833e259 on route_08's final database | met |
 | B0 change, first build | 23 spares, no cell added, moved or removed; base layers equal to A0's (KLayout XOR) | make b0 on a development copy of route_02's database, router skipped | met on the copy |
 | B0 sustained workload at least 6.0 ops/cycle | 6.208, and every A0 run that B0 keeps | make sim-b0; B0 sign-off bench on 6ee15bb | met |
 
@@ -117,16 +117,15 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
   the stages after the detailed route were run by make with `-o` on the earlier databases (runs/route_08.rst). The
   next `make signoff` from a clean checkout also runs placement and the tree with 2aea878 and is the first to
   show whether the flow now repeats exactly.
-- The incremental detailed route on a routed database works every window of the strip, about 20 minutes a pass on
-  12 threads, and its first pass met about 2,000 markers for 6 rerouted nets (route_08) and 3,185 for 490
-  (route_07); what those markers are was not found. The A0 ECO now avoids the router (threshold swaps only, hold
-  buffers only below zero); B0's ECO must still route the nets that its spares take, and on route_08's database
+- The incremental detailed route on a routed database met about 2,000 markers in its first pass for 6 rerouted
+  nets (route_08's A0 ECO) and 3,185 for 490 (route_07). The A0 ECO now avoids the router (threshold swaps only,
+  hold buffers only below zero). B0's ECO must route the nets that its spares take, and on route_08's database
   its first pass stood at 1,254 markers at 50% and 2,054 at 60%, against 1,254 and 2,062 in route_07's A0 ECO
   route. drt_01 ran the same pass on route_08's routed database with no change at all and found 2,855 markers,
   metal spacing on M1 and M2, 2,848 of them on clock nets, most of which carry the tree builder's non-default rule:
   the markers come from the routed database as the router reads it back, not from any change. With every
   non-default rule taken off first, the same pass found 0 markers in 6 minutes; 833e259 does that before the ECO's
-  and B0's route.
+  and B0's route, and B0 then routed clean. The A0 ECO has not yet run its router with it.
 - The route stage does not restart from a saved pass. At 84 minutes it fits a session.
 - The tile is larger than planned: 77,119 synthesized cells by signoff's count against the plan's 50,500
   (doc/specification.rst gives the table by unit: 75,026 cells and 14,472 flops in the flat synthesis of 5b5ae6d).
