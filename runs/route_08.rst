@@ -228,3 +228,14 @@ at FF. check-b0::
    XOR PASS
 
 check-b0-bad and b0-views were not run in this session.
+
+``signoff run signoff/cgra_tile_b0.toml -D b0=build/b0 -D a0=build/flow -D design=build/b0/design_b0.json -j 12
+--out build/b0/signoff`` (the b0-signoff recipe's command at 12 jobs in place of 4, for time) at 833e259, 08:29 to
+08:40::
+
+   FAIL  clocks       fail slew/func/TT: 68.027 ps (at most 60), u_noc_tx.g_entry[6].word[14]$_DFF_P_/CLK; 14 of 14643 pins over
+   ERROR record       error run: runs/signoff.csv has no row for cgra_tile_b0: run once with --record, and commit it
+   SIGNOFF FAIL cgra_tile_b0 (not signed off): 27 passed; failed: clocks, record; not applicable: lock, antenna, rebuilt, levels, faults
+
+with setup +4.225 ps, hold +0.797 ps, bench 6.208 ops/cycle, equiv, frozen, routing, drc and lvs passing. The
+clock row for cgra_tile_b0 is now in signoff/pending; no B0 run with ``--record`` was made.

@@ -21,7 +21,10 @@ B0 is built by `make b0` on A0's final database. On route_08's database the patc
 nets. Its route met thousands of markers until drt_01 found them to come from the clock nets' non-default rules as
 the router reads a routed database back; with the rules taken off first (833e259), B0 routed to zero violations in
 11.9 minutes, with no cell added, removed, moved or swapped and its 17 base layers equal to A0's by KLayout XOR.
-B0's `signoff run` on this database was under way when this was written; B0's views and the bad-input checks of
+B0's `signoff run` in both modes (at 833e259, -j 12) ended SIGNOFF FAIL with 27 groups passed: clocks failed on
+the same 14 clock pins as A0 (68.0 ps at TT; A0's tree, which a metal-only respin keeps; the row is now in
+signoff/pending), and record found no B0 row in runs/signoff.csv, since no B0 run with `--record` was made. B0's
+setup is +4.2 ps and hold +0.8 ps by that run, its bench 6.208 ops/cycle. B0's views and the bad-input checks of
 check-b0 were not run in this session.
 
 ## RTL freeze
