@@ -239,3 +239,20 @@ check-b0-bad and b0-views were not run in this session.
 
 with setup +4.225 ps, hold +0.797 ps, bench 6.208 ops/cycle, equiv, frozen, routing, drc and lvs passing. The
 clock row for cgra_tile_b0 is now in signoff/pending; no B0 run with ``--record`` was made.
+
+B0 views, bad-input checks and record (5fc15a4)
+-----------------------------------------------
+
+In the clone at 833e259, on the B0 database above, on 2026-12-23 from 08:52, with nothing else running:
+
+- ``make check-b0-bad``: the moved cell (``_071493_`` moved by 0.054 um) failed check_b0_gates
+  (``FAIL cells_moved 1 moved or turned``) and the base-layer XOR (``FAIL xor 1/0 ... 1 differ``, and six more
+  layers); the swapped cell (INVx1 to INVx2) failed check_b0_gates (``FAIL cells_swapped 1 with another master``).
+  The target ended ``check-b0-bad: the moved and swapped cells failed as expected``.
+- ``make b0-views``: GDS, netlist, abstract, SPEF, the SS, TT and FF Liberty (each in its own session) and both
+  SDC files; ``views check: 0 failed``. B0's Liberty reads clk_core insertion 472.1 ps at SS, 368.4 at TT and
+  308.9 at FF.
+- ``signoff run signoff/cgra_tile_b0.toml ... -j 4 --record --out build/b0/signoff_rec``: 27 passed, clocks failed
+  on the same 14 pins (``SIGNOFF FAIL``, since that clone's signoff/pending is older than the cgra_tile_b0 row
+  of 8d8d286), record not applicable under ``--record``. Its figures, the cgra_tile_b0 rows of runs/signoff.csv
+  (5fc15a4): setup +4.225 ps, hold +0.797 ps, power 89.095 mW, wire 542,516 um, 77,238 synthesized cells.
