@@ -287,3 +287,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 2,855 router markers (M1 1,882, M2 971 metal spacing), 2,848 of them on clock nets
      - 77,119
      - 13,758 (cells, sign-off)
+   * - :doc:`cts_08`
+     - 8574448, route_08's placed database (probe session, flow of b86af63 and a change not in the flow)
+     - the tree stage with clock leaves moved to their registers' centre
+     - +16.0 (tree)
+     - 0
+     - +16.5 (tree)
+     - -2.1 at FF (tree, before global route)
+     - not routed
+     - not routed
+     - 77,119
+     - 13,758 (cells, sign-off)
