@@ -68,7 +68,10 @@ Reading
 Registers far from their leaf fell to a fifth, and skew and insertion at the tree improved by 5.2 and 7.9 ps. The
 farthest register rose to 47.6 um, since a leaf that moved to the centre of its near registers can stand farther
 from one of them than before: the move should keep every register within the bound. The global-route estimate
-does not show the signed-off pins: none of route_08's 14 pins is among its worst, so it cannot judge the change.
+does not show the signed-off pins: route_08's worst signed-off pin is not among its 15 worst, so it cannot judge
+the change. Neither can the placement estimate: on route_08's tree-stage database, with the clock wires given the
+RC of M1, M3 or M5 (``set_wire_rc -clock -layer``, then ``estimate_parasitics -placement``), no u_noc_tx entry
+register is among the 20 worst clock pins at SS, and the worst pin's leaf net reads 6.33 fF of wire each time.
 Only a detailed route and extraction can; none was run, since route_09 held the machine's memory. The change is not
 in the flow and is not counted as an attempt on the clock rows of signoff/pending. The diff, against b86af63:
 
