@@ -10,7 +10,8 @@ formats and port rules are in "Qinghai-CGRA tile interface".
 Two steppings are delivered. A0 is the full design. B0 is a metal-only respin of A0 with two changes in the
 scheduler and the status, and it keeps A0's outline, pins and base layers.
 
-The figures in these notes come from run route_08 of A0 (runs/route_08.rst): zero router violations, no DRC or
+The figures in these notes come from run route_09 (runs/route_09.rst), one ``make signoff`` of commit 5fc15a4 from
+a clean checkout, which built and judged both steppings; its A0 figures equal those of route_09. A0: zero router violations, no DRC or
 LVS error, setup and hold met at every corner in both modes by ``signoff run``. A0 is not signed off: 14 clock pins
 break the sign-off's 60 ps clock-slew limit at TT, and the plan's clock skew and insertion are missed (see
 "Clocks").
@@ -52,7 +53,7 @@ spread along their edge with at least two tracks between them.
 
 Every signal pin is on M4, clear of the supply straps (route_02 had 47 pins on M6, three of them shorted to the M6
 straps at the west edge; the flow has placed every pin on M4 since route_03). ``make views`` fails on a signal pin
-on any other layer, and on route_08 it passes.
+on any other layer, and on route_09 it passes.
 
 Signals inside the tile use M1 to M7, and M8 and M9 carry only the power grid. The abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across the tile.
@@ -78,7 +79,7 @@ uncertainty on each clock, and the chip's jitter at the pins must fit within the
 
 Each clock has its own tree from its pin. The chip sees the tree as insertion delay in the Liberty views, where
 each clock pin has a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. The figures below are the rise values
-of these arcs in the views that ``make views`` writes from route_08's final database.
+of these arcs in the views that ``make views`` writes from route_09's final database.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +103,7 @@ of these arcs in the views that ``make views`` writes from route_08's final data
      - 0.77 V, 0 C
 
 The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 473.9 ps
-and 86.0 ps on route_08 (register clock pins, arrivals midway between early and late, macro clock pins included),
+and 86.0 ps on route_09 (register clock pins, arrivals midway between early and late, macro clock pins included),
 so both are missed; on ``clk_noc`` it measures 304.9 ps and 23.0 ps. Sign-off finds 14 of 14,643 clock pins over
 its 60 ps slew limit at TT, the worst 68.0 ps at ``u_noc_tx.g_entry[6].word[14]``. The chip must balance its clock
 distribution against the views rather than against the plan.
@@ -134,9 +135,9 @@ interface", section "Resets".
 Every flop except the synchronizer flops is a scan flop, and the chains are stitched by location. In shift mode both
 clocks run at 100 MHz, the scan ports have 4,000 ps outside the tile in each direction, every clock gate is open and
 the SRAMs are not enabled. The scan flops have a QN output only, so every hop inverts, and a chain of odd length
-returns its input inverted. In route_08 chains 0 to 3 and 5 to 7 hold 1,740 flops, chain 4 holds 1,739 (so it
+returns its input inverted. In route_09 chains 0 to 3 and 5 to 7 hold 1,740 flops, chain 4 holds 1,739 (so it
 returns its input inverted) and chain 8 holds 680. The lengths change with every placement, and the chain order can
-be traced in the netlist view. ``make scan-sim`` shifts through all nine chains of route_08's final netlist.
+be traced in the netlist view. ``make scan-sim`` shifts through all nine chains of route_09's final netlist.
 
 
 Port timing
@@ -164,11 +165,11 @@ hold, with 5% OCV, and count from the mean arrival of ``clk_noc`` at the tile's 
 
 Every stream input goes to a register within 10 um of its pin, and every stream output is driven from a register
 within 10 um of its pin. The chip can therefore use the whole 400 ps and 410 ps for its own wires and logic between
-tiles. Sign-off reads 16.9 ps of port skew on ``clk_noc`` at SS on route_08 (limit 45.5 ps) and passes it. The
-plan keeps the port registers within 30 ps of their mean arrival at every corner; on route_08 our own clock check
+tiles. Sign-off reads 16.9 ps of port skew on ``clk_noc`` at SS on route_09 (limit 45.5 ps) and passes it. The
+plan keeps the port registers within 30 ps of their mean arrival at every corner; on route_09 our own clock check
 finds them within 10.2 ps at SS and 9.0 ps at FF.
 
-The Liberty views count from the clock pin instead, with the tree included. For example, on route_08 (the first
+The Liberty views count from the clock pin instead, with the tree included. For example, on route_09 (the first
 entry of each table, as the check of ``make views`` reads it):
 
 .. list-table::
@@ -217,13 +218,14 @@ outline that gives these feed points, each on the M9 strap of its rail nearest t
      - 21.0 and 61.0
      - 20
 
-The sign-off IR check reads 2.37% (14.9 mV) on VSS and 1.91% (12.0 mV) on VDD on route_08 with these feed points,
+The sign-off IR check reads 2.37% (14.9 mV) on VSS and 1.91% (12.0 mV) on VDD on route_09 with these feed points,
 and its power run reads 89.1 mW on the workload at SS. The drop in the bumps, the package and any chip-level grid above the tile is not in this figure,
 and it adds to it. If the chip's bump array differs from this model, the tile's drop must be measured again with the
 real bump positions.
 
-Sign-off puts 69.3 mW of the 89.1 mW in the 16 SRAM macros, from the typical-only fakeram7_256x32 model and the
-locked limits' 1.5 mW a macro; how sign-off combines the two was not checked. That share is not a measured figure,
+Sign-off puts 69.3 mW of the 89.1 mW in the 16 SRAM macros: its instance table gives them 45.3 mW from the
+typical-only fakeram7_256x32 model and sums to 65.1 mW, and the other 24.0 mW equal the locked limits' 1.5 mW for
+each macro. That share is not a measured figure,
 so the power and the IR drop are estimates. The plan's estimate was 64 mW.
 
 
@@ -312,7 +314,7 @@ A dropped element shows in the drop counter of the status packet (and in B0 in t
 A0 figures
 ==========
 
-These are the figures of route_08 (RTL of 8574448; runs/route_08.rst gives the commits of its stages), judged by
+These are the figures of route_09 (RTL of 8574448, flow of 5fc15a4, runs/route_09.rst), judged by
 ``signoff run`` in both modes and by our own checks. A0 is not signed off: the sign-off's clock-slew limit and the
 plan's clock skew and insertion are missed, and they stand in signoff/pending.
 
@@ -321,7 +323,7 @@ plan's clock skew and insertion are missed, and they stand in signoff/pending.
    :widths: 44 36 20
 
    * - figure
-     - route_08
+     - route_09
      - source
    * - outline
      - 408.24 x 82.08 um (33,508 um2)
@@ -359,7 +361,7 @@ plan's clock skew and insertion are missed, and they stand in signoff/pending.
      - sign-off
 
 Setup and hold slack include the paths to and from the SRAMs, timed on the typical-only model, so they are estimates
-where such a path is the worst. On route_08 neither worst path touches an SRAM.
+where such a path is the worst. On route_09 neither worst path touches an SRAM.
 
 B0
 ==
@@ -370,5 +372,52 @@ sticky flag is set when an element is dropped at a full or closed bank, and a st
 6, bit 12) and clears it. No cell moves and every layer below M1 matches A0, so the outline, the pins and the views'
 pin layout stay those of A0.
 
-B0 is built by ``make b0-eco`` on A0's final database. Its own timing, IR and throughput figures come from the B0
-run and are given in the README.
+B0 is built by ``make b0-eco`` on A0's final database, by these scripts: ``mk/b0.mk`` (the stages),
+``eco/b0.patch`` (the RTL change), ``flow/cgra_tile/b0_dump.tcl`` (A0's netlist, cell places and free spares),
+``b0_struct.tcl`` (the B0 RTL as simple gates), ``b0_cones.py`` (the changed registers' cones, cut where A0 has the
+signal), ``b0_map.tcl`` (the cones mapped onto the spare types), ``flow/cgra_tile/b0_eco.tcl`` (rewiring and the
+incremental route of the touched nets), ``scripts/check_b0_gates.tcl`` and ``scripts/xor_base.py`` (the gate count
+and the base-layer XOR). Its views are the same set as A0's, written by ``make b0-views``. Figures of route_09's B0,
+judged by ``signoff run signoff/cgra_tile_b0.toml`` in both modes (SIGNOFF OPEN, 28 groups passed, clocks open on
+A0's 14 pins):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - figure
+     - route_09, B0
+     - source
+   * - change
+     - 22 placed spares (one flop), 21 new nets, 58 rerouted; 0 cells added, removed, moved or swapped; 17 base
+       layers equal to A0's by XOR; 2.02% free spares left
+     - check-b0, sign-off frozen
+   * - worst setup slack at SS, both modes
+     - +4.2 ps (``clk_noc`` +28.7 ps in the flow's report)
+     - sign-off
+   * - worst hold slack
+     - +12.4 ps at SS, +6.7 ps at TT, +0.8 ps at FF, both modes
+     - sign-off
+   * - slew and capacitance
+     - no pin over Liberty's limits at any corner
+     - sign-off
+   * - ``clk_core`` insertion in the views
+     - 472.1 ps at SS, 368.4 ps at TT, 308.9 ps at FF
+     - views check
+   * - clock-pin slew at TT
+     - 14 of 14,643 pins over 60 ps, worst 68.0 ps (A0's tree)
+     - sign-off
+   * - power on the workload at SS (estimate)
+     - 89.1 mW
+     - sign-off
+   * - static IR drop (estimate)
+     - 2.37% on VSS, 1.91% on VDD
+     - sign-off
+   * - sustained workload
+     - 6.208 operations per ``clk_core`` cycle
+     - sign-off bench
+   * - routing, DRC and LVS
+     - 0 router violations, 0 deck errors, 0 shorts and 0 opens
+     - sign-off
+
+The views of B0 are estimates in the same way as A0's where they rest on the typical-only SRAM model.

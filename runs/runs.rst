@@ -298,3 +298,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - not routed
      - 77,119
      - 13,758 (cells, sign-off)
+   * - :doc:`route_09`
+     - 8574448; every stage by ``make signoff`` at 5fc15a4 in a clean clone, in one pass
+     - GDS, ECO, views, ``signoff run`` in both modes, own checks; B0's ECO, checks, views and sign-off
+     - +4.0 (sign-off; B0 +4.2)
+     - 0
+     - +29.0 (flow's report)
+     - +0.8 at FF, +6.7 at TT, +12.6 at SS (sign-off; B0 +0.8, +6.7, +12.4)
+     - 0
+     - 0 router violations, 0 deck errors, 0 LVS shorts or opens (A0 and B0)
+     - 77,119 (106,126 instances)
+     - 13,758 (cells, sign-off)
