@@ -75,10 +75,28 @@ register is among the 20 worst clock pins at SS, and the worst pin's leaf net re
 Only a detailed route and extraction can; none was run, since route_09 held the machine's memory. The change is not
 in the flow and is not counted as an attempt on the clock rows of signoff/pending. The diff, against b86af63:
 
+Routed (second session)
+-----------------------
+
+The change, with one guard added (a leaf moves only if every register it keeps stays within the 40 um bound),
+ran ``make route FLOW_THREADS=12`` in the probe clone on route_09's placed database (make found placement current
+by its stamps), from 12:40 on 2026-12-23, beside CI. The tree centred 118 leaves. Global route: setup +10.2 ps
+(clk_core) and +48.0 ps (clk_noc) at SS, hold +10.0 ps at FF, after hold rounds of 3,033, 871, 28 and 2 buffers.
+Detailed route: 21,147 / 1,931 / 1,082 / 5 / 1 / 1 / 0 violations, 67.7 minutes, 33.9 GB. On the flow's extracted
+route (``5_route.spef``; route_09's in brackets): setup +11.9 ps (-5.1) on clk_core and +67.8 ps (+29.0) on clk_noc
+at SS, hold -0.5 ps on one endpoint (+0.8) at FF.
+
+Clock-pin slew at TT, by a probe session with only the TT Liberty loaded and the route's SPEF: on route_09's
+routed database it reads 14 pins over 60 ps, worst 68.032 ps at ``u_noc_tx.g_entry[6].word[14]``, the same pins
+and figure as signoff; on this probe's routed database it reads **0 pins over 60 ps**, worst 59.2 ps on
+``g_col[2].u_column.u_pe_top.g_buffer[1].u_head_gate/CLK``. No ECO stage, final database or ``signoff run`` was
+made on it, and skew and insertion after routing were not measured. The change is still not in the flow; its
+diff against b86af63:
+
 .. code-block:: diff
 
    diff --git a/flow/cgra_tile/clock_split.tcl b/flow/cgra_tile/clock_split.tcl
-   index 8b19f6c..a1d6bb6 100644
+   index 8b19f6c..96811e2 100644
    --- a/flow/cgra_tile/clock_split.tcl
    +++ b/flow/cgra_tile/clock_split.tcl
    @@ -28,11 +28,12 @@ proc sink_groups {sinks bound} {
@@ -95,7 +113,7 @@ in the flow and is not counted as an attempt on the clock rows of signoff/pendin
       set feeds {}
       foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
-   @@ -81,6 +82,28 @@ proc split_far_leaves {bound buffers} {
+   @@ -81,6 +82,33 @@ proc split_far_leaves {bound buffers} {
             incr near
           }
         }
@@ -111,7 +129,12 @@ in the flow and is not counted as an attempt on the clock rows of signoff/pendin
    +      set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
    +      set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
    +      set distance [expr {abs($center_x - $leaf_x) + abs($center_y - $leaf_y)}]
-   +      if {$distance > $centre_bound} {
+   +      # the move must keep every register within the bound
+   +      set reach 0.0
+   +      foreach sink $kept {
+   +        set reach [expr {max($reach, abs([lindex $sink 1] - $center_x) + abs([lindex $sink 2] - $center_y))}]
+   +      }
+   +      if {$distance > $centre_bound && $reach <= $bound} {
    +        foreach inst [concat [list $leaf] $dummies] {
    +          $inst setLocation [expr {round($center_x * $micron)}] [expr {round($center_y * $micron)}]
    +          $inst setPlacementStatus PLACED
@@ -124,7 +147,7 @@ in the flow and is not counted as an attempt on the clock rows of signoff/pendin
         set far {}
         foreach group [sink_groups $far_sinks $bound] {
           set xs [lmap sink $group {lindex $sink 1}]
-   @@ -143,6 +166,6 @@ proc split_far_leaves {bound buffers} {
+   @@ -143,6 +171,6 @@ proc split_far_leaves {bound buffers} {
         puts "clock split: [$inst getName] on $name sized from $old to $driver_cell"
         incr sized
       }
@@ -138,13 +161,13 @@ in the flow and is not counted as an attempt on the clock rows of signoff/pendin
    +++ b/flow/cgra_tile/clock_trunk.tcl
    @@ -259,7 +259,7 @@ if {[info exists ::env(TREE_REUSE)] && $::env(TREE_REUSE)} {
       }
-    
+
       # copies of leaves with far registers
    -  split_far_leaves $clock_cluster_diameter $clock_buffers
    +  split_far_leaves $clock_cluster_diameter $clock_buffers $clock_centre_bound
       global_connect
       detailed_placement
-    
+
    diff --git a/flow/cgra_tile/setup_back.tcl b/flow/cgra_tile/setup_back.tcl
    index 8483393..3fced63 100644
    --- a/flow/cgra_tile/setup_back.tcl

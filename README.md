@@ -108,9 +108,10 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
   behind each entry's clock gate, three leaf-balancing buffers and a leaf whose wire to the worst pin takes 18.7 ps;
   that leaf stands 28 um from its registers, inside the 40 um bound of the leaf copies. cts_08, a probe of the tree
   stage that moves such leaves to their registers' centre, cut the register pins over 20 um from their leaf from
-  545 to 118 and the tree's skew and insertion from 37.6 and 452.1 ps to 32.4 and 444.2 ps; it was not routed, and
-  neither the placement nor the global-route estimate shows the pins that sign-off reads over the limit, so its
-  effect on them is unknown. It is not in the flow.
+  545 to 118 and the tree's skew and insertion from 37.6 and 452.1 ps to 32.4 and 444.2 ps; routed in a probe (make route on
+  route_09's placement), it left 0 clock pins over 60 ps at TT (worst 59.2 ps) by a TT-only timing session that
+  reads route_09's 14 pins exactly as signoff does, with setup +11.9 ps and hold -0.5 ps at FF on the route's
+  extraction. It is not in the flow yet and no `make signoff` has run with it.
 - No release 1.0 (issue 9): `signoff run --release` admits nothing open, and clocks is open for both steppings.
 - The route stage does not restart from a saved pass. At 67 minutes (route_09) it fits a session.
 - reset-x and scan-sim run on A0's netlists only, not on B0's.
