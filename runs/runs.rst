@@ -289,13 +289,13 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 13,758 (cells, sign-off)
    * - :doc:`cts_08`
      - 8574448, route_08's placed database (probe session, flow of b86af63 and a change not in the flow)
-     - the tree stage with clock leaves moved to their registers' centre
-     - +16.0 (tree)
+     - the tree stage with clock leaves moved to their registers' centre, then global and detailed route
+     - +11.9 (route's extraction)
      - 0
-     - +16.5 (tree)
-     - -2.1 at FF (tree, before global route)
-     - not routed
-     - not routed
+     - +67.8 (route's extraction)
+     - -0.5 at FF (route's extraction, one endpoint)
+     - 0
+     - 0 router violations; 0 clock pins over 60 ps at TT
      - 77,119
      - 13,758 (cells, sign-off)
    * - :doc:`route_09`
