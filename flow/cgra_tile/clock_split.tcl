@@ -28,11 +28,12 @@ proc sink_groups {sinks bound} {
 # dummy load costs a buffer and wire for nothing (cts_06). The drivers of the nets that now reach the
 # far groups are sized up to the last and largest of the tree's buffers, because the long wire moves
 # onto those nets.
-proc split_far_leaves {bound buffers} {
+proc split_far_leaves {bound buffers {centre_bound 0}} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set added 0
   set moved 0
+  set centred 0
   set feeds {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -79,6 +80,33 @@ proc split_far_leaves {bound buffers} {
         lappend far_sinks $sink
       } else {
         incr near
+      }
+    }
+    # the leaf moves to the centre of the registers that it keeps
+    # A leaf that the H-tree leaves at its branch point drives its registers over a long wire on the low
+    # layers: on route_08 a BUFx12 stood 28 um from u_noc_tx entry registers, and its wire took the slew
+    # from 33.7 to 68.7 ps at TT. The move puts that distance on the leaf's input net, which carries a
+    # single buffer input.
+    if {$near && $centre_bound > 0} {
+      set kept [lmap sink $sinks {expr {abs([lindex $sink 1] - $leaf_x) + abs([lindex $sink 2] - $leaf_y) > $bound ? [continue] : $sink}}]
+      set xs [lmap sink $kept {lindex $sink 1}]
+      set ys [lmap sink $kept {lindex $sink 2}]
+      set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set distance [expr {abs($center_x - $leaf_x) + abs($center_y - $leaf_y)}]
+      # the move must keep every register within the bound
+      set reach 0.0
+      foreach sink $kept {
+        set reach [expr {max($reach, abs([lindex $sink 1] - $center_x) + abs([lindex $sink 2] - $center_y))}]
+      }
+      if {$distance > $centre_bound && $reach <= $bound} {
+        foreach inst [concat [list $leaf] $dummies] {
+          $inst setLocation [expr {round($center_x * $micron)}] [expr {round($center_y * $micron)}]
+          $inst setPlacementStatus PLACED
+        }
+        puts [format "clock split: %s moves %.0f um to the centre of its %d registers of %s" [$leaf getName] \
+          $distance [llength $kept] [$net getName]]
+        incr centred
       }
     }
     set far {}
@@ -143,6 +171,6 @@ proc split_far_leaves {bound buffers} {
     puts "clock split: [$inst getName] on $name sized from $old to $driver_cell"
     incr sized
   }
-  puts "clock split: $added leaf copies added, $moved leaves moved, $sized feeding drivers sized up"
+  puts "clock split: $added leaf copies added, $moved leaves moved, $centred leaves centred, $sized feeding drivers sized up"
   return $added
 }

@@ -259,7 +259,7 @@ if {[info exists ::env(TREE_REUSE)] && $::env(TREE_REUSE)} {
   }
 
   # copies of leaves with far registers
-  split_far_leaves $clock_cluster_diameter $clock_buffers
+  split_far_leaves $clock_cluster_diameter $clock_buffers $clock_centre_bound
   global_connect
   detailed_placement
 

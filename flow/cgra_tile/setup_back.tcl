@@ -12,6 +12,8 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# a leaf farther than this from the centre of its registers moves there (clock_split.tcl)
+set clock_centre_bound 10
 # The trunk nets get double spacing (setup_trunk.tcl); the tree builder gives its root nets its own rule.
 set clock_ndr root_only
 # Leaves whose registers arrive early get buffers until they lie within the tolerance of the 97th
