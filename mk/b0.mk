@@ -15,7 +15,7 @@ B0_RTL    := $(addprefix $(B0_SRC)/,$(shell sed -e 's/\#.*//' rtl/files.f))
 B0_DRT_END_ITERATION ?=
 B0_DETAIL_ROUTE      ?= 1
 
-.PHONY: b0 b0-src b0-synth b0-design b0-patch b0-eco check-b0 check-b0-bad b0-views b0-signoff b0-signoff-bench b0-clean
+.PHONY: b0 b0-src b0-synth b0-design b0-patch b0-eco check-b0 check-b0-bad b0-own b0-views b0-signoff b0-signoff-bench b0-clean
 
 # Stepping B0 after A0 is final: the ECO, its checks and views, and the full sign-off in both modes.
 # A0's final database and GDS are read from B0_A0 and never built here.
@@ -25,6 +25,7 @@ b0:
 	$(MAKE) --no-print-directory b0-synth b0-eco
 	$(MAKE) --no-print-directory check-b0
 	$(MAKE) --no-print-directory check-b0-bad
+	$(MAKE) --no-print-directory b0-own
 	$(MAKE) --no-print-directory b0-views
 	$(MAKE) --no-print-directory b0-signoff
 
@@ -160,6 +161,15 @@ check-b0-bad: $(B0_BUILD)/6_final.gds
 	grep "^FAIL xor" $(B0_CHECKS)/xor_moved.log
 	grep -q "^XOR FAIL" $(B0_CHECKS)/xor_moved.log
 	@echo "check-b0-bad: the moved and swapped cells failed as expected"
+
+# A0's own simulations on B0: the four-state reset run on B0's synthesized netlist and on the netlist of its
+# final database, and the scan shift through A0's nine chains on that netlist. The ECO reconnects spares only,
+# so the chains are A0's (scan_chains.txt of A0's build). Outputs go to B0's own folders.
+b0-own: $(B0_BUILD)/1_synth.v $(B0_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory -k reset-x reset-x-placed scan-sim \
+	  RESET_X_NETLIST=$(B0_BUILD)/1_synth.v RESET_X_PLACED=$(B0_BUILD)/6_final.odb \
+	  SCAN_DB=$(B0_BUILD)/6_final.odb SCAN_CHAINS=$(B0_A0)/scan_chains.txt \
+	  OWN_BUILD=$(B0_BUILD)/own CHECKS_BUILD=$(B0_CHECKS)
 
 # Hand-off views of B0, the same files as A0's (mk/flow_back.mk), written by flow/cgra_tile/views.tcl from
 # B0's final database and SPEF. Each corner's Liberty comes from a session of its own.

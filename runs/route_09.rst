@@ -162,3 +162,25 @@ Time and end
 The whole ``make signoff`` ran from 09:16:50 to 12:35:40, 3.3 hours. It ended ``make: *** [Makefile:56: signoff]
 Error 1``, as the recipe fails when any check fails: here check-clock's skew and insertion. Nothing else failed.
 The layout picture is runs/route_09.png (the final A0 database, drawn by the flow's picture step).
+
+After the run: A0's own simulations on B0's netlists
+----------------------------------------------------
+
+The four-state reset run and the scan shift had run on A0's netlists only. mk/b0.mk now has ``make b0-own``,
+which runs reset-x on B0's synthesized netlist, and reset-x-placed and scan-sim on the netlist of B0's final
+database through A0's nine chains, and ``make b0`` calls it after check-b0-bad. It was first run on route_09's
+B0 on 2026-12-23, from /work checkout files with b0-own's recipe given by hand (``make -k reset-x reset-x-placed
+scan-sim`` with RESET_X_NETLIST, RESET_X_PLACED, SCAN_DB and SCAN_CHAINS set to copies of route_09's
+``b0/1_synth.v``, ``b0/6_final.odb`` and ``flow/scan_chains.txt``), since make would otherwise have rebuilt B0 in
+route_09's folder. 4 minutes 44 seconds, one thread:
+
+::
+
+   reset-x (B0 1_synth.v)          RESET-X PASS; m_axis_tdata unknown in 833 of 833 samples, 0 of them with m_axis_tvalid high
+   reset-x-placed (B0 6_final.odb) RESET-X PASS; every control output and scan_out[0..8] known after reset
+   scan-sim (B0 6_final.odb)       chains 0 to 8: 1,740 x 7, 1,739, 680 flops, 96 bits each, 0 wrong; SCAN PASS
+
+The netlists that it wrote from B0's database differ from A0's in 192 lines (the spares that the ECO
+reconnected), so the run read B0 and not A0. The sticky flag's register (``u_out_engine.sticky`` in B0's
+synthesized netlist) is the spare flop ``spare_33_SDFHx1_36`` in the final database. A0's chains already hold it,
+as they hold all 171 spare flops (``scan_chains.txt``), so the shift runs through it.

@@ -72,8 +72,8 @@ equal route_08's, which ran its stages at three commits. "A0" is `signoff/cgra_t
 | mutants (26 of 30, 14 of 20 in control logic) | 27 of 30, 18 of 20 (default draw) | 27 of 30, 18 of 20 | met |
 | coverage 90% of lines and branches | 99.52% of lines, 99.02% of branches | 99.52% of lines, 99.03% of branches | met |
 | gate-level runs of the synthesized and final netlists | every bench run passes from four initial states | 24 of 24 items pass | met |
-| no control output unknown after reset | pass on the synthesized and the final netlist (reset-x, reset-x-placed) | not run on B0 | met for A0 |
-| scan shift through every chain | pass, 9 chains (8 x 1,739 to 1,740 flops, 1 x 680) of the final netlist (scan-sim) | not run on B0 | met for A0 |
+| no control output unknown after reset | pass on the synthesized and the final netlist (reset-x, reset-x-placed) | pass on B0's synthesized and final netlists of route_09 (make b0-own's steps, run after route_09; runs/route_09.rst) | met |
+| scan shift through every chain | pass, 9 chains (8 x 1,739 to 1,740 flops, 1 x 680) of the final netlist (scan-sim) | pass, the same 9 chains through B0's final netlist of route_09 (make b0-own's steps) | met |
 | B0 change in at most 30 gates, from placed spares; base layers equal | | 22 spares (1 flop); 0 cells added, removed, moved or swapped; XOR of 17 base layers against A0's GDS passes; check-b0-bad fails a moved and a swapped cell | met |
 | hand-off views | GDS, netlist, LEF, SPEF, SS/TT/FF Liberty (one session each), func and shift SDC; views check passes | the same set; views check passes | met |
 
@@ -114,7 +114,8 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
   extraction. It is not in the flow yet and no `make signoff` has run with it.
 - No release 1.0 (issue 9): `signoff run --release` admits nothing open, and clocks is open for both steppings.
 - The route stage does not restart from a saved pass. At 67 minutes (route_09) it fits a session.
-- reset-x and scan-sim run on A0's netlists only, not on B0's.
+- reset-x and scan-sim on B0's netlists ran after route_09, not inside a `make signoff`; `make b0` runs them (b0-own) since
+  the commit that added it.
 - The tile is larger than planned: 77,119 synthesized cells by signoff's count against the plan's 50,500
   (doc/specification.rst gives the table by unit: 75,026 cells and 14,472 flops in the flat synthesis of 5b5ae6d).
 - Mutants: three of the thirty and two of the twenty control-logic mutants survive on the default draw (route_09's
