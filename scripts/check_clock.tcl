@@ -288,6 +288,15 @@ foreach clock $clocks {
     set unmeasured($clock) "$missing sinks without a clock arrival at both corners"
     continue
   }
+  # CHECK_CLOCK_DUMP names a file for each sink's arrivals (clock, pin, corners' times, ps), for diagnosis only
+  set dump_file [setting CHECK_CLOCK_DUMP ""]
+  if {$dump_file ne ""} {
+    set dump [open $dump_file [expr {$clock eq [lindex $clocks 0] ? "w" : "a"}]]
+    dict for {name pin} $sinks($clock) {
+      puts $dump [join [concat [list $clock $name] [lmap corner $corners {format %.1f [dict get $arrival($clock,$corner) $name]}]] "\t"]
+    }
+    close $dump
+  }
   foreach name [dict get $tree($clock) gates] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq "" || [catch {latencies $pin $clock} times] || [dict size $times] != [llength $corners]} {
