@@ -10,11 +10,10 @@ formats and port rules are in "Qinghai-CGRA tile interface".
 Two steppings are delivered. A0 is the full design. B0 is a metal-only respin of A0 with two changes in the
 scheduler and the status, and it keeps A0's outline, pins and base layers.
 
-The figures in these notes come from run route_09 (runs/route_09.rst), one ``make signoff`` of commit 5fc15a4 from
-a clean checkout, which built and judged both steppings; its A0 figures equal those of route_09. A0: zero router violations, no DRC or
-LVS error, setup and hold met at every corner in both modes by ``signoff run``. A0 is not signed off: 14 clock pins
-break the sign-off's 60 ps clock-slew limit at TT, and the plan's clock skew and insertion are missed (see
-"Clocks").
+The figures in these notes come from run route_10 (runs/route_10.rst), one ``make signoff`` of commit ce6fa1b from
+a clean checkout, which built and judged both steppings. A0: zero router violations, no DRC or LVS error, setup and
+hold met at every corner in both modes, and no clock pin over the sign-off's 60 ps clock-slew limit at TT. The
+plan's clock skew and insertion on ``clk_core`` are missed (see "Clocks"), and stand in signoff/pending.
 
 
 Pins
@@ -53,7 +52,7 @@ spread along their edge with at least two tracks between them.
 
 Every signal pin is on M4, clear of the supply straps (route_02 had 47 pins on M6, three of them shorted to the M6
 straps at the west edge; the flow has placed every pin on M4 since route_03). ``make views`` fails on a signal pin
-on any other layer, and on route_09 it passes.
+on any other layer, and on route_10 it passes.
 
 Signals inside the tile use M1 to M7, and M8 and M9 carry only the power grid. The abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across the tile.
@@ -79,7 +78,7 @@ uncertainty on each clock, and the chip's jitter at the pins must fit within the
 
 Each clock has its own tree from its pin. The chip sees the tree as insertion delay in the Liberty views, where
 each clock pin has a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. The figures below are the rise values
-of these arcs in the views that ``make views`` writes from route_09's final database.
+of these arcs in the views that ``make views`` writes from route_10's final database.
 
 .. list-table::
    :header-rows: 1
@@ -90,22 +89,22 @@ of these arcs in the views that ``make views`` writes from route_09's final data
      - ``clk_noc`` (ps)
      - conditions
    * - SS
-     - 365.8 to 470.3
-     - 262.1 to 296.9
+     - 364.2 to 425.5
+     - 263.4 to 307.1
      - 0.63 V, 100 C
    * - TT
-     - 284.6 to 366.9
-     - 205.1 to 234.2
+     - 282.2 to 326.5
+     - 205.7 to 243.9
      - 0.70 V, 25 C
    * - FF
-     - 237.9 to 307.5
-     - 171.9 to 197.8
+     - 234.1 to 270.6
+     - 172.3 to 206.7
      - 0.77 V, 0 C
 
-The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 473.9 ps
-and 86.0 ps on route_09 (register clock pins, arrivals midway between early and late, macro clock pins included),
-so both are missed; on ``clk_noc`` it measures 304.9 ps and 23.0 ps. Sign-off finds 14 of 14,643 clock pins over
-its 60 ps slew limit at TT, the worst 68.0 ps at ``u_noc_tx.g_entry[6].word[14]``. The chip must balance its clock
+The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 430.6 ps
+and 44.1 ps on route_10 (register clock pins, arrivals midway between early and late, macro clock pins included),
+so both are missed; 99% of the register pins lie within 32.2 ps. On ``clk_noc`` it measures 314.9 ps and 31.8 ps.
+Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 41.4 ps). The chip must balance its clock
 distribution against the views rather than against the plan.
 
 
@@ -135,9 +134,9 @@ interface", section "Resets".
 Every flop except the synchronizer flops is a scan flop, and the chains are stitched by location. In shift mode both
 clocks run at 100 MHz, the scan ports have 4,000 ps outside the tile in each direction, every clock gate is open and
 the SRAMs are not enabled. The scan flops have a QN output only, so every hop inverts, and a chain of odd length
-returns its input inverted. In route_09 chains 0 to 3 and 5 to 7 hold 1,740 flops, chain 4 holds 1,739 (so it
+returns its input inverted. In route_10 chains 0 to 3 and 5 to 7 hold 1,740 flops, chain 4 holds 1,739 (so it
 returns its input inverted) and chain 8 holds 680. The lengths change with every placement, and the chain order can
-be traced in the netlist view. ``make scan-sim`` shifts through all nine chains of route_09's final netlist.
+be traced in the netlist view. ``make scan-sim`` shifts through all nine chains of route_10's final netlist.
 
 
 Port timing
@@ -165,11 +164,11 @@ hold, with 5% OCV, and count from the mean arrival of ``clk_noc`` at the tile's 
 
 Every stream input goes to a register within 10 um of its pin, and every stream output is driven from a register
 within 10 um of its pin. The chip can therefore use the whole 400 ps and 410 ps for its own wires and logic between
-tiles. Sign-off reads 16.9 ps of port skew on ``clk_noc`` at SS on route_09 (limit 45.5 ps) and passes it. The
-plan keeps the port registers within 30 ps of their mean arrival at every corner; on route_09 our own clock check
-finds them within 10.2 ps at SS and 9.0 ps at FF.
+tiles. Sign-off reads 25.2 ps of port skew on ``clk_noc`` at SS on route_10 (limit 45.5 ps) and passes it. The
+plan keeps the port registers within 30 ps of their mean arrival at every corner; on route_10 our own clock check
+finds them within 14.4 ps at SS and 12.4 ps at FF.
 
-The Liberty views count from the clock pin instead, with the tree included. For example, on route_09 (the first
+The Liberty views count from the clock pin instead, with the tree included. For example, on route_10 (the first
 entry of each table, as the check of ``make views`` reads it):
 
 .. list-table::
@@ -181,13 +180,13 @@ entry of each table, as the check of ``make views`` reads it):
      - TT
      - FF
    * - ``clk_noc`` to ``m_axis_tvalid`` rise
-     - 686.0
-     - 519.9
-     - 423.5
+     - 663.9
+     - 500.3
+     - 405.1
    * - ``s_axis_tvalid`` hold to ``clk_noc`` rise
-     - 152.9
-     - 128.6
-     - 113.0
+     - 155.8
+     - 130.9
+     - 115.0
 
 
 Power
@@ -218,8 +217,8 @@ outline that gives these feed points, each on the M9 strap of its rail nearest t
      - 21.0 and 61.0
      - 20
 
-The sign-off IR check reads 2.37% (14.9 mV) on VSS and 1.91% (12.0 mV) on VDD on route_09 with these feed points,
-and its power run reads 89.1 mW on the workload at SS. The drop in the bumps, the package and any chip-level grid above the tile is not in this figure,
+The sign-off IR check reads 2.28% (14.4 mV) on VSS and 1.96% (12.3 mV) on VDD on route_10 with these feed points,
+and its power run reads 89.0 mW on the workload at SS. The drop in the bumps, the package and any chip-level grid above the tile is not in this figure,
 and it adds to it. If the chip's bump array differs from this model, the tile's drop must be measured again with the
 real bump positions.
 
@@ -314,44 +313,44 @@ A dropped element shows in the drop counter of the status packet (and in B0 in t
 A0 figures
 ==========
 
-These are the figures of route_09 (RTL of 8574448, flow of 5fc15a4, runs/route_09.rst), judged by
-``signoff run`` in both modes and by our own checks. A0 is not signed off: the sign-off's clock-slew limit and the
-plan's clock skew and insertion are missed, and they stand in signoff/pending.
+These are the figures of route_10 (RTL of 8574448, flow of ce6fa1b, runs/route_10.rst), judged by
+``signoff run`` in both modes and by our own checks. The plan's clock skew and insertion are missed, and they stand
+in signoff/pending.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 36 20
 
    * - figure
-     - route_09
+     - route_10
      - source
    * - outline
      - 408.24 x 82.08 um (33,508 um2)
      - sign-off goals
    * - cells
-     - 77,119 synthesized; 106,126 instances placed (taps, spares, tree and repair buffers included), 58.2%
+     - 77,119 synthesized; 105,862 instances placed (taps, spares, tree and repair buffers included), 58.8%
        utilization
      - sign-off, check-floorplan
    * - worst setup slack at SS, both modes
-     - +4.0 ps (``clk_noc`` +29.0 ps in the flow's report)
+     - +11.9 ps (``clk_noc`` +67.7 ps in the flow's report)
      - sign-off
    * - worst hold slack
-     - +12.6 ps at SS, +6.7 ps at TT, +0.8 ps at FF, both modes
+     - +11.6 ps at SS, +7.0 ps at TT, +0.25 ps at FF, both modes
      - sign-off
    * - slew and capacitance
      - no pin over Liberty's limits at any corner
      - sign-off
    * - ``clk_core`` insertion and skew at SS
-     - 473.9 ps and 86.0 ps
+     - 430.6 ps and 44.1 ps
      - check-clock
    * - clock-pin slew at TT
-     - 14 of 14,643 pins over 60 ps, worst 68.0 ps
+     - 0 of 14,643 pins over 60 ps, worst 41.4 ps
      - sign-off
    * - power on the workload at SS (estimate)
-     - 89.1 mW
+     - 89.0 mW
      - sign-off
    * - static IR drop (estimate)
-     - 2.37% (14.9 mV) on VSS, 1.91% on VDD
+     - 2.28% (14.4 mV) on VSS, 1.96% on VDD
      - sign-off
    * - sustained workload
      - 6.208 operations per ``clk_core`` cycle
@@ -361,7 +360,13 @@ plan's clock skew and insertion are missed, and they stand in signoff/pending.
      - sign-off
 
 Setup and hold slack include the paths to and from the SRAMs, timed on the typical-only model, so they are estimates
-where such a path is the worst. On route_09 neither worst path touches an SRAM.
+where such a path is the worst. On route_10 neither worst path touches an SRAM.
+
+The hold slack at FF is +0.25 ps, on a scan path from ``g_col[1]...u_pe_top.head[71]`` to
+``u_noc_tx.packets_bin[4]`` SI, and it came from the ECO's reroute of that one net rather than from a repair
+(runs/route_10.rst). The 8 ps hold uncertainty of the tile's SDC is inside that figure. The sign-off tool's notes
+(``signoff help closing``, section "asap7, at 20,000 cells and more") report hold inside a block read 4 to 6 ps worse
+in flat chip timing than in the block alone, so the chip's own flat run should confirm this path.
 
 B0
 ==

@@ -1,7 +1,8 @@
 cts_08: clock leaves moved to the centre of their registers (probe)
 ===================================================================
 
-A probe, not a flow run; its change is not in the flow. route_08's sign-off left 14 clock pins over 60 ps at TT,
+A probe, not a flow run. Its change has been in the flow since ce6fa1b, and route_10 (runs/route_10.rst) is the
+first ``make signoff`` with it. route_08's sign-off left 14 clock pins over 60 ps at TT,
 the worst (68.0 ps) on ``u_noc_tx.g_entry[6].word[14]``. That register hangs on the leaf
 ``clkbuf_3_3__f_u_noc_tx.g_entry[6].entry_clk`` (BUFx12, 8 registers and a dummy load). In route_08's tree-stage,
 global-route and final databases alike, the leaf stands at (293.8, 10.5) um and its registers at x = 272.7 to
@@ -90,8 +91,8 @@ Clock-pin slew at TT, by a probe session with only the TT Liberty loaded and the
 routed database it reads 14 pins over 60 ps, worst 68.032 ps at ``u_noc_tx.g_entry[6].word[14]``, the same pins
 and figure as signoff; on this probe's routed database it reads **0 pins over 60 ps**, worst 59.2 ps on
 ``g_col[2].u_column.u_pe_top.g_buffer[1].u_head_gate/CLK``. No ECO stage, final database or ``signoff run`` was
-made on it, and skew and insertion after routing were not measured. The change is still not in the flow; its
-diff against b86af63:
+made on it, and skew and insertion after routing were not measured. The change went into the flow at ce6fa1b as it
+stands here; its diff against b86af63:
 
 .. code-block:: diff
 

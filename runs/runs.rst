@@ -288,7 +288,7 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 77,119
      - 13,758 (cells, sign-off)
    * - :doc:`cts_08`
-     - 8574448, route_08's placed database (probe session, flow of b86af63 and a change not in the flow)
+     - 8574448, route_08's placed database (probe session, flow of b86af63 and the change that ce6fa1b put into the flow)
      - the tree stage with clock leaves moved to their registers' centre, then global and detailed route
      - +11.9 (route's extraction)
      - 0
@@ -309,3 +309,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 0 router violations, 0 deck errors, 0 LVS shorts or opens (A0 and B0)
      - 77,119 (106,126 instances)
      - 13,758 (cells, sign-off)
+   * - :doc:`route_10`
+     - 8574448; every stage by ``make signoff`` at ce6fa1b (cts_08's change in the flow) in a clean clone, in one pass
+     - GDS, ECO, views, ``signoff run`` in both modes, own checks; B0's ECO, checks, views and sign-off
+     - +11.9 (sign-off)
+     - 0
+     - +67.7 (flow's report)
+     - +0.25 at FF, +7.0 at TT, +11.6 at SS (sign-off)
+     - 0
+     - 0 router violations, 0 deck errors, 0 LVS shorts or opens; 0 clock pins over 60 ps at TT
+     - 77,119 (105,862 instances)
+     - 13,749 (cells, sign-off)
