@@ -335,8 +335,10 @@ causes of its misses, and each was traced in the database or the reports before 
      - cts_06, ``signoff`` clocks
      - in the tree stage since route_04. route_08 and route_09: 14 of 14,643 clock pins over 60 ps at TT, worst
        68.0 ps at ``u_noc_tx.g_entry[6].word[14]``, whose leaf stands 28 um from its registers, inside the copies'
-       40 um bound; still in signoff/pending. cts_08 (a probe, not routed) moves such leaves to their registers'
-       centre: 118 register pins over 20 um from their leaf in place of 545
+       40 um bound. cts_08 moves such leaves to their registers' centre (118 register pins over 20 um from their
+       leaf in place of 545), in the flow since ce6fa1b. route_10 (``make signoff`` of ce6fa1b): 0 of 14,643 clock
+       pins over 60 ps at TT, worst 41.4 ps; the pending rows are gone (f814b4b), and sign-off of route_10's A0
+       database at f814b4b passes clocks
    * - 5
      - The clock plan is not built. The stock tree with leaf balancing had 61.5 ps of skew and 533.9 ps of
        insertion on clk_core once extracted.
@@ -347,8 +349,9 @@ causes of its misses, and each was traced in the database or the reports before 
      - 28.0 ps of skew and 422.4 ps of insertion at the tree (31.2 and 545.0 for the flow's tree). The trunk is in
        the flow since route_04, at double spacing only since route_07. On route_07's extracted route before the ECO:
        48.4 ps of skew and 435.5 ps of insertion on clk_core at SS (check-clock); on route_08's and route_09's final
-       databases 86.0 and 473.9 ps, both still missed, while the clk_noc stream registers lie within 10.2 ps of
-       their mean
+       databases 86.0 and 473.9 ps. With the leaves at their registers' centre (cts_08, route_10): 44.1 and
+       430.6 ps, both still missed and in signoff/pending; 99% of the clock pins lie within 32.2 ps, and the
+       clk_noc stream registers within 14.4 ps of their mean
    * - 6
      - No figure came from ``make signoff`` on a clean checkout, and route_02's later stages were started by hand.
      - high
@@ -359,7 +362,8 @@ causes of its misses, and each was traced in the database or the reports before 
        from one clean clone, but its stages after the detailed route ran by make with ``-o`` on the earlier
        databases, across four ECO attempts (runs/route_08.rst). route_09 is one ``make signoff`` of 5fc15a4 from a
        clean clone, every stage by make in one pass, A0 and B0 included, in 3.3 hours; it repeated
-       every A0 figure of route_08
+       every A0 figure of route_08. route_10 is the same for ce6fa1b; its sign-off failed only on a pending row
+       that its own result made stale
    * - 7
      - The specification's size table still showed place_03 with its flops not recorded.
      - low

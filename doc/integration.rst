@@ -382,41 +382,41 @@ B0 is built by ``make b0-eco`` on A0's final database, by these scripts: ``mk/b0
 ``b0_struct.tcl`` (the B0 RTL as simple gates), ``b0_cones.py`` (the changed registers' cones, cut where A0 has the
 signal), ``b0_map.tcl`` (the cones mapped onto the spare types), ``flow/cgra_tile/b0_eco.tcl`` (rewiring and the
 incremental route of the touched nets), ``scripts/check_b0_gates.tcl`` and ``scripts/xor_base.py`` (the gate count
-and the base-layer XOR). Its views are the same set as A0's, written by ``make b0-views``. Figures of route_09's B0,
-judged by ``signoff run signoff/cgra_tile_b0.toml`` in both modes (SIGNOFF OPEN, 28 groups passed, clocks open on
-A0's 14 pins):
+and the base-layer XOR). Its views are the same set as A0's, written by ``make b0-views``. Figures of route_10's B0,
+judged by ``signoff run signoff/cgra_tile_b0.toml --release`` in both modes at f814b4b (SIGNOFF PASS, 29 groups
+passed; at ce6fa1b, inside route_10, it failed only on the stale pending row of the clock slew):
 
 .. list-table::
    :header-rows: 1
    :widths: 44 36 20
 
    * - figure
-     - route_09, B0
+     - route_10, B0
      - source
    * - change
      - 22 placed spares (one flop), 21 new nets, 58 rerouted; 0 cells added, removed, moved or swapped; 17 base
-       layers equal to A0's by XOR; 2.02% free spares left
+       layers equal to A0's by XOR; 2.03% free spares left
      - check-b0, sign-off frozen
    * - worst setup slack at SS, both modes
-     - +4.2 ps (``clk_noc`` +28.7 ps in the flow's report)
+     - +10.3 ps (``clk_noc`` +67.7 ps in the flow's report)
      - sign-off
    * - worst hold slack
-     - +12.4 ps at SS, +6.7 ps at TT, +0.8 ps at FF, both modes
+     - +11.4 ps at SS, +7.6 ps at TT, +0.8 ps at FF, both modes
      - sign-off
    * - slew and capacitance
      - no pin over Liberty's limits at any corner
      - sign-off
    * - ``clk_core`` insertion in the views
-     - 472.1 ps at SS, 368.4 ps at TT, 308.9 ps at FF
+     - 426.2 ps at SS, 327.0 ps at TT, 271.1 ps at FF
      - views check
    * - clock-pin slew at TT
-     - 14 of 14,643 pins over 60 ps, worst 68.0 ps (A0's tree)
+     - 0 of 14,643 pins over 60 ps, worst 41.4 ps (A0's tree)
      - sign-off
    * - power on the workload at SS (estimate)
-     - 89.1 mW
+     - 89.0 mW
      - sign-off
    * - static IR drop (estimate)
-     - 2.37% on VSS, 1.91% on VDD
+     - 2.28% on VSS, 1.96% on VDD
      - sign-off
    * - sustained workload
      - 6.208 operations per ``clk_core`` cycle

@@ -95,7 +95,7 @@ hold 0.000253 ns, 89.04 mW, 2.28%, 544,678 um). This is a sign-off of route_10's
 ``make signoff`` of one commit: that run is still to be made.
 
 This run cost B0 its first ECO. It ran beside B0's incremental detailed route (about 34 GB), and the kernel
-killed the router (``Out of memory: Killed process 16889 (openroad.bin) ... anon-rss:33810236kB``) at 18:22, so
+killed the router (``Out of memory: Killed process 16889 (openroad.bin) ... anon-rss:33810236kB``) at 18:17:47, so
 ``make signoff`` ended with ``make[1]: *** [mk/b0.mk:24: b0] Error 2``. ``make b0 FLOW_THREADS=12`` was started
 again in the same clone at ce6fa1b at 18:51, once the sign-off run had ended; make resumed at ``b0-eco`` (B0's
 synthesis and cones stood).
@@ -150,9 +150,36 @@ at 386.5 ps to ``g_col[2]...g_bank[0].u_bank.held_pair`` at 430.6 ps.
 B0
 --
 
-To follow from the same run.
+``make b0`` inside ``make signoff`` began at 18:05 with B0's synthesis and cones; its ECO's detailed route was
+killed for memory at 18:17:47 (above). ``make b0 FLOW_THREADS=12`` again at ce6fa1b, 18:51 to 19:45, resumed at
+``b0-eco`` on route_10's A0 final database: 18.6 minutes, 33.5 GB peak; non-default rules taken off, 22 spares (one
+flop, ``spare_33_SDFHx1_36`` for the sticky flag), 21 new nets, 58 rerouted, router violations by pass 242 / 5 / 0,
+``B0 router violations: 0``. Flow slack on B0's extracted wires: setup +10.3 ps (clk_core) and +67.7 ps (clk_noc)
+at SS, hold +0.8 ps at FF.
+
+- check-b0: ``B0 GATES CHECK PASS`` (0 cells added, removed, moved or swapped; 22 spares of at most 30; 2,144 free
+  spares in 105,862 instances, 2.03%; reach 24.8 um) and ``XOR PASS`` on 17 base layers, 0 shapes differ.
+- check-b0-bad: the moved and the swapped cell (``_071493_``) fail the gate check, and the moved cell fails the XOR
+  on 13 layers, as expected.
+- b0-views: ``views check: 0 failed``; clk_core insertion 426.2 / 327.0 / 271.1 ps at SS / TT / FF, clock to
+  ``m_axis_tvalid`` 663.9 / 500.3 / 405.1 ps.
+- b0-signoff at ce6fa1b (``-j 4``): ``SIGNOFF FAIL cgra_tile_b0 (not signed off): 28 passed; failed: clocks``, the one
+  failing item ``pending/slew/*``: "nothing fails under the pending row cgra_tile_b0:clocks:slew/*: remove the row".
+- ``signoff run signoff/cgra_tile_b0.toml ... --release -j 8`` at f814b4b on the same B0 database (the clone
+  that judged A0 again), 19:17 to 19:45: ``SIGNOFF PASS cgra_tile_b0: 29 passed; not applicable: lock, antenna,
+  rebuilt, levels, faults``, ``"release": true``. Setup +10.269 ps, hold +0.765 ps at FF, +7.62 at TT, +11.35 at
+  SS; 0 of 14,643 clock pins over 60 ps (worst 41.391 ps); port skew 25.2 ps on clk_noc; 545,359 um of wire;
+  LVS 0 of 96,694 nets open; IR 2.28% / 1.96%; 89.05 mW; bench 6.208; 77,238 synthesized cells; mutants 27 of 30
+  and 18 of 20; coverage 99.52% and 99.03%.
+- A0's own simulations on B0's netlists, by b0-own's recipe of ff5c8b7 run by hand on copies of route_10's
+  ``b0/1_synth.v``, ``b0/6_final.odb`` and ``flow/scan_chains.txt`` (as for route_09): ``RESET-X PASS`` on the
+  synthesized and on the final netlist, and ``SCAN PASS`` through the nine chains (1,740 x 7, 1,739 and 680 flops,
+  96 bits each, 0 wrong). The final netlist differs from A0's in 192 lines.
 
 Time and end
 ------------
 
-To follow. The layout picture is runs/route_10.png (the final A0 database, drawn by the flow's picture step).
+``make signoff`` ran from 15:12:11 to 18:17:50 and ended ``make: *** [Makefile:56: signoff] Error 1``, from
+check-clock's skew and insertion, the stale pending row and the killed B0 route. A0's stages took 2 hours 33
+minutes to the end of the views (17:45), the sign-off and own checks another 20. B0's restart took 54 minutes.
+The layout picture is runs/route_10.png (the final A0 database, drawn by the flow's picture step).

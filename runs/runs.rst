@@ -312,11 +312,11 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
    * - :doc:`route_10`
      - 8574448; every stage by ``make signoff`` at ce6fa1b (cts_08's change in the flow) in a clean clone, in one pass
      - GDS, ECO, views, ``signoff run`` in both modes, own checks; B0's ECO, checks, views and sign-off
-     - +11.9 (sign-off)
+     - +11.9 (sign-off; B0 +10.3)
      - 0
      - +67.7 (flow's report)
-     - +0.25 at FF, +7.0 at TT, +11.6 at SS (sign-off)
+     - +0.25 at FF, +7.0 at TT, +11.6 at SS (sign-off; B0 +0.77, +7.6, +11.4)
      - 0
-     - 0 router violations, 0 deck errors, 0 LVS shorts or opens; 0 clock pins over 60 ps at TT
+     - 0 router violations, 0 deck errors, 0 LVS shorts or opens; 0 clock pins over 60 ps at TT (A0 and B0); SIGNOFF PASS for both at f814b4b
      - 77,119 (105,862 instances)
      - 13,749 (cells, sign-off)
