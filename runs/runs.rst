@@ -310,7 +310,7 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 77,119 (106,126 instances)
      - 13,758 (cells, sign-off)
    * - :doc:`route_10`
-     - 8574448; every stage by ``make signoff`` at ce6fa1b (cts_08's change in the flow) in a clean clone, in one pass
+     - 8574448; every stage by ``make signoff`` at ce6fa1b (cts_08's change in the flow) in a clean clone; B0 restarted at its ECO after a memory kill
      - GDS, ECO, views, ``signoff run`` in both modes, own checks; B0's ECO, checks, views and sign-off
      - +11.9 (sign-off; B0 +10.3)
      - 0
