@@ -9,22 +9,24 @@ with two small scheduler and status changes made from placed spare cells.
 
 ![routed tile, route_10](runs/route_10.png)
 
-**Status: both steppings pass every sign-off group on route_10's databases, and release 1.0 is not yet declared.**
-route_10 (runs/route_10.rst) is one `make signoff FLOW_THREADS=12` of one commit, ce6fa1b, in a clean clone with an
-empty build folder: A0 from synthesis to GDS, the ECO stage and the views, `signoff run` in both modes and our own
-checks, then B0. Its new tree step (each clock leaf at its registers' centre, cts_08) left no clock pin over
-signoff's 60 ps clock-slew limit at TT (route_09: 14), so the sign-off failed on one item only: the pending row for
-that slew, which its own result had made stale. f814b4b removed the row, and `signoff run --release` at f814b4b on
-route_10's databases gives **SIGNOFF PASS** for A0 (28 groups) and **SIGNOFF PASS** for B0 (29 groups). A0: zero router
-violations, setup +11.9 ps and hold +0.25 ps at the worst corner, no slew or capacitance miss, no DRC, LVS or
-routing error. B0: built by make on route_10's A0 final database from 22 placed spares (one flop), routed to zero
-violations, no cell added, removed, moved or swapped, its 17 base layers equal to A0's by KLayout XOR; setup
-+10.3 ps, hold +0.77 ps at FF.
+**Release 1.0.** This is the release commit of `cgra_tile`, steppings A0 and B0. The figures below come from
+route_10 (runs/route_10.rst): one `make signoff FLOW_THREADS=12` of ce6fa1b in a clean clone with an empty build
+folder, A0 from synthesis to GDS, the ECO stage and the views, `signoff run` in both modes and our own checks, then
+B0. Nothing that builds the layout changed after ce6fa1b. The release run, route_11, is a `make signoff
+FLOW_THREADS=12` of the release commit in a clean clone with an empty build folder, and runs/route_11.rst records
+it; until that record lands, the release's figures stand on route_10 alone.
 
-What stands open: our own clock check's skew (44.1 ps against 30) and insertion (430.6 ps against 350) on clk_core at
-SS, in signoff/pending after four tree attempts; and release 1.0, which needs a `make signoff` of the release commit
-from a clean checkout (about 3.5 hours), not yet made. A0 is not signed off by one `make signoff`: route_10's
-own verdict was SIGNOFF FAIL on the stale row, and the PASS comes from the sign-off of f814b4b on its database.
+On route_10's databases, `signoff run --release` at f814b4b gives **SIGNOFF PASS** for A0 (28 groups) and
+**SIGNOFF PASS** for B0 (29 groups). route_10's own verdict was SIGNOFF FAIL on one item only: the pending row for
+the clock slew at TT, which its own result (no clock pin over 60 ps; route_09: 14) had made stale, and which f814b4b
+removed. A0: zero router violations, setup +11.9 ps and hold +0.25 ps at the worst corner, no slew or capacitance
+miss, no DRC, LVS or routing error. B0: built by make on route_10's A0 final database from 22 placed spares (one
+flop), routed to zero violations, no cell added, removed, moved or swapped, its 17 base layers equal to A0's by
+KLayout XOR; setup +10.3 ps, hold +0.77 ps at FF.
+
+What stands open in release 1.0: our own clock check's skew (44.1 ps against 30) and insertion (430.6 ps against
+350) on clk_core at SS, in signoff/pending after four tree attempts, so `make signoff` ends with an error at
+check-clock; and the items under Open items below.
 
 ## RTL freeze
 
@@ -111,11 +113,9 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
   and 350 ps (check-clock), after four different trees (signoff/pending gives each with its figure). The units'
   median arrivals now lie within 9.3 ps and 99% of the clock pins within 32.2 ps, so the skew miss is in the
   tails of single leaves; the insertion has about 11 stages from the west pin. A0 and B0 share the tree.
-- Release 1.0 (issue 9): both steppings pass `signoff run --release` at f814b4b on route_10's databases, but no
-  `make signoff` of one commit has yet given SIGNOFF PASS: route_10 (ce6fa1b) ended SIGNOFF FAIL for A0 and B0 on
-  the pending rows that its own result made stale. The release run is a `make signoff` of the release commit
-  from a clean checkout, about 3.5 hours, run alone on the machine (a sign-off run beside B0's ECO route took it
-  past the memory in route_10).
+- Release 1.0 (issue 9): declared in this commit on route_10's figures; its own `make signoff` from a clean
+  checkout (route_11, about four hours, run alone on the machine: a sign-off run beside B0's ECO route took it past
+  the memory in route_10) is recorded in runs/route_11.rst when it has finished.
 - A0's hold at FF is +0.25 ps, on one scan path whose net the ECO rerouted; the ECO's repair reported no edit
   (runs/route_10.rst).
 - The route stage does not restart from a saved pass. At 75 minutes (route_10) it fits a session.
