@@ -338,7 +338,8 @@ causes of its misses, and each was traced in the database or the reports before 
        40 um bound. cts_08 moves such leaves to their registers' centre (118 register pins over 20 um from their
        leaf in place of 545), in the flow since ce6fa1b. route_10 (``make signoff`` of ce6fa1b): 0 of 14,643 clock
        pins over 60 ps at TT, worst 41.4 ps; the pending rows are gone (f814b4b), and sign-off of route_10's A0
-       database at f814b4b passes clocks
+       database at f814b4b passes clocks. route_11 (``make signoff`` of the release commit 0db99ec): 0 of 14,643
+       pins over, worst 40.4 ps, and its own sign-off passes
    * - 5
      - The clock plan is not built. The stock tree with leaf balancing had 61.5 ps of skew and 533.9 ps of
        insertion on clk_core once extracted.
@@ -351,7 +352,8 @@ causes of its misses, and each was traced in the database or the reports before 
        48.4 ps of skew and 435.5 ps of insertion on clk_core at SS (check-clock); on route_08's and route_09's final
        databases 86.0 and 473.9 ps. With the leaves at their registers' centre (cts_08, route_10): 44.1 and
        430.6 ps, both still missed and in signoff/pending; 99% of the clock pins lie within 32.2 ps, and the
-       clk_noc stream registers within 14.4 ps of their mean
+       clk_noc stream registers within 14.4 ps of their mean. route_11, the release run: 42.8 and 430.4 ps, 99% of
+       the pins within 34.4 ps
    * - 6
      - No figure came from ``make signoff`` on a clean checkout, and route_02's later stages were started by hand.
      - high
@@ -363,7 +365,8 @@ causes of its misses, and each was traced in the database or the reports before 
        databases, across four ECO attempts (runs/route_08.rst). route_09 is one ``make signoff`` of 5fc15a4 from a
        clean clone, every stage by make in one pass, A0 and B0 included, in 3.3 hours; it repeated
        every A0 figure of route_08. route_10 is the same for ce6fa1b; its sign-off failed only on a pending row
-       that its own result made stale
+       that its own result made stale. route_11, the same for the release commit 0db99ec, gave SIGNOFF PASS for A0
+       inside ``make signoff``
    * - 7
      - The specification's size table still showed place_03 with its flops not recorded.
      - low

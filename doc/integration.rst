@@ -10,8 +10,8 @@ formats and port rules are in "Qinghai-CGRA tile interface".
 Two steppings are delivered. A0 is the full design. B0 is a metal-only respin of A0 with two changes in the
 scheduler and the status, and it keeps A0's outline, pins and base layers.
 
-The figures in these notes come from run route_10 (runs/route_10.rst), one ``make signoff`` of commit ce6fa1b from
-a clean checkout, which built and judged both steppings. A0: zero router violations, no DRC or LVS error, setup and
+The figures in these notes come from run route_11 (runs/route_11.rst), one ``make signoff`` of commit 0db99ec, the
+release 1.0 commit, from a clean checkout, which built and judged both steppings. A0: zero router violations, no DRC or LVS error, setup and
 hold met at every corner in both modes, and no clock pin over the sign-off's 60 ps clock-slew limit at TT. The
 plan's clock skew and insertion on ``clk_core`` are missed (see "Clocks"), and stand in signoff/pending.
 
@@ -52,7 +52,7 @@ spread along their edge with at least two tracks between them.
 
 Every signal pin is on M4, clear of the supply straps (route_02 had 47 pins on M6, three of them shorted to the M6
 straps at the west edge; the flow has placed every pin on M4 since route_03). ``make views`` fails on a signal pin
-on any other layer, and on route_10 it passes.
+on any other layer, and on route_11 it passes.
 
 Signals inside the tile use M1 to M7, and M8 and M9 carry only the power grid. The abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across the tile.
@@ -78,7 +78,7 @@ uncertainty on each clock, and the chip's jitter at the pins must fit within the
 
 Each clock has its own tree from its pin. The chip sees the tree as insertion delay in the Liberty views, where
 each clock pin has a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. The figures below are the rise values
-of these arcs in the views that ``make views`` writes from route_10's final database.
+of these arcs in the views that ``make views`` writes from route_11's final database.
 
 .. list-table::
    :header-rows: 1
@@ -89,22 +89,22 @@ of these arcs in the views that ``make views`` writes from route_10's final data
      - ``clk_noc`` (ps)
      - conditions
    * - SS
-     - 364.2 to 425.5
-     - 263.4 to 307.1
+     - 365.0 to 425.3
+     - 260.9 to 305.6
      - 0.63 V, 100 C
    * - TT
-     - 282.2 to 326.5
-     - 205.7 to 243.9
+     - 281.5 to 327.4
+     - 203.5 to 242.5
      - 0.70 V, 25 C
    * - FF
-     - 234.1 to 270.6
-     - 172.3 to 206.7
+     - 233.4 to 271.5
+     - 170.3 to 205.5
      - 0.77 V, 0 C
 
-The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 430.6 ps
-and 44.1 ps on route_10 (register clock pins, arrivals midway between early and late, macro clock pins included),
-so both are missed; 99% of the register pins lie within 32.2 ps. On ``clk_noc`` it measures 314.9 ps and 31.8 ps.
-Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 41.4 ps). The chip must balance its clock
+The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 430.4 ps
+and 42.8 ps on route_11 (register clock pins, arrivals midway between early and late, macro clock pins included),
+so both are missed; 99% of the register pins lie within 34.4 ps. On ``clk_noc`` it measures 313.2 ps and 32.7 ps.
+Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 40.4 ps). The chip must balance its clock
 distribution against the views rather than against the plan.
 
 
@@ -134,9 +134,9 @@ interface", section "Resets".
 Every flop except the synchronizer flops is a scan flop, and the chains are stitched by location. In shift mode both
 clocks run at 100 MHz, the scan ports have 4,000 ps outside the tile in each direction, every clock gate is open and
 the SRAMs are not enabled. The scan flops have a QN output only, so every hop inverts, and a chain of odd length
-returns its input inverted. In route_10 chains 0 to 3 and 5 to 7 hold 1,740 flops, chain 4 holds 1,739 (so it
+returns its input inverted. In route_11 chains 0 to 3 and 5 to 7 hold 1,740 flops, chain 4 holds 1,739 (so it
 returns its input inverted) and chain 8 holds 680. The lengths change with every placement, and the chain order can
-be traced in the netlist view. ``make scan-sim`` shifts through all nine chains of route_10's final netlist.
+be traced in the netlist view. ``make scan-sim`` shifts through all nine chains of route_11's final netlist.
 
 
 Port timing
@@ -164,11 +164,11 @@ hold, with 5% OCV, and count from the mean arrival of ``clk_noc`` at the tile's 
 
 Every stream input goes to a register within 10 um of its pin, and every stream output is driven from a register
 within 10 um of its pin. The chip can therefore use the whole 400 ps and 410 ps for its own wires and logic between
-tiles. Sign-off reads 25.2 ps of port skew on ``clk_noc`` at SS on route_10 (limit 45.5 ps) and passes it. The
-plan keeps the port registers within 30 ps of their mean arrival at every corner; on route_10 our own clock check
-finds them within 14.4 ps at SS and 12.4 ps at FF.
+tiles. Sign-off reads 26.0 ps of port skew on ``clk_noc`` at SS on route_11 (limit 45.5 ps) and passes it. The
+plan keeps the port registers within 30 ps of their mean arrival at every corner; on route_11 our own clock check
+finds them within 14.5 ps at SS and 13.2 ps at FF.
 
-The Liberty views count from the clock pin instead, with the tree included. For example, on route_10 (the first
+The Liberty views count from the clock pin instead, with the tree included. For example, on route_11 (the first
 entry of each table, as the check of ``make views`` reads it):
 
 .. list-table::
@@ -180,13 +180,13 @@ entry of each table, as the check of ``make views`` reads it):
      - TT
      - FF
    * - ``clk_noc`` to ``m_axis_tvalid`` rise
-     - 663.9
-     - 500.3
-     - 405.1
+     - 657.4
+     - 494.9
+     - 400.6
    * - ``s_axis_tvalid`` hold to ``clk_noc`` rise
-     - 155.8
-     - 130.9
-     - 115.0
+     - 153.1
+     - 128.3
+     - 112.6
 
 
 Power
@@ -217,15 +217,15 @@ outline that gives these feed points, each on the M9 strap of its rail nearest t
      - 21.0 and 61.0
      - 20
 
-The sign-off IR check reads 2.28% (14.4 mV) on VSS and 1.96% (12.3 mV) on VDD on route_10 with these feed points,
+The sign-off IR check reads 2.27% (14.3 mV) on VSS and 1.97% (12.4 mV) on VDD on route_11 with these feed points,
 and its power run reads 89.0 mW on the workload at SS. The drop in the bumps, the package and any chip-level grid above the tile is not in this figure,
 and it adds to it. If the chip's bump array differs from this model, the tile's drop must be measured again with the
 real bump positions.
 
-Sign-off puts 69.3 mW of the 89.1 mW in the 16 SRAM macros: its instance table gives them 45.3 mW from the
-typical-only fakeram7_256x32 model and sums to 65.1 mW, and the other 24.0 mW equal the locked limits' 1.5 mW for
-each macro. That share is not a measured figure,
-so the power and the IR drop are estimates. The plan's estimate was 64 mW.
+Sign-off puts 69.3 mW of the 89.0 mW in the 16 SRAM macros on route_11. On route_09 (89.1 mW) its instance table
+gave them 45.3 mW from the typical-only fakeram7_256x32 model and summed to 65.1 mW, and the other 24.0 mW equalled
+the locked limits' 1.5 mW for each macro. That share is not a measured figure, so the power and the IR drop are
+estimates. The plan's estimate was 64 mW.
 
 
 Hand-off views
@@ -313,7 +313,7 @@ A dropped element shows in the drop counter of the status packet (and in B0 in t
 A0 figures
 ==========
 
-These are the figures of route_10 (RTL of 8574448, flow of ce6fa1b, runs/route_10.rst), judged by
+These are the figures of route_11 (RTL of 8574448, flow of ce6fa1b, release commit 0db99ec, runs/route_11.rst), judged by
 ``signoff run`` in both modes and by our own checks. The plan's clock skew and insertion are missed, and they stand
 in signoff/pending.
 
@@ -322,35 +322,35 @@ in signoff/pending.
    :widths: 44 36 20
 
    * - figure
-     - route_10
+     - route_11
      - source
    * - outline
      - 408.24 x 82.08 um (33,508 um2)
      - sign-off goals
    * - cells
-     - 77,119 synthesized; 105,862 instances placed (taps, spares, tree and repair buffers included), 58.8%
+     - 77,119 synthesized; 105,857 instances placed (taps, spares, tree and repair buffers included), 58.8%
        utilization
      - sign-off, check-floorplan
    * - worst setup slack at SS, both modes
-     - +11.9 ps (``clk_noc`` +67.7 ps in the flow's report)
+     - +5.8 ps (``clk_noc`` +63.2 ps in the flow's report)
      - sign-off
    * - worst hold slack
-     - +11.6 ps at SS, +7.0 ps at TT, +0.25 ps at FF, both modes
+     - +10.7 ps at SS, +7.3 ps at TT, +1.3 ps at FF, both modes
      - sign-off
    * - slew and capacitance
      - no pin over Liberty's limits at any corner
      - sign-off
    * - ``clk_core`` insertion and skew at SS
-     - 430.6 ps and 44.1 ps
+     - 430.4 ps and 42.8 ps
      - check-clock
    * - clock-pin slew at TT
-     - 0 of 14,643 pins over 60 ps, worst 41.4 ps
+     - 0 of 14,643 pins over 60 ps, worst 40.4 ps
      - sign-off
    * - power on the workload at SS (estimate)
      - 89.0 mW
      - sign-off
    * - static IR drop (estimate)
-     - 2.28% (14.4 mV) on VSS, 1.96% on VDD
+     - 2.27% (14.3 mV) on VSS, 1.97% on VDD
      - sign-off
    * - sustained workload
      - 6.208 operations per ``clk_core`` cycle
@@ -360,11 +360,12 @@ in signoff/pending.
      - sign-off
 
 Setup and hold slack include the paths to and from the SRAMs, timed on the typical-only model, so they are estimates
-where such a path is the worst. On route_10 neither worst path touches an SRAM.
+where such a path is the worst. On route_11 neither worst path touches an SRAM.
 
-The hold slack at FF is +0.25 ps, on a scan path from ``g_col[1]...u_pe_top.head[71]`` to
-``u_noc_tx.packets_bin[4]`` SI, and it came from the ECO's reroute of that one net rather than from a repair
-(runs/route_10.rst). The 8 ps hold uncertainty of the tile's SDC is inside that figure. The sign-off tool's notes
+The hold slack at FF is +1.3 ps, on a scan path from ``u_scheduler.g_stage[3].out_bits[13]`` to
+``u_scheduler.ready[0]`` SI, as the detailed route left it: the ECO stage found no miss to repair (runs/route_11.rst).
+On route_10 the same figure was +0.25 ps on another scan path, met by the ECO's reroute of one net. The 8 ps hold
+uncertainty of the tile's SDC is inside that figure. The sign-off tool's notes
 (``signoff help closing``, section "asap7, at 20,000 cells and more") report hold inside a block read 4 to 6 ps worse
 in flat chip timing than in the block alone, so the chip's own flat run should confirm this path.
 
@@ -382,41 +383,41 @@ B0 is built by ``make b0-eco`` on A0's final database, by these scripts: ``mk/b0
 ``b0_struct.tcl`` (the B0 RTL as simple gates), ``b0_cones.py`` (the changed registers' cones, cut where A0 has the
 signal), ``b0_map.tcl`` (the cones mapped onto the spare types), ``flow/cgra_tile/b0_eco.tcl`` (rewiring and the
 incremental route of the touched nets), ``scripts/check_b0_gates.tcl`` and ``scripts/xor_base.py`` (the gate count
-and the base-layer XOR). Its views are the same set as A0's, written by ``make b0-views``. Figures of route_10's B0,
-judged by ``signoff run signoff/cgra_tile_b0.toml --release`` in both modes at f814b4b (SIGNOFF PASS, 29 groups
-passed; at ce6fa1b, inside route_10, it failed only on the stale pending row of the clock slew):
+and the base-layer XOR). Its views are the same set as A0's, written by ``make b0-views``. Figures of route_11's B0,
+judged by ``signoff run signoff/cgra_tile_b0.toml`` in both modes inside ``make signoff`` of the release commit
+0db99ec (SIGNOFF PASS, 29 groups passed):
 
 .. list-table::
    :header-rows: 1
    :widths: 44 36 20
 
    * - figure
-     - route_10, B0
+     - route_11, B0
      - source
    * - change
      - 22 placed spares (one flop), 21 new nets, 58 rerouted; 0 cells added, removed, moved or swapped; 17 base
        layers equal to A0's by XOR; 2.03% free spares left
      - check-b0, sign-off frozen
    * - worst setup slack at SS, both modes
-     - +10.3 ps (``clk_noc`` +67.7 ps in the flow's report)
+     - +2.1 ps (``clk_noc`` +63.0 ps in the flow's report)
      - sign-off
    * - worst hold slack
-     - +11.4 ps at SS, +7.6 ps at TT, +0.8 ps at FF, both modes
+     - +10.7 ps at SS, +6.4 ps at TT, +0.5 ps at FF, both modes
      - sign-off
    * - slew and capacitance
      - no pin over Liberty's limits at any corner
      - sign-off
    * - ``clk_core`` insertion in the views
-     - 426.2 ps at SS, 327.0 ps at TT, 271.1 ps at FF
+     - 427.5 ps at SS, 330.3 ps at TT, 273.9 ps at FF
      - views check
    * - clock-pin slew at TT
-     - 0 of 14,643 pins over 60 ps, worst 41.4 ps (A0's tree)
+     - 0 of 14,643 pins over 60 ps, worst 40.4 ps (A0's tree)
      - sign-off
    * - power on the workload at SS (estimate)
      - 89.0 mW
      - sign-off
    * - static IR drop (estimate)
-     - 2.28% on VSS, 1.96% on VDD
+     - 2.27% on VSS, 1.97% on VDD
      - sign-off
    * - sustained workload
      - 6.208 operations per ``clk_core`` cycle
@@ -426,3 +427,7 @@ passed; at ce6fa1b, inside route_10, it failed only on the stale pending row of 
      - sign-off
 
 The views of B0 are estimates in the same way as A0's where they rest on the typical-only SRAM model.
+
+B0's setup slack at SS (+2.1 ps) and hold slack at FF (+0.5 ps) lie on the same two paths as A0's (+5.8 and
++1.3 ps), whose cells the ECO did not change; why they moved between the steppings was not analysed. Both are inside
+the tile's 30 ps setup and 8 ps hold uncertainty, and, as for A0, the chip's own flat run should confirm them.

@@ -320,3 +320,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 0 router violations, 0 deck errors, 0 LVS shorts or opens; 0 clock pins over 60 ps at TT (A0 and B0); SIGNOFF PASS for both at f814b4b
      - 77,119 (105,862 instances)
      - 13,749 (cells, sign-off)
+   * - :doc:`route_11`
+     - 8574448; every stage by ``make signoff`` at 0db99ec, the release 1.0 commit (flow of ce6fa1b), in a clean clone on a new machine, in one pass
+     - GDS, ECO, views, ``signoff run`` in both modes, own checks; B0's ECO, checks, own simulations, views and sign-off
+     - +5.8 (sign-off; B0 +2.1)
+     - 0
+     - +63.2 (flow's report)
+     - +1.3 at FF, +7.3 at TT, +10.7 at SS (sign-off; B0 +0.5, +6.4, +10.7)
+     - 0
+     - 0 router violations, 0 deck errors, 0 LVS shorts or opens; SIGNOFF PASS for A0 and B0 inside ``make signoff``
+     - 77,119 (105,857 instances)
+     - 13,747 (cells, sign-off)
