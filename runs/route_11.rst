@@ -142,6 +142,10 @@ signoff/cgra_tile_b0.toml -D b0=build/b0 -D a0=build/flow -D design=build/b0/des
 Both report.json files give ``"release": true``, and the same setup and hold slack as the runs inside ``make
 signoff`` (A0 0.005755 and 0.001325 ns, B0 0.002085 and 0.000507 ns).
 
+Then ``signoff run ... --record`` renewed runs/signoff.csv from route_11's databases in the same clone, A0's rows
+(``SIGNOFF PASS cgra_tile: 27 passed``, record not applicable while it writes) and then B0's (``SIGNOFF PASS cgra_tile_b0: 28 passed``). The
+rows had been route_08's (A0 setup 0.004039 ns and hold 0.00081 ns, B0 0.004225 and 0.000797 ns).
+
 Time and end
 ------------
 
