@@ -7,7 +7,7 @@ travel on 64-bit AXI4-Stream ports on the NoC clock at the two short ends of a 5
 1.0 GHz at SS (0.63 V, 100 C). Stepping A0 is the full design; B0 is a metal-only respin of A0's routed database
 with two small scheduler and status changes made from placed spare cells.
 
-![routed tile, route_11](runs/route_11.png)
+![route_11's final A0 database: column registers and SRAM macros, clock trunk and tree](runs/route_11.png)
 
 **Release 1.0.** Release 1.0 of `cgra_tile`, steppings A0 and B0, was declared in commit 0db99ec. Its release run
 is route_11 (runs/route_11.rst): one `make signoff FLOW_THREADS=12` of 0db99ec in a clean clone with an empty build
@@ -113,7 +113,7 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 
 ## Open items
 
-- Clock skew and insertion (issue 8). On route_11, 42.8 ps and 430.4 ps on clk_core at SS against the plan's 30
+- Clock skew and insertion. On route_11, 42.8 ps and 430.4 ps on clk_core at SS against the plan's 30
   and 350 ps (check-clock), after four different trees (signoff/pending gives each with its figure). The units'
   median arrivals lie within 8.7 ps and 99% of the clock pins within 34.4 ps, so the skew miss is in the tails of
   single leaves; the insertion has about 11 stages from the west pin. A0 and B0 share the tree.
@@ -122,7 +122,8 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
   (A0: +5.8 ps). route_10, from the same flow files on another machine, gave A0 +0.25 ps of hold at FF on another
   path and +11.9 ps of setup: from the global route on, the two runs are not bit for bit the same, and why was not
   found (runs/route_11.rst).
-- The route stage does not restart from a saved pass. At 84 minutes (route_11) it fits a session.
+- The route stage does not restart from a saved pass. On route_11 the global route took 58.4 minutes and the
+  detailed route 83.5 minutes.
 - The tile is larger than planned: 77,119 synthesized cells by signoff's count against the plan's 50,500
   (doc/specification.rst gives the table by unit: 75,026 cells and 14,472 flops in the flat synthesis of 5b5ae6d).
 - Mutants: three of the thirty and two of the twenty control-logic mutants survive on the default draw (route_11's
