@@ -301,7 +301,7 @@ causes of its misses, and each was traced in the database or the reports before 
        repair. With the trunk rule at double spacing only (78cc5da), route_07 routed to 0 violations in five passes,
        69.6 minutes of router time on 12 threads at a 35.1 GB peak. route_08 routed to 0 in seven passes (78.6
        minutes, 35.0 GB), and signoff found 0 router violations, 0 deck errors and 0 LVS shorts or opens on its
-       final database. The route stage does not restart from a saved pass; at this length it fits a session
+       final database. The route stage does not restart from a saved pass
    * - 2
      - Hold after routing: -9.6 ps at FF, -8.4 ps at TT, -3.6 ps at SS, on QN-to-SI scan paths. Hold repair at
        global route stopped at its 1% buffer cap with 3,313 endpoints still inside the 10 ps margin, and extraction
@@ -391,3 +391,42 @@ causes of its misses, and each was traced in the database or the reports before 
      - check-floorplan, check-floorplan-bad
      - 2.185% on route_02's final database, 2.155% after 30 gates; route_08: 2.041% (2,166 of 106,126), 2.013%
        after 30 gates
+
+
+Review of release 1.0
+=====================
+
+Release 1.0 (0db99ec, run route_11) was reviewed after its release, with a second ``make signoff`` of its
+documents commit f4be9cd from a clean clone. The findings keep the review's own numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 22 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 6
+     - The README's layout picture (runs/route_11.png) showed the routing of M4 to M7 filled over the whole strip,
+       so the macros, the columns and the clock trunk could not be told apart.
+     - low
+     - ``flow/cgra_tile/picture.py`` draws the final DEF in the colours of the placement picture: the registers
+       and clock gates of each column in its own colour, the SRAM macros outlined in their column's colour, other
+       logic in grey, the clock trunk from each pin to the taps in red, the rest of the clock tree in light grey and
+       the signal routing dimmed, with a legend below the strip. It stops with an error when the DEF has no clock,
+       trunk or signal wires or is missing a column's registers or macros.
+     - finish stage (``reports/6_final.png``)
+     - route_11's final database drawn anew: 1200 x 309 pixels, 84 KB, 7,140 clock nets of which 15 are trunk,
+       11,754 column registers and clock gates, 16 macros. A DEF with its clock nets marked as signal stops the
+       script with an error and no picture
+   * - 7
+     - The README named an issue number in its open items and gave the length of the route as fitting a working
+       session, not as a time.
+     - low
+     - The README gives route_11's stage times, the row of the first routed pass keeps its own (78.6 minutes),
+       and no file names an issue number.
+     - ``git grep -i issue``
+     - route_11: global route 58.4 minutes, detailed route 83.5 minutes (runs/route_11.rst)
