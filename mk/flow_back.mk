@@ -4,7 +4,8 @@
 FLOW_BACK_LIB := flow/cgra_tile/setup_back.tcl flow/cgra_tile/back_stage.tcl flow/cgra_tile/clock_report.tcl flow/cgra_tile/clock_balance.tcl
 FLOW_VIEWS    := $(FLOW_BUILD)/views
 # Both clocks get a trunk with taps and trees under them (cts_05, cts_07), in place of the stock tree.
-FLOW_CLOCK    := flow/cgra_tile/clock_trunk.tcl flow/cgra_tile/setup_trunk.tcl flow/cgra_tile/clock_split.tcl
+FLOW_CLOCK    := flow/cgra_tile/clock_trunk.tcl flow/cgra_tile/setup_trunk.tcl flow/cgra_tile/clock_split.tcl \
+  flow/cgra_tile/scan_order.tcl flow/cgra_tile/clock_size.tcl
 
 # The finish stage takes the routed database, or the ECO's with FINISH_INPUT=5_eco; its stamp follows
 # the stage that it takes.

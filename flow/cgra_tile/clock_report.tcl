@@ -132,3 +132,18 @@ proc report_clock_tree {file} {
   close $handle
   puts [read [set handle [open $file]]][close $handle]
 }
+
+# Power of the clock network and the rest at SS, with the default activity of OpenSTA (clocks toggle,
+# inputs at its default rate, scan held off): a tree-stage figure for comparing trees, not the workload's power.
+proc report_tree_power {file} {
+  # Scan is off in functional mode. Left at the default, scan_en made every flop follow its chain half the
+  # time, and the chain order moved the figures.
+  set_power_activity -input_ports [get_ports scan_en] -activity 0 -duty 0
+  tee -variable text -quiet [list report_power -scene slow -digits 3]
+  set handle [open $file w]
+  puts $handle $text
+  close $handle
+  foreach line [split $text "\n"] {
+    if {[regexp {^(Sequential|Combinational|Clock|Total)\s} $line]} { puts "tree power: $line" }
+  }
+}

@@ -8,6 +8,8 @@ source flow/cgra_tile/back_stage.tcl
 source flow/cgra_tile/clock_report.tcl
 source flow/cgra_tile/clock_balance.tcl
 source flow/cgra_tile/clock_split.tcl
+source flow/cgra_tile/clock_size.tcl
+source flow/cgra_tile/scan_order.tcl
 
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
@@ -182,7 +184,7 @@ if {[info exists ::env(TREE_REUSE)] && $::env(TREE_REUSE)} {
     -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -repair_clock_nets -apply_ndr $clock_ndr
+    -repair_clock_nets -apply_ndr $clock_ndr {*}$clock_tree_options
 
   # taps out
   # The builder hangs two root buffers on every listed net, one for the registers and one for the clock
@@ -260,6 +262,12 @@ if {[info exists ::env(TREE_REUSE)] && $::env(TREE_REUSE)} {
 
   # copies of leaves with far registers
   split_far_leaves $clock_cluster_diameter $clock_buffers $clock_centre_bound
+
+  # buffer sizes for their loads
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+  size_clock_buffers $clock_leaf_sizes $clock_node_sizes $clock_size_slew
   global_connect
   detailed_placement
 
@@ -273,8 +281,17 @@ if {[info exists ::env(TREE_REUSE)] && $::env(TREE_REUSE)} {
   }
   global_connect
   detailed_placement
+
+  # scan chains in tree order
+  reorder_scan_chains $::env(FLOW_BUILD)/scan_chains.txt
   estimate_parasitics -placement
   save_stage 4_1_tree
+  report_clock_tree $reports/4_1_tree.rpt
+  report_tree_power $reports/4_1_tree_power.rpt
+  # TREE_ONLY stops after the tree, so that trees can be compared before repair
+  if {[info exists ::env(TREE_ONLY)] && $::env(TREE_ONLY)} {
+    exit
+  }
 }
 
 # SLVT is free again for repair.
@@ -309,4 +326,5 @@ report_slack_table $reports/4_cts_slack.rpt
 report_timing_summary $reports/4_cts_timing.rpt
 report_area $reports/4_cts_area.rpt
 report_vt_share $reports/4_cts_vt.rpt
+report_hold_buffers $reports/4_cts_hold_buffers.rpt
 report_run $reports/4_cts_run.rpt $start

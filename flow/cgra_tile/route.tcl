@@ -6,6 +6,7 @@ source flow/cgra_tile/setup.tcl
 source flow/cgra_tile/setup_back.tcl
 source flow/cgra_tile/back_stage.tcl
 source flow/cgra_tile/clock_report.tcl
+source flow/cgra_tile/scan_order.tcl
 
 set reports $::env(FLOW_BUILD)/reports
 set start [clock seconds]
@@ -92,6 +93,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_timing_summary $reports/5_1_grt_timing.rpt
   report_area $reports/5_1_grt_area.rpt
   report_vt_share $reports/5_1_grt_vt.rpt
+  report_hold_buffers $reports/5_1_grt_hold_buffers.rpt
   report_run $reports/5_1_grt_run.rpt $start
   exit
 }

@@ -16,6 +16,16 @@ set clock_cluster_diameter 40
 set clock_centre_bound 10
 # The trunk nets get double spacing (setup_trunk.tcl); the tree builder gives its root nets its own rule.
 set clock_ndr root_only
+# The builder's dummy loads (847 on clk_core in release 1.0) only even out leaf loads that the sizing
+# below sets again.
+set clock_tree_options {-dont_use_dummy_load}
+# Sizes for the tree's buffers, and the slew at SS on placement parasitics that sizing allows at their
+# loads. Release 1.0's leaves of BUFx8 under the taps ran at a median of 29 ps and up to 51 ps there,
+# and reached at most 40.4 ps at TT once routed.
+set clock_leaf_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Nodes below BUFx6f added 27 ps to the latest leaf, and every other leaf was then padded to it (cts_09).
+set clock_node_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_size_slew 35.0
 # Leaves whose registers arrive early get buffers until they lie within the tolerance of the 97th
 # percentile of the leaf means (cts_04).
 set clock_balance_quantile 0.97
