@@ -15,7 +15,7 @@ B0_RTL    := $(addprefix $(B0_SRC)/,$(shell sed -e 's/\#.*//' rtl/files.f))
 B0_DRT_END_ITERATION ?=
 B0_DETAIL_ROUTE      ?= 1
 
-.PHONY: b0 b0-src b0-synth b0-design b0-patch b0-eco check-b0 check-b0-bad b0-own b0-views b0-signoff b0-signoff-bench b0-clean
+.PHONY: b0 b0-src b0-synth b0-design b0-patch b0-eco check-b0 check-b0-bad b0-own b0-clock b0-views b0-signoff b0-signoff-bench b0-clean
 
 # Stepping B0 after A0 is final: the ECO, its checks and views, and the full sign-off in both modes.
 # A0's final database and GDS are read from B0_A0 and never built here.
@@ -27,7 +27,10 @@ b0:
 	$(MAKE) --no-print-directory check-b0-bad
 	$(MAKE) --no-print-directory b0-own
 	$(MAKE) --no-print-directory b0-views
-	$(MAKE) --no-print-directory b0-signoff
+	status=0; \
+	$(MAKE) --no-print-directory b0-signoff || status=1; \
+	$(MAKE) --no-print-directory b0-clock || status=1; \
+	exit $$status
 
 # patched copy
 # The patch reaches the bench and the case generator too, so every folder that it names is copied. It must
@@ -170,6 +173,13 @@ b0-own: $(B0_BUILD)/1_synth.v $(B0_BUILD)/6_final.gds
 	  RESET_X_NETLIST=$(B0_BUILD)/1_synth.v RESET_X_PLACED=$(B0_BUILD)/6_final.odb \
 	  SCAN_DB=$(B0_BUILD)/6_final.odb SCAN_CHAINS=$(B0_A0)/scan_chains.txt \
 	  OWN_BUILD=$(B0_BUILD)/own CHECKS_BUILD=$(B0_CHECKS)
+
+# Our own clock check on B0's final database and SPEF. B0 keeps A0's tree, but the ECO's new wires couple
+# onto clock nets whose spacing rule the route no longer holds, so the tree's delays are measured again. The
+# check runs after the sign-off, so that a miss fails make b0 without stopping the sign-off.
+b0-clock:
+	$(MAKE) --no-print-directory check-clock CHECK_CLOCK_DB=$(B0_BUILD)/6_final.odb \
+	  CHECK_CLOCK_SPEF=$(B0_BUILD)/6_final.spef OWN_BUILD=$(B0_BUILD)/own
 
 # Hand-off views of B0, the same files as A0's (mk/flow_back.mk), written by flow/cgra_tile/views.tcl from
 # B0's final database and SPEF. Each corner's Liberty comes from a session of its own.
