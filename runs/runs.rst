@@ -331,3 +331,15 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 0 router violations, 0 deck errors, 0 LVS shorts or opens; SIGNOFF PASS for A0 and B0 inside ``make signoff``
      - 77,119 (105,857 instances)
      - 13,747 (cells, sign-off)
+   * - :doc:`b0_clock_01`
+     - 8574448 and eco/b0.patch; route_11's A0 and B0 final databases with their SPEFs (measurement, no stage run)
+     - check-clock on B0 (``make b0-clock``), every net's wires and capacitance compared, worst paths of both timed
+     - +5.8 (A0), +2.1 (B0), functional mode
+     - 0
+     - +63.2 (A0), +63.0 (B0)
+     - +1.3 (A0), +0.5 (B0) at FF, functional mode
+     - not routed again
+     - B0's wires differ from A0's on the ECO's 58 nets alone; B0's clk_core skew 44.0 ps and insertion 433.9 ps
+       at SS (A0 42.8 and 430.4)
+     - 77,119 (A0), 77,238 (B0)
+     - 13,747 (cells, sign-off)
