@@ -391,3 +391,34 @@ causes of its misses, and each was traced in the database or the reports before 
      - check-floorplan, check-floorplan-bad
      - 2.185% on route_02's final database, 2.155% after 30 gates; route_08: 2.041% (2,166 of 106,126), 2.013%
        after 30 gates
+
+
+Review of release 1.0
+=====================
+
+Release 1.0 (run route_11) was reviewed against its records and against a second ``make signoff`` of its flow on
+another machine. The numbers follow the order in which the findings were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 22 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 4
+     - B0's skew, insertion and stream registers were given as A0's ("unchanged by a metal-only respin"), but
+       check-clock never ran on B0, and B0's worst clock-pin slew differs from A0's (40.409 against 40.412 ps). B0
+       lost 3.7 ps of setup at SS on a path whose cells the ECO did not touch.
+     - medium
+     - ``make b0`` runs check-clock on B0's final database and SPEF after B0's sign-off (``make b0-clock``), and a
+       miss fails ``make b0`` and so ``make signoff``. B0's misses stand in signoff/pending as ``b0_clock_skew`` and
+       ``b0_clock_insertion``. Keeping spacing to the clock nets in B0's route is open.
+     - ``make b0-clock``, b0_clock_01
+     - b0_clock_01 on route_11's databases: skew 44.0 ps and insertion 433.9 ps on clk_core at SS (A0 42.8 and
+       430.4 ps), every clk_core pin 2.0 to 5.6 ps later. B0's route changed no wire beyond its 58 nets, but with
+       the clock nets' spacing rules off, two rerouted nets run beside the root clock net that launches the worst
+       setup path (+2.7 fF), and the trunk gains 0.6 fF, so that path's slack went from +5.8 to +2.1 ps

@@ -107,6 +107,12 @@ so both are missed; 99% of the register pins lie within 34.4 ps. On ``clk_noc`` 
 Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 40.4 ps). The chip must balance its clock
 distribution against the views rather than against the plan.
 
+B0 keeps A0's tree cells and clock wires, but not quite its delays. B0's route puts its new wires at minimum spacing
+beside some clock nets, and the coupling makes every ``clk_core`` pin of B0 2.0 to 5.6 ps later than A0's at SS.
+The same check on route_11's B0 database (``make b0-clock``, run b0_clock_01) measures 433.9 ps of insertion and
+44.0 ps of skew on ``clk_core`` at SS, and 313.4 ps and 32.6 ps on ``clk_noc``. The B0 views carry their own
+figures.
+
 
 Resets and scan
 ===============
@@ -410,8 +416,14 @@ judged by ``signoff run signoff/cgra_tile_b0.toml`` in both modes inside ``make 
    * - ``clk_core`` insertion in the views
      - 427.5 ps at SS, 330.3 ps at TT, 273.9 ps at FF
      - views check
+   * - ``clk_core`` insertion and skew at SS (check-clock on B0's database, b0_clock_01)
+     - 433.9 ps and 44.0 ps (A0 430.4 ps and 42.8 ps), 30.6 ps of skew at FF
+     - ``make b0-clock``
+   * - ``clk_noc`` stream registers about their mean
+     - 14.4 ps at SS, 13.2 ps at FF
+     - ``make b0-clock``
    * - clock-pin slew at TT
-     - 0 of 14,643 pins over 60 ps, worst 40.4 ps (A0's tree)
+     - 0 of 14,643 pins over 60 ps, worst 40.4 ps
      - sign-off
    * - power on the workload at SS (estimate)
      - 89.0 mW
@@ -428,6 +440,11 @@ judged by ``signoff run signoff/cgra_tile_b0.toml`` in both modes inside ``make 
 
 The views of B0 are estimates in the same way as A0's where they rest on the typical-only SRAM model.
 
-B0's setup slack at SS (+2.1 ps) and hold slack at FF (+0.5 ps) lie on the same two paths as A0's (+5.8 and
-+1.3 ps), whose cells the ECO did not change; why they moved between the steppings was not analysed. Both are inside
-the tile's 30 ps setup and 8 ps hold uncertainty, and, as for A0, the chip's own flat run should confirm them.
+B0's setup slack at SS (+2.1 ps) and hold slack at FF (+0.5 ps) lie on the same two paths as A0's (+5.8 and +1.3 ps),
+whose cells and wires the ECO did not change. They moved through coupling (b0_clock_01). The ECO takes the spacing
+rules off the clock nets before its route, and two of its rerouted nets now run on the M6 tracks beside the root clock
+net of ``g_col[2].u_column.u_pe_bot.g_buffer[2]``, which launches the worst setup path. That net gains 2.7 fF, and its
+registers' clock arrives 5.8 ps later than in A0, against 2.2 ps for the capturing registers. On the hold path the
+capture clock through ``clknet_0_clk_core_tap_column2_net_regs`` arrives 1.0 ps later than its launch clock. Both
+slacks are inside the tile's 30 ps setup and 8 ps hold uncertainty, and, as for A0, the chip's own flat run should
+confirm them.

@@ -71,9 +71,9 @@ is `signoff/cgra_tile.toml` on A0's final database, "B0" is `signoff/cgra_tile_b
 | signals on M1 to M7 | no net above M7; 544,432 um of wire | no net above M7; 545,108 um of wire | met |
 | routing, DRC, LVS | 0 router violations, 0 opens, 0 shorts; DRC deck passed (59,303 markers in the rules that stock blocks break too, not judged); LVS by traced metal: 0 shorts, 0 of 96,669 nets open | 0 router violations, 0 opens, 0 shorts; DRC deck passed (59,336 markers, not judged); LVS: 0 shorts, 0 of 96,689 nets open | met |
 | slew and capacitance (Liberty) | 0 pins over at SS, TT and FF (worst slew 275.8 ps at SS against 320) | 0 pins over at SS, TT and FF (worst slew 275.8 ps at SS) | met |
-| clock-pin slew 60 ps at TT (sign-off) | 0 of 14,643 pins over, worst 40.4 ps | 0 of 14,643 pins over, worst 40.4 ps (A0's tree) | met |
-| clock skew 30 ps, insertion 350 ps at SS (plan) | 42.8 ps and 430.4 ps on clk_core (check-clock) | A0's tree, unchanged by a metal-only respin | missed; in signoff/pending |
-| clk_noc stream registers within 30 ps of their mean (plan) | 14.5 ps at SS, 13.2 ps at FF (check-clock) | A0's tree | met |
+| clock-pin slew 60 ps at TT (sign-off) | 0 of 14,643 pins over, worst 40.4 ps | 0 of 14,643 pins over, worst 40.4 ps | met |
+| clock skew 30 ps, insertion 350 ps at SS (plan) | 42.8 ps and 430.4 ps on clk_core (check-clock) | 44.0 ps and 433.9 ps on clk_core (check-clock on B0's database, runs/b0_clock_01.rst) | missed; in signoff/pending |
+| clk_noc stream registers within 30 ps of their mean (plan) | 14.5 ps at SS, 13.2 ps at FF (check-clock) | 14.4 ps at SS, 13.2 ps at FF (check-clock on B0's database) | met |
 | static IR drop 3% per rail | 2.27% on VSS (14.3 mV), 1.97% on VDD, feed points at a 40 um bump pitch | 2.27% on VSS, 1.97% on VDD | met (estimate: the SRAM model is typical only) |
 | power on the workload at SS | 89.03 mW, of which signoff puts 69.3 mW in the 16 SRAM macros (typical-only model) | 89.04 mW | estimate |
 | SLVT at most 35% of cells | 0.1% (130 cells) (check-vt) | A0's cells (no cell swapped) | met |
@@ -116,7 +116,8 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 - Clock skew and insertion (issue 8). On route_11, 42.8 ps and 430.4 ps on clk_core at SS against the plan's 30
   and 350 ps (check-clock), after four different trees (signoff/pending gives each with its figure). The units'
   median arrivals lie within 8.7 ps and 99% of the clock pins within 34.4 ps, so the skew miss is in the tails of
-  single leaves; the insertion has about 11 stages from the west pin. A0 and B0 share the tree.
+  single leaves; the insertion has about 11 stages from the west pin. B0 keeps A0's tree, and its new wires beside
+  clock nets add 2.0 to 5.6 ps at every clk_core pin (44.0 and 433.9 ps, runs/b0_clock_01.rst).
 - Thin margins. A0's hold at FF is +1.3 ps and B0's +0.5 ps, both on the scan path from
   `u_scheduler.g_stage[3].out_bits[13]` to `u_scheduler.ready[0]`; B0's setup at SS is +2.1 ps, on A0's worst path
   (A0: +5.8 ps). route_10, from the same flow files on another machine, gave A0 +0.25 ps of hold at FF on another
