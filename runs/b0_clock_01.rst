@@ -62,9 +62,11 @@ The ECO's report names 58 nets that it rerouted (21 new, the rest reconnected) a
 We compared the two final DEFs, which the sessions wrote from the databases beside them. Each net's routing was read
 into a sorted set of segments (layer, ends and extensions), vias and patches, so that the order in which the router
 wrote its paths does not count, and the special nets were compared as text. The comparison reports a copy of B0's
-DEF with one segment added to one clock net as exactly that net rerouted. An OpenROAD script that decodes each
-``dbWire`` in the two databases does the same, but it had not finished A0 alone after 20 minutes and was stopped,
-so its result is not here.
+DEF with one segment added to one clock net as exactly that net rerouted. On the databases themselves, a short
+OpenROAD script compared each net's ``dbWire`` by its number of entries, its shape count and four sampled entries.
+The same 59 nets differ, and 920 clock nets as well. Those 920 are equal entry by entry once the rule entries and
+the default-width flags are left out: B0's router wrote them back without the rules that the ECO had taken off. A
+script that decodes every wire into shapes in OpenROAD took over 20 minutes on A0 alone and was stopped.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +107,13 @@ Cause
 Before its route the ECO takes the non-default rules off the 927 clock nets (``clear_clock_ndrs``, from drt_01),
 because the router, reading a routed database back, found thousands of spacing markers on them at M1 and M2. The
 clock wires keep the double spacing they were routed with, but the tracks beside them are now free to the ECO's
-nets at the LEF's spacing. Two cases decide the timing:
+nets at the LEF's spacing, half the rules' spacing. From B0's ECO log on route_11::
+
+   non-default rules taken off 927 nets before the route
+   new nets: 21, nets rerouted: 58
+   nets rerouted for pin access (DRT-1231): none
+
+Two cases decide the timing:
 
 - ``clknet_0_g_col[2].u_column.u_pe_bot.g_buffer[2].head_clk``, a root net under ``CTS_NDR_280`` in A0, now has
   ``net4874`` (22.3 um) and ``_021591_`` (19.1 um), both rerouted by the ECO, on the neighbouring M6 tracks at 64 nm
