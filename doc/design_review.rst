@@ -409,6 +409,19 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
      - fix
      - covered by
      - result
+   * - 4
+     - B0's skew, insertion and stream registers were given as A0's ("unchanged by a metal-only respin"), but
+       check-clock never ran on B0, and B0's worst clock-pin slew differs from A0's (40.409 against 40.412 ps). B0
+       lost 3.7 ps of setup at SS on a path whose cells the ECO did not touch.
+     - medium
+     - ``make b0`` runs check-clock on B0's final database and SPEF after B0's sign-off (``make b0-clock``), and a
+       miss fails ``make b0`` and so ``make signoff``. B0's misses stand in signoff/pending as ``b0_clock_skew`` and
+       ``b0_clock_insertion``. Keeping spacing to the clock nets in B0's route is open.
+     - ``make b0-clock``, b0_clock_01
+     - b0_clock_01 on route_11's databases: skew 44.0 ps and insertion 433.9 ps on clk_core at SS (A0 42.8 and
+       430.4 ps), every clk_core pin 2.0 to 5.6 ps later. B0's route changed no wire beyond its 58 nets, but with
+       the clock nets' spacing rules off, two rerouted nets run beside the root clock net that launches the worst
+       setup path (+2.7 fF), and the trunk gains 0.6 fF, so that path's slack went from +5.8 to +2.1 ps
    * - 6
      - The README's layout picture (runs/route_11.png) showed the routing of M4 to M7 filled over the whole strip,
        so the macros, the columns and the clock trunk could not be told apart.
