@@ -18,6 +18,12 @@ gds = "$flow/6_final.gds"
 sources.VDD = [["M9", 4.6, 21.0], ["M9", 4.6, 61.0], ["M9", 44.6, 21.0], ["M9", 44.6, 61.0], ["M9", 84.6, 21.0], ["M9", 84.6, 61.0], ["M9", 124.6, 21.0], ["M9", 124.6, 61.0], ["M9", 164.6, 21.0], ["M9", 164.6, 61.0], ["M9", 204.6, 21.0], ["M9", 204.6, 61.0], ["M9", 244.6, 21.0], ["M9", 244.6, 61.0], ["M9", 284.6, 21.0], ["M9", 284.6, 61.0], ["M9", 324.6, 21.0], ["M9", 324.6, 61.0], ["M9", 364.6, 21.0], ["M9", 364.6, 61.0], ["M9", 404.6, 21.0], ["M9", 404.6, 61.0]]
 sources.VSS = [["M9", 25.0, 21.0], ["M9", 25.0, 61.0], ["M9", 65.0, 21.0], ["M9", 65.0, 61.0], ["M9", 105.0, 21.0], ["M9", 105.0, 61.0], ["M9", 145.0, 21.0], ["M9", 145.0, 61.0], ["M9", 185.0, 21.0], ["M9", 185.0, 61.0], ["M9", 225.0, 21.0], ["M9", 225.0, 61.0], ["M9", 265.0, 21.0], ["M9", 265.0, 61.0], ["M9", 305.0, 21.0], ["M9", 305.0, 61.0], ["M9", 345.0, 21.0], ["M9", 345.0, 61.0], ["M9", 385.0, 21.0], ["M9", 385.0, 61.0]]
 
+# Release 1.1: power outside the macros on the workload at SS, 15% below release 1.0's 19.78 mW (route_11)
+[[goal]]
+figure = "power_outside_macros_mw"
+value = "power_mw - macro_power_mw"
+max = 16.8
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cgra_tile.func.sdc"]

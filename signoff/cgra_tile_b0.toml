@@ -40,6 +40,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Release 1.1: power outside the macros on the workload at SS, 15% below release 1.0's 19.78 mW (route_11)
+[[goal]]
+figure = "power_outside_macros_mw"
+value = "power_mw - macro_power_mw"
+max = 16.8
+
 # Feed points that model the chip's bump array: each rail's bumps at a 40 um pitch in both directions,
 # on the M9 strap of that rail nearest the bump (VDD straps at x = 4.6 + 8k um, VSS at 1.0 + 8k um).
 [power]
