@@ -724,6 +724,12 @@ No port accepts a transfer while the logic behind it is in reset. Behind ``s_axi
      - abandoned. Its DATA words leave no trace (tail, count and packing register are as before the packet). CONFIG
        and DESC beats already applied stay applied. A DATA packet whose ``tlast`` beat had already left ``noc_rx``
        when the reset reached ``clk_core`` is committed whole.
+   * - writes already decoded, on their way along the strip
+     - A CONFIG write is applied if the reset is asserted in the ``clk_core`` cycle in which the write reaches its
+       PE's column (counted as in "Inbound packets") or later, and lost if the reset is asserted earlier. A lost write
+       leaves the entry or register as it was. Every other write and CTRL operation not yet applied is lost, and a
+       STATUS request not yet served gets no status packet.
+     - applied as if there were no reset
    * - ``m_axis_tvalid``
      - not affected. Published packets finish by the AXI4-Stream rules.
      - falls as soon as the reset is asserted
@@ -748,7 +754,10 @@ No port accepts a transfer while the logic behind it is in reset. Behind ``s_axi
 With both resets asserted, everything listed under either reset is reset. The rise of ``s_axis_tready`` at the
 fourth edge after the later release comes from two synchronizer stages and the ``clk_noc`` register that drives the
 port, which is itself held by the synchronized reset. In silicon a first synchronizer stage that misses the release
-adds one cycle, so a host must not rely on the exact edge. A simulation has no such miss.
+adds one cycle, so a host must not rely on the exact edge. A simulation has no such miss. In the same way, a core
+reset asserted close to a ``clk_core`` edge can reach some registers at that edge and others at the next. A host
+must not rely on which writes of a CONFIG packet cut by a core reset were applied, and it sends that packet again
+after the release.
 
 
 Stepping B0

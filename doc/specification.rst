@@ -460,6 +460,22 @@ to and including its ``tlast``. ``m_axis_tvalid`` is not gated by the core reset
 AXI4-Stream rules. The packet that ``out_engine`` was writing is dropped, because the unpublished part of the
 ``noc_tx`` write pointer rewinds to the last packet boundary.
 
+The strip bus is cut at the first ``clk_core`` edge that sees the synchronized core reset. At that edge
+``pkt_decode`` and every stage of ``cfg_bus`` clear their strobes (write valid, host word, commit, abort and the CTRL
+strobes), and their payload registers keep whatever they hold. The configuration stores, R0 and R1 have no reset, so
+a PE still takes a CONFIG write from its own column's stage at that same edge. A CONFIG write that has reached the
+stage of its PE's column when the reset asserts is therefore applied whole, and one that is still in ``noc_rx``, in
+``pkt_decode`` or in a stage short of its column is lost, leaving the entry or register as it was. Section "Resets"
+of "Qinghai-CGRA tile interface" gives the rule in cycles. Since the far columns are the last to see a write, a
+reset can keep a later write to column 0 and lose an earlier one to column 3. For example, a CONFIG packet writes R0
+of PE (0,0), R0 of PE (0,3) and R0 of PE (1,0), one a cycle. A core reset asserted in the cycle in which the write to
+PE (1,0) reaches column 0 applies it and the write to PE (0,0), and loses the write to PE (0,3), which is then two
+stages short of column 3. The ``core_reset`` run checks this case.
+
+Everything else on the strip bus goes to logic that the same reset clears, so DESC, CLOSE and DATA writes, commits
+and the CTRL strobes are lost with it. A STATUS request on the bus or still waiting in ``out_engine`` gets no status
+packet.
+
 NoC reset alone
 ---------------
 
@@ -467,8 +483,11 @@ Both sides of both FIFOs are emptied. ``s_axis_tready`` and ``m_axis_tvalid`` fa
 asserted, gated by the asynchronously asserted synchronizer output, and stay low until both resets are released and
 seen by a ``clk_noc`` flag. ``pkt_decode`` abandons the packet it was decoding. Its DATA words are discarded (tail and
 count do not move, the packing register is restored), while CONFIG and DESC beats already applied stay applied.
-``out_engine`` abandons the packet it was writing, and the elements it had already read for it are lost, as are the
-published packets in ``noc_tx``. The PEs, banks and scheduler are not otherwise affected.
+``pkt_decode`` decodes no beat from the moment the NoC reset reaches ``clk_core``, and the writes it decoded before
+then travel on and are applied as usual, because ``cfg_bus`` and the output registers of ``pkt_decode`` are
+cleared only by the core reset. ``out_engine`` abandons the packet it was writing, and the elements it had
+already read for it are lost, as are the published packets in ``noc_tx``. The PEs, banks and scheduler are not
+otherwise affected.
 
 The RTL assertions are armed by the first reset, so the state before it is never judged.
 
