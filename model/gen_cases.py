@@ -1060,6 +1060,21 @@ def start_lookalike(elements):
     return [beat & 0x0000_FFFF_FFFF_FFFF | ctrl_header(CTRL_START) for beat in pack_elements(list(elements))]
 
 
+def cut_config(run, beats, front):
+    """A CONFIG packet cut by a core reset. At the first clk_core edge of the reset, write number front is on the
+    output register of pkt_decode, one write a cycle behind it. cfg_bus clears its strobes at that edge, so a write
+    to a PE of column c is applied only if it had reached that column's stage by then, that is if
+    index + c + 1 <= front. Later beats are discarded by noc_rx."""
+    run.send([header(PKT_CONFIG)] + beats, apply=False)
+    applied = []
+    for index, beat in enumerate(beats):
+        column = (beat >> 56 & 7) % COLS
+        if index + column + 1 <= front:
+            run.tile.config_write(beat)
+            applied.append(index)
+    return applied
+
+
 def run_core_reset():
     run = Run("core_reset", 9)
     rng = run.rng
@@ -1108,6 +1123,39 @@ def run_core_reset():
     run.send([header(PKT_DESC), sg_desc_beat(1, mask_of([7]), mask_of([6]))])
     run.start()
     run.data_packet([7], [rng.randrange(0, 0x10000) for _ in range(90)], close=True)
+    run.wait_all()
+    run.status()
+
+    # Subgraph 2 adds R0 of PE (0,0) and PE (1,0) to each element in column 0 and R0 of PE (0,3) in column 3.
+    cut_descriptors = {1: (PORT_HOST, PORT_TOP, 0, 0), 3: (PORT_BOT, PORT_HOST, 0, 64),
+                       12: (PORT_HOST, PORT_TOP, 0, 0), 13: (PORT_TOP, PORT_HOST, 0, 64)}
+    inputs, outputs = [1, 12], [3, 13]
+    run.banks(cut_descriptors)
+    run.regs({(pe(0, 0), 0): 0x0100, (pe(1, 0), 0): 0x1000, (pe(0, 3), 0): 0x0300})
+    run.subgraph(2, {pe(0, 0): entry(OP_ADD, SRC_BANK, SRC_R0, vert=OUT_RESULT),
+                     pe(1, 0): entry(OP_ADD, SRC_VERT, SRC_R0, bank=OUT_RESULT, k=3),
+                     pe(0, 3): entry(OP_ADD, SRC_BANK, SRC_R0, bank=OUT_RESULT, k=1)}, inputs, outputs)
+    run.data_packet(inputs, [1, 2, 3], close=True)
+    run.wait_all()
+    run.status()
+
+    # A third core reset cuts a CONFIG packet that writes R0 of PE (0,0), PE (0,3) and PE (1,0) back to back,
+    # between writes to registers that no entry reads. It lands while the write to column 3 is two stages short of
+    # its column and the write to column 0 behind it has arrived, so only the two column 0 writes are applied.
+    # Beat 22 and 300 ps assert it while write 15 is on the output of pkt_decode. The same outcome holds for write
+    # 16, about two clk_core cycles of phase in all, and a reset outside that window changes the results and fails
+    # the run.
+    filler = [config_reg_beat(pe(1, 1 + i % 2), 1, 0x5000 + i) for i in range(12)]
+    watched = [config_reg_beat(pe(0, 0), 0, 0x0A00), config_reg_beat(pe(0, 3), 0, 0x0B00),
+               config_reg_beat(pe(1, 0), 0, 0x0C00)]
+    run.reset(core=True, after_beats=22, hold=40, phase_ps=300)
+    applied = cut_config(run, filler + watched + filler, front=len(filler) + 3)
+    assert len(filler) in applied and len(filler) + 1 not in applied and len(filler) + 2 in applied, applied
+    run.all_banks_idle()
+    run.banks(cut_descriptors)
+    run.send([header(PKT_DESC), sg_desc_beat(2, mask_of(inputs), mask_of(outputs))])
+    run.start()
+    run.data_packet(inputs, [0x10, 0x20, 0x30, 0x40], close=True)
     run.wait_all()
     run.status()
 
