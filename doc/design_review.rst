@@ -391,3 +391,33 @@ causes of its misses, and each was traced in the database or the reports before 
      - check-floorplan, check-floorplan-bad
      - 2.185% on route_02's final database, 2.155% after 30 gates; route_08: 2.041% (2,166 of 106,126), 2.013%
        after 30 gates
+
+Review of release 1.0
+=====================
+
+Release 1.0 (route_11, commit 0db99ec) was worked through again for faults that its records, its sign-off and the
+documents can show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 22 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 8
+     - A core reset asserted while a CONFIG write is still on the strip bus had no stated outcome. The interface
+       left it open, so no run could tell a ``cfg_bus`` that keeps its strobes through a core reset from one that
+       clears them, and that mutant survived route_11's sign-off.
+     - medium
+     - The specification and the interface now state what the RTL does. A CONFIG write is applied if it has
+       reached its PE's column when the core reset is asserted and is lost otherwise, every other write and CTRL
+       strobe on the bus is lost, and the writes decoded before a NoC reset are applied. The RTL is unchanged.
+     - ``core_reset`` (third reset); ``signoff`` mutants
+     - ``core_reset`` passes on the RTL (``make sim`` at 0d87aa4) and on B0 (``make sim-b0``), and fails on a copy
+       of the RTL whose strobes lose their reset (bank 13 gets 0x0b10 where 0x0310 is expected). Mutants at
+       0d87aa4: 28 of 30 and 18 of 20 on the default draw, that mutant caught by ``core_reset``. The four
+       survivors left count as not caught

@@ -166,7 +166,9 @@ bench expects the flag by default (see "Stepping B0" below).
      - two core resets in mid-traffic, one on beat 6 of an inbound DATA packet with published packets held in the
        tile, which must finish while the core is in reset. Stores and registers must survive and descriptors must
        not. The payload beats of the cut packets read as CTRL START headers, so a rest that is not dropped shows
-       as a running scheduler
+       as a running scheduler. A third core reset cuts a CONFIG packet that writes R0 of PE (0,0), PE (0,3) and
+       PE (1,0) back to back, in the cycle in which the write to PE (1,0) reaches column 0. The two column 0
+       writes must be applied and the write to PE (0,3), still two stages short of column 3, must be lost
    * - noc_reset
      - a NoC reset on beat 5 of a DATA packet to 13 banks, seven of which hold an odd-length packet and six of
        which have had no packet since their descriptor, with outbound packets queued; the abandoned packet must
@@ -249,9 +251,9 @@ from the first DATA beat in to the last result beat out.
      -
    * - core_reset
      - pass
-     - 0.50
-     - 3,093
-     -
+     - 0.17
+     - 3,396
+     - with the third reset, ``make sim`` at 0d87aa4 (3,093 cycles and 0.50 s before it)
    * - noc_reset
      - pass
      - 0.33
@@ -267,13 +269,13 @@ Mutants and coverage
 --------------------
 
 The bench is graded by the sign-off mutants and coverage checks. Both checks have been part of CI since the RTL freeze
-(8574448). The figures below come from the commands below, run on a copy of the tree at the commit that added the
-tests for the mutants of ``--seed 2`` (frozen RTL). Each mutants run takes about 10 minutes on 4 jobs.
+(8574448). The figures below come from the commands below, run on the tree of 0d87aa4, which added the third reset
+of ``core_reset`` (frozen RTL). The two mutants runs took 444 s and 390 s on 2 jobs.
 
 .. code-block:: sh
 
-   signoff run signoff/cgra_tile.toml --only mutants --seed 2 -j 4 --out <scratch>/mut2b
-   signoff run signoff/cgra_tile.toml --only mutants -j 4 --out <scratch>/mut1b
+   signoff run signoff/cgra_tile.toml --only design,bench,mutants -j 2 --out <scratch>/so_mut
+   signoff run signoff/cgra_tile.toml --only mutants --seed 2 -j 2 --out <scratch>/so_mut2
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -283,11 +285,11 @@ tests for the mutants of ``--seed 2`` (frozen RTL). Each mutants run takes about
      - all modules (26 of 30 needed)
      - control logic (14 of 20 needed)
    * - default
-     - 27 (26 before the drain-order windows)
+     - 28 (27 before the third reset of ``core_reset``, 26 before the drain-order windows)
      - 18
    * - ``--seed 2``
-     - 27, and 2 more proved equivalent (26 before)
-     - 19 (14 before)
+     - 27, and 2 more proved equivalent (26 before the tests for this draw)
+     - 19 (14 before the tests for this draw)
 
 The sweeps in ``config`` catch store bits and op decode of single PEs, the register read-back catches stray register
 writes, the joins in ``switch`` catch buffer counts, ``bank_full`` catches room accounting, the full outbound FIFO in
@@ -298,45 +300,57 @@ element bit of bank 11's write buffer and the missing write register hold of ban
 writes catch ``rd_ack`` held at 1 in column 2, the MAC and reader in every top PE of ``multiply`` catch the inverted
 register term of PE (0,3)'s hazard, the PE writes into closed banks of ``bank_full`` catch ``!closed`` held at 1 in
 bank 8, and the check that ``s_axis_tready`` stays low for three edges after a reset catches the NoC reset lost from
-``noc_rx``'s ready register (which only made the port rise one cycle early). The survivors now, with the reason each
-one is not caught:
+``noc_rx``'s ready register (which only made the port rise one cycle early). The third reset of ``core_reset``
+catches the ``cfg_bus`` write strobe that loses its core reset, which let a CONFIG write still on the strip bus land
+after a core reset while the interface left that outcome open. On a scratch copy of the RTL with that reset removed
+by hand, ``core_reset`` fails with "bank 13 element 3: got 0x0b10 last 0, expected 0x0310 last 0" and the other ten
+runs pass.
+
+Every survivor below counts as not caught. Sign-off proved none of them equivalent, and the table gives how each of
+its proofs ended: the frame limit is reached by a bounded proof that found no difference in 8 frames, and the time
+limit by one that gave no verdict at all. The last column is our own reading of the RTL, which no proof backs.
 
 .. list-table:: Survivors
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 12 34 20 34
 
    * - draw
      - mutant
-     - reason
+     - sign-off's proof
+     - why no run catches it
    * - both
      - ``bank_ctrl`` read hazard compare (``write_address == head``), a bit inverted or the compare stuck at 1
        (banks 10, 8 and 12)
+     - did not finish (frame limit)
      - A pair leaves the write register within two cycles, long before a grant or drain command that covers it
        reaches the bank, so the interlock only costs or saves cycles. The interface leaves that timing free
    * - default
      - ``col_port`` lane 1 of column 0, ``match[3]`` stuck at 1 in the bank select
-     - The select is used only when a bank matches, and a lower bank then overrides it. The proof did not finish
-   * - default
-     - ``cfg_bus`` strobes lose their core reset
-     - A CONFIG write still in the strip bus then lands after a core reset, which the interface leaves open
+     - did not finish (time limit)
+     - The select is used only when a bank matches, and a lower bank then overrides it
    * - default
      - ``bank_ctrl`` bank 4, ``sram_write`` reset value
+     - a difference found, and the check that it stays on the pins of an idle SRAM did not finish (time limit)
      - Changes SRAM pins only while ``ce`` is low
    * - default
      - ``bank_ctrl`` bank 11, ``buffer_head_valid`` stuck at 1
-     - Equivalent by reasoning: an empty write buffer head is a cleared entry with no element, ``eoq`` or ``last``,
-       and popping it has no effect. The proof did not finish
+     - did not finish (frame limit)
+     - An empty write buffer head is a cleared entry with no element, ``eoq`` or ``last``, and popping it has no
+       effect
    * - seed 2
      - ``bank_ctrl`` bank 13 port priority (``host_writer`` stuck at 1 in the write grant)
+     - did not finish (frame limit)
      - Cycles only: a PE write then always wins the port, and the read follows a cycle later
    * - seed 2
      - ``col_port`` ``lane_clear`` stuck at 1 in column 2
+     - did not finish (frame limit)
      - Lets a grant through with one more quantum not yet injected, which only moves grants in time
 
 ``signoff run signoff/cgra_tile.toml --only bench,mutants,coverage -j 4`` on the checkout at the B0 commit gave
 SIGNOFF PARTIAL with all three checks passing: 11 of 11 runs, ``bench_ops_per_cycle`` 6.208, mutants 27 of 30 and
-18 of 20 (the default draw above). Coverage is 99.52 % of lines (1,037 of 1,042) and 99.02 % of branches (403 of
-407), with no exclusion. What is not reached:
+18 of 20 (the default draw before the third reset of ``core_reset``). Coverage is 99.52 % of lines (1,037 of 1,042)
+and 99.02 % of branches (403 of 407), with no exclusion, and ``--only coverage`` at 0d87aa4 gives the same figures.
+What is not reached:
 
 * ``cgra_column``, drain word from the upper half of a word (``rsp_offset``). A drain starts at an even element,
   because an open queue is drained in packets of 28 and only the final drain of a closed queue is odd.
@@ -445,9 +459,9 @@ cycle counts differ from A0 where several subgraphs are ready at one decision.
      -
    * - core_reset
      - pass
-     - 3,093
-     - 3,093
-     -
+     - 3,396
+     - 3,396
+     - with the third reset, ``make sim-b0`` at 0d87aa4 (3,093 on both before it)
    * - noc_reset
      - pass
      - 2,787
@@ -485,8 +499,16 @@ Open points
 * The order of drain packets across banks and the place of a status packet are compared only inside the two
   windows of ``backpressure``, where every element is committed before the drains are decided. Outside them, where
   the eligibility of a bank at a decision depends on timing, only each bank's own stream is compared.
-* Whether a CONFIG write still in the strip bus lands when a core reset arrives is left open by the interface, so
-  the bench cannot tell a strip bus that keeps its strobes through a reset from one that clears them.
+* A core reset on the strip bus is run at one place only: the third reset of ``core_reset``, which cuts writes to
+  R0. The window in which that case gives its expected results is about two ``clk_core`` cycles wide, and the
+  reset was placed in it with a probe of ``pkt_decode`` and ``cfg_bus`` compiled into a scratch copy of the bench.
+  In that copy the case failed with the reset moved a cycle out of the window on either side, and passed with 0
+  to 11, 13 and 17 ``clk_noc`` cycles of idle inserted before the cut packet, which moves the phase of the two
+  clocks through a whole cycle.
+  Writes to the configuration stores, DESC, CLOSE and DATA writes, and CTRL strobes on the bus at a core reset are
+  not run. A STATUS request lost to a core reset cannot be run, because the bench stops on a reset with a request
+  in flight. CONFIG writes that finish their way along the bus during a NoC reset are stated in the interface and
+  not run.
 * The busy-cycle counter is checked only against bounds, because its value depends on timing.
 * The ready vector is 0 in every settled status packet, so it is checked only at 0. The current ID is checked in the
   runs that grant one subgraph at a time and masked in the others.

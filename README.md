@@ -125,8 +125,13 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 - The route stage does not restart from a saved pass. At 84 minutes (route_11) it fits a session.
 - The tile is larger than planned: 77,119 synthesized cells by signoff's count against the plan's 50,500
   (doc/specification.rst gives the table by unit: 75,026 cells and 14,472 flops in the flat synthesis of 5b5ae6d).
-- Mutants: three of the thirty and two of the twenty control-logic mutants survive on the default draw (route_11's
-  sign-off lists them); doc/verification.rst gives the reasons found for earlier survivors.
+- Mutants: on the default draw, two of the thirty and two of the twenty control-logic mutants survive since the
+  third reset of the `core_reset` run caught the strip bus that keeps its strobes through a core reset (route_11
+  had three and two). Every survivor counts as not caught. Sign-off's equivalence proof did not finish for three of
+  them (the bank read hazard compare, a bank select bit of `col_port` and the write buffer's head valid bit). For
+  the fourth (the reset value of a bank's SRAM write enable) it found a difference, and its check that the
+  difference stays on the pins of an idle SRAM did not finish. doc/verification.rst lists them with the reasons
+  found.
 - A queue that a PE reads and that closes while empty delivers no `last`; the end shows only in status
   (closed = 1, count = 0). The interface document states it.
 - The SRAM model is typical only, with a 10% derate at every corner: every figure through an SRAM, the power and the
