@@ -307,8 +307,8 @@ by hand, ``core_reset`` fails with "bank 13 element 3: got 0x0b10 last 0, expect
 runs pass.
 
 Every survivor below counts as not caught. Sign-off proved none of them equivalent, and the table gives how each of
-its proofs ended: the frame limit is reached by a bounded proof that found no difference in 8 frames, and the time
-limit by one that gave no verdict at all. The last column is our own reading of the RTL, which no proof backs.
+its proofs ended. "Frame limit" means a bounded proof that found no difference before its limit of 8 frames, and
+"time limit" one that was stopped with no verdict at all. The last column is our own reading of the RTL, which no proof backs.
 
 .. list-table:: Survivors
    :header-rows: 1
