@@ -417,7 +417,8 @@ documents can show.
        reached its PE's column when the core reset is asserted and is lost otherwise, every other write and CTRL
        strobe on the bus is lost, and the writes decoded before a NoC reset are applied. The RTL is unchanged.
      - ``core_reset`` (third reset); ``signoff`` mutants
-     - ``core_reset`` passes on the RTL (``make sim`` at 0d87aa4) and on B0 (``make sim-b0``), and fails on a copy
+     - ``core_reset`` passes on the RTL (``make sim`` at 0d87aa4), on B0 (``make sim-b0``) and on route_11's two
+       netlists (``signoff`` gatesim at b858c98), and fails on a copy
        of the RTL whose strobes lose their reset (bank 13 gets 0x0b10 where 0x0310 is expected). Mutants at
        0d87aa4: 28 of 30 and 18 of 20 on the default draw, that mutant caught by ``core_reset``. The four
        survivors left count as not caught

@@ -504,7 +504,8 @@ Open points
   reset was placed in it with a probe of ``pkt_decode`` and ``cfg_bus`` compiled into a scratch copy of the bench.
   In that copy the case failed with the reset moved a cycle out of the window on either side, and passed with 0
   to 11, 13 and 17 ``clk_noc`` cycles of idle inserted before the cut packet, which moves the phase of the two
-  clocks through a whole cycle.
+  clocks through a whole cycle. ``signoff run --only gatesim -j 2`` at b858c98 on route_11's synthesized and final
+  netlists passed every run, ``core_reset`` included, from all four starts (22 of 22 items, 196 s).
   Writes to the configuration stores, DESC, CLOSE and DATA writes, and CTRL strobes on the bus at a core reset are
   not run. A STATUS request lost to a core reset cannot be run, because the bench stops on a reset with a request
   in flight. CONFIG writes that finish their way along the bus during a NoC reset are stated in the interface and
