@@ -443,3 +443,17 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
        and no file names an issue number.
      - ``git grep -i issue``
      - route_11: global route 58.4 minutes, detailed route 83.5 minutes (runs/route_11.rst)
+   * - 8
+     - A core reset asserted while a CONFIG write is still on the strip bus had no stated outcome. The interface
+       left it open, so no run could tell a ``cfg_bus`` that keeps its strobes through a core reset from one that
+       clears them, and that mutant survived route_11's sign-off.
+     - medium
+     - The specification and the interface now state what the RTL does. A CONFIG write is applied if it has
+       reached its PE's column when the core reset is asserted and is lost otherwise, every other write and CTRL
+       strobe on the bus is lost, and the writes decoded before a NoC reset are applied. The RTL is unchanged.
+     - ``core_reset`` (third reset); ``signoff`` mutants
+     - ``core_reset`` passes on the RTL (``make sim`` at 0d87aa4), on B0 (``make sim-b0``) and on route_11's two
+       netlists (``signoff`` gatesim at b858c98), and fails on a copy
+       of the RTL whose strobes lose their reset (bank 13 gets 0x0b10 where 0x0310 is expected). Mutants at
+       0d87aa4: 28 of 30 and 18 of 20 on the default draw, that mutant caught by ``core_reset``. The four
+       survivors left count as not caught
