@@ -931,6 +931,74 @@ a 40 um pitch, which puts about 10 x 2 = 20 bumps of each rail over the place_03
 The drop of the bumps and the package is the chip's and comes on top of the tile's.
 
 
+Power by group
+--------------
+
+Power is measured by sign-off on the final netlist with extracted parasitics, on the sustained workload of the
+testbench at SS. The SRAM model is typical only and its power is the specification's 1.5 mW a macro, so every
+figure that includes the macros is an estimate. The target of release 1.1 is the power outside the macros
+(``power_mw - macro_power_mw``), at most 16.8 mW, 15% below release 1.0.
+
+Release 1.0 (route_11), by sign-off's groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power (mW)
+   * - macros (estimate)
+     - 69.26
+   * - clock network
+     - 7.80
+   * - sequential
+     - 6.83
+   * - combinational
+     - 5.14
+   * - outside the macros
+     - 19.78
+   * - total
+     - 89.03
+
+The same run by instance (sign-off's instance table, grouped by cell and name):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - instances
+     - power (mW)
+   * - flops
+     - 14,643
+     - 6.83
+   * - other logic
+     - 66,800 (fill and taps aside)
+     - 5.12
+   * - tree buffers, BUFx12
+     - 1,951
+     - 3.04
+   * - leaves under the taps, BUFx8
+     - 264
+     - 2.27
+   * - balancing buffers, BUFx2
+     - 4,442
+     - 1.66
+   * - clock gates
+     - 450
+     - 0.28
+   * - SRAM clock buffers
+     - 16
+     - 0.21
+   * - dummy loads
+     - 920
+     - 0.22
+   * - hold buffers
+     - 9,518
+     - 0.17
+
+Standard-cell leakage was 1.35 mW of the 3.41 mW that sign-off gives (the rest is the macros' estimate). The clock
+tree held 38% of the power outside the macros, so release 1.1 takes its savings there first (runs/cts_09).
+
+
 Vt use
 ======
 
