@@ -409,6 +409,19 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
      - fix
      - covered by
      - result
+   * - 2
+     - About 8,400 of release 1.0's 9,509 hold buffers padded hops from a flop's QN to the next SI, because the
+       chains were stitched in bands along the strip before the tree, so consecutive flops hung on different
+       leaves, clock gates and columns.
+     - medium
+     - After the tree, the chains are stitched again in the tree's depth-first order, one piece of each column a
+       chain from west to east, the flops of a leaf in a nearest-neighbour walk (flow/cgra_tile/scan_order.tcl).
+       The chain file that scan-sim and check-floorplan read is written anew, and spare flops stay on their
+       chains. The stages count hold buffers by the pins that they serve.
+     - cts_09; route_12
+     - Hold buffers on scan inputs only: 3,371 against 84 after the tree stage, 95 after the global route of
+       route_12 (1,565 in all, against 9,509 in route_11). The global route's first hold round repaired 49
+       endpoints (route_11: 4,714) and the stage took 14 minutes (route_11: 58.4)
    * - 4
      - B0's skew, insertion and stream registers were given as A0's ("unchanged by a metal-only respin"), but
        check-clock never ran on B0, and B0's worst clock-pin slew differs from A0's (40.409 against 40.412 ps). B0
