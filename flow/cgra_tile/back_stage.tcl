@@ -2,19 +2,19 @@
 
 # Liberty is read before the database so that every cell links to its abstract. The database must
 # already hold the SLVT abstracts (flow/cgra_tile/add_slvt.tcl adds them ahead of the clock tree stage).
-proc load_back_stage {db_file} {
-  load_stage $::back_vts $db_file
+proc load_back_stage {db_file {corners {slow fast}}} {
+  load_stage $::back_vts $db_file $corners
   if {[[ord::get_db] findLib [file rootname [file tail [cell_lef SL]]]] eq "NULL"} {
     error "$db_file has no SLVT abstracts"
   }
 }
 
 # Worst and total negative slack, setup and hold, per clock and corner
-proc report_slack_table {file} {
+proc report_slack_table {file {corners {slow fast}}} {
   set handle [open $file w]
-  puts $handle [format "%-8s %-6s %-5s %9s %11s %8s" clock corner check WNS_ps TNS_ps failing]
+  puts $handle [format "%-8s %-7s %-5s %9s %11s %8s" clock corner check WNS_ps TNS_ps failing]
   foreach clock {clk_core clk_noc} {
-    foreach corner {slow fast} {
+    foreach corner $corners {
       foreach {check delay} {setup max hold min} {
         set worst [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -group_path_count 1]
         set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "nan"}]
@@ -24,7 +24,7 @@ proc report_slack_table {file} {
         foreach path $failing {
           set tns [expr {$tns + [get_property $path slack]}]
         }
-        puts $handle [format "%-8s %-6s %-5s %9.1f %11.1f %8d" $clock $corner $check $wns $tns [llength $failing]]
+        puts $handle [format "%-8s %-7s %-5s %9.1f %11.1f %8d" $clock $corner $check $wns $tns [llength $failing]]
       }
     }
   }
@@ -78,10 +78,11 @@ proc report_run {file start} {
 # Hold repair at both corners. The functional SDC holds scan_en at 0, which leaves the shift paths
 # from each flop to the next scan input without a hold check, so the case is lifted meanwhile. A repair
 # that runs out of buffers leaves its misses to the reports rather than stopping the stage.
-proc repair_hold {margin buffer_percent} {
+proc repair_hold {margin buffer_percent {setup_margin 0}} {
   unset_case_analysis [get_ports scan_en]
   unset_dont_use $::hold_cells
-  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -verbose} message]} {
+  if {[catch {repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent $buffer_percent \
+    -verbose} message]} {
     puts "WARNING: hold repair stopped: $message"
   }
   set_dont_use $::hold_cells

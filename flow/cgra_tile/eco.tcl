@@ -26,14 +26,18 @@ proc unrouted_nets {block} {
   return $unrouted
 }
 
+# Sign-off times hold at TT too, and TT can sit below SS, so the ECO works at all three corners.
+set eco_corners {slow typical fast}
+
 if {$::env(ECO_STEP) eq "repair"} {
-  load_back_stage $::env(FLOW_BUILD)/5_route.odb
+  load_back_stage $::env(FLOW_BUILD)/5_route.odb $eco_corners
   set_dont_use $repair_dont_use
-  foreach corner {slow fast} {
+  foreach corner $eco_corners {
     read_spef -corner $corner $::env(FLOW_BUILD)/5_route.spef
   }
   set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
-  report_slack_table $reports/5_eco_slack_before.rpt
+  report_slack_table $reports/5_eco_slack_before.rpt $eco_corners
+  puts "eco: worst hold before the repair [format %.1f [worst_hold]] ps"
 
   # Each net's pins, their cells' footprints and places, to find the nets that the repair touches. A
   # footprint is the master without its threshold flavour: ASAP7's L, SL and R cells of one size share
@@ -67,17 +71,8 @@ if {$::env(ECO_STEP) eq "repair"} {
   global_route -start_incremental
   # slew and capacitance, then hold, all on the extracted parasitics
   repair_design
-  # route_02 came to the ECO with 4,286 endpoints within the hold margin at FF, far more than the 1% cap
-  # of global route allows, so the ECO gets the cap of the tree stage.
-  # The ECO repairs on extracted parasitics, and sign-off's 8 ps hold uncertainty is already in the SDC, so
-  # its margin only covers the reroute of the repaired nets. At the earlier stages' 10 ps, route_07's ECO
-  # added 3,776 buffers along the whole strip for 3 endpoints below zero (worst -0.7 ps at FF), and its
-  # incremental route cost as much as the full route. At 3 ps, route_08's ECO added 2 buffers for two
-  # endpoints under 3 ps (the worst at +0.8 ps), and their route met about 2,000 markers in its first
-  # pass. Hold is repaired at global route with a 10 ps margin in rounds, so the ECO adds buffers only
-  # below zero.
-  set eco_hold_margin 0
-  repair_hold $eco_hold_margin $repair_hold_buffers
+  repair_hold $eco_hold_margin $repair_hold_buffers $repair_setup_margin
+  puts "eco: worst hold after the repair [format %.1f [worst_hold]] ps, estimated on the new nets"
   foreach inst $locked {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -156,7 +151,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   exit
 }
 
-load_back_stage $::env(FLOW_BUILD)/5_2_eco_repair.odb
+load_back_stage $::env(FLOW_BUILD)/5_2_eco_repair.odb $eco_corners
 set block [ord::get_db_block]
 set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
 
@@ -238,9 +233,10 @@ save_stage 5_eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(FLOW_BUILD)/5_eco.spef
-foreach corner {slow fast} {
+foreach corner $eco_corners {
   read_spef -corner $corner $::env(FLOW_BUILD)/5_eco.spef
 }
-report_slack_table $reports/5_eco_slack.rpt
+report_slack_table $reports/5_eco_slack.rpt $eco_corners
+puts "eco: worst hold [format %.1f [worst_hold]] ps over the corners on the extracted wires, margin $eco_hold_margin ps"
 report_timing_summary $reports/5_eco_timing.rpt
 report_run $reports/5_eco_run.rpt $start

@@ -43,6 +43,15 @@ set repair_hold_buffers 5
 set repair_hold_buffers_routed 3
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# ECO
+# A0 keeps 5 ps of hold at every corner on its extracted wires, on top of the 8 ps uncertainty in the
+# SDC, because a metal-only respin reroutes wires beside paths that it never touches: route_11's B0 took
+# up to 2.1 ps of hold at FF and 3.4 ps at SS from endpoints outside its cones (eco_02). Hold is repaired
+# at global route with 10 ps, so only what extraction took below 5 ps gets buffers in the ECO. The margin
+# is kept small because each buffer reopens the route: route_07's ECO at 10 ps added 3,776 buffers, and
+# its incremental route cost as much as the full route.
+set eco_hold_margin 5
+
 # routing
 set grt_layer_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
 set drt_end_iteration 64

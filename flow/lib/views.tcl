@@ -6,15 +6,15 @@ set_thread_count $::env(FLOW_THREADS)
 # The kit's Liberty has timing groups from output ports (STA-1212).
 suppress_message STA 1212
 
-proc read_views {vts} {
+proc read_views {vts {corners {slow fast}}} {
   read_lef $::tech_lef
   foreach vt $vts {
     read_lef [cell_lef $vt]
   }
   read_lef $::macro_lef
 
-  define_corners slow fast
-  foreach corner {slow fast} {
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach vt $vts {
       foreach lib [cell_libs $corner $vt] {
         read_liberty -corner $corner $lib
@@ -39,8 +39,8 @@ proc set_parasitics {} {
 }
 
 # The stage's database, its constraints and wire parasitics
-proc load_stage {vts db_file} {
-  read_views $vts
+proc load_stage {vts db_file {corners {slow fast}}} {
+  read_views $vts $corners
   if {[file extension $db_file] eq ".v"} {
     read_verilog $db_file
     link_design $::design
