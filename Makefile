@@ -46,16 +46,16 @@ help:
 # The whole build from a clean checkout to GDS and views, the full sign-off in
 # both modes, and our own scripts for the targets that signoff does not measure.
 # A failing sign-off or check does not stop the ones after it, and the target fails if any of them failed.
-# The checks take the final database of the ECO (FINISH_INPUT=5_eco), or make would write it again from
-# the route stage's; the scan shift and the four-state reset run take its netlist too (their own default
-# is the placed database).
+# The checks take the final database of the leakage recovery after the ECO (FINISH_INPUT=5_leakage), or
+# make would write it again from the route stage's; the scan shift and the four-state reset run take its
+# netlist too (their own default is the placed database).
 signoff:
 	$(MAKE) place
-	$(MAKE) eco
-	$(MAKE) finish views FINISH_INPUT=5_eco
+	$(MAKE) leakage
+	$(MAKE) finish views FINISH_INPUT=5_leakage
 	status=0; \
 	signoff run $(SIGNOFF_CFG) -j $(FLOW_THREADS) || status=1; \
-	$(MAKE) -k check-floorplan check-vt reset-x reset-x-placed scan-sim check-clock FINISH_INPUT=5_eco CHECK_DB=$(FLOW_BUILD)/6_final.odb \
+	$(MAKE) -k check-floorplan check-vt reset-x reset-x-placed scan-sim check-clock FINISH_INPUT=5_leakage CHECK_DB=$(FLOW_BUILD)/6_final.odb \
 	  SCAN_DB=$(FLOW_BUILD)/6_final.odb RESET_X_PLACED=$(FLOW_BUILD)/6_final.odb \
 	  CHECK_VT_DB=$(FLOW_BUILD)/6_final.odb CHECK_CLOCK_DB=$(FLOW_BUILD)/6_final.odb \
 	  CHECK_CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef || status=1; \

@@ -6,23 +6,26 @@ FLOW_VIEWS    := $(FLOW_BUILD)/views
 # Both clocks get a trunk with taps and trees under them (cts_05, cts_07), in place of the stock tree.
 FLOW_CLOCK    := flow/cgra_tile/clock_trunk.tcl flow/cgra_tile/setup_trunk.tcl flow/cgra_tile/clock_split.tcl
 
-# The finish stage takes the routed database, or the ECO's with FINISH_INPUT=5_eco; its stamp follows
-# the stage that it takes.
+# The finish stage takes the routed database, the ECO's with FINISH_INPUT=5_eco, or the leakage
+# recovery's with FINISH_INPUT=5_leakage; its stamp follows the stage that it takes.
 FINISH_INPUT ?= 5_route
+FINISH_STAGE := $(or $(if $(filter 5_eco,$(FINISH_INPUT)),eco),$(if $(filter 5_leakage,$(FINISH_INPUT)),leakage),route)
 
 $(call flow_stamp,cts,$(FLOW_STAMPS)/place flow/cgra_tile/add_slvt.tcl $(FLOW_CLOCK) $(FLOW_BACK_LIB) $(FLOW_LIB) $(FLOW_SDC),$(FLOW_THREADS))
 $(call flow_stamp,route_global,$(FLOW_STAMPS)/cts flow/cgra_tile/route.tcl)
 $(call flow_stamp,route,$(FLOW_STAMPS)/route_global)
 $(call flow_stamp,eco,$(FLOW_STAMPS)/route flow/cgra_tile/eco.tcl)
-$(call flow_stamp,finish,$(FLOW_STAMPS)/$(if $(filter 5_eco,$(FINISH_INPUT)),eco,route) flow/cgra_tile/finish.tcl flow/cgra_tile/stream.py flow/cgra_tile/picture.py,$(FINISH_INPUT))
+$(call flow_stamp,leakage,$(FLOW_STAMPS)/eco flow/cgra_tile/leakage.tcl constraints/cgra_tile.shift.sdc)
+$(call flow_stamp,finish,$(FLOW_STAMPS)/$(FINISH_STAGE) flow/cgra_tile/finish.tcl flow/cgra_tile/stream.py flow/cgra_tile/picture.py,$(FINISH_INPUT))
 $(call flow_stamp,views,$(FLOW_STAMPS)/finish flow/cgra_tile/views.tcl constraints/cgra_tile.shift.sdc)
 
-.PHONY: cts route-global route eco finish views
+.PHONY: cts route-global route eco leakage finish views
 
 cts: $(FLOW_BUILD)/4_cts.odb
 route-global: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
+leakage: $(FLOW_BUILD)/5_leakage.odb
 finish: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/reports/6_final.png
 views: $(FLOW_VIEWS)/.done
 
@@ -64,6 +67,16 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_2_eco_repair.odb
 	  echo "eco: pins without an access point, attempt $$((attempt + 1)) takes up their nets too"; \
 	done
 	cat $(FLOW_BUILD)/reports/5_eco_slack.rpt $(FLOW_BUILD)/reports/5_eco_run.rpt
+
+# Threshold swaps on the ECO's database and extracted wires, judged in the functional mode, then the
+# shift mode's timing on the result in a session of its own
+$(FLOW_BUILD)/5_leakage.odb: $(FLOW_STAMPS)/leakage | $(FLOW_BUILD)/5_eco.odb
+	$(OPENROAD) flow/cgra_tile/leakage.tcl > $(FLOW_LOGS)/5_leakage.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/5_leakage.log; rm -f $@; exit 1; }
+	LEAKAGE_STEP=shift FLOW_SDC=constraints/cgra_tile.shift.sdc $(OPENROAD) flow/cgra_tile/leakage.tcl \
+	  > $(FLOW_LOGS)/5_leakage_shift.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_leakage_shift.log; rm -f $@; exit 1; }
+	grep -h '^leakage:' $(FLOW_LOGS)/5_leakage.log $(FLOW_LOGS)/5_leakage_shift.log
+	cat $(FLOW_BUILD)/reports/5_leakage.rpt
 
 # Final database, netlist and DEF, then the GDS by KLayout
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/finish | $(FLOW_BUILD)/$(FINISH_INPUT).odb

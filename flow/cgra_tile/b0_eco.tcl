@@ -255,9 +255,13 @@ global_connect
 write_db $out/6_final.odb
 write_def $out/6_final.def
 set physical {}
-foreach master [[[ord::get_db] findLib [file rootname [file tail [cell_lef L]]]] getMasters] {
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-    lappend physical [$master getName]
+foreach vt $back_vts {
+  set lib [[ord::get_db] findLib [file rootname [file tail [cell_lef $vt]]]]
+  if {$lib eq "NULL"} continue
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
   }
 }
 write_verilog -remove_cells $physical $out/6_final.v

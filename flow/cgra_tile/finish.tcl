@@ -16,9 +16,13 @@ save_stage 6_final
 write_def $::env(FLOW_BUILD)/6_final.def
 # Taps, fill and decap have no function and stay out of the netlist.
 set physical {}
-foreach master [[[ord::get_db] findLib [file rootname [file tail [cell_lef L]]]] getMasters] {
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-    lappend physical [$master getName]
+foreach vt $back_vts {
+  set lib [[ord::get_db] findLib [file rootname [file tail [cell_lef $vt]]]]
+  if {$lib eq "NULL"} continue
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
   }
 }
 write_verilog -remove_cells $physical $::env(FLOW_BUILD)/6_final.v

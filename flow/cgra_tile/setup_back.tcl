@@ -1,8 +1,9 @@
 # cgra_tile settings of the back end, by stage
 
 # views
-# SLVT comes in with timing repair after the tree. Flops, clock gates and clock buffers stay LVT.
-set back_vts {L SL}
+# SLVT comes in with timing repair after the tree, RVT with leakage recovery after the ECO. Flops, clock
+# gates and clock buffers stay LVT.
+set back_vts {L SL R}
 set repair_dont_use $place_dont_use
 set clock_dont_use [concat $place_dont_use *_ASAP7_75t_SL]
 set repair_vt_limit 30.0
@@ -51,6 +52,15 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # is kept small because each buffer reopens the route: route_07's ECO at 10 ps added 3,776 buffers, and
 # its incremental route cost as much as the full route.
 set eco_hold_margin 5
+
+# leakage recovery
+# A cell goes up one threshold flavour (SL to L, L to R) where setup at SS keeps the 10 ps of repair,
+# which also covers the 7.3 ps that route_11's B0 took from an untouched endpoint at SS (eco_02).
+set leakage_setup_margin $repair_setup_margin
+set leakage_hold_margin $eco_hold_margin
+# The kit's RVT FF Liberty is a later release whose XOR, XNOR and half-adder arcs differ from SS and TT
+# (STA-1111), so those cells keep their flavour.
+set leakage_keep {HAxp5 XNOR2* XOR2*}
 
 # routing
 set grt_layer_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}

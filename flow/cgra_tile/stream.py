@@ -6,7 +6,7 @@ import klayout.db as kdb
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 def_file, gds_file = sys.argv[1], sys.argv[2]
-vts = ["L", "SL"]
+vts = ["L", "SL", "R"]
 
 # The platform's technology gives the layer map. Its LEF paths would count from the DEF's folder, where
 # they would not be found (the vias then vanish with a warning only), so they are given in full here.

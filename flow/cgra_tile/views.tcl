@@ -258,7 +258,6 @@ foreach vt $back_vts {
     read_liberty $lib
   }
 }
-read_liberty [lsearch -inline [cell_libs $corner R] *INVBUF*]
 read_liberty $macro_lib
 read_db $::env(FLOW_BUILD)/6_final.odb
 read_spef $::env(FLOW_BUILD)/6_final.spef
