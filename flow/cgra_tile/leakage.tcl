@@ -90,7 +90,7 @@ foreach cell [get_cells *] {
   if {[$master getType] ne "CORE" || [$master isSequential]} continue
   if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} continue
   if {[regexp {^(TAPCELL|FILLER|DECAP|TIE|ICG|SDF|DFF|DHL|DLL|ASYNC)} $base]} continue
-  if {[lsearch -glob $leakage_keep $base] >= 0} continue
+  if {[lsearch -exact [lmap pattern $leakage_keep {string match $pattern $base}] 1] >= 0} continue
   if {[string match spare_* [$inst getName]] || [dict exists $clock_cells [$inst getName]]} continue
   set slack 1e9
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
