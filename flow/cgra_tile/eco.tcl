@@ -71,7 +71,9 @@ if {$::env(ECO_STEP) eq "repair"} {
   global_route -start_incremental
   # slew and capacitance, then hold, all on the extracted parasitics
   repair_design
-  repair_hold $eco_hold_margin $repair_hold_buffers $repair_setup_margin
+  # The repair aims 1 ps above the margin, because it times its new nets on estimates: repaired to 5 ps,
+  # route_11's copy came back from its route at 4.8 ps (eco_02).
+  repair_hold [expr {$eco_hold_margin + 1}] $repair_hold_buffers $repair_setup_margin
   puts "eco: worst hold after the repair [format %.1f [worst_hold]] ps, estimated on the new nets"
   foreach inst $locked {
     if {[$inst getPlacementStatus] eq "PLACED"} {
