@@ -391,3 +391,45 @@ causes of its misses, and each was traced in the database or the reports before 
      - check-floorplan, check-floorplan-bad
      - 2.185% on route_02's final database, 2.155% after 30 gates; route_08: 2.041% (2,166 of 106,126), 2.013%
        after 30 gates
+
+
+Review of release 1.0
+=====================
+
+Release 1.0 (run route_11) was reviewed for what a released block still owes before tape-out. The rows below are
+the findings on the end of the flow; they keep the review's numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 22 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 3
+     - The specification and the flow's settings kept RVT for leakage recovery at the end, and no stage swapped a
+       cell toward it (route_11: 0 swaps). Standard-cell leakage was about 1.3 mW of the 19.78 mW outside the
+       macros.
+     - medium
+     - A leakage recovery stage after the ECO swaps cells of one size up a flavour (SL to L, L to R) where setup at
+       SS keeps 10 ps, hold keeps 5 ps and slew and capacitance their limits, with flops, clock gates, the clock
+       tree and spares left alone. Each master pair's abstract is compared before it is used. B0 cannot take such a
+       step, because the implant is a base layer.
+     - ``make leakage``; ``signoff`` power, slack and electrical; run eco_02
+     - on route_11's database 36 SL to L and 60,634 L to R, 19.77 to 19.02 mW outside the macros, setup +5.9 ps,
+       hold +4.8 ps; slack and electrical pass. 2,424 of the swaps were XOR2 and XNOR2 cells by a filter fault,
+       fixed after the run
+   * - 5
+     - The ECO repaired only hold below zero, so A0 kept +1.3 ps at FF, and B0, whose route changes wires beside
+       paths it never touches, came out at +0.5 ps. Endpoint by endpoint, route_11's B0 took up to 2.1 ps of hold
+       at FF and 3.4 ps at SS, and 7.3 ps of setup at SS, from endpoints outside its cones.
+     - medium
+     - A0 keeps 5 ps of hold at SS, TT and FF on its extracted wires and 10 ps of setup at SS (specification,
+       Timing budgets, Hold). The ECO stage loads the three corners and repairs hold to the margin, aiming 1 ps
+       above it because its new nets are estimated.
+     - ECO stage slack table; ``signoff`` slack; run eco_02
+     - on route_11's route 7 buffers, 14 nets rerouted, 0 router violations, hold at FF +1.3 to +4.8 ps: 0.16 ps
+       short of the margin on one endpoint. The 1 ps aim was added after that run and has not been run

@@ -869,6 +869,23 @@ Hold is checked at FF with 8 ps uncertainty. The SRAM inputs need 55 ps of hold 
 launching clock to Q of about 37 ps. Each of the 672 macro inputs therefore needs about 25 to 60 ps of added delay,
 which is 2 to 4 buffers of 16 ps each. We expect 1,300 to 2,700 hold buffers at the macros.
 
+A0 must also keep 5 ps of hold slack at every corner (SS, TT and FF) on its extracted wires, on top of the 8 ps
+uncertainty, so that a metal-only respin does not break hold. B0 moves no cell, but it reroutes about 80 nets and
+takes the non-default rules off the clock nets, and that changes the wires and the coupling of paths that it never
+touches. We measured this on route_11 by timing every endpoint of A0's and B0's final databases on their extracted
+wires: outside B0's cones, hold fell by up to 2.1 ps at FF and 3.4 ps at SS, and setup by up to 7.3 ps at SS (run
+eco_02). The worst hold endpoint of the whole tile moved by 0.8 ps at FF and 1.0 ps at TT in sign-off. The 5 ps
+margin covers the largest measured hold loss with 1.6 ps to spare, and setup keeps the 10 ps margin of timing repair,
+which covers B0's 7.3 ps.
+
+Flat timing at the chip top adds nothing to this as long as the tile is timed with its own SPEF and with common clock
+path pessimism removed. Every internal path of the tile starts and ends below the tile's clock pin, so a change in
+the chip's clock arrival, or in the slew at that pin, moves launch and capture together. The stream ports have far
+more hold than any such change (113 ps at ``s_axis`` inputs and 72 ps at ``m_axis`` outputs at FF in route_11).
+
+The ECO stage repairs hold to the 5 ps margin at all three corners, on the extracted wires of the route. The global
+route's hold repair aims at 10 ps, so only the few endpoints that extraction takes below 5 ps get buffers there.
+
 
 Clocks
 ======
@@ -917,6 +934,19 @@ Vt use
 
 Flops, the clock tree and most logic are LVT. SLVT is used only where timing repair needs it and is held to 30% by
 the flow, against the limit of 35% of cells. RVT is used for leakage recovery at the end.
+
+Leakage recovery is a stage of its own after the ECO (``make leakage``). On the routed database and its extracted
+wires, every logic cell moves up one flavour (SL to L, L to R) where its output has 10 ps of setup at SS. Flops, clock
+gates, the clock tree with its dummy loads and the spares keep their masters, and so do the RVT XOR2, XNOR2 and
+half-adder cells, whose FF timing in the kit does not match their SS timing. Swaps then go back, path by path, until
+setup at SS keeps 10 ps, hold keeps its 5 ps at every corner (or loses nothing where it was lower), and no net
+breaks its slew or capacitance limit. The shift mode is then timed on the result. ASAP7's flavours of one size share
+their abstract apart from the threshold implant, so every wire stays. On route_11's database this swapped 36 SL and
+60,634 L cells and cut standard-cell leakage at SS from 1.21 to 0.81 mW, and the power outside the macros on the
+workload from 19.77 to 19.02 mW (run eco_02, with 2,424 XOR2 and XNOR2 cells that the final stage keeps).
+
+B0 has no such step. A threshold swap changes the implant, a layer below M1, which a metal-only respin must keep, so
+B0 inherits A0's flavours and its own spares stay LVT.
 
 
 Protocol models

@@ -331,3 +331,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 0 router violations, 0 deck errors, 0 LVS shorts or opens; SIGNOFF PASS for A0 and B0 inside ``make signoff``
      - 77,119 (105,857 instances)
      - 13,747 (cells, sign-off)
+   * - :doc:`eco_02`
+     - 8574448; route_11's routed database, the ECO with a 5 ps hold margin at three corners and the leakage recovery stage, by hand on 3 threads
+     - ECO, leakage recovery, finish; ``signoff run --only power`` and ``--only slack,electrical``
+     - +5.9 (sign-off)
+     - 0
+     - +63.4 (flow's report)
+     - +4.8 at FF, +8.4 at TT, +10.4 at SS (sign-off)
+     - 0
+     - 0 router violations in the ECO; DRC and LVS not run
+     - 77,119 (105,864 instances)
+     - not measured
