@@ -419,9 +419,9 @@ the findings on the end of the flow; they keep the review's numbers.
        tree and spares left alone. Each master pair's abstract is compared before it is used. B0 cannot take such a
        step, because the implant is a base layer.
      - ``make leakage``; ``signoff`` power, slack and electrical; run eco_02
-     - on route_11's database 36 SL to L and 60,634 L to R, 19.77 to 19.02 mW outside the macros, setup +5.9 ps,
-       hold +4.8 ps; slack and electrical pass. 2,424 of the swaps were XOR2 and XNOR2 cells by a filter fault,
-       fixed after the run
+     - on route_11's database 40 SL to L and 58,401 L to R, leakage at SS 1.21 to 0.84 mW, setup +5.9 ps, hold
+       +4.8 ps. A first run with 2,424 XOR2 and XNOR2 swaps more (a filter fault, fixed): 19.77 to 19.02 mW
+       outside the macros, slack and electrical pass
    * - 5
      - The ECO repaired only hold below zero, so A0 kept +1.3 ps at FF, and B0, whose route changes wires beside
        paths it never touches, came out at +0.5 ps. Endpoint by endpoint, route_11's B0 took up to 2.1 ps of hold

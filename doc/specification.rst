@@ -941,9 +941,9 @@ gates, the clock tree with its dummy loads and the spares keep their masters, an
 half-adder cells, whose FF timing in the kit does not match their SS timing. Swaps then go back, path by path, until
 setup at SS keeps 10 ps, hold keeps its 5 ps at every corner (or loses nothing where it was lower), and no net
 breaks its slew or capacitance limit. The shift mode is then timed on the result. ASAP7's flavours of one size share
-their abstract apart from the threshold implant, so every wire stays. On route_11's database this swapped 36 SL and
-60,634 L cells and cut standard-cell leakage at SS from 1.21 to 0.81 mW, and the power outside the macros on the
-workload from 19.77 to 19.02 mW (run eco_02, with 2,424 XOR2 and XNOR2 cells that the final stage keeps).
+their abstract apart from the threshold implant, so every wire stays. On route_11's database the stage swaps 40 SL
+and 58,401 L cells and cuts standard-cell leakage at SS from 1.21 to 0.84 mW (run eco_02). A first run that also
+swapped 2,424 XOR2 and XNOR2 cells took the power outside the macros on the workload from 19.77 to 19.02 mW.
 
 B0 has no such step. A threshold swap changes the implant, a layer below M1, which a metal-only respin must keep, so
 B0 inherits A0's flavours and its own spares stay LVT.

@@ -156,8 +156,17 @@ The goal of 16.8 mW outside the macros is not met by this step alone: it gives 0
 
 A fault in this run: the filter that keeps the RVT XOR2, XNOR2 and half-adder cells (whose FF arcs in the kit's
 later RVT FF Liberty do not match SS, STA-1111) compared the wrong way round, so 2,424 of the L to R swaps are
-XOR2 and XNOR2 cells. Their FF timing in this run, and in its sign-off, may rest on the SS arcs. The filter is fixed;
-the fixed stage was run again on the same ECO database (below), but its result was not finished nor signed off.
+XOR2 and XNOR2 cells. Their FF timing in this run, and in its sign-off, may rest on the SS arcs. The filter is fixed
+(5149fe6), and the fixed stage was run again on the same ECO database, in 19.6 minutes::
+
+   leakage: round 15, 0 setup and 0 hold endpoints below their floor, slew and capacitance violators 0 0, 0 swaps undone
+   swaps: 40 SL to L, 58401 L to R
+   standard-cell leakage at SS: 1.211 mW before, 0.835 mW after
+   leakage: shift mode setup 358.3 ps at SS, hold 4.8 ps over the corners
+
+Its slack table equals the first run's (setup +5.9 ps at SS, hold +10.4 / +8.4 / +4.8 ps at SS / TT / FF, clk_noc
++63.4 ps). Its result was not finished nor signed off, so its power on the workload was not measured; by the
+stage's own leakage figure it keeps 0.38 of the 0.40 mW that the first run saved.
 
 Fill. The stage places the fill again so that fillers follow the implant of the cells beside them. The database
 grew from 213,082 to 328,946 instances, more and smaller fillers. Decap counts before and after were not compared.
