@@ -292,12 +292,8 @@ repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -verbose
 repair_hold $repair_hold_margin $repair_hold_buffers
 
 # legalization
+# Mirroring waits for the global route's session (route.tcl, repeat_01).
 detailed_placement
-# optimize_mirroring runs on one thread: on 12 it mirrored 34,728 to 34,731 cells of the same tree-stage
-# database in four runs, and on one thread it gave the same database three times (mirror_01).
-set_thread_count 1
-optimize_mirroring
-set_thread_count $::env(FLOW_THREADS)
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

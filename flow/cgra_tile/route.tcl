@@ -46,6 +46,10 @@ proc hold_rounds {name} {
 
 if {$::env(ROUTE_STEP) eq "global"} {
   load_back_stage $::env(FLOW_BUILD)/4_cts.odb
+  # Mirroring runs first in the session, straight after the load. Its result depends on the session's
+  # memory as well as on the database: at the end of the tree stage, on one thread, two runs mirrored
+  # 34,533 and 34,532 cells of one legalized database, while fresh sessions repeated every time (repeat_01).
+  optimize_mirroring
   set_dont_use $repair_dont_use
   route_layers
 
