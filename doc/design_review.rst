@@ -391,3 +391,35 @@ causes of its misses, and each was traced in the database or the reports before 
      - check-floorplan, check-floorplan-bad
      - 2.185% on route_02's final database, 2.155% after 30 gates; route_08: 2.041% (2,166 of 106,126), 2.013%
        after 30 gates
+
+
+Review of release 1.0
+=====================
+
+Release 1.0 was built again by ``make signoff`` on another machine of the same kind. Its verdicts repeated and its
+figures did not, and each finding below was traced before a change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 22 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 1
+     - Three builds of one commit from one placed database gave three results. The tree stage of the second release
+       build reported hold at FF on 21 endpoints below zero where route_11 reported 20, and the global route's slack
+       and the detailed route's passes differed after it. Two tree stages on this machine from route_11's placed
+       database matched step by step up to ``optimize_mirroring``, which mirrored 34,533 and 34,532 cells of equal
+       databases with one thread set around it.
+     - medium
+     - The mirroring depends on the session's memory as well as on the database, and fresh sessions repeat. It now
+       runs first in the global route's session, straight after the load, and no longer at the end of the tree stage.
+     - repeat_01 (two runs of each stage from one database, md5 after every step)
+     - repeat_01: the tree stage by make gave ``4_cts.odb`` c3db8965... twice. The global route stage gave the same
+       instances, connections, guides, access point positions, log and slack twice (+10.2 ps setup at SS, +10.0 ps
+       hold at FF), but not the same file: from ``repair_timing -setup`` on, the access points of 14 cells swapped to
+       SLVT get other ids. That order is open, and the detailed route was not run twice

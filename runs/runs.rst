@@ -331,3 +331,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 0 router violations, 0 deck errors, 0 LVS shorts or opens; SIGNOFF PASS for A0 and B0 inside ``make signoff``
      - 77,119 (105,857 instances)
      - 13,747 (cells, sign-off)
+   * - :doc:`repeat_01`
+     - 8574448, route_11's placed database (probe sessions and ``make cts`` with ``-o``, flow of f4be9cd and c7719ad)
+     - the tree stage twice before and twice after the change, the global route stage twice after it, on 4 threads
+     - +10.2 (global route)
+     - 0
+     - +47.0 (global route)
+     - +10.0 at FF (global route)
+     - not measured
+     - not routed
+     - 77,119 (105,826 instances)
+     - not measured
