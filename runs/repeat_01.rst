@@ -1,5 +1,5 @@
 repeat_01: where the build stops repeating after placement
-=========================================================
+==========================================================
 
 Three builds of one commit from one placed database (``3_place.odb``, md5 47081cc7...) gave three different
 results: route_10, route_11 and the release check of release 1.0. The release check's tree stage already reported
