@@ -181,8 +181,12 @@ Not checked
 -----------
 
 - The detailed route and the later stages were not run twice.
-- The access point order after ``repair_timing -setup`` at global route is open. One thread around that repair
-  might fix it and was not tried, because a pair of global route stages takes over two hours on 4 threads.
+- The byte order of the global route stage is open. Two more sessions of that stage up to its first setup repair,
+  run with one thread set around ``repair_timing -setup``, did not make it repeat: their databases after the
+  repair differed from each other and from runs 1 and 2 (04cb9c9f... and 65b8cfb8...). One of them already
+  differed after ``repair_design`` (11e22d13... against 3f19fdce... in the three others), with an equal log and
+  an equal dump, in a file 26 million bytes apart in content and shorter. The dump therefore does not cover every
+  part of the database, and equal dumps show equal design content only in the fields listed above.
 - The placement stage (flow/cgra_tile/place.tcl) mirrors in the same session as ``repair_design`` and
   ``improve_placement``, with the same hazard. ``3_place.odb`` has repeated bit for bit in every run so far, and its
   setting of one thread is no protection. It was left as it is, since a move would change the placed database.
