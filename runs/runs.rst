@@ -364,3 +364,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - not routed
      - 77,119 (105,826 instances)
      - not measured
+   * - :doc:`route_12`
+     - 8574448; flow of d8704b7 (cts_09) by make from route_11's placed database, release 1.0's ECO; not B0
+     - GDS, views, ``signoff run``: FAIL on routing (1 M4 fault), the power goal (17.30 mW) and the record
+     - +3.5 (sign-off)
+     - 0
+     - +40.5 (flow's report)
+     - +1.2 at FF, +9.3 at TT, +8.3 at SS (sign-off)
+     - 0
+     - 0 router violations; sign-off: 1 end-of-line and spacing fault on M4
+     - 77,119 (93,579 instances after global route)
+     - 12,331 (cells, sign-off)
