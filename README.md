@@ -111,6 +111,33 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 | doc/ | specification, interface, integration notes, design review, models, verification |
 | runs/ | the run table, one record for each run that decided something, layout pictures and `signoff.csv` |
 
+## Release 1.1 in progress
+
+Release 1.1 recovers power and area in A0's implementation with the RTL unchanged. It is not declared: no
+`make signoff` of one commit has run with its flow. What has landed since release 1.0:
+- The tree stage balances at the highest early node, sizes the clock buffers for their loads and uses no dummy
+  loads, and stitches the scan chains again in clock-tree order (runs/cts_09.rst).
+- The ECO stage repairs hold to a 5 ps margin at SS, TT and FF, and a leakage recovery stage swaps SL to L and L to
+  R where setup keeps 10 ps (runs/eco_02.rst, measured on route_11's database only).
+- Mirroring moved into the global route's session, after which the tree stage repeats (runs/repeat_01.rst).
+- `make b0` runs check-clock on B0 (runs/b0_clock_01.rst), and the specification states a reset of one domain alone,
+  with a new reset case in `core_reset`.
+
+The first routed run of the new tree, route_12 (runs/route_12.rst, A0 only, flow of d8704b7 with release 1.0's
+ECO), against route_11, by sign-off:
+
+| figure | release 1.0 (route_11) | route_12 |
+|---|---|---|
+| power outside the macros (target 16.8 mW) | 19.78 mW | 17.30 mW |
+| clock network power | 7.80 mW | 5.41 mW |
+| cell area | 13,748 um2 | 12,331 um2 |
+| hold buffers | 9,509 | 1,565 after the global route |
+| setup at SS / hold at FF | +5.8 / +1.3 ps | +3.5 / +1.2 ps |
+| global route / detailed route | 58.4 / 83.5 min (12 threads) | 14.0 / 99.4 min (10 threads, shared machine) |
+| sign-off | PASS | FAIL: power goal, one M4 fault (net9287 at VSS), record |
+
+The power goal stands in signoff/pending until a run with the leakage stage meets it.
+
 ## Open items
 
 - Clock skew and insertion. On route_11, 42.8 ps and 430.4 ps on clk_core at SS against the plan's 30
