@@ -409,6 +409,21 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
      - fix
      - covered by
      - result
+   * - 1
+     - Three builds of one commit from one placed database gave three results. The tree stage of the second release
+       build reported hold at FF on 21 endpoints below zero where route_11 reported 20, and the global route's slack
+       and the detailed route's passes differed after it. Two tree stages on this machine from route_11's placed
+       database matched step by step up to ``optimize_mirroring``, which mirrored 34,533 and 34,532 cells of equal
+       databases with one thread set around it.
+     - medium
+     - The mirroring depends on the session's memory as well as on the database, and fresh sessions repeat. It now
+       runs first in the global route's session, straight after the load, and no longer at the end of the tree stage.
+     - repeat_01 (two runs of each stage from one database, md5 after every step)
+     - repeat_01: the tree stage by make gave ``4_cts.odb`` c3db8965... twice. The global route stage gave the same
+       instances, connections, guides, access point positions, log and slack twice (+10.2 ps setup at SS, +10.0 ps
+       hold at FF), but not the same file: from ``repair_timing -setup`` on, the access points of 14 cells swapped to
+       SLVT get other ids. That order is open, and the detailed route was not run twice
+
    * - 2
      - About 8,400 of release 1.0's 9,509 hold buffers padded hops from a flop's QN to the next SI, because the
        chains were stitched in bands along the strip before the tree, so consecutive flops hung on different
@@ -422,6 +437,19 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
      - Hold buffers on scan inputs only: 3,371 against 84 after the tree stage, 95 after the global route of
        route_12 (1,565 in all, against 9,509 in route_11). The global route's first hold round repaired 49
        endpoints (route_11: 4,714) and the stage took 14 minutes (route_11: 58.4)
+   * - 3
+     - The specification and the flow's settings kept RVT for leakage recovery at the end, and no stage swapped a
+       cell toward it (route_11: 0 swaps). Standard-cell leakage was about 1.3 mW of the 19.78 mW outside the
+       macros.
+     - medium
+     - A leakage recovery stage after the ECO swaps cells of one size up a flavour (SL to L, L to R) where setup at
+       SS keeps 10 ps, hold keeps 5 ps and slew and capacitance their limits, with flops, clock gates, the clock
+       tree and spares left alone. Each master pair's abstract is compared before it is used. B0 cannot take such a
+       step, because the implant is a base layer.
+     - ``make leakage``; ``signoff`` power, slack and electrical; run eco_02
+     - on route_11's database 40 SL to L and 58,401 L to R, leakage at SS 1.21 to 0.84 mW, setup +5.9 ps, hold
+       +4.8 ps. A first run with 2,424 XOR2 and XNOR2 swaps more (a filter fault, fixed): 19.77 to 19.02 mW
+       outside the macros, slack and electrical pass
    * - 4
      - B0's skew, insertion and stream registers were given as A0's ("unchanged by a metal-only respin"), but
        check-clock never ran on B0, and B0's worst clock-pin slew differs from A0's (40.409 against 40.412 ps). B0
@@ -435,6 +463,17 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
        430.4 ps), every clk_core pin 2.0 to 5.6 ps later. B0's route changed no wire beyond its 58 nets, but with
        the clock nets' spacing rules off, two rerouted nets run beside the root clock net that launches the worst
        setup path (+2.7 fF), and the trunk gains 0.6 fF, so that path's slack went from +5.8 to +2.1 ps
+   * - 5
+     - The ECO repaired only hold below zero, so A0 kept +1.3 ps at FF, and B0, whose route changes wires beside
+       paths it never touches, came out at +0.5 ps. Endpoint by endpoint, route_11's B0 took up to 2.1 ps of hold
+       at FF and 3.4 ps at SS, and 7.3 ps of setup at SS, from endpoints outside its cones.
+     - medium
+     - A0 keeps 5 ps of hold at SS, TT and FF on its extracted wires and 10 ps of setup at SS (specification,
+       Timing budgets, Hold). The ECO stage loads the three corners and repairs hold to the margin, aiming 1 ps
+       above it because its new nets are estimated.
+     - ECO stage slack table; ``signoff`` slack; run eco_02
+     - on route_11's route 7 buffers, 14 nets rerouted, 0 router violations, hold at FF +1.3 to +4.8 ps: 0.16 ps
+       short of the margin on one endpoint. The 1 ps aim was added after that run and has not been run
    * - 6
      - The README's layout picture (runs/route_11.png) showed the routing of M4 to M7 filled over the whole strip,
        so the macros, the columns and the clock trunk could not be told apart.
@@ -470,41 +509,3 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
        of the RTL whose strobes lose their reset (bank 13 gets 0x0b10 where 0x0310 is expected). Mutants at
        0d87aa4: 28 of 30 and 18 of 20 on the default draw, that mutant caught by ``core_reset``. The four
        survivors left count as not caught
-   * - 3
-     - The specification and the flow's settings kept RVT for leakage recovery at the end, and no stage swapped a
-       cell toward it (route_11: 0 swaps). Standard-cell leakage was about 1.3 mW of the 19.78 mW outside the
-       macros.
-     - medium
-     - A leakage recovery stage after the ECO swaps cells of one size up a flavour (SL to L, L to R) where setup at
-       SS keeps 10 ps, hold keeps 5 ps and slew and capacitance their limits, with flops, clock gates, the clock
-       tree and spares left alone. Each master pair's abstract is compared before it is used. B0 cannot take such a
-       step, because the implant is a base layer.
-     - ``make leakage``; ``signoff`` power, slack and electrical; run eco_02
-     - on route_11's database 40 SL to L and 58,401 L to R, leakage at SS 1.21 to 0.84 mW, setup +5.9 ps, hold
-       +4.8 ps. A first run with 2,424 XOR2 and XNOR2 swaps more (a filter fault, fixed): 19.77 to 19.02 mW
-       outside the macros, slack and electrical pass
-   * - 5
-     - The ECO repaired only hold below zero, so A0 kept +1.3 ps at FF, and B0, whose route changes wires beside
-       paths it never touches, came out at +0.5 ps. Endpoint by endpoint, route_11's B0 took up to 2.1 ps of hold
-       at FF and 3.4 ps at SS, and 7.3 ps of setup at SS, from endpoints outside its cones.
-     - medium
-     - A0 keeps 5 ps of hold at SS, TT and FF on its extracted wires and 10 ps of setup at SS (specification,
-       Timing budgets, Hold). The ECO stage loads the three corners and repairs hold to the margin, aiming 1 ps
-       above it because its new nets are estimated.
-     - ECO stage slack table; ``signoff`` slack; run eco_02
-     - on route_11's route 7 buffers, 14 nets rerouted, 0 router violations, hold at FF +1.3 to +4.8 ps: 0.16 ps
-       short of the margin on one endpoint. The 1 ps aim was added after that run and has not been run
-   * - 1
-     - Three builds of one commit from one placed database gave three results. The tree stage of the second release
-       build reported hold at FF on 21 endpoints below zero where route_11 reported 20, and the global route's slack
-       and the detailed route's passes differed after it. Two tree stages on this machine from route_11's placed
-       database matched step by step up to ``optimize_mirroring``, which mirrored 34,533 and 34,532 cells of equal
-       databases with one thread set around it.
-     - medium
-     - The mirroring depends on the session's memory as well as on the database, and fresh sessions repeat. It now
-       runs first in the global route's session, straight after the load, and no longer at the end of the tree stage.
-     - repeat_01 (two runs of each stage from one database, md5 after every step)
-     - repeat_01: the tree stage by make gave ``4_cts.odb`` c3db8965... twice. The global route stage gave the same
-       instances, connections, guides, access point positions, log and slack twice (+10.2 ps setup at SS, +10.0 ps
-       hold at FF), but not the same file: from ``repair_timing -setup`` on, the access points of 14 cells swapped to
-       SLVT get other ids. That order is open, and the detailed route was not run twice
