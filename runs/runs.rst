@@ -375,3 +375,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 0 router violations; sign-off: 1 end-of-line and spacing fault on M4
      - 77,119 (93,579 instances after global route)
      - 12,331 (cells, sign-off)
+   * - :doc:`drc_01`
+     - 8574448, route_12's routed database (probe sessions), and the floorplan stage with the rail stacks on track
+     - ``check_drc`` in boxes, net9287 rerouted in a 50 x 30 um copy; floorplan only for the grid change
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - the fault is a router patch 0.018 from an off-track VSS pad; 0 markers on net9287 after its reroute
+     - 77,119
+     - 12,331 (cells, sign-off, route_12)
