@@ -353,6 +353,7 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 0
      - 0 router violations in the ECO; DRC and LVS not run
      - 77,119 (105,864 instances)
+     - not measured
    * - :doc:`repeat_01`
      - 8574448, route_11's placed database (probe sessions and ``make cts`` with ``-o``, flow of f4be9cd and c7719ad)
      - the tree stage twice before and twice after the change, the global route stage twice after it, on 4 threads
