@@ -418,11 +418,15 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
      - medium
      - The mirroring depends on the session's memory as well as on the database, and fresh sessions repeat. It now
        runs first in the global route's session, straight after the load, and no longer at the end of the tree stage.
-     - repeat_01 (two runs of each stage from one database, md5 after every step)
+     - repeat_01 (two runs of each stage from one database on 4 threads, md5 after every step); repeat_02 (the
+       tree and global route stages by make at 12 threads beside route_13)
      - repeat_01: the tree stage by make gave ``4_cts.odb`` c3db8965... twice. The global route stage gave the same
        instances, connections, guides, access point positions, log and slack twice (+10.2 ps setup at SS, +10.0 ps
        hold at FF), but not the same file: from ``repair_timing -setup`` on, the access points of 14 cells swapped to
-       SLVT get other ids. That order is open, and the detailed route was not run twice
+       SLVT get other ids. repeat_02 at 12 threads: ``3_place.odb`` 47081cc7... as in route_11 and route_12,
+       ``4_cts.odb`` 27c3b840... twice, and the global route equal in its content dump (1,309,719 lines), log and
+       slack, with the access-point ids of 25 resized cells different. The order of those ids is open, and the
+       detailed route was not run twice
 
    * - 2
      - About 8,400 of release 1.0's 9,509 hold buffers padded hops from a flop's QN to the next SI, because the
