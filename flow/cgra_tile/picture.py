@@ -9,8 +9,8 @@ import klayout.lay as klay
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 def_file, png_file = sys.argv[1], sys.argv[2]
 lef_files = [os.path.join(platform, "lef", name) for name in
-             ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_256x32.lef"]]
+             ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+              "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram7_256x32.lef"]]
 
 # Cell sizes from the LEF
 sizes = {}
