@@ -453,7 +453,9 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
      - ``make leakage``; ``signoff`` power, slack and electrical; run eco_02
      - on route_11's database 40 SL to L and 58,401 L to R, leakage at SS 1.21 to 0.84 mW, setup +5.9 ps, hold
        +4.8 ps. A first run with 2,424 XOR2 and XNOR2 swaps more (a filter fault, fixed): 19.77 to 19.02 mW
-       outside the macros, slack and electrical pass
+       outside the macros, slack and electrical pass. In route_13, the release 1.1 run: 40 SL to L and 50,352 L
+       to R, leakage at SS 1.058 to 0.696 mW at the stage; sign-off reads 16.63 mW outside the macros (route_12,
+       the same route without the stage, 17.30 mW), setup +3.6 ps at SS
    * - 4
      - B0's skew, insertion and stream registers were given as A0's ("unchanged by a metal-only respin"), but
        check-clock never ran on B0, and B0's worst clock-pin slew differs from A0's (40.409 against 40.412 ps). B0
@@ -477,7 +479,11 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
        above it because its new nets are estimated.
      - ECO stage slack table; ``signoff`` slack; run eco_02
      - on route_11's route 7 buffers, 14 nets rerouted, 0 router violations, hold at FF +1.3 to +4.8 ps: 0.16 ps
-       short of the margin on one endpoint. The 1 ps aim was added after that run and has not been run
+       short of the margin on one endpoint. In route_13 the margin was missed: the worst endpoint was an SRAM
+       write enable at +1.2 ps at FF, the repair made no change yet reported 7.2 ps, and the net to that pin left
+       the repair session without its wire, most likely so that the timer estimated it (runs/route_13.rst). The
+       router took that net up again, and the ECO ended at +0.9 ps. After the leakage recovery sign-off reads
+       +4.8 ps there. Open: the repair must time only nets with wires, or re-read the parasitics after its moves
    * - 6
      - The README's layout picture (runs/route_11.png) showed the routing of M4 to M7 filled over the whole strip,
        so the macros, the columns and the clock trunk could not be told apart.
