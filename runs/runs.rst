@@ -387,3 +387,27 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - the fault is a router patch 0.018 from an off-track VSS pad; 0 markers on net9287 after its reroute
      - 77,119
      - 12,331 (cells, sign-off, route_12)
+   * - :doc:`repeat_02`
+     - 8574448; dc8842d by make from copies of route_13's build folder, 12 threads, beside route_13
+     - the tree stage and the global route stage once more each
+     - +10.3 (global route)
+     - 0
+     - +20.4 (global route)
+     - +10.0 at FF (global route)
+     - 0
+     - not routed
+     - 77,119 (93,579 instances after global route)
+     - not measured
+   * - :doc:`route_13`
+     - 8574448; dd63e27 (release 1.1) by ``make signoff`` from an empty build folder, begun at dc8842d and resumed at
+       the finish stage after the picture fix
+     - A0 to GDS with ECO and leakage recovery, views, ``signoff run``, own checks; B0
+     - +3.6 (sign-off)
+     - 0
+     - +19.1 (flow's report)
+     - +4.8 at FF, +16.3 at TT, +24.3 at SS (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS pass; A0 sign-off FAIL on the record and the stale goal row alone; 16.63 mW
+       outside the macros
+     - 77,119 (86,711 placed cells by sign-off)
+     - 12,331 (cells, sign-off)
