@@ -138,3 +138,35 @@ step then routed that one net again (3 / 2 / 2 / 0 violations by pass, 22.6 min,
 +0.9 ps at FF. After the leakage recovery, whose swaps slow the cells they touch, sign-off read +4.8 ps at that
 pin: 0.2 ps short of the margin. Which swaps gave the 3.9 ps was not traced. The fix, not made in release 1.1, is to
 judge the repair only on nets that have wires, or to read the SPEF again after its moves.
+
+B0
+--
+
+``make b0`` inside ``make signoff``, on route_13's A0 final database, 18:45 to 19:54:
+
+- ECO: 22 spares used (one SDFHx1), mapped in 29 cells and kept at 22 of at most 30; 21 new nets, 58 nets rerouted,
+  none for pin access; ``B0 router violations: 0``. Flow's report: setup +4.0 ps (clk_core) and +18.6 ps (clk_noc)
+  at SS, hold +4.8 ps at FF.
+- check-b0: 0 cells added, removed, moved or swapped; 2,144 free spares (2.29%), farthest logic 24.8 um; the XOR of
+  17 base layers against A0's GDS passes (0 shapes differ). The bad inputs (a moved and a swapped cell) fail as
+  they should.
+- b0-own: reset-x passes on B0's synthesized and final netlists, scan-sim passes through B0's final netlist; the
+  views check passes.
+- Sign-off (``build/b0/signoff/report.json``): ``SIGNOFF FAIL cgra_tile_b0 (not signed off): 28 passed; failed:
+  record``, the record failing on the same four items as A0's (B0's rows were route_11's). Setup +4.046 ps at SS on
+  A0's worst path, hold +4.776 ps at FF at the same SRAM pin, 0 router violations, 0 opens of 85,329 signal nets,
+  DRC and LVS pass, worst slew 317.7 ps at SS, power 85.90 mW (16.64 mW outside the macros), bench 6.208, gate-level
+  runs 24 of 24.
+- b0-clock: skew 48.1 ps and insertion 429.1 ps on clk_core at SS (A0 48.1 and 428.1), stream registers 15.7 ps at
+  SS and 11.5 ps at FF; skew and insertion fail and stand in signoff/pending as ``b0_clock_skew`` and
+  ``b0_clock_insertion``. This failure ended ``make signoff`` with ``make: *** [Makefile:56: signoff] Error 1``.
+
+The record renewed
+------------------
+
+``signoff run signoff/cgra_tile.toml -j 6 --record`` at 9b2c0c6 (the goal's pending row removed), in a clone
+whose ``build`` is route_13's build folder, 19:11 to 19:34::
+
+   SIGNOFF PASS cgra_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in a clone under /var/cache, where no lock lies beside it.
