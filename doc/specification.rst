@@ -1032,6 +1032,46 @@ their abstract apart from the threshold implant, so every wire stays. On route_1
 and 58,401 L cells and cuts standard-cell leakage at SS from 1.21 to 0.84 mW (run eco_02). A first run that also
 swapped 2,424 XOR2 and XNOR2 cells took the power outside the macros on the workload from 19.77 to 19.02 mW.
 
+In release 1.1 the stage runs inside ``make signoff`` (route_13). The table sets its figures, from
+``5_leakage.rpt``, ``5_leakage_slack.rpt`` and the stage's logs, beside the fixed stage of eco_02 on route_11's
+database. Setup and hold are the flow's figures on the extracted wires, for ``clk_core`` in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco_02 (route_11's routed database)
+     - route_13
+   * - cells with 10 ps of setup at SS, swapped up a flavour
+     - not recorded
+     - 61,810
+   * - rounds until no endpoint is below its floor
+     - 15
+     - 19
+   * - swaps kept
+     - 40 SL to L, 58,401 L to R
+     - 40 SL to L, 50,352 L to R
+   * - standard-cell leakage at SS, before and after
+     - 1.211 and 0.835 mW
+     - 1.058 and 0.696 mW
+   * - setup at SS, before and after
+     - +5.7 and +5.9 ps
+     - +3.5 and +3.6 ps
+   * - hold at FF, before and after
+     - +4.8 and +4.8 ps
+     - +0.9 and +4.8 ps
+   * - shift mode after the stage
+     - setup +358.3 ps at SS, hold +4.8 ps
+     - setup +382.9 ps at SS, hold +4.8 ps
+   * - run time
+     - 19.6 min
+     - 17.2 min, 4.5 GB
+
+route_13's setup at SS was already below the 10 ps floor before the stage (+3.5 ps), so the stage only holds that
+figure, and the cells on the paths near it keep their flavours. One endpoint
+(``g_col[2].u_column.u_pe_bot.head[60]``) kept failing, and its whole fan-in went back in round 18. Hold at FF
+rose from +0.9 to +4.8 ps across the stage, which adds no hold buffer. The cause of that rise was not traced.
+
 B0 has no such step. A threshold swap changes the implant, a layer below M1, which a metal-only respin must keep, so
 B0 inherits A0's flavours and its own spares stay LVT.
 
