@@ -137,12 +137,40 @@ pins are asynchronous inputs: the views bound them to one ``clk_noc`` period ins
 or removal relation. What a reset of one domain alone does to traffic on the ports is given in "Qinghai-CGRA tile
 interface", section "Resets".
 
-Every flop except the synchronizer flops is a scan flop, and the chains are stitched by location. In shift mode both
-clocks run at 100 MHz, the scan ports have 4,000 ps outside the tile in each direction, every clock gate is open and
-the SRAMs are not enabled. The scan flops have a QN output only, so every hop inverts, and a chain of odd length
-returns its input inverted. In route_11 chains 0 to 3 and 5 to 7 hold 1,740 flops, chain 4 holds 1,739 (so it
-returns its input inverted) and chain 8 holds 680. The lengths change with every placement, and the chain order can
-be traced in the netlist view. ``make scan-sim`` shifts through all nine chains of route_11's final netlist.
+Every flop except the synchronizer flops is a scan flop. The chains are stitched after the clock tree is built, in
+the order of the tree, so that consecutive flops mostly share a leaf buffer and few hops need a hold buffer. Each
+clk_core chain takes one piece of every column from west to east, and the clk_noc chain follows its own tree. In
+shift mode both clocks run at 100 MHz, the scan ports have 4,000 ps outside the tile in each direction, every clock
+gate is open and the SRAMs are not enabled. The scan flops have a QN output only, so every hop inverts, and a chain
+of odd length returns its input inverted. The chain file of route_13 gives these lengths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 16 14 14 12
+
+   * - chain
+     - 0
+     - 1, 3, 6, 7
+     - 2, 5
+     - 4
+     - 8
+     - all
+   * - flops
+     - 1,737
+     - 1,741 each
+     - 1,740 each
+     - 1,738
+     - 680
+     - 14,599
+   * - returns its input
+     - inverted
+     - inverted
+     - as sent
+     - as sent
+     - as sent
+     -
+
+The lengths change with every tree, and the chain order can be traced in the netlist view. ``make scan-sim`` shifts through all nine chains of route_11's final netlist.
 
 
 Port timing
