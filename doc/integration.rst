@@ -52,7 +52,7 @@ spread along their edge with at least two tracks between them.
 
 Every signal pin is on M4, clear of the supply straps (route_02 had 47 pins on M6, three of them shorted to the M6
 straps at the west edge; the flow has placed every pin on M4 since route_03). ``make views`` fails on a signal pin
-on any other layer, and on route_11 it passes.
+on any other layer, and on route_13 it passes.
 
 Signals inside the tile use M1 to M7, and M8 and M9 carry only the power grid. The abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across the tile.
@@ -78,7 +78,7 @@ uncertainty on each clock, and the chip's jitter at the pins must fit within the
 
 Each clock has its own tree from its pin. The chip sees the tree as insertion delay in the Liberty views, where
 each clock pin has a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. The figures below are the rise values
-of these arcs in the views that ``make views`` writes from route_11's final database.
+of these arcs in the views that ``make views`` writes from route_13's final database.
 
 .. list-table::
    :header-rows: 1
@@ -89,16 +89,16 @@ of these arcs in the views that ``make views`` writes from route_11's final data
      - ``clk_noc`` (ps)
      - conditions
    * - SS
-     - 365.0 to 425.3
-     - 260.9 to 305.6
+     - 359.5 to 424.1
+     - 256.8 to 304.3
      - 0.63 V, 100 C
    * - TT
-     - 281.5 to 327.4
-     - 203.5 to 242.5
+     - 273.1 to 319.1
+     - 199.1 to 237.1
      - 0.70 V, 25 C
    * - FF
-     - 233.4 to 271.5
-     - 170.3 to 205.5
+     - 222.5 to 259.0
+     - 164.8 to 197.8
      - 0.77 V, 0 C
 
 The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 430.4 ps
@@ -202,7 +202,7 @@ tiles. Sign-off reads 26.0 ps of port skew on ``clk_noc`` at SS on route_11 (lim
 plan keeps the port registers within 30 ps of their mean arrival at every corner; on route_11 our own clock check
 finds them within 14.5 ps at SS and 13.2 ps at FF.
 
-The Liberty views count from the clock pin instead, with the tree included. For example, on route_11 (the first
+The Liberty views count from the clock pin instead, with the tree included. For example, on route_13 (the first
 entry of each table, as the check of ``make views`` reads it):
 
 .. list-table::
@@ -214,13 +214,13 @@ entry of each table, as the check of ``make views`` reads it):
      - TT
      - FF
    * - ``clk_noc`` to ``m_axis_tvalid`` rise
-     - 657.4
-     - 494.9
-     - 400.6
+     - 683.2
+     - 511.2
+     - 411.0
    * - ``s_axis_tvalid`` hold to ``clk_noc`` rise
-     - 153.1
-     - 128.3
-     - 112.6
+     - 121.9
+     - 109.7
+     - 99.8
 
 
 Power
