@@ -10,10 +10,13 @@ formats and port rules are in "Qinghai-CGRA tile interface".
 Two steppings are delivered. A0 is the full design. B0 is a metal-only respin of A0 with two changes in the
 scheduler and the status, and it keeps A0's outline, pins and base layers.
 
-The figures in these notes come from run route_11 (runs/route_11.rst), one ``make signoff`` of commit 0db99ec, the
-release 1.0 commit, from a clean checkout, which built and judged both steppings. A0: zero router violations, no DRC or LVS error, setup and
-hold met at every corner in both modes, and no clock pin over the sign-off's 60 ps clock-slew limit at TT. The
-plan's clock skew and insertion on ``clk_core`` are missed (see "Clocks"), and stand in signoff/pending.
+The figures in these notes are those of release 1.1. They come from run route_13, one ``make signoff`` of commit
+dc8842d, the release 1.1 commit, from a clean checkout, which built and judged both steppings. The run stopped once,
+at the layout picture of the finish stage, and went on from there at dd63e27, which differs from dc8842d only in
+that picture script and in documents. Every database up to the leakage recovery is therefore dc8842d's, and the
+final database, the views and sign-off ran at dd63e27. A figure that route_13's files do not give is release 1.0's,
+from run route_11 (commit 0db99ec), and it is named so. On A0 sign-off finds zero router violations, no DRC or LVS
+error, setup and hold met at every corner in both modes, and no clock pin over its 60 ps clock-slew limit at TT.
 
 
 Pins
@@ -101,10 +104,13 @@ of these arcs in the views that ``make views`` writes from route_13's final data
      - 164.8 to 197.8
      - 0.77 V, 0 C
 
-The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 430.4 ps
-and 42.8 ps on route_11 (register clock pins, arrivals midway between early and late, macro clock pins included),
-so both are missed; 99% of the register pins lie within 34.4 ps. On ``clk_noc`` it measures 313.2 ps and 32.7 ps.
-Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 40.4 ps). The chip must balance its clock
+The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 428.1 ps
+and 48.1 ps on route_13 (register clock pins, arrivals midway between early and late, macro clock pins included),
+so both are missed, as they were in release 1.0 (430.4 and 42.8 ps on route_11). At FF it measures 260.7 ps and
+27.8 ps. The tree of release 1.1 has 3,298 buffers, no dummy loads and 441 clock gates on ``clk_core`` for 13,957
+sinks, 14 levels deep (release 1.0: 6,546 buffers and 847 dummy loads). On ``clk_noc`` the check measures 311.3 ps
+and 33.8 ps at SS.
+Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 36.3 ps). The chip must balance its clock
 distribution against the views rather than against the plan.
 
 B0 keeps A0's tree cells and clock wires, but not quite its delays. B0's route puts its new wires at minimum spacing
@@ -170,7 +176,8 @@ of odd length returns its input inverted. The chain file of route_13 gives these
      - as sent
      -
 
-The lengths change with every tree, and the chain order can be traced in the netlist view. ``make scan-sim`` shifts through all nine chains of route_11's final netlist.
+The lengths change with every tree, and the chain order can be traced in the netlist view. ``make scan-sim``
+shifts 96 bits through each of the nine chains of route_13's final netlist, with none wrong.
 
 
 Port timing
@@ -198,9 +205,9 @@ hold, with 5% OCV, and count from the mean arrival of ``clk_noc`` at the tile's 
 
 Every stream input goes to a register within 10 um of its pin, and every stream output is driven from a register
 within 10 um of its pin. The chip can therefore use the whole 400 ps and 410 ps for its own wires and logic between
-tiles. Sign-off reads 26.0 ps of port skew on ``clk_noc`` at SS on route_11 (limit 45.5 ps) and passes it. The
-plan keeps the port registers within 30 ps of their mean arrival at every corner; on route_11 our own clock check
-finds them within 14.5 ps at SS and 13.2 ps at FF.
+tiles. Sign-off reads 22.0 ps of port skew on ``clk_noc`` at SS on route_13, within its limit of 45.5 ps. The
+plan keeps the port registers within 30 ps of their mean arrival at every corner, and our own clock check
+finds them within 15.7 ps at SS and 11.5 ps at FF on route_13.
 
 The Liberty views count from the clock pin instead, with the tree included. For example, on route_13 (the first
 entry of each table, as the check of ``make views`` reads it):
@@ -251,15 +258,16 @@ outline that gives these feed points, each on the M9 strap of its rail nearest t
      - 21.0 and 61.0
      - 20
 
-The sign-off IR check reads 2.27% (14.3 mV) on VSS and 1.97% (12.4 mV) on VDD on route_11 with these feed points,
-and its power run reads 89.0 mW on the workload at SS. The drop in the bumps, the package and any chip-level grid above the tile is not in this figure,
+The sign-off IR check reads 2.22% (14.0 mV) on VSS and 1.87% (11.8 mV) on VDD on route_13 with these feed points,
+and its power run reads 85.9 mW on the workload at SS. The drop in the bumps, the package and any chip-level grid above the tile is not in this figure,
 and it adds to it. If the chip's bump array differs from this model, the tile's drop must be measured again with the
 real bump positions.
 
-Sign-off puts 69.3 mW of the 89.0 mW in the 16 SRAM macros on route_11. On route_09 (89.1 mW) its instance table
-gave them 45.3 mW from the typical-only fakeram7_256x32 model and summed to 65.1 mW, and the other 24.0 mW equalled
-the locked limits' 1.5 mW for each macro. That share is not a measured figure, so the power and the IR drop are
-estimates. The plan's estimate was 64 mW.
+Sign-off puts 69.3 mW of the 85.9 mW in the 16 SRAM macros on route_13. Its instance table gives them 45.3 mW from
+the typical-only fakeram7_256x32 model and sums to 61.9 mW, and the other 24.0 mW equals the locked limits' 1.5 mW
+for each macro. That share is not a measured figure, so the power and the IR drop are estimates. Outside the
+macros the tile draws 16.6 mW (19.8 mW in release 1.0), and the specification's section "Power by group" breaks
+both down. The plan's estimate was 64 mW.
 
 
 Hand-off views
@@ -347,44 +355,43 @@ A dropped element shows in the drop counter of the status packet (and in B0 in t
 A0 figures
 ==========
 
-These are the figures of route_11 (RTL of 8574448, flow of ce6fa1b, release commit 0db99ec, runs/route_11.rst), judged by
-``signoff run`` in both modes and by our own checks. The plan's clock skew and insertion are missed, and they stand
-in signoff/pending.
+These are the figures of route_13 (RTL of 8574448, release commit dc8842d, final stages at dd63e27), judged by
+``signoff run`` in both modes and by our own checks. The plan's clock skew and insertion are missed, and they stand in signoff/pending.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 36 20
 
    * - figure
-     - route_11
+     - route_13
      - source
    * - outline
      - 408.24 x 82.08 um (33,508 um2)
      - sign-off goals
    * - cells
-     - 77,119 synthesized; 105,857 instances placed (taps, spares, tree and repair buffers included), 58.8%
-       utilization
+     - 77,119 synthesized; 93,579 instances placed (taps, spares, tree and repair buffers included),
+       12,331 um2 of cell area, 54.5% utilization
      - sign-off, check-floorplan
    * - worst setup slack at SS, both modes
-     - +5.8 ps (``clk_noc`` +63.2 ps in the flow's report)
+     - +3.6 ps (``clk_noc`` +19.1 ps in the flow's report)
      - sign-off
    * - worst hold slack
-     - +10.7 ps at SS, +7.3 ps at TT, +1.3 ps at FF, both modes
+     - +24.3 ps at SS, +16.3 ps at TT, +4.8 ps at FF, both modes
      - sign-off
    * - slew and capacitance
      - no pin over Liberty's limits at any corner
      - sign-off
    * - ``clk_core`` insertion and skew at SS
-     - 430.4 ps and 42.8 ps
+     - 428.1 ps and 48.1 ps (route_11: 430.4 and 42.8 ps)
      - check-clock
    * - clock-pin slew at TT
-     - 0 of 14,643 pins over 60 ps, worst 40.4 ps
+     - 0 of 14,643 pins over 60 ps, worst 36.3 ps
      - sign-off
    * - power on the workload at SS (estimate)
-     - 89.0 mW
+     - 85.9 mW, 16.6 mW of it outside the macros
      - sign-off
    * - static IR drop (estimate)
-     - 2.27% (14.3 mV) on VSS, 1.97% on VDD
+     - 2.22% (14.0 mV) on VSS, 1.87% on VDD
      - sign-off
    * - sustained workload
      - 6.208 operations per ``clk_core`` cycle
@@ -394,14 +401,18 @@ in signoff/pending.
      - sign-off
 
 Setup and hold slack include the paths to and from the SRAMs, timed on the typical-only model, so they are estimates
-where such a path is the worst. On route_11 neither worst path touches an SRAM.
+where such a path is the worst. On route_13 the worst setup path (``g_col[1].u_column.u_pe_bot.head[70]`` to
+``g_col[2].u_column.u_pe_bot.head[60]``) does not touch an SRAM, but the worst hold path at FF does.
 
-The hold slack at FF is +1.3 ps, on a scan path from ``u_scheduler.g_stage[3].out_bits[13]`` to
-``u_scheduler.ready[0]`` SI, as the detailed route left it: the ECO stage found no miss to repair (runs/route_11.rst).
-On route_10 the same figure was +0.25 ps on another scan path, met by the ECO's reroute of one net. The 8 ps hold
-uncertainty of the tile's SDC is inside that figure. The sign-off tool's notes
-(``signoff help closing``, section "asap7, at 20,000 cells and more") report hold inside a block read 4 to 6 ps worse
-in flat chip timing than in the block alone, so the chip's own flat run should confirm this path.
+The hold slack at FF is +4.8 ps, from ``g_col[3].u_column.g_bank[3].u_bank.sram_write`` to the write enable
+(``we_in``) of that bank's SRAM, so it rests on the typical-only model and is an estimate. The ECO stage aims at 5
+ps of hold at every corner, but on route_13 it left +0.9 ps at FF on the extracted wires. Its repair started from
++1.2 ps at this same ``we_in`` pin, added no buffer and rerouted no net (``eco: worst hold 0.9 ps over the corners
+on the extracted wires, margin 5 ps``). The leakage recovery after it raised hold at FF to +4.8 ps. The margin
+that a metal-only respin such as B0 needs is therefore missed by 0.2 ps on this path. The 8 ps hold uncertainty of
+the tile's SDC is inside that figure. The sign-off tool's notes (``signoff help closing``, section "asap7, at
+20,000 cells and more") report hold inside a block read 4 to 6 ps worse in flat chip timing than in the block
+alone, so the chip's own flat run should confirm this path.
 
 B0
 ==
