@@ -988,8 +988,8 @@ The next table groups sign-off's instance table (``power/instances.tsv``) by cel
 ``python3 scripts/power_groups.py <build>/signoff/cgra_tile/power/instances.tsv`` for each run. The script's
 class "clock tree buffers and dummy loads" takes every cell that the tree stage named, so it also holds the trunk,
 the leaf copies and the SRAM clock buffers. In this table the macros have only what the typical-only
-fakeram7_256x32 model gives (45.26 mW). Sign-off adds the specification's 1.5 mW a macro on top, which makes its
-69.26 mW, and both are estimates.
+fakeram7_256x32 model gives (45.26 mW in route_11, 45.27 mW in route_13). Sign-off adds the specification's 1.5 mW
+a macro on top, which makes its 69.26 and 69.27 mW, and both are estimates.
 
 .. list-table::
    :header-rows: 1
