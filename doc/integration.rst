@@ -428,21 +428,21 @@ B0 is built by ``make b0-eco`` on A0's final database, by these scripts: ``mk/b0
 ``b0_struct.tcl`` (the B0 RTL as simple gates), ``b0_cones.py`` (the changed registers' cones, cut where A0 has the
 signal), ``b0_map.tcl`` (the cones mapped onto the spare types), ``flow/cgra_tile/b0_eco.tcl`` (rewiring and the
 incremental route of the touched nets), ``scripts/check_b0_gates.tcl`` and ``scripts/xor_base.py`` (the gate count
-and the base-layer XOR). Its views are the same set as A0's, written by ``make b0-views``. Figures of route_11's B0,
-judged by ``signoff run signoff/cgra_tile_b0.toml`` in both modes inside ``make signoff`` of the release commit
-0db99ec (SIGNOFF PASS, 29 groups passed):
+and the base-layer XOR). Its views are the same set as A0's, written by ``make b0-views``. These are the figures of
+route_13's B0, built by ``make b0`` inside route_13's ``make signoff`` on route_13's A0 and judged by ``signoff run
+signoff/cgra_tile_b0.toml`` in both modes. The ECO took 21.2 min and 32.8 GB at its peak.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 36 20
 
    * - figure
-     - route_11, B0
+     - route_13, B0
      - source
    * - change
-     - 22 placed spares (one flop), 21 new nets, 58 rerouted; 0 cells added, removed, moved or swapped; 17 base
-       layers equal to A0's by XOR; 2.03% free spares left
-     - check-b0, sign-off frozen
+     - 22 placed spares (one flop), 21 new nets, 58 rerouted, 0 router violations; 0 cells added, removed, moved or
+       swapped; 17 base layers equal to A0's by XOR; 2,144 free spares left in 93,579 instances (2.29%)
+     - check-b0, ECO report
    * - worst setup slack at SS, both modes
      - +2.1 ps (``clk_noc`` +63.0 ps in the flow's report)
      - sign-off
@@ -453,7 +453,7 @@ judged by ``signoff run signoff/cgra_tile_b0.toml`` in both modes inside ``make 
      - no pin over Liberty's limits at any corner
      - sign-off
    * - ``clk_core`` insertion in the views
-     - 427.5 ps at SS, 330.3 ps at TT, 273.9 ps at FF
+     - 425.0 ps at SS, 319.9 ps at TT, 259.7 ps at FF (A0: 424.1, 319.1 and 259.0 ps)
      - views check
    * - ``clk_core`` insertion and skew at SS (check-clock on B0's database, b0_clock_01)
      - 433.9 ps and 44.0 ps (A0 430.4 ps and 42.8 ps), 30.6 ps of skew at FF
