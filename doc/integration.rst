@@ -444,10 +444,10 @@ signoff/cgra_tile_b0.toml`` in both modes. The ECO took 21.2 min and 32.8 GB at 
        swapped; 17 base layers equal to A0's by XOR; 2,144 free spares left in 93,579 instances (2.29%)
      - check-b0, ECO report
    * - worst setup slack at SS, both modes
-     - +2.1 ps (``clk_noc`` +63.0 ps in the flow's report)
+     - +4.0 ps (``clk_noc`` +18.6 ps in the flow's report)
      - sign-off
    * - worst hold slack
-     - +10.7 ps at SS, +6.4 ps at TT, +0.5 ps at FF, both modes
+     - +23.9 ps at SS, +16.0 ps at TT, +4.8 ps at FF, both modes
      - sign-off
    * - slew and capacitance
      - no pin over Liberty's limits at any corner
@@ -462,13 +462,13 @@ signoff/cgra_tile_b0.toml`` in both modes. The ECO took 21.2 min and 32.8 GB at 
      - 14.4 ps at SS, 13.2 ps at FF
      - ``make b0-clock``
    * - clock-pin slew at TT
-     - 0 of 14,643 pins over 60 ps, worst 40.4 ps
+     - 0 of 14,643 pins over 60 ps, worst 36.3 ps
      - sign-off
    * - power on the workload at SS (estimate)
-     - 89.0 mW
+     - 85.9 mW, 16.6 mW of it outside the macros
      - sign-off
    * - static IR drop (estimate)
-     - 2.27% on VSS, 1.97% on VDD
+     - 2.22% on VSS, 1.87% on VDD
      - sign-off
    * - sustained workload
      - 6.208 operations per ``clk_core`` cycle
@@ -479,11 +479,10 @@ signoff/cgra_tile_b0.toml`` in both modes. The ECO took 21.2 min and 32.8 GB at 
 
 The views of B0 are estimates in the same way as A0's where they rest on the typical-only SRAM model.
 
-B0's setup slack at SS (+2.1 ps) and hold slack at FF (+0.5 ps) lie on the same two paths as A0's (+5.8 and +1.3 ps),
-whose cells and wires the ECO did not change. They moved through coupling (b0_clock_01). The ECO takes the spacing
-rules off the clock nets before its route, and two of its rerouted nets now run on the M6 tracks beside the root clock
-net of ``g_col[2].u_column.u_pe_bot.g_buffer[2]``, which launches the worst setup path. That net gains 2.7 fF, and its
-registers' clock arrives 5.8 ps later than in A0, against 2.2 ps for the capturing registers. On the hold path the
-capture clock through ``clknet_0_clk_core_tap_column2_net_regs`` arrives 1.0 ps later than its launch clock. Both
-slacks are inside the tile's 30 ps setup and 8 ps hold uncertainty, and, as for A0, the chip's own flat run should
-confirm them.
+B0's worst setup path at SS (``g_col[1].u_column.u_pe_bot.head[70]`` to ``g_col[2].u_column.u_pe_bot.head[60]``)
+and its worst hold path at FF (the write enable of the SRAM of bank 3 in column 3) are A0's, and the ECO did not
+change their cells. Setup gained 0.4 ps over A0 and hold at FF stayed at +4.8 ps, while the worst hold at SS and TT
+fell by less than 0.4 ps. In route_11 B0 lost 3.7 ps of setup and 0.8 ps of hold at FF instead, because the ECO's
+rerouted nets coupled onto clock nets that had lost their spacing rule (b0_clock_01). Which nets' wires B0's route
+moved in route_13 was not traced. As in A0, the hold at FF rests on the typical-only SRAM model, both slacks are
+inside the tile's 30 ps setup and 8 ps hold uncertainty, and the chip's own flat run should confirm them.
