@@ -113,11 +113,11 @@ and 33.8 ps at SS.
 Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 36.3 ps). The chip must balance its clock
 distribution against the views rather than against the plan.
 
-B0 keeps A0's tree cells and clock wires, but not quite its delays. B0's route puts its new wires at minimum spacing
-beside some clock nets, and the coupling makes every ``clk_core`` pin of B0 2.0 to 5.6 ps later than A0's at SS.
-The same check on route_11's B0 database (``make b0-clock``, run b0_clock_01) measures 433.9 ps of insertion and
-44.0 ps of skew on ``clk_core`` at SS, and 313.4 ps and 32.6 ps on ``clk_noc``. The B0 views carry their own
-figures.
+B0 keeps A0's tree cells and clock wires, but not quite its delays. B0's route can put its new wires at minimum
+spacing beside clock nets, and in route_11 the coupling made every ``clk_core`` pin of B0 2.0 to 5.6 ps later than
+A0's at SS (b0_clock_01). ``make b0`` therefore runs the same check on B0's final database and SPEF. On route_13's
+B0 it measures 429.1 ps of insertion and 48.1 ps of skew on ``clk_core`` at SS (A0 428.1 and 48.1 ps), 261.4 and
+27.8 ps at FF, and on ``clk_noc`` the same 311.3 and 33.8 ps as A0. The B0 views carry their own figures.
 
 
 Resets and scan
@@ -455,11 +455,11 @@ signoff/cgra_tile_b0.toml`` in both modes. The ECO took 21.2 min and 32.8 GB at 
    * - ``clk_core`` insertion in the views
      - 425.0 ps at SS, 319.9 ps at TT, 259.7 ps at FF (A0: 424.1, 319.1 and 259.0 ps)
      - views check
-   * - ``clk_core`` insertion and skew at SS (check-clock on B0's database, b0_clock_01)
-     - 433.9 ps and 44.0 ps (A0 430.4 ps and 42.8 ps), 30.6 ps of skew at FF
+   * - ``clk_core`` insertion and skew at SS (check-clock on B0's database)
+     - 429.1 ps and 48.1 ps (A0 428.1 ps and 48.1 ps), 27.8 ps of skew at FF
      - ``make b0-clock``
    * - ``clk_noc`` stream registers about their mean
-     - 14.4 ps at SS, 13.2 ps at FF
+     - 15.7 ps at SS, 11.5 ps at FF
      - ``make b0-clock``
    * - clock-pin slew at TT
      - 0 of 14,643 pins over 60 ps, worst 36.3 ps
