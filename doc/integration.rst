@@ -356,7 +356,8 @@ A0 figures
 ==========
 
 These are the figures of route_13 (RTL of 8574448, release commit dc8842d, final stages at dd63e27), judged by
-``signoff run`` in both modes and by our own checks. The plan's clock skew and insertion are missed, and they stand in signoff/pending.
+``signoff run`` in both modes and by our own checks. The plan's clock skew and insertion are missed, and they
+stand in signoff/pending.
 
 .. list-table::
    :header-rows: 1
