@@ -10,10 +10,13 @@ formats and port rules are in "Qinghai-CGRA tile interface".
 Two steppings are delivered. A0 is the full design. B0 is a metal-only respin of A0 with two changes in the
 scheduler and the status, and it keeps A0's outline, pins and base layers.
 
-The figures in these notes come from run route_11 (runs/route_11.rst), one ``make signoff`` of commit 0db99ec, the
-release 1.0 commit, from a clean checkout, which built and judged both steppings. A0: zero router violations, no DRC or LVS error, setup and
-hold met at every corner in both modes, and no clock pin over the sign-off's 60 ps clock-slew limit at TT. The
-plan's clock skew and insertion on ``clk_core`` are missed (see "Clocks"), and stand in signoff/pending.
+The figures in these notes are those of release 1.1. They come from run route_13, one ``make signoff`` of commit
+dc8842d, the release 1.1 commit, from a clean checkout, which built and judged both steppings. The run stopped once,
+at the layout picture of the finish stage, and went on from there at dd63e27, which differs from dc8842d only in
+that picture script and in documents. Every database up to the leakage recovery is therefore dc8842d's, and the
+final database, the views and sign-off ran at dd63e27. A figure that route_13's files do not give is release 1.0's,
+from run route_11 (commit 0db99ec), and it is named so. On A0 sign-off finds zero router violations, no DRC or LVS
+error, setup and hold met at every corner in both modes, and no clock pin over its 60 ps clock-slew limit at TT.
 
 
 Pins
@@ -52,7 +55,7 @@ spread along their edge with at least two tracks between them.
 
 Every signal pin is on M4, clear of the supply straps (route_02 had 47 pins on M6, three of them shorted to the M6
 straps at the west edge; the flow has placed every pin on M4 since route_03). ``make views`` fails on a signal pin
-on any other layer, and on route_11 it passes.
+on any other layer, and on route_13 it passes.
 
 Signals inside the tile use M1 to M7, and M8 and M9 carry only the power grid. The abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across the tile.
@@ -78,7 +81,7 @@ uncertainty on each clock, and the chip's jitter at the pins must fit within the
 
 Each clock has its own tree from its pin. The chip sees the tree as insertion delay in the Liberty views, where
 each clock pin has a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. The figures below are the rise values
-of these arcs in the views that ``make views`` writes from route_11's final database.
+of these arcs in the views that ``make views`` writes from route_13's final database.
 
 .. list-table::
    :header-rows: 1
@@ -89,29 +92,32 @@ of these arcs in the views that ``make views`` writes from route_11's final data
      - ``clk_noc`` (ps)
      - conditions
    * - SS
-     - 365.0 to 425.3
-     - 260.9 to 305.6
+     - 359.5 to 424.1
+     - 256.8 to 304.3
      - 0.63 V, 100 C
    * - TT
-     - 281.5 to 327.4
-     - 203.5 to 242.5
+     - 273.1 to 319.1
+     - 199.1 to 237.1
      - 0.70 V, 25 C
    * - FF
-     - 233.4 to 271.5
-     - 170.3 to 205.5
+     - 222.5 to 259.0
+     - 164.8 to 197.8
      - 0.77 V, 0 C
 
-The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 430.4 ps
-and 42.8 ps on route_11 (register clock pins, arrivals midway between early and late, macro clock pins included),
-so both are missed; 99% of the register pins lie within 34.4 ps. On ``clk_noc`` it measures 313.2 ps and 32.7 ps.
-Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 40.4 ps). The chip must balance its clock
+The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 428.1 ps
+and 48.1 ps on route_13 (register clock pins, arrivals midway between early and late, macro clock pins included),
+so both are missed, as they were in release 1.0 (430.4 and 42.8 ps on route_11). At FF it measures 260.7 ps and
+27.8 ps. The tree of release 1.1 has 3,298 buffers, no dummy loads and 441 clock gates on ``clk_core`` for 13,957
+sinks, 14 levels deep (release 1.0: 6,546 buffers and 847 dummy loads). On ``clk_noc`` the check measures 311.3 ps
+and 33.8 ps at SS.
+Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 36.3 ps). The chip must balance its clock
 distribution against the views rather than against the plan.
 
-B0 keeps A0's tree cells and clock wires, but not quite its delays. B0's route puts its new wires at minimum spacing
-beside some clock nets, and the coupling makes every ``clk_core`` pin of B0 2.0 to 5.6 ps later than A0's at SS.
-The same check on route_11's B0 database (``make b0-clock``, run b0_clock_01) measures 433.9 ps of insertion and
-44.0 ps of skew on ``clk_core`` at SS, and 313.4 ps and 32.6 ps on ``clk_noc``. The B0 views carry their own
-figures.
+B0 keeps A0's tree cells and clock wires, but not quite its delays. B0's route can put its new wires at minimum
+spacing beside clock nets, and in route_11 the coupling made every ``clk_core`` pin of B0 2.0 to 5.6 ps later than
+A0's at SS (b0_clock_01). ``make b0`` therefore runs the same check on B0's final database and SPEF. On route_13's
+B0 it measures 429.1 ps of insertion and 48.1 ps of skew on ``clk_core`` at SS (A0 428.1 and 48.1 ps), 261.4 and
+27.8 ps at FF, and on ``clk_noc`` the same 311.3 and 33.8 ps as A0. The B0 views carry their own figures.
 
 
 Resets and scan
@@ -137,12 +143,41 @@ pins are asynchronous inputs: the views bound them to one ``clk_noc`` period ins
 or removal relation. What a reset of one domain alone does to traffic on the ports is given in "Qinghai-CGRA tile
 interface", section "Resets".
 
-Every flop except the synchronizer flops is a scan flop, and the chains are stitched by location. In shift mode both
-clocks run at 100 MHz, the scan ports have 4,000 ps outside the tile in each direction, every clock gate is open and
-the SRAMs are not enabled. The scan flops have a QN output only, so every hop inverts, and a chain of odd length
-returns its input inverted. In route_11 chains 0 to 3 and 5 to 7 hold 1,740 flops, chain 4 holds 1,739 (so it
-returns its input inverted) and chain 8 holds 680. The lengths change with every placement, and the chain order can
-be traced in the netlist view. ``make scan-sim`` shifts through all nine chains of route_11's final netlist.
+Every flop except the synchronizer flops is a scan flop. The chains are stitched after the clock tree is built, in
+the order of the tree, so that consecutive flops mostly share a leaf buffer and few hops need a hold buffer. Each
+clk_core chain takes one piece of every column from west to east, and the clk_noc chain follows its own tree. In
+shift mode both clocks run at 100 MHz, the scan ports have 4,000 ps outside the tile in each direction, every clock
+gate is open and the SRAMs are not enabled. The scan flops have a QN output only, so every hop inverts, and a chain
+of odd length returns its input inverted. The chain file of route_13 gives these lengths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 16 14 14 12
+
+   * - chain
+     - 0
+     - 1, 3, 6, 7
+     - 2, 5
+     - 4
+     - 8
+     - all
+   * - flops
+     - 1,737
+     - 1,741 each
+     - 1,740 each
+     - 1,738
+     - 680
+     - 14,599
+   * - returns its input
+     - inverted
+     - inverted
+     - as sent
+     - as sent
+     - as sent
+     -
+
+The lengths change with every tree, and the chain order can be traced in the netlist view. ``make scan-sim``
+shifts 96 bits through each of the nine chains of route_13's final netlist, with none wrong.
 
 
 Port timing
@@ -170,11 +205,11 @@ hold, with 5% OCV, and count from the mean arrival of ``clk_noc`` at the tile's 
 
 Every stream input goes to a register within 10 um of its pin, and every stream output is driven from a register
 within 10 um of its pin. The chip can therefore use the whole 400 ps and 410 ps for its own wires and logic between
-tiles. Sign-off reads 26.0 ps of port skew on ``clk_noc`` at SS on route_11 (limit 45.5 ps) and passes it. The
-plan keeps the port registers within 30 ps of their mean arrival at every corner; on route_11 our own clock check
-finds them within 14.5 ps at SS and 13.2 ps at FF.
+tiles. Sign-off reads 22.0 ps of port skew on ``clk_noc`` at SS on route_13, within its limit of 45.5 ps. The
+plan keeps the port registers within 30 ps of their mean arrival at every corner, and our own clock check
+finds them within 15.7 ps at SS and 11.5 ps at FF on route_13.
 
-The Liberty views count from the clock pin instead, with the tree included. For example, on route_11 (the first
+The Liberty views count from the clock pin instead, with the tree included. For example, on route_13 (the first
 entry of each table, as the check of ``make views`` reads it):
 
 .. list-table::
@@ -186,13 +221,13 @@ entry of each table, as the check of ``make views`` reads it):
      - TT
      - FF
    * - ``clk_noc`` to ``m_axis_tvalid`` rise
-     - 657.4
-     - 494.9
-     - 400.6
+     - 683.2
+     - 511.2
+     - 411.0
    * - ``s_axis_tvalid`` hold to ``clk_noc`` rise
-     - 153.1
-     - 128.3
-     - 112.6
+     - 121.9
+     - 109.7
+     - 99.8
 
 
 Power
@@ -223,15 +258,16 @@ outline that gives these feed points, each on the M9 strap of its rail nearest t
      - 21.0 and 61.0
      - 20
 
-The sign-off IR check reads 2.27% (14.3 mV) on VSS and 1.97% (12.4 mV) on VDD on route_11 with these feed points,
-and its power run reads 89.0 mW on the workload at SS. The drop in the bumps, the package and any chip-level grid above the tile is not in this figure,
+The sign-off IR check reads 2.22% (14.0 mV) on VSS and 1.87% (11.8 mV) on VDD on route_13 with these feed points,
+and its power run reads 85.9 mW on the workload at SS. The drop in the bumps, the package and any chip-level grid above the tile is not in this figure,
 and it adds to it. If the chip's bump array differs from this model, the tile's drop must be measured again with the
 real bump positions.
 
-Sign-off puts 69.3 mW of the 89.0 mW in the 16 SRAM macros on route_11. On route_09 (89.1 mW) its instance table
-gave them 45.3 mW from the typical-only fakeram7_256x32 model and summed to 65.1 mW, and the other 24.0 mW equalled
-the locked limits' 1.5 mW for each macro. That share is not a measured figure, so the power and the IR drop are
-estimates. The plan's estimate was 64 mW.
+Sign-off puts 69.3 mW of the 85.9 mW in the 16 SRAM macros on route_13. Its instance table gives them 45.3 mW from
+the typical-only fakeram7_256x32 model and sums to 61.9 mW, and the other 24.0 mW equals the locked limits' 1.5 mW
+for each macro. That share is not a measured figure, so the power and the IR drop are estimates. Outside the
+macros the tile draws 16.6 mW (19.8 mW in release 1.0), and the specification's section "Power by group" breaks
+both down. The plan's estimate was 64 mW.
 
 
 Hand-off views
@@ -319,44 +355,44 @@ A dropped element shows in the drop counter of the status packet (and in B0 in t
 A0 figures
 ==========
 
-These are the figures of route_11 (RTL of 8574448, flow of ce6fa1b, release commit 0db99ec, runs/route_11.rst), judged by
-``signoff run`` in both modes and by our own checks. The plan's clock skew and insertion are missed, and they stand
-in signoff/pending.
+These are the figures of route_13 (RTL of 8574448, release commit dc8842d, final stages at dd63e27), judged by
+``signoff run`` in both modes and by our own checks. The plan's clock skew and insertion are missed, and they
+stand in signoff/pending.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 36 20
 
    * - figure
-     - route_11
+     - route_13
      - source
    * - outline
      - 408.24 x 82.08 um (33,508 um2)
      - sign-off goals
    * - cells
-     - 77,119 synthesized; 105,857 instances placed (taps, spares, tree and repair buffers included), 58.8%
-       utilization
+     - 77,119 synthesized; 93,579 instances placed (taps, spares, tree and repair buffers included),
+       12,331 um2 of cell area, 54.5% utilization
      - sign-off, check-floorplan
    * - worst setup slack at SS, both modes
-     - +5.8 ps (``clk_noc`` +63.2 ps in the flow's report)
+     - +3.6 ps (``clk_noc`` +19.1 ps in the flow's report)
      - sign-off
    * - worst hold slack
-     - +10.7 ps at SS, +7.3 ps at TT, +1.3 ps at FF, both modes
+     - +24.3 ps at SS, +16.3 ps at TT, +4.8 ps at FF, both modes
      - sign-off
    * - slew and capacitance
      - no pin over Liberty's limits at any corner
      - sign-off
    * - ``clk_core`` insertion and skew at SS
-     - 430.4 ps and 42.8 ps
+     - 428.1 ps and 48.1 ps (route_11: 430.4 and 42.8 ps)
      - check-clock
    * - clock-pin slew at TT
-     - 0 of 14,643 pins over 60 ps, worst 40.4 ps
+     - 0 of 14,643 pins over 60 ps, worst 36.3 ps
      - sign-off
    * - power on the workload at SS (estimate)
-     - 89.0 mW
+     - 85.9 mW, 16.6 mW of it outside the macros
      - sign-off
    * - static IR drop (estimate)
-     - 2.27% (14.3 mV) on VSS, 1.97% on VDD
+     - 2.22% (14.0 mV) on VSS, 1.87% on VDD
      - sign-off
    * - sustained workload
      - 6.208 operations per ``clk_core`` cycle
@@ -366,14 +402,18 @@ in signoff/pending.
      - sign-off
 
 Setup and hold slack include the paths to and from the SRAMs, timed on the typical-only model, so they are estimates
-where such a path is the worst. On route_11 neither worst path touches an SRAM.
+where such a path is the worst. On route_13 the worst setup path (``g_col[1].u_column.u_pe_bot.head[70]`` to
+``g_col[2].u_column.u_pe_bot.head[60]``) does not touch an SRAM, but the worst hold path at FF does.
 
-The hold slack at FF is +1.3 ps, on a scan path from ``u_scheduler.g_stage[3].out_bits[13]`` to
-``u_scheduler.ready[0]`` SI, as the detailed route left it: the ECO stage found no miss to repair (runs/route_11.rst).
-On route_10 the same figure was +0.25 ps on another scan path, met by the ECO's reroute of one net. The 8 ps hold
-uncertainty of the tile's SDC is inside that figure. The sign-off tool's notes
-(``signoff help closing``, section "asap7, at 20,000 cells and more") report hold inside a block read 4 to 6 ps worse
-in flat chip timing than in the block alone, so the chip's own flat run should confirm this path.
+The hold slack at FF is +4.8 ps, from ``g_col[3].u_column.g_bank[3].u_bank.sram_write`` to the write enable
+(``we_in``) of that bank's SRAM, so it rests on the typical-only model and is an estimate. The ECO stage aims at 5
+ps of hold at every corner, but on route_13 it left +0.9 ps at FF on the extracted wires. Its repair started from
++1.2 ps at this same ``we_in`` pin, added no buffer and rerouted no net (``eco: worst hold 0.9 ps over the corners
+on the extracted wires, margin 5 ps``). The leakage recovery after it raised hold at FF to +4.8 ps. The margin
+that a metal-only respin such as B0 needs is therefore missed by 0.2 ps on this path. The 8 ps hold uncertainty of
+the tile's SDC is inside that figure. The sign-off tool's notes (``signoff help closing``, section "asap7, at
+20,000 cells and more") report hold inside a block read 4 to 6 ps worse in flat chip timing than in the block
+alone, so the chip's own flat run should confirm this path.
 
 B0
 ==
@@ -389,47 +429,47 @@ B0 is built by ``make b0-eco`` on A0's final database, by these scripts: ``mk/b0
 ``b0_struct.tcl`` (the B0 RTL as simple gates), ``b0_cones.py`` (the changed registers' cones, cut where A0 has the
 signal), ``b0_map.tcl`` (the cones mapped onto the spare types), ``flow/cgra_tile/b0_eco.tcl`` (rewiring and the
 incremental route of the touched nets), ``scripts/check_b0_gates.tcl`` and ``scripts/xor_base.py`` (the gate count
-and the base-layer XOR). Its views are the same set as A0's, written by ``make b0-views``. Figures of route_11's B0,
-judged by ``signoff run signoff/cgra_tile_b0.toml`` in both modes inside ``make signoff`` of the release commit
-0db99ec (SIGNOFF PASS, 29 groups passed):
+and the base-layer XOR). Its views are the same set as A0's, written by ``make b0-views``. These are the figures of
+route_13's B0, built by ``make b0`` inside route_13's ``make signoff`` on route_13's A0 and judged by ``signoff run
+signoff/cgra_tile_b0.toml`` in both modes. The ECO took 21.2 min and 32.8 GB at its peak.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 36 20
 
    * - figure
-     - route_11, B0
+     - route_13, B0
      - source
    * - change
-     - 22 placed spares (one flop), 21 new nets, 58 rerouted; 0 cells added, removed, moved or swapped; 17 base
-       layers equal to A0's by XOR; 2.03% free spares left
-     - check-b0, sign-off frozen
+     - 22 placed spares (one flop), 21 new nets, 58 rerouted, 0 router violations; 0 cells added, removed, moved or
+       swapped; 17 base layers equal to A0's by XOR; 2,144 free spares left in 93,579 instances (2.29%)
+     - check-b0, ECO report
    * - worst setup slack at SS, both modes
-     - +2.1 ps (``clk_noc`` +63.0 ps in the flow's report)
+     - +4.0 ps (``clk_noc`` +18.6 ps in the flow's report)
      - sign-off
    * - worst hold slack
-     - +10.7 ps at SS, +6.4 ps at TT, +0.5 ps at FF, both modes
+     - +23.9 ps at SS, +16.0 ps at TT, +4.8 ps at FF, both modes
      - sign-off
    * - slew and capacitance
      - no pin over Liberty's limits at any corner
      - sign-off
    * - ``clk_core`` insertion in the views
-     - 427.5 ps at SS, 330.3 ps at TT, 273.9 ps at FF
+     - 425.0 ps at SS, 319.9 ps at TT, 259.7 ps at FF (A0: 424.1, 319.1 and 259.0 ps)
      - views check
-   * - ``clk_core`` insertion and skew at SS (check-clock on B0's database, b0_clock_01)
-     - 433.9 ps and 44.0 ps (A0 430.4 ps and 42.8 ps), 30.6 ps of skew at FF
+   * - ``clk_core`` insertion and skew at SS (check-clock on B0's database)
+     - 429.1 ps and 48.1 ps (A0 428.1 ps and 48.1 ps), 27.8 ps of skew at FF
      - ``make b0-clock``
    * - ``clk_noc`` stream registers about their mean
-     - 14.4 ps at SS, 13.2 ps at FF
+     - 15.7 ps at SS, 11.5 ps at FF
      - ``make b0-clock``
    * - clock-pin slew at TT
-     - 0 of 14,643 pins over 60 ps, worst 40.4 ps
+     - 0 of 14,643 pins over 60 ps, worst 36.3 ps
      - sign-off
    * - power on the workload at SS (estimate)
-     - 89.0 mW
+     - 85.9 mW, 16.6 mW of it outside the macros
      - sign-off
    * - static IR drop (estimate)
-     - 2.27% on VSS, 1.97% on VDD
+     - 2.22% on VSS, 1.87% on VDD
      - sign-off
    * - sustained workload
      - 6.208 operations per ``clk_core`` cycle
@@ -440,11 +480,10 @@ judged by ``signoff run signoff/cgra_tile_b0.toml`` in both modes inside ``make 
 
 The views of B0 are estimates in the same way as A0's where they rest on the typical-only SRAM model.
 
-B0's setup slack at SS (+2.1 ps) and hold slack at FF (+0.5 ps) lie on the same two paths as A0's (+5.8 and +1.3 ps),
-whose cells and wires the ECO did not change. They moved through coupling (b0_clock_01). The ECO takes the spacing
-rules off the clock nets before its route, and two of its rerouted nets now run on the M6 tracks beside the root clock
-net of ``g_col[2].u_column.u_pe_bot.g_buffer[2]``, which launches the worst setup path. That net gains 2.7 fF, and its
-registers' clock arrives 5.8 ps later than in A0, against 2.2 ps for the capturing registers. On the hold path the
-capture clock through ``clknet_0_clk_core_tap_column2_net_regs`` arrives 1.0 ps later than its launch clock. Both
-slacks are inside the tile's 30 ps setup and 8 ps hold uncertainty, and, as for A0, the chip's own flat run should
-confirm them.
+B0's worst setup path at SS (``g_col[1].u_column.u_pe_bot.head[70]`` to ``g_col[2].u_column.u_pe_bot.head[60]``)
+and its worst hold path at FF (the write enable of the SRAM of bank 3 in column 3) are A0's, and the ECO did not
+change their cells. Setup gained 0.4 ps over A0 and hold at FF stayed at +4.8 ps, while the worst hold at SS and TT
+fell by less than 0.4 ps. In route_11 B0 lost 3.7 ps of setup and 0.8 ps of hold at FF instead, because the ECO's
+rerouted nets coupled onto clock nets that had lost their spacing rule (b0_clock_01). Which nets' wires B0's route
+moved in route_13 was not traced. As in A0, the hold at FF rests on the typical-only SRAM model, both slacks are
+inside the tile's 30 ps setup and 8 ps hold uncertainty, and the chip's own flat run should confirm them.
