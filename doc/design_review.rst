@@ -443,7 +443,7 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
        endpoints (route_11: 4,714) and the stage took 14 minutes (route_11: 58.4)
    * - 3
      - The specification and the flow's settings kept RVT for leakage recovery at the end, and no stage swapped a
-       cell toward it (route_11: 0 swaps). Standard-cell leakage was about 1.3 mW of the 19.78 mW outside the
+       cell toward it (route_11: 0 swaps). Standard-cell leakage was about 1.3 mW of the 19.77 mW outside the
        macros.
      - medium
      - A leakage recovery stage after the ECO swaps cells of one size up a flavour (SL to L, L to R) where setup at

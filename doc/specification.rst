@@ -904,6 +904,8 @@ more hold than any such change (113 ps at ``s_axis`` inputs and 72 ps at ``m_axi
 
 The ECO stage repairs hold to the 5 ps margin at all three corners, on the extracted wires of the route. The global
 route's hold repair aims at 10 ps, so only the few endpoints that extraction takes below 5 ps get buffers there.
+Release 1.1 misses this margin at one pin. In route_13 the ECO left the write enable of one SRAM at +0.9 ps at FF,
+and sign-off reads +4.8 ps there after the leakage recovery (runs/route_13.rst gives the cause found so far).
 
 
 Clocks

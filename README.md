@@ -7,31 +7,71 @@ travel on 64-bit AXI4-Stream ports on the NoC clock at the two short ends of a 5
 1.0 GHz at SS (0.63 V, 100 C). Stepping A0 is the full design; B0 is a metal-only respin of A0's routed database
 with two small scheduler and status changes made from placed spare cells.
 
-![route_11's final A0 database: column registers and SRAM macros, clock trunk and tree](runs/route_11.png)
+![route_13's final A0 database: column registers and SRAM macros, clock trunk and tree](runs/route_13.png)
 
-**Release 1.0.** Release 1.0 of `cgra_tile`, steppings A0 and B0, was declared in commit 0db99ec. Its release run
-is route_11 (runs/route_11.rst): one `make signoff FLOW_THREADS=12` of 0db99ec in a clean clone with an empty build
-folder, 4 hours 10 minutes. It ran A0 from synthesis to GDS, the ECO stage and the views, then `signoff run` in both
-modes and our own checks, then B0's ECO, checks, own simulations, views and sign-off. The figures below are route_11's.
-0db99ec's own README gave route_10's figures, expected to repeat because no file that builds the layout had changed
-since ce6fa1b. route_11 repeated them through the tree but not from the global route on (A0 setup +5.8 ps against
-+11.9), so this README replaces them with route_11's. Later commits change only documents and run records.
+**Release 1.1.** Release 1.1 of `cgra_tile`, steppings A0 and B0, is commit dd63e27: the RTL of 8574448 with a
+lighter clock tree, scan chains stitched in clock-tree order, an ECO that keeps a hold margin and a leakage recovery
+stage. Its release run is route_13 (runs/route_13.rst), `make signoff FLOW_THREADS=12` in a clean clone with an
+empty build folder. It started at dc8842d, stopped in the finish stage at the layout picture (a size table without
+the RVT cells that the leakage stage brings), and went on at dd63e27, which fixes only that picture script, in the
+same build folder: make found every stage up to the leakage recovery up to date by content and began again at the
+finish stage. So route_13 is dd63e27's build in two invocations of `make signoff`, not one. Later commits change only
+documents, run records, signoff/pending, runs/signoff.csv and `scripts/power_groups.py`, which the build does not run.
 
-Inside that one `make signoff`:
-- A0: **SIGNOFF PASS** (28 groups). Zero router violations; setup +5.8 ps and hold +1.3 ps at the worst corner; no
-  slew or capacitance miss; no DRC, LVS or routing error; no clock pin over 60 ps at TT.
-- B0: **SIGNOFF PASS** (29 groups). Built by make on route_11's A0 final database from 22 placed spares (one flop) and
-  routed to zero violations. No cell was added, removed, moved or swapped, and its 17 base layers equal A0's by
-  KLayout XOR. Setup +2.1 ps, hold +0.5 ps at FF.
+Inside that `make signoff` (runs/route_13.rst gives the full lists):
+- A0: **SIGNOFF FAIL** on two groups of the project's bookkeeping alone. `record` failed because runs/signoff.csv
+  still held release 1.0's figures (cell area, power and wire length moved by more than 2%, and the new goal figure
+  had no row), and `goals` failed because the pending row of the power goal was still listed when the goal passed
+  (16.63 mW against 16.8). Every design check passed: zero router violations, DRC and LVS clean, setup +3.6 ps and
+  hold +4.8 ps at the worst corner, no slew or capacitance miss, no clock pin over 60 ps at TT.
+- B0: **SIGNOFF FAIL** on `record` alone (28 groups passed), for the same reason. Built by make on route_13's A0
+  final database from 22 placed spares (one flop), 58 nets rerouted to zero violations; no cell added, removed,
+  moved or swapped, and its 17 base layers equal A0's by KLayout XOR. Setup +4.0 ps, hold +4.8 ps at FF.
+- Own checks: floorplan, SLVT share, reset-x on both netlists and scan shift through all nine chains pass.
+  check-clock fails on skew (48.1 ps against 30) and insertion (428.1 ps against 350), both in signoff/pending.
 
-`signoff run --release` at 0db99ec on the same two databases, after the run: **SIGNOFF PASS** for A0 (28 groups)
-and for B0 (29 groups), `"release": true`, with the same slack.
+After the run, `signoff run --record` on route_13's two databases, at 9b2c0c6 (the goal's pending row removed),
+in a clone beside the build folder, renewed runs/signoff.csv: **SIGNOFF PASS** for A0 (27 groups) and B0_RECORD,
+with `record` not applicable while it writes. `make signoff` ran 15:10 to 18:08 and 18:14 to 19:54, 4 hours 38
+minutes of make in all, and ended with an error from check-clock on A0 and B0 besides the sign-off verdicts.
 
-What stays open in release 1.0:
-- Our own clock check's skew (42.8 ps against 30) and insertion (430.4 ps against 350) on clk_core at SS. Four
-  tree attempts have not met them, and they stand in signoff/pending. `make signoff` therefore ends with an error at
-  check-clock, its only failing step.
+Release 1.1 against release 1.0, both by sign-off on their release runs:
+
+| figure | release 1.0 (route_11) | release 1.1 (route_13) |
+|---|---|---|
+| power outside the macros (goal 16.8 mW) | 19.77 mW | **16.63 mW** |
+| of which clock network / sequential / combinational | 7.80 / 6.83 / 5.14 mW | 5.41 / 6.87 / 4.35 mW |
+| total power on the workload at SS (macros estimated) | 89.03 mW | 85.90 mW |
+| standard-cell leakage at SS | 1.35 mW | 0.73 mW |
+| placed cell area (at most release 1.0's) | 13,748 um2 | 12,331 um2 |
+| clock buffers on clk_core / dummy loads | 6,546 / 847 | 3,298 / 0 |
+| hold buffers | 9,518 | 1,565 (95 on scan inputs only, 1,464 on functional pins, 6 on both) |
+| setup at SS / hold at FF | +5.8 / +1.3 ps | +3.6 / +4.8 ps |
+| clock skew / insertion on clk_core at SS (plan 30 / 350 ps) | 42.8 / 430.4 ps | 48.1 / 428.1 ps |
+| global route / detailed route | 58.4 / 83.5 min | 18.8 / 88.1 min |
+
+The power went down in three places: the clock tree (7.80 to 5.41 mW, from 7,605 to 3,445 tree cells), the hold
+buffers (9,518 to 1,565, since the chains now follow the tree) and the leakage recovery (50,352 L cells and 40 SL
+cells moved up a flavour, standard-cell leakage 1.06 to 0.70 mW at the stage). The specification's power section
+gives the breakdown by group for both releases.
+
+What stays open in release 1.1:
+- `make signoff` of one commit from an empty build folder with SIGNOFF PASS inside it: route_13 needed the picture
+  fix halfway, and its sign-off still compared against release 1.0's record. With runs/signoff.csv now renewed from
+  route_13 and the goal's pending row gone, the next `make signoff` of this commit is the one to show it.
+- Clock skew and insertion (check-clock), now 48.1 and 428.1 ps, after five tree attempts.
+- The ECO's 5 ps hold margin: route_13's ECO left the one endpoint below it, an SRAM write enable
+  (`g_col[3]...g_bank[3].u_bank.u_sram.u_macro/we_in`, +1.2 ps at FF after the route). Its hold repair made no
+  change there, yet reported 7.2 ps, and the net to that pin came out of the repair session without its wire, so
+  that figure was most likely an estimate on a net with no wire (runs/route_13.rst). After the leakage recovery,
+  sign-off reads +4.8 ps at that pin.
+- Two runs of the detailed route from one database were not made (repeat_02 shows the tree stage repeating bit for
+  bit and the global route repeating in content at 12 threads).
 - The items under Open items below.
+
+**Release 1.0.** Release 1.0 was declared in commit 0db99ec. Its release run route_11 (runs/route_11.rst), one
+`make signoff FLOW_THREADS=12` of 0db99ec from an empty build folder, gave SIGNOFF PASS for A0 (28 groups) and B0
+(29 groups) inside make, and `signoff run --release` passed both too; check-clock's skew and insertion stayed open.
 
 ## RTL freeze
 
@@ -51,42 +91,44 @@ rumur), `make place` (synthesis to detailed placement), `make scan-sim` (a shift
 `make check-clock` (skew, insertion and stream registers of a database with its tree), `make sim-b0` (every A0 run
 that B0 keeps and the B0 run on the patched RTL), `make b0` (the B0 ECO on A0's final database, its checks, views and
 sign-off), and `make signoff` (every A0 stage from a clean checkout to GDS, the ECO stage and the views, the full
-`signoff run` and our own checks, then `make b0`; 4.2 hours on 12 threads in route_11, A0 and B0 included, and it
+`signoff run` and our own checks, then `make b0`; 4 hours 38 minutes of make on 12 threads in route_13, A0 and B0 included, and it
 runs outside CI; run it alone on the machine, since a detailed route takes about 34 GB). `make signoff` ends with an
-error while any sign-off or own check fails: in route_11 that was check-clock's skew and insertion alone.
+error while any sign-off or own check fails: in route_13 those were the record, the stale goal row and check-clock.
 
 ## Targets and results
 
-Every figure comes from route_11: `make signoff FLOW_THREADS=12` at 0db99ec, the release commit, in a clean clone
-(RTL of 8574448). The judges are `signoff run` in both modes and our own checks in that run (runs/route_11.rst). "A0"
-is `signoff/cgra_tile.toml` on A0's final database, "B0" is `signoff/cgra_tile_b0.toml` on B0's.
+Release 1.0's figures come from route_11 (`make signoff FLOW_THREADS=12` of 0db99ec, runs/route_11.rst), release
+1.1's from route_13 (dd63e27, runs/route_13.rst), both from the RTL of 8574448. The judges are `signoff run` in both
+modes and our own checks in those runs. "A0" is `signoff/cgra_tile.toml` on A0's final database, "B0" is
+`signoff/cgra_tile_b0.toml` on B0's.
 
-| target (specification) | A0, route_11 | B0, route_11 | state |
-|---|---|---|---|
-| clk_core 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | +5.8 ps in both modes (column 2's PE to column 1's) | +2.1 ps in both modes (the same path) | met |
-| clk_noc 1.1 GHz, same conditions | met in both modes (+63.2 ps in the flow's report) | met (+63.0 ps in the flow's report) | met |
-| hold at every corner, 8 ps uncertainty | +1.3 ps at FF, +7.3 ps at TT, +10.7 ps at SS, both modes, shift paths included | +0.5 ps at FF, +6.4 ps at TT, +10.7 ps at SS, both modes | met (thin at FF) |
-| stream in 400 ps, stream out 410 ps, BUFx2 driver, 5 fF | sdc and constrained pass; port skew 26.0 ps on clk_noc at SS (limit 45.5) | sdc and constrained pass; port skew 26.0 ps on clk_noc at SS | met |
-| outline 5:1, 50% starting utilization | 408.24 x 82.08 um (33,508 um2), 50.3% at the floorplan | A0's outline, pins and cells (check-b0, frozen) | met |
-| signals on M1 to M7 | no net above M7; 544,432 um of wire | no net above M7; 545,108 um of wire | met |
-| routing, DRC, LVS | 0 router violations, 0 opens, 0 shorts; DRC deck passed (59,303 markers in the rules that stock blocks break too, not judged); LVS by traced metal: 0 shorts, 0 of 96,669 nets open | 0 router violations, 0 opens, 0 shorts; DRC deck passed (59,336 markers, not judged); LVS: 0 shorts, 0 of 96,689 nets open | met |
-| slew and capacitance (Liberty) | 0 pins over at SS, TT and FF (worst slew 275.8 ps at SS against 320) | 0 pins over at SS, TT and FF (worst slew 275.8 ps at SS) | met |
-| clock-pin slew 60 ps at TT (sign-off) | 0 of 14,643 pins over, worst 40.4 ps | 0 of 14,643 pins over, worst 40.4 ps | met |
-| clock skew 30 ps, insertion 350 ps at SS (plan) | 42.8 ps and 430.4 ps on clk_core (check-clock) | 44.0 ps and 433.9 ps on clk_core (check-clock on B0's database, runs/b0_clock_01.rst) | missed; in signoff/pending |
-| clk_noc stream registers within 30 ps of their mean (plan) | 14.5 ps at SS, 13.2 ps at FF (check-clock) | 14.4 ps at SS, 13.2 ps at FF (check-clock on B0's database) | met |
-| static IR drop 3% per rail | 2.27% on VSS (14.3 mV), 1.97% on VDD, feed points at a 40 um bump pitch | 2.27% on VSS, 1.97% on VDD | met (estimate: the SRAM model is typical only) |
-| power on the workload at SS | 89.03 mW, of which signoff puts 69.3 mW in the 16 SRAM macros (typical-only model) | 89.04 mW | estimate |
-| SLVT at most 35% of cells | 0.1% (130 cells) (check-vt) | A0's cells (no cell swapped) | met |
-| spare cells 2% of instances, each type within 30 um of logic | 2.046% unused (2,166 of 105,857; 2.018% after 30 gates), farthest logic 24.8 um (check-floorplan) | 2.03% free after B0's 22 (2,144), 24.8 um (check-b0) | met |
-| about 50,000 placed cells | 77,119 synthesized, 105,857 instances placed with taps, spares, tree and repair buffers | 77,238 synthesized (B0 RTL) | over the plan's estimate, within the ceiling of 100,000 synthesized cells |
-| sustained workload at least 6.0 ops/cycle | 6.208 | 6.208, with the B0 run keep_sticky and every A0 run that B0 keeps | met |
-| mutants (26 of 30, 14 of 20 in control logic) | 27 of 30, 18 of 20 (default draw) | 27 of 30, 18 of 20 | met |
-| coverage 90% of lines and branches | 99.52% of lines, 99.02% of branches | 99.52% of lines, 99.03% of branches | met |
-| gate-level runs of the synthesized and final netlists | every bench run passes from four initial states (22 of 22 items) | 24 of 24 items pass | met |
-| no control output unknown after reset | pass on the synthesized and the final netlist (reset-x, reset-x-placed) | pass on B0's synthesized and final netlists (make b0-own inside make b0) | met |
-| scan shift through every chain | pass, 9 chains (8 x 1,739 to 1,740 flops, 1 x 680) of the final netlist (scan-sim) | pass, the same 9 chains through B0's final netlist (make b0-own) | met |
-| B0 change in at most 30 gates, from placed spares; base layers equal | | 22 spares (1 flop); 0 cells added, removed, moved or swapped; XOR of 17 base layers against A0's GDS passes; check-b0-bad fails a moved and a swapped cell | met |
-| hand-off views | GDS, netlist, LEF, SPEF, SS/TT/FF Liberty (one session each), func and shift SDC; views check passes | the same set; views check passes | met |
+| target (specification) | release 1.0, A0 (route_11) | release 1.1, A0 (route_13) | release 1.1, B0 (route_13) | state in release 1.1 |
+|---|---|---|---|---|
+| clk_core 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | +5.8 ps in both modes | +3.6 ps in both modes (column 1's PE to column 2's) | +4.0 ps in both modes (the same path) | met |
+| clk_noc 1.1 GHz, same conditions | +63.2 ps (flow's report) | +19.1 ps (flow's report), sign-off passes | +18.6 ps (flow's report) | met |
+| hold at every corner, 8 ps uncertainty | +1.3 ps at FF, +7.3 ps at TT, +10.7 ps at SS | +4.8 ps at FF (an SRAM write enable), +16.3 ps at TT, +24.3 ps at SS, both modes | +4.8 ps at FF (the same pin), +16.0 ps at TT, +23.9 ps at SS | met |
+| stream in 400 ps, stream out 410 ps, BUFx2 driver, 5 fF | port skew 26.0 ps on clk_noc at SS (limit 45.5) | port skew 22.0 ps on clk_noc at SS; sdc and constrained pass | port skew 22.0 ps on clk_noc at SS | met |
+| outline 5:1, 50% starting utilization | 408.24 x 82.08 um, 50.3% | the same outline, 50.3% at the floorplan | A0's outline, pins and cells (check-b0) | met |
+| signals on M1 to M7 | 544,432 um of wire | no net above M7; 557,735 um of wire | no net above M7; 558,399 um of wire | met |
+| routing, DRC, LVS | 0 router violations; DRC passed; LVS 0 shorts, 0 opens | 0 router violations, 0 opens, 0 shorts; DRC deck passed (58,766 markers in the rules that stock blocks break too, not judged); LVS 0 shorts, 0 of 85,311 nets open | 0 router violations, 0 opens, 0 shorts; DRC deck passed (58,819 markers, not judged); LVS 0 shorts, 0 of 85,331 nets open | met |
+| slew and capacitance (Liberty) | 0 pins over (worst slew 275.8 ps at SS) | 0 pins over at SS, TT and FF (worst slew 316.8 ps at SS against 320) | 0 pins over (worst slew 317.7 ps at SS) | met |
+| clock-pin slew 60 ps at TT (sign-off) | worst 40.4 ps | 0 of 14,643 pins over, worst 36.3 ps | 0 of 14,643 pins over, worst 36.3 ps | met |
+| clock skew 30 ps, insertion 350 ps at SS (plan) | 42.8 and 430.4 ps | 48.1 and 428.1 ps on clk_core (check-clock) | 48.1 and 429.1 ps (check-clock on B0's database) | missed; in signoff/pending |
+| clk_noc stream registers within 30 ps of their mean (plan) | 14.5 ps at SS | 15.7 ps at SS, 11.5 ps at FF (check-clock) | 15.7 ps at SS, 11.5 ps at FF | met |
+| static IR drop 3% per rail | 2.27% on VSS | 2.22% on VSS (14.0 mV), 1.87% on VDD | 2.22% on VSS, 1.87% on VDD | met (estimate: the SRAM model is typical only) |
+| power on the workload at SS | 89.03 mW, 19.77 mW outside the macros | 85.90 mW, 16.63 mW outside the macros (goal 16.8) | 85.90 mW, 16.64 mW outside the macros | goal met; totals are estimates |
+| placed cell area at most release 1.0's | 13,748 um2 | 12,331 um2 | A0's cells | met |
+| SLVT at most 35% of cells | 0.1% (130 cells) | 0.1% (check-vt) | A0's cells | met |
+| spare cells 2% of instances, each type within 30 um of logic | 2.046%, 24.8 um | 2,166 unused, 2.315% of 93,579 instances (2.283% after B0's 30), farthest logic 24.8 um (check-floorplan) | 2,144 free spares, 2.29%, 24.8 um (check-b0) | met |
+| about 50,000 placed cells | 77,119 synthesized, 105,857 instances | 77,119 synthesized, 86,711 placed cells by sign-off's count | 77,238 synthesized (B0 RTL) | over the plan's estimate, within the ceiling |
+| sustained workload at least 6.0 ops/cycle | 6.208 | 6.208 | 6.208, with the B0 run keep_sticky | met |
+| mutants (26 of 30, 14 of 20 in control logic) | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 | met |
+| coverage 90% of lines and branches | 99.52%, 99.02% | 99.52% of lines, 99.02% of branches | 99.52% of lines, 99.03% of branches | met |
+| gate-level runs of the synthesized and final netlists | 22 of 22 items | 22 of 22 items pass | 24 of 24 items pass | met |
+| no control output unknown after reset | pass | pass on the synthesized and the final netlist (reset-x, reset-x-placed) | pass on B0's synthesized and final netlists (make b0-own) | met |
+| scan shift through every chain | pass, 9 chains | pass, 9 chains (8 of 1,737 to 1,741 flops in clock-tree order, 1 of 680) of the final netlist (scan-sim) | pass, the same 9 chains through B0's final netlist | met |
+| B0 change in at most 30 gates, from placed spares; base layers equal | 22 spares, XOR passes | | 22 spares (1 flop); 0 cells added, removed, moved or swapped; XOR of 17 base layers against A0's GDS passes | met |
+| hand-off views | views check passes | GDS, netlist, LEF, SPEF, SS/TT/FF Liberty (one session each), func and shift SDC; views check passes | the same set; views check passes | met |
 
 ## Tools
 
@@ -111,47 +153,21 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 | doc/ | specification, interface, integration notes, design review, models, verification |
 | runs/ | the run table, one record for each run that decided something, layout pictures and `signoff.csv` |
 
-## Release 1.1 in progress
-
-Release 1.1 recovers power and area in A0's implementation with the RTL unchanged. It is not declared: no
-`make signoff` of one commit has run with its flow. What has landed since release 1.0:
-- The tree stage balances at the highest early node, sizes the clock buffers for their loads and uses no dummy
-  loads, and stitches the scan chains again in clock-tree order (runs/cts_09.rst).
-- The ECO stage repairs hold to a 5 ps margin at SS, TT and FF, and a leakage recovery stage swaps SL to L and L to
-  R where setup keeps 10 ps (runs/eco_02.rst, measured on route_11's database only).
-- Mirroring moved into the global route's session, after which the tree stage repeats (runs/repeat_01.rst).
-- `make b0` runs check-clock on B0 (runs/b0_clock_01.rst), and the specification states a reset of one domain alone,
-  with a new reset case in `core_reset`.
-
-The first routed run of the new tree, route_12 (runs/route_12.rst, A0 only, flow of d8704b7 with release 1.0's
-ECO), against route_11, by sign-off:
-
-| figure | release 1.0 (route_11) | route_12 |
-|---|---|---|
-| power outside the macros (target 16.8 mW) | 19.78 mW | 17.30 mW |
-| clock network power | 7.80 mW | 5.41 mW |
-| cell area | 13,748 um2 | 12,331 um2 |
-| hold buffers | 9,509 | 1,565 after the global route |
-| setup at SS / hold at FF | +5.8 / +1.3 ps | +3.5 / +1.2 ps |
-| global route / detailed route | 58.4 / 83.5 min (12 threads) | 14.0 / 99.4 min (10 threads, shared machine) |
-| sign-off | PASS | FAIL: power goal, one M4 fault (net9287 at VSS), record |
-
-The power goal stands in signoff/pending until a run with the leakage stage meets it.
-
 ## Open items
 
-- Clock skew and insertion. On route_11, 42.8 ps and 430.4 ps on clk_core at SS against the plan's 30
-  and 350 ps (check-clock), after four different trees (signoff/pending gives each with its figure). The units'
-  median arrivals lie within 8.7 ps and 99% of the clock pins within 34.4 ps, so the skew miss is in the tails of
-  single leaves; the insertion has about 11 stages from the west pin. B0 keeps A0's tree, and its new wires beside
-  clock nets add 2.0 to 5.6 ps at every clk_core pin (44.0 and 433.9 ps, runs/b0_clock_01.rst).
-- Thin margins. A0's hold at FF is +1.3 ps and B0's +0.5 ps, both on the scan path from
-  `u_scheduler.g_stage[3].out_bits[13]` to `u_scheduler.ready[0]`; B0's setup at SS is +2.1 ps, on A0's worst path
-  (A0: +5.8 ps). route_10, from the same flow files on another machine, gave A0 +0.25 ps of hold at FF on another
-  path and +11.9 ps of setup: from the global route on, the two runs are not bit for bit the same, and why was not
-  found (runs/route_11.rst).
-- The route stage does not restart from a saved pass. On route_11 the global route took 58.4 minutes and the
-  detailed route 83.5 minutes.
+- Clock skew and insertion. On route_13, 48.1 ps and 428.1 ps on clk_core at SS against the plan's 30 and 350 ps
+  (check-clock), after five different trees (signoff/pending gives each with its figure). The lighter tree of
+  release 1.1 saved 2.4 mW and kept the insertion, but its skew is 5.3 ps above route_11's, and which leaves set the
+  tails was not traced. B0 keeps A0's tree: B0 reads 48.1 and 429.1 ps, 1.0 ps more insertion than A0.
+- Thin margins. A0's setup at SS is +3.6 ps (column 1's PE to column 2's) and its hold at FF +4.8 ps, at an SRAM
+  write enable that the ECO left below its 5 ps margin (see Release 1.1 above). B0 has +4.0 ps of setup on the same path and +4.8 ps of hold at the same pin.
+- Routing faults beside the power grid. route_12's detailed route reported zero violations, but sign-off found one
+  M4 spacing and end-of-line fault: a router patch ending 18 nm from a VSS via pad of the rail stacks, which sit
+  off the M4 tracks (runs/drc_01.rst). route_13 had none. Placing the rail stacks on the M4 tracks would remove the
+  hazard, but that change has not been through a full build and is not in release 1.1.
+- The detailed route was never run twice from one database, so whether it repeats is open (runs/repeat_02.rst).
+  On route_13 the global route took 18.8 minutes and the detailed route 88.1 minutes, and the route stage does not
+  restart from a saved pass.
 - The tile is larger than planned: 77,119 synthesized cells by signoff's count against the plan's 50,500
   (doc/specification.rst gives the table by unit: 75,026 cells and 14,472 flops in the flat synthesis of 5b5ae6d).
 - Mutants: on the default draw, two of the thirty and two of the twenty control-logic mutants survive since the
