@@ -170,3 +170,23 @@ whose ``build`` is route_13's build folder, 19:11 to 19:34::
    SIGNOFF PASS cgra_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 ``lock`` is not applicable in a clone under /var/cache, where no lock lies beside it.
+
+Then ``signoff run signoff/cgra_tile_b0.toml -j 8 --record`` in the same clone, 19:53 to 20:09::
+
+   SIGNOFF PASS cgra_tile_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Both wrote their rows of runs/signoff.csv (A0: cell area 12,331.3 um2, hold 0.004776 ns, power 85.9006 mW, power
+outside the macros 16.6334 mW, setup 0.003584 ns, 557,735 um of wire; B0: 12,331.3, 0.004776, 85.9041, 16.6368,
+0.004046, 558,399), in place of route_11's.
+
+Not checked
+-----------
+
+- One ``make signoff`` of one commit from an empty folder with SIGNOFF PASS inside make: route_13 took two
+  invocations, and its in-make sign-offs compared against release 1.0's record.
+- The detailed route was not run twice (repeat_02). route_13's detailed route passes differ from route_12's
+  (13,069 against 21,028 markers after the first pass) though their inputs differ in the mirroring step only, and
+  both end at 557,734 um of wire with the same extracted slack; this was not traced.
+- ``signoff run --release`` was not run on route_13's databases.
+
+.. image:: route_13.png

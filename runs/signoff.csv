@@ -1,31 +1,33 @@
 name,figure,value
 cgra_tile,bench_cycles,8395
 cgra_tile,bench_ops_per_cycle,6.208
-cgra_tile,cell_area_um2,13747.5
+cgra_tile,cell_area_um2,12331.3
 cgra_tile,core_area_um2,33287.9
 cgra_tile,die_area_um2,33508.3
 cgra_tile,excepted_endpoints,656
 cgra_tile,exceptions,22
-cgra_tile,hold_slack_ns,0.001325
+cgra_tile,hold_slack_ns,0.004776
 cgra_tile,max_delays_ns,0.9
 cgra_tile,period_ns,1
-cgra_tile,power_mw,89.034
-cgra_tile,setup_slack_ns,0.005755
+cgra_tile,power_mw,85.9006
+cgra_tile,power_outside_macros_mw,16.6334
+cgra_tile,setup_slack_ns,0.003584
 cgra_tile,synth_cells,77119
 cgra_tile,timed_endpoints,60519
-cgra_tile,wire_length_um,544432
+cgra_tile,wire_length_um,557735
 cgra_tile_b0,bench_cycles,8395
 cgra_tile_b0,bench_ops_per_cycle,6.208
-cgra_tile_b0,cell_area_um2,13747.5
+cgra_tile_b0,cell_area_um2,12331.3
 cgra_tile_b0,core_area_um2,33287.9
 cgra_tile_b0,die_area_um2,33508.3
 cgra_tile_b0,excepted_endpoints,656
 cgra_tile_b0,exceptions,22
-cgra_tile_b0,hold_slack_ns,0.000507
+cgra_tile_b0,hold_slack_ns,0.004776
 cgra_tile_b0,max_delays_ns,0.9
 cgra_tile_b0,period_ns,1
-cgra_tile_b0,power_mw,89.0393
-cgra_tile_b0,setup_slack_ns,0.002085
+cgra_tile_b0,power_mw,85.9041
+cgra_tile_b0,power_outside_macros_mw,16.6368
+cgra_tile_b0,setup_slack_ns,0.004046
 cgra_tile_b0,synth_cells,77238
 cgra_tile_b0,timed_endpoints,60521
-cgra_tile_b0,wire_length_um,545108
+cgra_tile_b0,wire_length_um,558399

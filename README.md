@@ -31,7 +31,7 @@ Inside that `make signoff` (runs/route_13.rst gives the full lists):
   check-clock fails on skew (48.1 ps against 30) and insertion (428.1 ps against 350), both in signoff/pending.
 
 After the run, `signoff run --record` on route_13's two databases, at 9b2c0c6 (the goal's pending row removed),
-in a clone beside the build folder, renewed runs/signoff.csv: **SIGNOFF PASS** for A0 (27 groups) and B0_RECORD,
+in a clone beside the build folder, renewed runs/signoff.csv: **SIGNOFF PASS** for A0 (27 groups) and for B0 (28 groups),
 with `record` not applicable while it writes. `make signoff` ran 15:10 to 18:08 and 18:14 to 19:54, 4 hours 38
 minutes of make in all, and ended with an error from check-clock on A0 and B0 besides the sign-off verdicts.
 
@@ -45,14 +45,15 @@ Release 1.1 against release 1.0, both by sign-off on their release runs:
 | standard-cell leakage at SS | 1.35 mW | 0.73 mW |
 | placed cell area (at most release 1.0's) | 13,748 um2 | 12,331 um2 |
 | clock buffers on clk_core / dummy loads | 6,546 / 847 | 3,298 / 0 |
-| hold buffers | 9,518 | 1,565 (95 on scan inputs only, 1,464 on functional pins, 6 on both) |
+| hold buffers (HB cells in sign-off's instance table) | 9,518 | 1,565 (95 on scan inputs only, 1,464 on functional pins, 6 on both, by the global route's report) |
 | setup at SS / hold at FF | +5.8 / +1.3 ps | +3.6 / +4.8 ps |
 | clock skew / insertion on clk_core at SS (plan 30 / 350 ps) | 42.8 / 430.4 ps | 48.1 / 428.1 ps |
 | global route / detailed route | 58.4 / 83.5 min | 18.8 / 88.1 min |
 
-The power went down in three places: the clock tree (7.80 to 5.41 mW, from 7,605 to 3,445 tree cells), the hold
-buffers (9,518 to 1,565, since the chains now follow the tree) and the leakage recovery (50,352 L cells and 40 SL
-cells moved up a flavour, standard-cell leakage 1.06 to 0.70 mW at the stage). The specification's power section
+Most of the saving is in the clock tree (7.80 to 5.41 mW, from 7,605 to 3,445 tree cells) and in the other logic,
+through the leakage recovery (5.02 to 4.31 mW in sign-off's instance table; 50,352 L cells and 40 SL cells moved up
+a flavour, standard-cell leakage 1.06 to 0.70 mW at the stage). The hold buffers fell from 9,518 to 1,565 now that
+the chains follow the tree, which saved only 0.10 mW. The specification's power section
 gives the breakdown by group for both releases.
 
 What stays open in release 1.1:
