@@ -185,7 +185,7 @@ Not checked
 - One ``make signoff`` of one commit from an empty folder with SIGNOFF PASS inside make: route_13 took two
   invocations, and its in-make sign-offs compared against release 1.0's record.
 - The detailed route was not run twice (repeat_02). route_13's detailed route passes differ from route_12's
-  (13,069 against 21,028 markers after the first pass) though their inputs differ in the mirroring step only, and
+  (13,069 against 21,028 markers after the first pass) though the tree stage of route_13 no longer mirrors and route_12 ran at 10 threads, and
   both end at 557,734 um of wire with the same extracted slack; this was not traced.
 - ``signoff run --release`` was not run on route_13's databases.
 
