@@ -10,10 +10,10 @@ formats and port rules are in "Qinghai-CGRA tile interface".
 Two steppings are delivered. A0 is the full design. B0 is a metal-only respin of A0 with two changes in the
 scheduler and the status, and it keeps A0's outline, pins and base layers.
 
-The figures in these notes are those of release 1.1. They come from run route_13, one ``make signoff`` of commit
-dc8842d, the release 1.1 commit, from a clean checkout, which built and judged both steppings. The run stopped once,
-at the layout picture of the finish stage, and went on from there at dd63e27, which differs from dc8842d only in
-that picture script and in documents. Every database up to the leakage recovery is therefore dc8842d's, and the
+The figures in these notes are those of release 1.1, commit dd63e27. They come from run route_13, ``make
+signoff`` from a clean checkout of dc8842d with an empty build folder, which built and judged both steppings. The
+run stopped once, at the layout picture of the finish stage, and went on from there at dd63e27, which differs from
+dc8842d only in that picture script and in documents. Every database up to the leakage recovery is therefore dc8842d's, and the
 final database, the views and sign-off ran at dd63e27. A figure that route_13's files do not give is release 1.0's,
 from run route_11 (commit 0db99ec), and it is named so. On A0 sign-off finds zero router violations, no DRC or LVS
 error, setup and hold met at every corner in both modes, and no clock pin over its 60 ps clock-slew limit at TT.
