@@ -179,6 +179,19 @@ Both wrote their rows of runs/signoff.csv (A0: cell area 12,331.3 um2, hold 0.00
 outside the macros 16.6334 mW, setup 0.003584 ns, 557,735 um of wire; B0: 12,331.3, 0.004776, 85.9041, 16.6368,
 0.004046, 558,399), in place of route_11's.
 
+Release bars
+------------
+
+``signoff run ... --release`` at 598a664 (runs/signoff.csv renewed), in the same clone, on route_13's two
+databases, 20:12 to 20:38::
+
+   SIGNOFF PASS cgra_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cgra_tile_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Both report.json files give ``"release": true``, with the same slack as inside make (A0 0.003584 and 0.004776 ns,
+B0 0.004046 and 0.004776 ns) and 16.633 and 16.637 mW outside the macros. A CI rehearsal of fb43d08 in a clean
+clone with an empty HOME (``.ci/run``) ended ``ci: 2 passed, 0 failed``.
+
 Not checked
 -----------
 
@@ -187,6 +200,5 @@ Not checked
 - The detailed route was not run twice (repeat_02). route_13's detailed route passes differ from route_12's
   (13,069 against 21,028 markers after the first pass) though the tree stage of route_13 no longer mirrors and route_12 ran at 10 threads, and
   both end at 557,734 um of wire with the same extracted slack; this was not traced.
-- ``signoff run --release`` was not run on route_13's databases.
 
 .. image:: route_13.png

@@ -34,6 +34,8 @@ After the run, `signoff run --record` on route_13's two databases, at 9b2c0c6 (t
 in a clone beside the build folder, renewed runs/signoff.csv: **SIGNOFF PASS** for A0 (27 groups) and for B0 (28 groups),
 with `record` not applicable while it writes. `make signoff` ran 15:10 to 18:08 and 18:14 to 19:54, 4 hours 38
 minutes of make in all, and ended with an error from check-clock on A0 and B0 besides the sign-off verdicts.
+`signoff run --release` at 598a664 on the same two databases then gave **SIGNOFF PASS** for A0 (28 groups) and B0
+(29 groups), `"release": true`.
 
 Release 1.1 against release 1.0, both by sign-off on their release runs:
 
