@@ -160,8 +160,10 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 
 - Clock skew and insertion. On route_13, 48.1 ps and 428.1 ps on clk_core at SS against the plan's 30 and 350 ps
   (check-clock), after five different trees (signoff/pending gives each with its figure). The lighter tree of
-  release 1.1 saved 2.4 mW and kept the insertion, but its skew is 5.3 ps above route_11's, and which leaves set the
-  tails was not traced. B0 keeps A0's tree: B0 reads 48.1 and 429.1 ps, 1.0 ps more insertion than A0.
+  release 1.1 saved 2.4 mW and kept the insertion, but its skew is 5.3 ps above route_11's. runs/skew_01.rst finds
+  the cause in branch offsets, not single leaves: balanced to 26.1 ps on the tree stage's wire estimate, the branches
+  arrive earlier once routed by amounts from about 34 ps (column 0 and the west-end logic) to 9.5 ps (the stream
+  output logic); balancing the column and stream taps on routed parasitics is the next attempt, not yet built. B0 keeps A0's tree: B0 reads 48.1 and 429.1 ps, 1.0 ps more insertion than A0.
 - Thin margins. A0's setup at SS is +3.6 ps (column 1's PE to column 2's) and its hold at FF +4.8 ps, at an SRAM
   write enable that the ECO left below its 5 ps margin (see Release 1.1 above). B0 has +4.0 ps of setup on the same path and +4.8 ps of hold at the same pin.
 - Routing faults beside the power grid. route_12's detailed route reported zero violations, but sign-off found one
