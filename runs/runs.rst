@@ -411,3 +411,15 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
        outside the macros
      - 77,119 (86,711 placed cells by sign-off)
      - 12,331 (cells, sign-off)
+   * - :doc:`skew_01`
+     - 8574448; route_13's tree stage and final databases, route_11's final database (check-clock with its sink
+       dump)
+     - analysis only: clock arrivals by unit, tree stage against routed
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - skew 26.1 ps on the tree stage's estimate, 48.1 ps routed; branch offsets from 9.5 to about 34 ps
+     - 77,119
+     - not measured
