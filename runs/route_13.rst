@@ -37,7 +37,7 @@ A0 stages
        figures as route_12's
    * - detailed route
      - 88.1 min, 33.8 GB
-     - violations by pass 13,069 / 1,430 / 753 / 25 / 0 (route_12: 21,028 / 2,100 / 1,102 / 25 / 0); 557,732 um;
+     - violations by pass 21,028 / 2,100 / 1,102 / 25 / 0 (DRT-0199), as route_12's; 557,734 um;
        extracted setup +3.5 ps at SS, hold +1.2 ps at FF
    * - ECO
      - 4.3 min repair, 22.6 min route, 31.5 GB
@@ -197,8 +197,9 @@ Not checked
 
 - One ``make signoff`` of one commit from an empty folder with SIGNOFF PASS inside make: route_13 took two
   invocations, and its in-make sign-offs compared against release 1.0's record.
-- The detailed route was not run twice (repeat_02). route_13's detailed route passes differ from route_12's
-  (13,069 against 21,028 markers after the first pass) though the tree stage of route_13 no longer mirrors and route_12 ran at 10 threads, and
-  both end at 557,734 um of wire with the same extracted slack; this was not traced.
+- The detailed route was not run twice (repeat_02); route_14 repeats it. An earlier version of this record gave
+  13,069 / 1,430 / 753 markers for the first three passes and called them different from route_12's: those were the
+  router's progress lines at 100% of each pass, not its DRT-0199 counts, which equal route_12's (found when route_14's
+  log was compared with route_13's).
 
 .. image:: route_13.png
