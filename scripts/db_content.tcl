@@ -1,7 +1,7 @@
 # Content of an OpenROAD database without object ids, to compare two builds of one stage whose files differ
 # (repeat_02, route_14). Lines: I instance (master, location, orientation, status), A preferred access
 # points of a pin by position, N net (type and sorted pins), G a global route guide, and with
-# DUMP_WIRES=1 W a routed wire as its length and its stored opcodes and values. Via values are
+# DUMP_WIRES=1 W a routed wire as its stored opcodes and values. Via values are
 # ids, so two equal dumps mean equal content, and a difference on W lines alone may be via numbering.
 # Usage: DUMP_INPUT=a.odb DUMP_OUTPUT=a.txt [DUMP_WIRES=1] openroad -exit -no_init -threads 1 scripts/db_content.tcl
 foreach name {DUMP_INPUT DUMP_OUTPUT} {
@@ -44,7 +44,7 @@ foreach net [$block getNets] {
       for {set i 0} {$i < [$wire length]} {incr i} {
         lappend items [$wire getOpcode $i]:[$wire getData $i]
       }
-      puts $handle "W [$net getName] [$wire getLength] $items"
+      puts $handle "W [$net getName] $items"
       incr lines
     }
   }
