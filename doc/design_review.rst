@@ -419,14 +419,19 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
      - The mirroring depends on the session's memory as well as on the database, and fresh sessions repeat. It now
        runs first in the global route's session, straight after the load, and no longer at the end of the tree stage.
      - repeat_01 (two runs of each stage from one database on 4 threads, md5 after every step); repeat_02 (the
-       tree and global route stages by make at 12 threads beside route_13)
+       tree and global route stages by make at 12 threads beside route_13); route_14 (the whole flow again by
+       ``make signoff`` from an empty folder, against route_13)
      - repeat_01: the tree stage by make gave ``4_cts.odb`` c3db8965... twice. The global route stage gave the same
        instances, connections, guides, access point positions, log and slack twice (+10.2 ps setup at SS, +10.0 ps
        hold at FF), but not the same file: from ``repair_timing -setup`` on, the access points of 14 cells swapped to
        SLVT get other ids. repeat_02 at 12 threads: ``3_place.odb`` 47081cc7... as in route_11 and route_12,
        ``4_cts.odb`` 27c3b840... twice, and the global route equal in its content dump (1,309,719 lines), log and
-       slack, with the access-point ids of 25 resized cells different. The order of those ids is open, and the
-       detailed route was not run twice
+       slack, with the access-point ids of 25 resized cells different. route_14, the same flow files built again
+       from an empty folder, gave route_13's design at every stage: placement and tree byte for byte, the global,
+       detailed and ECO routes, the leakage recovery and the final database equal in their content dumps with
+       every wire (``scripts/db_content.tcl``), the SPEF files equal but for their dates, the GDS equal with its
+       dates zeroed (``scripts/gds_content.py``), and 94 of sign-off's 95 figures equal (the other is a run time).
+       The database files still differ in their ids
 
    * - 2
      - About 8,400 of release 1.0's 9,509 hold buffers padded hops from a flop's QN to the next SI, because the
@@ -483,7 +488,11 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
        write enable at +1.2 ps at FF, the repair made no change yet reported 7.2 ps, and the net to that pin left
        the repair session without its wire, most likely so that the timer estimated it (runs/route_13.rst). The
        router took that net up again, and the ECO ended at +0.9 ps. After the leakage recovery sign-off reads
-       +4.8 ps there. Open: the repair must time only nets with wires, or re-read the parasitics after its moves
+       +4.8 ps there. eco_03 traced it: ``repair_timing -hold`` took back a trial on the path's net, which was then
+       timed without parasitics (+10.6 ps read, +1.2 ps on the SPEF) and lost its wire. On branch ``eco_hold``
+       (merged after release 1.1) the ECO puts a hold cell at each endpoint pin under the margin instead; on
+       route_13's routed database that gave +7.3 ps at FF after its route with one HB1 cell. Not yet in a full
+       build, and the leakage stage after it was not run on that database
    * - 6
      - The README's layout picture (runs/route_11.png) showed the routing of M4 to M7 filled over the whole strip,
        so the macros, the columns and the clock trunk could not be told apart.

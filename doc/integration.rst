@@ -10,11 +10,11 @@ formats and port rules are in "Qinghai-CGRA tile interface".
 Two steppings are delivered. A0 is the full design. B0 is a metal-only respin of A0 with two changes in the
 scheduler and the status, and it keeps A0's outline, pins and base layers.
 
-The figures in these notes are those of release 1.1, commit dd63e27. They come from run route_13, ``make
-signoff`` from a clean checkout of dc8842d with an empty build folder, which built and judged both steppings. The
-run stopped once, at the layout picture of the finish stage, and went on from there at dd63e27, which differs from
-dc8842d only in that picture script and in documents. Every database up to the leakage recovery is therefore dc8842d's, and the
-final database, the views and sign-off ran at dd63e27. A figure that route_13's files do not give is release 1.0's,
+The figures in these notes are those of release 1.1, commit 84f792f, whose release run is route_14, one ``make
+signoff`` from a clean checkout with an empty build folder, which built and judged both steppings. They are
+quoted from route_13, an earlier build of the same flow files (dc8842d, finished at dd63e27), because route_14
+gave route_13's design, wires, parasitics, GDS and sign-off figures again (runs/route_14.rst), and the notes named
+route_13 first. A figure that route_13's files do not give is release 1.0's,
 from run route_11 (commit 0db99ec), and it is named so. On A0 sign-off finds zero router violations, no DRC or LVS
 error, setup and hold met at every corner in both modes, and no clock pin over its 60 ps clock-slew limit at TT.
 
@@ -355,7 +355,8 @@ A dropped element shows in the drop counter of the status packet (and in B0 in t
 A0 figures
 ==========
 
-These are the figures of route_13 (RTL of 8574448, release commit dc8842d, final stages at dd63e27), judged by
+These are the figures of route_13 (RTL of 8574448, built from dc8842d, final stages at dd63e27), equal to those of
+route_14, the release run of 84f792f, judged by
 ``signoff run`` in both modes and by our own checks. The plan's clock skew and insertion are missed, and they
 stand in signoff/pending.
 
