@@ -29,6 +29,70 @@ proc unrouted_nets {block} {
 # Sign-off times hold at TT too, and TT can sit below SS, so the ECO works at all three corners.
 set eco_corners {slow typical fast}
 
+# Hold repair by a hold cell at each endpoint pin under the margin, on the extracted parasitics: the
+# smallest of the kit's hold cells that brings the endpoint to the margin at every corner, or the
+# largest, if setup at that endpoint keeps the setup margin at every corner; otherwise the endpoint is
+# left and named. Endpoints are taken one at a time, the worst first, and timed again after each cell.
+proc pad_hold {margin setup_margin} {
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use $::hold_cells
+  set padded 0
+  set left {}
+  for {set round 0} {$round < 200} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$margin - 0.001}]]
+    set path {}
+    foreach candidate $paths {
+      set name [get_full_name [get_property $candidate endpoint]]
+      if {$name ni $left} {
+        set path $candidate
+        break
+      }
+    }
+    if {$path eq {}} break
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set before [get_property $path slack]
+    set buffer eco_hold_$padded
+    # insert_buffer returns the new instance; it appends a number to the names given
+    set new [insert_buffer -buffer_cell [lindex $::hold_cells 0] -load_pins $pin -buffer_name $buffer \
+      -net_name ${buffer}_net]
+    if {[catch {get_full_name $new} buffer]} {
+      error "eco: insert_buffer at $name returned '$new', not an instance"
+    }
+    set inst [get_cells $buffer]
+    if {[llength $inst] != 1} {
+      error "eco: hold cell $buffer not found after insert_buffer"
+    }
+    set chosen {}
+    foreach cell $::hold_cells {
+      replace_cell $inst $cell
+      set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
+      set setup_paths [find_timing_paths -to $pin -path_delay max]
+      set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+      if {$setup < $setup_margin} break
+      set chosen [list $cell $hold $setup]
+      if {$hold >= $margin} break
+    }
+    if {$chosen eq {}} {
+      remove_buffers [list $inst]
+      puts "eco: no hold cell at $name: setup would fall under $setup_margin ps (hold [format %.1f $before] ps)"
+      lappend left $name
+      continue
+    }
+    lassign $chosen cell hold setup
+    replace_cell $inst $cell
+    puts [format "eco: %s at %s, hold %.1f -> %.1f ps, setup %.1f ps" $cell $name $before $hold $setup]
+    incr padded
+    if {$hold < $margin} {
+      lappend left $name
+    }
+  }
+  set_dont_use $::hold_cells
+  set_case_analysis 0 [get_ports scan_en]
+  puts "eco: $padded hold cells; [llength $left] endpoints left under $margin ps: $left"
+}
+
 if {$::env(ECO_STEP) eq "repair"} {
   load_back_stage $::env(FLOW_BUILD)/5_route.odb $eco_corners
   set_dont_use $repair_dont_use
@@ -69,12 +133,17 @@ if {$::env(ECO_STEP) eq "repair"} {
     }
   }
   global_route -start_incremental
-  # slew and capacitance, then hold, all on the extracted parasitics
+  # slew and capacitance on the extracted parasitics
   repair_design
-  # The repair aims 1 ps above the margin, because it times its new nets on estimates: repaired to 5 ps,
-  # route_11's copy came back from its route at 4.8 ps (eco_02).
-  repair_hold [expr {$eco_hold_margin + 1}] $repair_hold_buffers $repair_setup_margin
-  puts "eco: worst hold after the repair [format %.1f [worst_hold]] ps, estimated on the new nets"
+  # Hold: each endpoint under the margin gets a hold cell at its pin (pad_hold), aimed 1 ps above the
+  # margin, because the new nets are timed without wires: repaired to 5 ps, route_11's copy came back
+  # from its route at 4.8 ps (eco_02). repair_timing -hold is not used here: a trial that it takes back
+  # leaves the net timed on an estimate and, through the global router's callback, without its wire.
+  # On route_13's routed database it changed no cell, yet read the SRAM write enable that it was
+  # repairing at +10.6 ps, +1.2 ps on the extracted wires, and the net of that path lost its wire
+  # (eco_03); route_10's ECO showed the same.
+  pad_hold [expr {$eco_hold_margin + 1}] $repair_setup_margin
+  puts "eco: worst hold after the repair [format %.1f [worst_hold]] ps, the new nets without wires"
   foreach inst $locked {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
