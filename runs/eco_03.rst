@@ -62,7 +62,7 @@ the slack table on the extracted wires (``5_eco_slack.rpt``), against release 1.
    clk_core slow    hold           9.1                 9.1
    clk_core typical hold           9.8                 9.8
    clk_core fast    hold           0.9                 7.3
-   clk_noc  slow    setup         40.5                40.6
+   clk_noc  slow    setup         40.6                40.6
    clk_noc  fast    hold          10.4                10.4
 
 So the ECO keeps its 5 ps margin at every corner on its extracted wires (+7.3 ps at FF), with one hold cell, and
