@@ -423,3 +423,25 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - skew 26.1 ps on the tree stage's estimate, 48.1 ps routed; branch offsets from 9.5 to about 34 ps
      - 77,119
      - not measured
+   * - :doc:`eco_03`
+     - 8574448; route_13's routed database and SPEF, branch ``eco_hold`` (probe sessions beside route_14)
+     - the ECO's repair session traced step by step; the ECO with a hold cell at each endpoint pin under the margin
+     - +3.5 (ECO's extraction)
+     - 0
+     - +40.6 (ECO's extraction)
+     - +7.3 at FF, +9.8 at TT, +9.1 at SS (ECO's extraction)
+     - 0
+     - 3 / 2 / 2 / 0 violations by pass for 2 nets; the session was killed for memory after its slack table
+     - 77,119
+     - not measured
+   * - :doc:`route_14`
+     - 8574448; 84f792f (release 1.1) by one ``make signoff`` from an empty build folder
+     - A0 to GDS with ECO and leakage recovery, views, ``signoff run``, own checks; B0; compared with route_13
+     - +3.6 (sign-off)
+     - 0
+     - +19.1 (flow's report)
+     - +4.8 at FF, +16.3 at TT, +24.3 at SS (sign-off)
+     - 0
+     - A0 SIGNOFF PASS inside make (28 groups); every stage equal to route_13's in content
+     - 77,119 (86,711 placed cells by sign-off)
+     - 12,331 (cells, sign-off)

@@ -7,39 +7,38 @@ travel on 64-bit AXI4-Stream ports on the NoC clock at the two short ends of a 5
 1.0 GHz at SS (0.63 V, 100 C). Stepping A0 is the full design; B0 is a metal-only respin of A0's routed database
 with two small scheduler and status changes made from placed spare cells.
 
-![route_13's final A0 database: column registers and SRAM macros, clock trunk and tree](runs/route_13.png)
+![Release 1.1's final A0 database (route_14, drawn byte for byte as route_13's): column registers and SRAM macros, clock trunk and tree](runs/route_13.png)
 
-**Release 1.1.** Release 1.1 of `cgra_tile`, steppings A0 and B0, is commit dd63e27: the RTL of 8574448 with a
-lighter clock tree, scan chains stitched in clock-tree order, an ECO that keeps a hold margin and a leakage recovery
-stage. Its release run is route_13 (runs/route_13.rst), `make signoff FLOW_THREADS=12` in a clean clone with an
-empty build folder. It started at dc8842d, stopped in the finish stage at the layout picture (a size table without
-the RVT cells that the leakage stage brings), and went on at dd63e27, which fixes only that picture script, in the
-same build folder: make found every stage up to the leakage recovery up to date by content and began again at the
-finish stage. So route_13 is dd63e27's build in two invocations of `make signoff`, not one. Later commits change only
-documents, run records, signoff/pending, runs/signoff.csv and `scripts/power_groups.py`, which the build does not run.
+**Release 1.1.** Release 1.1 of `cgra_tile`, steppings A0 and B0, is commit 84f792f: the RTL of 8574448 with a
+lighter clock tree, scan chains stitched in clock-tree order, an ECO that aims at a hold margin and a leakage
+recovery stage. Its release run is route_14 (runs/route_14.rst): `make signoff FLOW_THREADS=12` of 84f792f in a
+clean clone with an empty build folder under /var/cache, one invocation, 20:56 on 2026-12-24 to 01:15 on 2026-12-25:
+- A0: **SIGNOFF PASS** inside make, 28 groups passed, `goals` (power outside the macros 16.633 mW against 16.8)
+  and `record` (against route_13's rows) included. Zero router violations, DRC and LVS clean, setup +3.6 ps at SS
+  and hold +4.8 ps at FF in both modes, no slew or capacitance miss, no clock pin over 60 ps at TT.
+- B0: **SIGNOFF PASS** inside make, 29 groups passed. Built by make on route_14's A0 final database from 22
+  placed spares (one flop), zero router violations; no cell added, removed, moved or swapped, and its 17 base
+  layers equal A0's by KLayout XOR. Setup +4.0 ps at SS, hold +4.8 ps at FF.
+- Own checks: floorplan, SLVT share, reset-x on both netlists and scan shift through all nine chains pass on A0
+  and on B0. check-clock fails on skew (48.1 ps against 30) and insertion (428.1 ps against 350), both in
+  signoff/pending, so `make signoff` ends with an error from check-clock, as release 1.0's did.
+- `signoff run --release` at 84f792f on route_14's two databases: **SIGNOFF PASS** for A0 (28 groups) and B0
+  (29 groups), `"release": true`.
 
-Inside that `make signoff` (runs/route_13.rst gives the full lists):
-- A0: **SIGNOFF FAIL** on two groups of the project's bookkeeping alone. `record` failed because runs/signoff.csv
-  still held release 1.0's figures (cell area, power and wire length moved by more than 2%, and the new goal figure
-  had no row), and `goals` failed because the pending row of the power goal was still listed when the goal passed
-  (16.63 mW against 16.8). Every design check passed: zero router violations, DRC and LVS clean, setup +3.6 ps and
-  hold +4.8 ps at the worst corner, no slew or capacitance miss, no clock pin over 60 ps at TT.
-- B0: **SIGNOFF FAIL** on `record` alone (28 groups passed), for the same reason. Built by make on route_13's A0
-  final database from 22 placed spares (one flop), 58 nets rerouted to zero violations; no cell added, removed,
-  moved or swapped, and its 17 base layers equal A0's by KLayout XOR. Setup +4.0 ps, hold +4.8 ps at FF.
-- Own checks: floorplan, SLVT share, reset-x on both netlists and scan shift through all nine chains pass.
-  check-clock fails on skew (48.1 ps against 30) and insertion (428.1 ps against 350), both in signoff/pending.
+Commits after 84f792f change documents and records, add the comparison scripts `scripts/db_content.tcl`,
+`scripts/gds_content.py`, `scripts/clock_units.py` and `scripts/eco_probe.tcl`, and change the ECO stage
+(`flow/cgra_tile/eco.tcl`, runs/eco_03.rst), which is not in release 1.1 and has not been through a full build.
 
-After the run, `signoff run --record` on route_13's two databases, at 9b2c0c6 (the goal's pending row removed),
-in a clone beside the build folder, renewed runs/signoff.csv: **SIGNOFF PASS** for A0 (27 groups) and for B0 (28 groups),
-with `record` not applicable while it writes. `make signoff` ran 15:10 to 18:08 and 18:14 to 19:54, 4 hours 38
-minutes of make in all, and ended with an error from check-clock on A0 and B0 besides the sign-off verdicts.
-`signoff run --release` at 598a664 on the same two databases then gave **SIGNOFF PASS** for A0 (28 groups) and B0
-(29 groups), `"release": true`.
+route_14 is also the repeat of route_13, an earlier build of the same flow files (dc8842d, finished at dd63e27 after
+a fix of the picture script; 84f792f differs from them only in documents and records). Every stage gave
+route_13's result: placement and tree byte for byte, the global, detailed and ECO routes, the leakage recovery and
+the final database equal in their content dumps with every wire, the SPEF files equal but for their dates, the GDS
+equal with its dates zeroed, and 94 of sign-off's 95 figures equal (the other is a run time). So two runs of the
+flow from one placed database give the same design; the database files differ only in object ids.
 
 Release 1.1 against release 1.0, both by sign-off on their release runs:
 
-| figure | release 1.0 (route_11) | release 1.1 (route_13) |
+| figure | release 1.0 (route_11) | release 1.1 (route_14, equal to route_13) |
 |---|---|---|
 | power outside the macros (goal 16.8 mW) | 19.77 mW | **16.63 mW** |
 | of which clock network / sequential / combinational | 7.80 / 6.83 / 5.14 mW | 5.41 / 6.87 / 4.35 mW |
@@ -50,7 +49,7 @@ Release 1.1 against release 1.0, both by sign-off on their release runs:
 | hold buffers (HB cells in sign-off's instance table) | 9,518 | 1,565 (95 on scan inputs only, 1,464 on functional pins, 6 on both, by the global route's report) |
 | setup at SS / hold at FF | +5.8 / +1.3 ps | +3.6 / +4.8 ps |
 | clock skew / insertion on clk_core at SS (plan 30 / 350 ps) | 42.8 / 430.4 ps | 48.1 / 428.1 ps |
-| global route / detailed route | 58.4 / 83.5 min | 18.8 / 88.1 min |
+| global route / detailed route | 58.4 / 83.5 min | 15.8 / 91.2 min (route_13: 18.8 / 88.1) |
 
 Most of the saving is in the clock tree (7.80 to 5.41 mW, from 7,605 to 3,445 tree cells) and in the other logic,
 through the leakage recovery (5.02 to 4.31 mW in sign-off's instance table; 50,352 L cells and 40 SL cells moved up
@@ -59,17 +58,13 @@ the chains follow the tree, which saved only 0.10 mW. The specification's power 
 gives the breakdown by group for both releases.
 
 What stays open in release 1.1:
-- `make signoff` of one commit from an empty build folder with SIGNOFF PASS inside it: route_13 needed the picture
-  fix halfway, and its sign-off still compared against release 1.0's record. With runs/signoff.csv now renewed from
-  route_13 and the goal's pending row gone, the next `make signoff` of this commit is the one to show it.
-- Clock skew and insertion (check-clock), now 48.1 and 428.1 ps, after five tree attempts.
-- The ECO's 5 ps hold margin: route_13's ECO left the one endpoint below it, an SRAM write enable
-  (`g_col[3]...g_bank[3].u_bank.u_sram.u_macro/we_in`, +1.2 ps at FF after the route). Its hold repair made no
-  change there, yet reported 7.2 ps, and the net to that pin came out of the repair session without its wire, so
-  that figure was most likely an estimate on a net with no wire (runs/route_13.rst). After the leakage recovery,
-  sign-off reads +4.8 ps at that pin.
-- Two runs of the detailed route from one database were not made (repeat_02 shows the tree stage repeating bit for
-  bit and the global route repeating in content at 12 threads).
+- Clock skew and insertion (check-clock), 48.1 and 428.1 ps, after five tree attempts. runs/skew_01.rst finds
+  the skew in branch offsets between the tree stage's wire estimate and the routed wires.
+- The ECO's 5 ps hold margin: release 1.1's ECO leaves one endpoint below it, an SRAM write enable
+  (`g_col[3]...g_bank[3].u_bank.u_sram.u_macro/we_in`, +0.9 ps at FF after the ECO, +4.8 ps by sign-off after the
+  leakage recovery). runs/eco_03.rst traced the cause (the hold repair timed a net it had tried and taken back
+  without its parasitics) and repairs it by a hold cell at the pin: +7.3 ps at FF on route_13's routed database.
+  That ECO is merged after release 1.1 and has not been through a full build.
 - The items under Open items below.
 
 **Release 1.0.** Release 1.0 was declared in commit 0db99ec. Its release run route_11 (runs/route_11.rst), one
@@ -94,18 +89,19 @@ rumur), `make place` (synthesis to detailed placement), `make scan-sim` (a shift
 `make check-clock` (skew, insertion and stream registers of a database with its tree), `make sim-b0` (every A0 run
 that B0 keeps and the B0 run on the patched RTL), `make b0` (the B0 ECO on A0's final database, its checks, views and
 sign-off), and `make signoff` (every A0 stage from a clean checkout to GDS, the ECO stage and the views, the full
-`signoff run` and our own checks, then `make b0`; 4 hours 38 minutes of make on 12 threads in route_13, A0 and B0 included, and it
+`signoff run` and our own checks, then `make b0`; 4 hours 19 minutes of make on 12 threads in route_14, A0 and B0 included, and it
 runs outside CI; run it alone on the machine, since a detailed route takes about 34 GB). `make signoff` ends with an
-error while any sign-off or own check fails: in route_13 those were the record, the stale goal row and check-clock.
+error while any sign-off or own check fails: in route_14 that was check-clock alone.
 
 ## Targets and results
 
 Release 1.0's figures come from route_11 (`make signoff FLOW_THREADS=12` of 0db99ec, runs/route_11.rst), release
-1.1's from route_13 (dd63e27, runs/route_13.rst), both from the RTL of 8574448. The judges are `signoff run` in both
+1.1's from route_14 (84f792f, runs/route_14.rst), which gave every figure of route_13 (dd63e27, runs/route_13.rst)
+again, both from the RTL of 8574448. The judges are `signoff run` in both
 modes and our own checks in those runs. "A0" is `signoff/cgra_tile.toml` on A0's final database, "B0" is
 `signoff/cgra_tile_b0.toml` on B0's.
 
-| target (specification) | release 1.0, A0 (route_11) | release 1.1, A0 (route_13) | release 1.1, B0 (route_13) | state in release 1.1 |
+| target (specification) | release 1.0, A0 (route_11) | release 1.1, A0 (route_14 = route_13) | release 1.1, B0 (route_14) | state in release 1.1 |
 |---|---|---|---|---|
 | clk_core 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | +5.8 ps in both modes | +3.6 ps in both modes (column 1's PE to column 2's) | +4.0 ps in both modes (the same path) | met |
 | clk_noc 1.1 GHz, same conditions | +63.2 ps (flow's report) | +19.1 ps (flow's report), sign-off passes | +18.6 ps (flow's report) | met |
@@ -158,7 +154,7 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 
 ## Open items
 
-- Clock skew and insertion. On route_13, 48.1 ps and 428.1 ps on clk_core at SS against the plan's 30 and 350 ps
+- Clock skew and insertion. On route_14 (and route_13), 48.1 ps and 428.1 ps on clk_core at SS against the plan's 30 and 350 ps
   (check-clock), after five different trees (signoff/pending gives each with its figure). The lighter tree of
   release 1.1 saved 2.4 mW and kept the insertion, but its skew is 5.3 ps above route_11's. runs/skew_01.rst finds
   the cause in branch offsets, not single leaves: balanced to 26.1 ps on the tree stage's wire estimate, the branches
@@ -168,11 +164,10 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
   write enable that the ECO left below its 5 ps margin (see Release 1.1 above). B0 has +4.0 ps of setup on the same path and +4.8 ps of hold at the same pin.
 - Routing faults beside the power grid. route_12's detailed route reported zero violations, but sign-off found one
   M4 spacing and end-of-line fault: a router patch ending 18 nm from a VSS via pad of the rail stacks, which sit
-  off the M4 tracks (runs/drc_01.rst). route_13 had none. Placing the rail stacks on the M4 tracks would remove the
+  off the M4 tracks (runs/drc_01.rst). route_13 and route_14 had none. Placing the rail stacks on the M4 tracks would remove the
   hazard, but that change has not been through a full build and is not in release 1.1.
-- The detailed route was never run twice from one database, so whether it repeats is open (runs/repeat_02.rst).
-  On route_13 the global route took 18.8 minutes and the detailed route 88.1 minutes, and the route stage does not
-  restart from a saved pass.
+- Run time: in route_14 the global route took 15.8 minutes and the detailed route 91.2 minutes (34.1 GB), and the
+  route stage does not restart from a saved pass.
 - The tile is larger than planned: 77,119 synthesized cells by signoff's count against the plan's 50,500
   (doc/specification.rst gives the table by unit: 75,026 cells and 14,472 flops in the flat synthesis of 5b5ae6d).
 - Mutants: on the default draw, two of the thirty and two of the twenty control-logic mutants survive since the
