@@ -33,7 +33,8 @@ route_14 is also the repeat of route_13, an earlier build of the same flow files
 a fix of the picture script; 84f792f differs from them only in documents and records). Every stage gave
 route_13's result: placement and tree byte for byte, the global, detailed and ECO routes, the leakage recovery and
 the final database equal in their content dumps with every wire, the SPEF files equal but for their dates, the GDS
-equal with its dates zeroed, and 94 of sign-off's 95 figures equal (the other is a run time). So two runs of the
+equal with its dates zeroed, and 94 of sign-off's 95 figures equal (the other is a run time); B0 likewise (99 of
+100 figures, database, SPEF and GDS). So two runs of the
 flow from one placed database give the same design; the database files differ only in object ids.
 
 Release 1.1 against release 1.0, both by sign-off on their release runs:
