@@ -151,3 +151,6 @@ The ECO's hold margin
 As in route_13, the ECO left the SRAM write enable of bank 3 in column 3 at +0.9 ps at FF, under its 5 ps
 margin, and sign-off reads +4.8 ps there after the leakage recovery. The fix is eco_03 (branch ``eco_hold``), not
 in this build.
+
+A CI rehearsal of f41a63b in a clean clone with an empty HOME (``.ci/run``), 01:38 to 01:50, ended ``ci: 2 passed,
+0 failed``.
