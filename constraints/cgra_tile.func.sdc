@@ -72,10 +72,11 @@ set_output_delay {*}$noc_outside -min 0 [get_ports {scan_out[8]}]
 # resets, asynchronous
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 set_input_delay {*}$noc_outside 0 [get_ports rst_noc_n]
-# Each reset enters only through its synchronizers, and rst_noc_n also gates s_axis_tready and m_axis_tvalid
-# while asserted. The bound keeps these paths inside one clk_noc period, in place of a relation to a clock.
+# Each reset enters only at the D pin of the first stage of its synchronizers, and rst_noc_n also gates
+# s_axis_tready and m_axis_tvalid through gates while asserted, so it reaches u_noc_rx.in_valid, which samples
+# the handshake. The bound keeps these paths inside one clk_noc period, in place of a relation to a clock.
 set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_core_n rst_noc_n}]
-# The release is resynchronized in every domain, so the reset ports have no hold or removal relation.
+# Assertion and release are both resynchronized in every domain, so the reset ports have no hold relation.
 set_false_path -hold -from [get_ports {rst_core_n rst_noc_n}]
 
 # Inbound FIFO (u_noc_rx), clk_noc to clk_core and back

@@ -12,7 +12,32 @@ CHECK_CLOCK_SPEF ?=
 CLOCK_BAD_DB     ?= $(OWN_FLOW)/3_place.odb
 OWN_OPENROAD     = openroad -exit -no_init -no_splash -threads 1
 
-.PHONY: reset-x reset-x-bad reset-x-placed check-vt check-vt-bad check-clock check-clock-bad
+.PHONY: reset-cones reset-cones-bad reset-x reset-x-bad reset-x-placed check-vt check-vt-bad check-clock check-clock-bad
+
+# Each reset reaches every register through a synchronizer of its own domain: no register but the synchronizer
+# first stages and the s_axis handshake register has a raw reset in its logic cone.
+RESET_CONES_RTL := rtl/cgra_pkg.sv $(filter-out rtl/cgra_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+reset-cones:
+	mkdir -p $(OWN_BUILD)/reset_cones
+	RESET_CONES_RTL="$(RESET_CONES_RTL)" RESET_CONES_JSON=$(OWN_BUILD)/reset_cones/netlist.json \
+	  yosys -c scripts/reset_cones.tcl > $(OWN_BUILD)/reset_cones/yosys.log 2>&1 \
+	  || { tail -20 $(OWN_BUILD)/reset_cones/yosys.log; exit 1; }
+	python3 scripts/reset_cones.py $(OWN_BUILD)/reset_cones/netlist.json
+
+# The check must fail on the RTL with tests/cases/reset_sync_async.sv, a synchronizer that asserts its output
+# asynchronously, in place of rtl/reset_sync.sv.
+reset-cones-bad:
+	mkdir -p $(OWN_BUILD)/reset_cones_bad
+	RESET_CONES_RTL="$(filter-out rtl/reset_sync.sv,$(RESET_CONES_RTL)) tests/cases/reset_sync_async.sv" \
+	  RESET_CONES_JSON=$(OWN_BUILD)/reset_cones_bad/netlist.json \
+	  yosys -c scripts/reset_cones.tcl > $(OWN_BUILD)/reset_cones_bad/yosys.log 2>&1 \
+	  || { tail -20 $(OWN_BUILD)/reset_cones_bad/yosys.log; exit 1; }
+	if python3 scripts/reset_cones.py $(OWN_BUILD)/reset_cones_bad/netlist.json > $(OWN_BUILD)/reset_cones_bad/check.log; then \
+	  cat $(OWN_BUILD)/reset_cones_bad/check.log; echo "reset_cones passed an asynchronously asserted synchronizer"; exit 1; fi
+	grep "^RESET-CONES FAIL [0-9]* registers" $(OWN_BUILD)/reset_cones_bad/check.log
+	grep -q "^  u_rst_core_core.stage\[1\]$$" $(OWN_BUILD)/reset_cones_bad/check.log
+	@echo "reset-cones-bad: the asynchronously asserted synchronizer failed as expected"
 
 # no control output unknown after reset
 reset-x: $(RESET_X_NETLIST) $(RESET_X_CELLS)/.done

@@ -1061,8 +1061,9 @@ def start_lookalike(elements):
 
 
 def cut_config(run, beats, front):
-    """A CONFIG packet cut by a core reset. At the first clk_core edge of the reset, write number front is on the
-    output register of pkt_decode, one write a cycle behind it. cfg_bus clears its strobes at that edge, so a write
+    """A CONFIG packet cut by a core reset. At the clk_core edge at which the reset acts, the third after its
+    assertion in a simulation (two synchronizer stages), write number front is on the output register of
+    pkt_decode, one write a cycle behind it. cfg_bus clears its strobes at that edge, so a write
     to a PE of column c is applied only if it had reached that column's stage by then, that is if
     index + c + 1 <= front. Later beats are discarded by noc_rx."""
     run.send([header(PKT_CONFIG)] + beats, apply=False)
@@ -1142,13 +1143,13 @@ def run_core_reset():
     # A third core reset cuts a CONFIG packet that writes R0 of PE (0,0), PE (0,3) and PE (1,0) back to back,
     # between writes to registers that no entry reads. It lands while the write to column 3 is two stages short of
     # its column and the write to column 0 behind it has arrived, so only the two column 0 writes are applied.
-    # Beat 22 and 300 ps assert it while write 15 is on the output of pkt_decode. The same outcome holds for write
-    # 16, about two clk_core cycles of phase in all, and a reset outside that window changes the results and fails
-    # the run.
+    # Beat 20 and 300 ps assert it two clk_core edges before write 15 is on the output of pkt_decode, so that it
+    # acts, through its synchronizer, while write 15 is there. Beats 19 and 21 give the same outcome; beats 17, 18
+    # and 22 change the results and fail the run.
     filler = [config_reg_beat(pe(1, 1 + i % 2), 1, 0x5000 + i) for i in range(12)]
     watched = [config_reg_beat(pe(0, 0), 0, 0x0A00), config_reg_beat(pe(0, 3), 0, 0x0B00),
                config_reg_beat(pe(1, 0), 0, 0x0C00)]
-    run.reset(core=True, after_beats=22, hold=40, phase_ps=300)
+    run.reset(core=True, after_beats=20, hold=40, phase_ps=300)
     applied = cut_config(run, filler + watched + filler, front=len(filler) + 3)
     assert len(filler) in applied and len(filler) + 1 not in applied and len(filler) + 2 in applied, applied
     run.all_banks_idle()

@@ -4,9 +4,7 @@ module cgra_tile
 (
   input  logic        clk_core,
   input  logic        clk_noc,
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_core_n,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic        rst_noc_n,
 
   input  logic [63:0] s_axis_tdata,
@@ -29,11 +27,15 @@ module cgra_tile
   // Scan chains are stitched after synthesis.
   assign scan_out = 9'd0;
 
-  // reset synchronizers
+  // Reset synchronizers. Every register sees each reset through a
+  // synchronizer of its own domain, at one clock edge for both the assertion
+  // and the release. Only the port gating of s_axis_tready and m_axis_tvalid
+  // takes rst_noc_n itself, so that both fall as soon as it is asserted.
   logic rst_core;
   logic rst_core_noc;
   logic rst_core_noc_n;
   logic rst_noc;
+  logic rst_noc_port;
   logic rst_noc_core;
 
   reset_sync u_rst_core_core (
@@ -43,7 +45,7 @@ module cgra_tile
   );
 
   // The core reset reaches clk_noc as a plain level, so s_axis_tready falls
-  // from a clk_noc register and not at the asynchronous assertion.
+  // from a clk_noc register.
   sync_2ff #(
     .WIDTH(1)
   ) u_rst_core_noc (
@@ -60,6 +62,10 @@ module cgra_tile
     .rst     (rst_noc)
   );
 
+  // port gating: from the assertion of rst_noc_n to the release of its
+  // synchronized copy
+  assign rst_noc_port = rst_noc | ~rst_noc_n;
+
   reset_sync u_rst_noc_core (
     .clk     (clk_core),
     .rst_in_n(rst_noc_n),
@@ -75,6 +81,7 @@ module cgra_tile
   noc_rx u_noc_rx (
     .clk_noc      (clk_noc),
     .rst_noc_noc  (rst_noc),
+    .rst_noc_port (rst_noc_port),
     .test_en      (scan_en),
     .rst_core_noc (rst_core_noc),
     .s_axis_tdata (s_axis_tdata),
@@ -234,6 +241,7 @@ module cgra_tile
     .free         (tx_free),
     .clk_noc      (clk_noc),
     .rst_noc_noc  (rst_noc),
+    .rst_noc_port (rst_noc_port),
     .m_axis_tdata (m_axis_tdata),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tlast (m_axis_tlast),

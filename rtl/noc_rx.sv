@@ -7,6 +7,7 @@
 module noc_rx (
   input  logic        clk_noc,
   input  logic        rst_noc_noc,
+  input  logic        rst_noc_port,
   input  logic        test_en,
   input  logic        rst_core_noc,
   input  logic [63:0] s_axis_tdata,
@@ -48,7 +49,9 @@ module noc_rx (
   logic        in_valid;
   logic        ready_q;
 
-  assign s_axis_tready = ready_q & ~rst_noc_noc;
+  // tready falls as soon as rst_noc_n is asserted; in_valid samples the
+  // handshake that the sender sees.
+  assign s_axis_tready = ready_q & ~rst_noc_port;
 
   always_ff @(posedge clk_noc) begin
     in_data <= s_axis_tdata;

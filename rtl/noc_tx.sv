@@ -19,6 +19,7 @@ module noc_tx #(
 
   input  logic        clk_noc,
   input  logic        rst_noc_noc,
+  input  logic        rst_noc_port,
   output logic [63:0] m_axis_tdata,
   output logic        m_axis_tvalid,
   output logic        m_axis_tlast,
@@ -190,8 +191,8 @@ module noc_tx #(
     out_data <= head_word[63:0];
   end
 
-  // tvalid drops with the asynchronously asserted NoC reset
-  assign m_axis_tvalid = out_valid & ~rst_noc_noc;
+  // tvalid falls as soon as rst_noc_n is asserted
+  assign m_axis_tvalid = out_valid & ~rst_noc_port;
   assign m_axis_tdata  = out_data;
   assign m_axis_tlast  = out_last;
 

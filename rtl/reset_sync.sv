@@ -1,4 +1,6 @@
-// Reset synchronizer: asserts at once, releases on the second clock edge
+// Reset synchronizer: the reset input passes two flip-flops, so that both its
+// assertion and its release reach the domain at one clock edge, the second
+// after the input changes (the third if the first stage misses it).
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -7,12 +9,8 @@ module reset_sync (
 
   logic [1:0] stage;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage <= 2'b00;
-    end else begin
-      stage <= {stage[0], 1'b1};
-    end
+  always_ff @(posedge clk) begin
+    stage <= {stage[0], rst_in_n};
   end
 
   assign rst = ~stage[1];

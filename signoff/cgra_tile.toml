@@ -92,27 +92,29 @@ from = ["rst_core_n"]
 to = ["u_rst_core_noc.meta"]
 reason = "the core reset enters clk_noc as a level through a two-flop synchronizer, so s_axis_tready falls from a clk_noc register"
 
+# The reset synchronizers have no asynchronous clear: assertion and release both pass two flip-flops, and they
+# stay off the scan chains with no bypass, so shift sees the same structure.
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_core_n"]
 to = ["u_rst_core_core.stage"]
-modes = ["func"]
-reason = "core reset synchronizer in clk_core, asserted asynchronously and released on the second edge"
+reason = "core reset synchronizer in clk_core: assertion and release reach the domain at one clk_core edge"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_noc_n"]
 to = ["u_rst_noc_noc.stage", "u_rst_noc_core.stage"]
-modes = ["func"]
-reason = "NoC reset synchronizers in clk_noc and clk_core, asserted asynchronously and released on the second edge"
+reason = "NoC reset synchronizers in clk_noc and clk_core: assertion and release reach each domain at one edge of its clock"
 
-# The reset synchronizers stay off the scan chains and have no bypass, so shift sees the same structure.
+# Not a synchronizer: the interface has s_axis_tready fall as soon as rst_noc_n is asserted, so the sender and
+# in_valid sample a handshake that may change at any time in the cycle. in_valid is one flop, so the tile takes
+# the beat or not as a whole, and a beat that it takes is one accepted before the reset ("Resets" of the
+# interface).
 [[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_noc_n"]
-to = ["u_rst_core_core.stage", "u_rst_noc_noc.stage", "u_rst_noc_core.stage"]
-modes = ["shift"]
-reason = "reset synchronizers in scan shift, unchanged from functional mode"
+scheme = "other"
+from = ["rst_noc_n"]
+to = ["u_noc_rx.in_valid"]
+reason = "s_axis handshake register, one flop that samples s_axis_tready as gated at once by rst_noc_n"
 
 [[crossing]]
 scheme = "qualified"
