@@ -96,8 +96,8 @@ First review
        enable can leave reset an edge apart. With synchronous resets, a beat can be taken in the edge after the
        assertion.
      - medium
-     - Each reset has a synchronizer in each clock domain. The port handshakes are gated by synchronized resets and
-       rise only after both releases.
+     - Each reset has a synchronizer in each clock domain. The port handshakes are gated by the synchronized resets
+       (and by ``rst_noc_n`` itself, at once) and rise only after both releases.
      - ``signoff`` crossings, ``core_reset``, ``noc_reset`` (no transfer while the logic behind a port is in reset)
      - pass (make sim, 4ec779e). Sign-off crossings pass, 10 schemes (route_02)
    * - 9
@@ -520,7 +520,7 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
        clears them, and that mutant survived route_11's sign-off.
      - medium
      - The specification and the interface now state what the RTL does. A CONFIG write is applied if it has
-       reached its PE's column when the core reset is asserted and is lost otherwise, every other write and CTRL
+       reached its PE's column when the synchronized core reset acts and is lost otherwise, every other write and CTRL
        strobe on the bus is lost, and the writes decoded before a NoC reset are applied. The RTL is unchanged.
      - ``core_reset`` (third reset); ``signoff`` mutants
      - ``core_reset`` passes on the RTL (``make sim`` at 0d87aa4), on B0 (``make sim-b0``) and on route_11's two

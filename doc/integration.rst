@@ -138,9 +138,10 @@ Resets and scan
    * - ``scan_in[8:0]``, ``scan_out[8:0]``
      - Nine scan chains. Chains 0 to 7 shift on ``clk_core`` and chain 8 on ``clk_noc``.
 
-Each reset is synchronized inside the tile into both clock domains, so no outside synchronizer is needed. The reset
-pins are asynchronous inputs: the views bound them to one ``clk_noc`` period inside the tile and give them no hold
-or removal relation. What a reset of one domain alone does to traffic on the ports is given in "Qinghai-CGRA tile
+Each reset is synchronized inside the tile into both clock domains, assertion and release alike, so no outside
+synchronizer is needed. The reset pins are asynchronous inputs: the views bound them to one ``clk_noc`` period inside
+the tile, to the synchronizers and through the gating of ``s_axis_tready`` and ``m_axis_tvalid`` by ``rst_noc_n``, and
+give them no hold relation. What a reset of one domain alone does to traffic on the ports is given in "Qinghai-CGRA tile
 interface", section "Resets".
 
 Every flop except the synchronizer flops is a scan flop. The chains are stitched after the clock tree is built, in
@@ -347,7 +348,9 @@ packets keeps three rules.
   elements it has sent to that bank since the STATUS request of that packet. A DATA packet counts against every bank
   in its mask.
 - One status request at a time. The host waits for the status packet before it sends the next CTRL STATUS.
-- Descriptors. A bank descriptor is written only while no grant on that bank is outstanding.
+- Descriptors. A bank descriptor is never written while a grant or a drain of that bank is outstanding or the bank
+  is eligible for a drain. A bank that the host reads is idle once a status packet shows it closed with count 0, or
+  open with fewer than 29 elements and no further writes to come.
 
 A dropped element shows in the drop counter of the status packet (and in B0 in the sticky flag).
 

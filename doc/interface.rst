@@ -216,7 +216,7 @@ DESC
 ----
 
 The header carries only the type. Each payload beat is one descriptor, whose kind is given by bits [63:60] of the
-beat.
+beat. A beat of any other kind is ignored.
 
 Bank descriptor (beat bits [63:60] = 0):
 
@@ -305,7 +305,8 @@ CTRL
      - no new grants, quanta already granted finish
    * - 2
      - CLOSE
-     - closes the queues in the mask in header bits [15:0]. A queue with an odd count writes its half pair.
+     - closes the queues in the mask in header bits [15:0]. A queue with an odd count writes its half pair. A bank
+       whose descriptor is not valid also gets its closed flag set, which its next descriptor write clears.
    * - 3
      - STATUS
      - ``out_engine`` sends one status packet (in B0 it also clears the sticky drop flag, see "Stepping B0")
@@ -429,8 +430,8 @@ Counters and state
      - firings of enabled entries in all eight PEs (up to 8 a cycle), 32 bits, wraps
      - core reset, CLEAR
    * - busy-cycle counter
-     - ``clk_core`` cycles in which the scheduler is running and at least one granted quantum is not yet retired by
-       every PE, 32 bits, wraps
+     - ``clk_core`` cycles in which the scheduler is running and a column has a grant pending or a grant was decided
+       within the last 4 cycles, which covers the grant on its way to the columns; 32 bits, wraps
      - core reset, CLEAR
    * - drop counter
      - ``clk_core`` cycles in which at least one bank dropped an element (full or closed), 16 bits, saturates at
@@ -652,11 +653,15 @@ Where requests meet
    * - CONFIG write to a store entry whose ID is granted or active
      - the quantum that is running keeps the copy in its active-entry register. Each later quantum of that ID uses
        the old or the new entry, whichever was in the store when its entry was loaded, never a mix.
-   * - CONFIG write to R0 or R1 in the cycle that a firing writes it, or while a multiply that writes it is in the
-       pipeline
-     - the order is free, and the register ends with one of the two values
-   * - bank descriptor written while a grant on that bank is outstanding
-     - not allowed. The host writes a bank descriptor only while the bank is idle, and the outcome is not specified.
+   * - CONFIG write to R0 or R1 in the cycle that a firing writes it
+     - the CONFIG write wins
+   * - CONFIG write to R0 or R1 while a multiply that writes it is in the pipeline
+     - the multiply's value, written when it leaves the pipeline, replaces the CONFIG value
+   * - bank descriptor written while a grant or a drain of that bank is outstanding or the bank is eligible for a
+       drain
+     - not allowed, and the outcome is not specified. The host writes a bank descriptor only while the bank is idle.
+       A bank that the host reads is idle once a status packet shows it closed with count 0, or open with fewer than
+       29 elements and no further writes to come.
    * - subgraph descriptor written while the scheduler runs
      - applies to the grants decided after it reaches the scheduler. Quanta already granted keep the masks they were
        granted with. Whether a grant decided in the cycle of the write sees it is free.
@@ -668,8 +673,7 @@ Where requests meet
      - the drains decided before the request reached ``out_engine`` are written first, then the status packet, then
        any other drain (see "Outbound order")
    * - STATUS request while an earlier one has not started its packet
-     - the order is free: one or two status packets are sent. The host waits for the status packet before it sends
-       the next request.
+     - one status packet is sent for both. The host waits for the status packet before it sends the next request.
    * - CTRL CLOSE, DATA close flag and a PE write with ``last`` on one bank
      - the first to reach the bank closes it. Later closes have no effect, and later writes are dropped and counted.
        The DATA close flag acts after that packet's commit.
@@ -681,7 +685,7 @@ Where requests meet
    * - START while running, STOP while stopped
      - no effect
    * - CLEAR and a counter increment in the same cycle
-     - the order is free
+     - CLEAR wins, and the increment is lost
    * - drop in the cycle in which a status packet reads the sticky flag (B0)
      - the flag stays set, and the next status packet reports the drop
    * - current subgraph and a lower-numbered one both ready at a grant decision (B0)
@@ -725,18 +729,18 @@ No port accepts a transfer while the logic behind it is in reset. Behind ``s_axi
        and DESC beats already applied stay applied. A DATA packet whose ``tlast`` beat had already left ``noc_rx``
        when the reset reached ``clk_core`` is committed whole.
    * - writes already decoded, on their way along the strip
-     - A CONFIG write is applied if the reset is asserted in the ``clk_core`` cycle in which the write reaches its
-       PE's column (counted as in "Inbound packets") or later, and lost if the reset is asserted earlier. A lost write
-       leaves the entry or register as it was. Every other write and CTRL operation not yet applied is lost, and a
-       STATUS request not yet served gets no status packet.
+     - A CONFIG write is applied if the reset is asserted no earlier than two ``clk_core`` cycles before the cycle
+       in which the write reaches its PE's column (counted as in "Inbound packets"), and lost if the reset is
+       asserted earlier. A lost write leaves the entry or register as it was. Every other write and CTRL operation
+       not yet applied is lost, and a STATUS request not yet served gets no status packet.
      - applied as if there were no reset
    * - ``m_axis_tvalid``
      - not affected. Published packets finish by the AXI4-Stream rules.
      - falls as soon as the reset is asserted
    * - outbound packets
      - the packet ``out_engine`` was writing is dropped
-     - published packets and the packet being written are lost, with the elements already read for them. A STATUS
-       request not yet served is dropped.
+     - published packets, the packet being written and every drain already commanded (at most two, of one bank) are
+       lost whole, whether or not their elements were read. A STATUS request not yet served is dropped.
    * - PE buffers, grant queues and multiply pipelines, ``col_port`` lanes, bank pointers, counts, reservations,
        closed flags, descriptor valid bits
      - cleared
@@ -754,10 +758,11 @@ No port accepts a transfer while the logic behind it is in reset. Behind ``s_axi
 With both resets asserted, everything listed under either reset is reset. The rise of ``s_axis_tready`` at the
 fourth edge after the later release comes from two synchronizer stages and the ``clk_noc`` register that drives the
 port, which is itself held by the synchronized reset. In silicon a first synchronizer stage that misses the release
-adds one cycle, so a host must not rely on the exact edge. A simulation has no such miss. In the same way, a core
-reset asserted close to a ``clk_core`` edge can reach some registers at that edge and others at the next. A host
-must not rely on which writes of a CONFIG packet cut by a core reset were applied, and it sends that packet again
-after the release.
+adds one cycle, so a host must not rely on the exact edge. A simulation has no such miss. Each reset reaches every
+register of a clock domain at one edge of that clock, through two synchronizer stages; the two cycles in the CONFIG
+row above are these stages, and in silicon a first stage that misses the assertion adds one. A host must not rely on
+which writes of a CONFIG packet cut by a core reset were applied, and it sends that packet again after the
+release.
 
 
 Stepping B0
@@ -822,4 +827,4 @@ a known state after any of them.
 - a MAC entry with ``wreg`` = 0
 - a mapping that breaks the contract in section "Grant order and the mapping contract" of "Qinghai-CGRA tile
   specification", for example two input banks for one lane or more writes in a quantum than ``wpq``
-- a bank descriptor written while a grant on that bank is outstanding
+- a bank descriptor written while a grant or a drain of that bank is outstanding or the bank is eligible for a drain

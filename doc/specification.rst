@@ -166,15 +166,19 @@ through a one-entry output register, so the element, its room release and its ``
 the firing. The compiler does not see this cycle, because data written to a bank reach a reader only through a
 later grant.
 
-An output carries either the result or operand A. Forwarding operand A lets one stream pass along a row while each
-PE uses it, which is how a FIR feeds four multipliers from one bank. Each firing of an enabled entry is one
-operation, and the op counter counts them.
+An output carries either the result or operand A. Forwarding operand A lets one stream pass along a row while each PE
+uses it, so a FIR can feed four multipliers from one bank. A FIR fed this way runs at about 0.7 elements a cycle:
+every output of a multiply firing, operand A included, leaves stage 2, so the samples move two cycles a hop along the
+top row while the partial sums below move one cycle a hop. Each partial sum then waits a cycle in the next adder's
+west buffer, and a 2-entry buffer whose ready gives no credit for a leaving token drops ready every other cycle. The
+sustained workload (see "Drains") feeds each multiplier from its own bank instead. Each firing of an enabled entry is
+one operation, and the op counter counts them.
 
 The local registers R0 and R1 are shared by all IDs, and the compiler assigns them. They are written by a firing
-(field ``wreg``, with either the result or operand B as the value) and by CONFIG packets. A CONFIG write wins over a
-firing's write to the same register in the same cycle. Output code 3 and ``wreg`` code 3 select nothing, and a MAC
-with ``wreg`` = 0 writes no register and gives the low 16 bits of the product. The interface leaves these three cases
-open, and the compiler does not use them.
+(field ``wreg``, with either the result or operand B as the value) and by CONFIG packets. Section "Where requests
+meet" of "Qinghai-CGRA tile interface" gives the outcome of a CONFIG write that meets a firing's write. Output code 3
+and ``wreg`` code 3 select nothing, and a MAC with ``wreg`` = 0 writes no register and gives the low 16 bits of the
+product. The interface leaves these three cases open, and the compiler does not use them.
 
 
 Grant order and the mapping contract
@@ -214,6 +218,7 @@ not check it.
 - A MAC entry names its accumulator in ``wreg``.
 - A quantum writes at most ``wpq`` elements into each output bank. Each bank of a steered pair counts its own
   writes.
+- For a bank that a PE writes and a PE reads, max(``thr``, 65) + ``wpq`` is at most 513.
 
 
 Multiply pipeline and hazards
@@ -356,6 +361,13 @@ These choices come from the workload run. With one drain command at a time, an 8
 words, it measured 4.577 operations per cycle against the goal of 6.0. With a 16-deep ``noc_tx`` and the drain
 changes it measured 6.209 (commit 77353df), and 6.208 on the RTL of 4ec779e (``make sim``).
 
+The workload run is the sustained workload of the requirements, three kernels side by side. The FIR over 6,000
+samples has its four multipliers fed from banks 0, 4, 8 and 12, which one DATA mask writes, column ``c`` delayed by
+``c`` samples. The GEMM block of 384 rows uses MAC into R0. The branch is split into a steering subgraph and two
+branch subgraphs. The host keeps the credit rule and sends the streams in that order of priority. Operations per
+cycle are the firings that the op counter counts, divided by the ``clk_core`` cycles from the first DATA beat
+accepted on ``s_axis`` to the last result beat on ``m_axis``.
+
 The status and drain outputs of a column are registered in the column. Drain commands are registered in each column
 as well before the banks decode them. Without that register, the path from the command register in ``out_engine`` at
 the east end to a bank's ``drain_avail`` failed by 87.5 ps in run place_02.
@@ -399,8 +411,7 @@ and the second quantum has no token ("Protocol models", section "Decisions for t
 added to either path adds one cycle to the wait. The four per-column grant stage registers are identical, and
 synthesis merges them.
 
-The busy-cycle counter counts the cycles in which the scheduler is running and a column has a grant pending or a
-grant was decided within the last 4 cycles, which covers the grant on its way to the columns.
+What the busy-cycle counter counts is given in "Qinghai-CGRA tile interface", section "Counters and state".
 
 The requirement that the scheduler re-arbitrates every 64 injected tokens is met by the grant per quantum. Each new
 grant is a fresh choice among the ready subgraphs.
@@ -436,14 +447,20 @@ Everything that ``pkt_decode`` sends into the core passes through ``cfg_bus``. C
 DATA write ``c`` + 1 cycles after ``pkt_decode``, the scheduler 2 cycles after and ``out_engine`` 4 cycles after.
 START and STOP reach the scheduler through 2 stages, and STATUS and CLEAR reach ``out_engine`` through 4. A CTRL
 CLOSE travels as a write of kind CLOSE with the header as its data (mask in bits [15:0]), so it reaches each bank
-behind the DATA words sent before it. Two STATUS requests that arrive before the status packet starts give one
-packet, and a NoC reset clears a pending request. CLEAR wins over a counter increment in the same cycle.
+behind the DATA words sent before it. A NoC reset clears a pending status request. Section "Where requests meet" of
+"Qinghai-CGRA tile interface" gives the outcome of two STATUS requests before the status packet starts and of CLEAR
+with a counter increment in the same cycle.
 
-Four reset synchronizers take each reset into each clock domain. Inside, the synchronized resets are active high and
-synchronous, because the ASAP7 scan flops have no asynchronous reset. Each synchronizer asserts asynchronously and
-releases after two flops, except the copy of ``rst_core_n`` in ``clk_noc``, which is a plain two-flop synchronizer
-for both edges (``sync_2ff``). That copy lowers ``s_axis_tready`` from a ``clk_noc`` register, and the sender does
-not see ``tready`` fall at an arbitrary point in its cycle.
+Four reset synchronizers take each reset into each clock domain. Each is two flops with no reset of their own, so
+the assertion and the release of a reset both reach a domain at one edge of its clock: the second edge after the
+change in a simulation, the third in silicon when the first stage misses the change. Inside, the synchronized resets
+are active high and synchronous, because the ASAP7 scan flops have no asynchronous reset, and every register of a
+domain sees its copy at that one edge. The copy of ``rst_core_n`` in ``clk_noc`` lowers ``s_axis_tready`` from a
+``clk_noc`` register, and the sender does not see ``tready`` fall at an arbitrary point in its cycle. Only the port
+gating takes ``rst_noc_n`` itself: ``s_axis_tready`` and ``m_axis_tvalid`` are gated by ``rst_noc_n`` ORed with its
+synchronized ``clk_noc`` copy, so they fall as soon as it is asserted and rise with the synchronized release, and the
+one flop of ``noc_rx`` that records the ``s_axis`` handshake samples ``s_axis_tready`` as gated. The own check
+``reset-cones`` holds the RTL to this: no other register has a raw reset in its logic cone.
 
 Core reset alone
 ----------------
@@ -460,17 +477,17 @@ to and including its ``tlast``. ``m_axis_tvalid`` is not gated by the core reset
 AXI4-Stream rules. The packet that ``out_engine`` was writing is dropped, because the unpublished part of the
 ``noc_tx`` write pointer rewinds to the last packet boundary.
 
-The strip bus is cut at the first ``clk_core`` edge that sees the synchronized core reset. At that edge
-``pkt_decode`` and every stage of ``cfg_bus`` clear their strobes (write valid, host word, commit, abort and the CTRL
-strobes), and their payload registers keep whatever they hold. The configuration stores, R0 and R1 have no reset, so
-a PE still takes a CONFIG write from its own column's stage at that same edge. A CONFIG write that has reached the
-stage of its PE's column when the reset asserts is therefore applied whole, and one that is still in ``noc_rx``, in
-``pkt_decode`` or in a stage short of its column is lost, leaving the entry or register as it was. Section "Resets"
-of "Qinghai-CGRA tile interface" gives the rule in cycles. Since the far columns are the last to see a write, a
-reset can keep a later write to column 0 and lose an earlier one to column 3. For example, a CONFIG packet writes R0
-of PE (0,0), R0 of PE (0,3) and R0 of PE (1,0), one a cycle. A core reset asserted in the cycle in which the write to
-PE (1,0) reaches column 0 applies it and the write to PE (0,0), and loses the write to PE (0,3), which is then two
-stages short of column 3. The ``core_reset`` run checks this case.
+The strip bus is cut at the first ``clk_core`` edge that sees the synchronized core reset. At that edge ``pkt_decode``
+and every stage of ``cfg_bus`` clear their strobes (write valid, host word, commit, abort and the CTRL strobes), and
+their payload registers keep whatever they hold. The configuration stores, R0 and R1 have no reset, so a PE still
+takes a CONFIG write from its own column's stage at that same edge. A CONFIG write that has reached the stage of its
+PE's column when the synchronized reset acts is therefore applied whole, and one that is still in ``noc_rx``, in
+``pkt_decode`` or in a stage short of its column is lost, leaving the entry or register as it was. Section "Resets" of
+"Qinghai-CGRA tile interface" gives the rule in cycles. Since the far columns are the last to see a write, a reset can
+keep a later write to column 0 and lose an earlier one to column 3. For example, a CONFIG packet writes R0 of PE
+(0,0), R0 of PE (0,3) and R0 of PE (1,0), one a cycle. A core reset that acts in the cycle in which the write to PE
+(1,0) reaches column 0, having been asserted two cycles earlier, applies it and the write to PE (0,0), and loses the
+write to PE (0,3), which is then two stages short of column 3. The ``core_reset`` run checks this case.
 
 Everything else on the strip bus goes to logic that the same reset clears, so DESC, CLOSE and DATA writes, commits
 and the CTRL strobes are lost with it. A STATUS request on the bus or still waiting in ``out_engine`` gets no status
@@ -480,14 +497,13 @@ NoC reset alone
 ---------------
 
 Both sides of both FIFOs are emptied. ``s_axis_tready`` and ``m_axis_tvalid`` fall as soon as ``rst_noc_n`` is
-asserted, gated by the asynchronously asserted synchronizer output, and stay low until both resets are released and
-seen by a ``clk_noc`` flag. ``pkt_decode`` abandons the packet it was decoding. Its DATA words are discarded (tail and
-count do not move, the packing register is restored), while CONFIG and DESC beats already applied stay applied.
-``pkt_decode`` decodes no beat from the moment the NoC reset reaches ``clk_core``, and the writes it decoded before
-then travel on and are applied as usual, because ``cfg_bus`` and the output registers of ``pkt_decode`` are
-cleared only by the core reset. ``out_engine`` abandons the packet it was writing, and the elements it had
-already read for it are lost, as are the published packets in ``noc_tx``. The PEs, banks and scheduler are not
-otherwise affected.
+asserted, gated by ``rst_noc_n`` itself, and stay low until both resets are released and seen by a ``clk_noc`` flag.
+``pkt_decode`` abandons the packet it was decoding. Its DATA words are discarded (tail and count do not move, the
+packing register is restored), while CONFIG and DESC beats already applied stay applied. ``pkt_decode`` decodes no
+beat from the moment the NoC reset reaches ``clk_core``, and the writes it decoded before then travel on and are
+applied as usual, because ``cfg_bus`` and the output registers of ``pkt_decode`` are cleared only by the core reset.
+Published packets, the packet being written and every drain already commanded (at most two, of one bank) are lost
+whole, whether or not their elements were read. The PEs, banks and scheduler are not otherwise affected.
 
 The RTL assertions are armed by the first reset, so the state before it is never judged.
 
@@ -877,9 +893,10 @@ The registers on port paths must lie within 30 ps of the mean ``clk_noc`` arriva
 Clock crossings
 ---------------
 
-The FIFO Gray pointers, the FIFO words and the reset synchronizer inputs are bounded by ``set_max_delay
--ignore_clock_latency`` of 0.9 ns, below the shorter period of 909.09 ps, with ``set_false_path -hold``. These are
-the only exceptions between the clocks, and each one has its reason written beside it in the constraints.
+The FIFO Gray pointers, the FIFO words, the reset synchronizer inputs and the gating of ``s_axis_tready`` and
+``m_axis_tvalid`` by ``rst_noc_n`` are bounded by ``set_max_delay -ignore_clock_latency`` of 0.9 ns, below the shorter
+period of 909.09 ps, with ``set_false_path -hold``. These are the only exceptions between the clocks, and each one has
+its reason written beside it in the constraints.
 
 Hold
 ----
@@ -933,7 +950,9 @@ global-route parasitics 61.5 ps and 446.1 ps (run cts_07). The stock tree builde
 used, had 61.5 ps and 533.9 ps on the extracted route. Both targets are still missed.
 
 The clocks are asynchronous to each other (1.0 GHz and 1.1 GHz). Every crossing goes through an asynchronous FIFO
-with Gray pointers, a two-flop synchronizer or a reset synchronizer, and nothing else crosses.
+with Gray pointers, a two-flop synchronizer or a reset synchronizer. Nothing else crosses, except ``rst_noc_n``
+into the flop that records the ``s_axis`` handshake, since the interface lets ``s_axis_tready`` fall at the
+assertion.
 
 
 Power and IR drop
