@@ -20,9 +20,10 @@ export FLOW_THREADS
 
 .PHONY: help ci ci-sources ci-layout signoff signoff-early signoff-bench
 
-# The CI test: sources, bench, mutants and coverage by sign-off, the flow to
-# global placement with its own checks, early sign-off on the placed database,
-# and the floorplan and scan targets (also seen to fail on bad databases).
+# The CI test: sources, bench, mutants and coverage by sign-off, the reset cones
+# of the RTL, the flow to global placement with its own checks, early sign-off
+# on the placed database, and the floorplan and scan targets (also seen to fail
+# on bad inputs).
 ci:
 	$(MAKE) -j 2 -Otarget ci-sources ci-layout
 	@echo "ci: 2 passed, 0 failed"
@@ -31,6 +32,8 @@ ci-sources:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci
 
 ci-layout:
+	$(MAKE) reset-cones
+	$(MAKE) reset-cones-bad
 	$(MAKE) flow-ci
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
@@ -55,7 +58,7 @@ signoff:
 	$(MAKE) finish views FINISH_INPUT=5_leakage
 	status=0; \
 	signoff run $(SIGNOFF_CFG) -j $(FLOW_THREADS) || status=1; \
-	$(MAKE) -k check-floorplan check-vt reset-x reset-x-placed scan-sim check-clock FINISH_INPUT=5_leakage CHECK_DB=$(FLOW_BUILD)/6_final.odb \
+	$(MAKE) -k check-floorplan check-vt reset-cones reset-x reset-x-placed scan-sim check-clock FINISH_INPUT=5_leakage CHECK_DB=$(FLOW_BUILD)/6_final.odb \
 	  SCAN_DB=$(FLOW_BUILD)/6_final.odb RESET_X_PLACED=$(FLOW_BUILD)/6_final.odb \
 	  CHECK_VT_DB=$(FLOW_BUILD)/6_final.odb CHECK_CLOCK_DB=$(FLOW_BUILD)/6_final.odb \
 	  CHECK_CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef || status=1; \

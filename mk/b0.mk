@@ -165,12 +165,12 @@ check-b0-bad: $(B0_BUILD)/6_final.gds
 	grep -q "^XOR FAIL" $(B0_CHECKS)/xor_moved.log
 	@echo "check-b0-bad: the moved and swapped cells failed as expected"
 
-# A0's own simulations on B0: the four-state reset run on B0's synthesized netlist and on the netlist of its
-# final database, and the scan shift through A0's nine chains on that netlist. The ECO reconnects spares only,
-# so the chains are A0's (scan_chains.txt of A0's build). Outputs go to B0's own folders.
+# A0's own checks on B0: the reset cones of B0's RTL, the four-state reset run on B0's synthesized netlist and
+# on the netlist of its final database, and the scan shift through A0's nine chains on that netlist. The ECO
+# reconnects spares only, so the chains are A0's (scan_chains.txt of A0's build). Outputs go to B0's own folders.
 b0-own: $(B0_BUILD)/1_synth.v $(B0_BUILD)/6_final.gds
-	$(MAKE) --no-print-directory -k reset-x reset-x-placed scan-sim \
-	  RESET_X_NETLIST=$(B0_BUILD)/1_synth.v RESET_X_PLACED=$(B0_BUILD)/6_final.odb \
+	$(MAKE) --no-print-directory -k reset-cones reset-x reset-x-placed scan-sim \
+	  RESET_CONES_RTL="$(B0_RTL)" RESET_X_NETLIST=$(B0_BUILD)/1_synth.v RESET_X_PLACED=$(B0_BUILD)/6_final.odb \
 	  SCAN_DB=$(B0_BUILD)/6_final.odb SCAN_CHAINS=$(B0_A0)/scan_chains.txt \
 	  OWN_BUILD=$(B0_BUILD)/own CHECKS_BUILD=$(B0_CHECKS)
 

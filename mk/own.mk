@@ -43,17 +43,17 @@ reset-cones-bad:
 reset-x: $(RESET_X_NETLIST) $(RESET_X_CELLS)/.done
 	scripts/reset_x.sh $(RESET_X_NETLIST) $(OWN_BUILD)/reset_x $(RESET_X_CELLS)
 
-# The check must fail when the reset pin of the last flop of the clk_noc copy of rst_noc_n is left
-# floating, which leaves s_axis_tready unknown.
+# The check must fail when the D pin of the first flop of the clk_noc copy of rst_noc_n is left floating,
+# which leaves the synchronized reset, and so s_axis_tready, unknown.
 reset-x-bad: $(RESET_X_NETLIST) $(RESET_X_CELLS)/.done
 	mkdir -p $(OWN_BUILD)/reset_x_bad
-	sed -e '/u_rst_noc_noc\.stage\[1\]/,/);/ s/\.RESETN(rst_noc_n)/.RESETN()/' \
+	sed -e '/u_rst_noc_noc\.stage\[0\]\$$_DFF/,/);/ s/\.D(rst_noc_n)/.D()/' \
 	  $(RESET_X_NETLIST) > $(OWN_BUILD)/reset_x_bad/1_synth_floating_reset.v
-	test "$$(diff $(RESET_X_NETLIST) $(OWN_BUILD)/reset_x_bad/1_synth_floating_reset.v | grep -c '^> .*\.RESETN()')" = 1
+	test "$$(diff $(RESET_X_NETLIST) $(OWN_BUILD)/reset_x_bad/1_synth_floating_reset.v | grep -c '^> .*\.D()')" = 1
 	if scripts/reset_x.sh $(OWN_BUILD)/reset_x_bad/1_synth_floating_reset.v $(OWN_BUILD)/reset_x_bad $(RESET_X_CELLS); then \
 	  echo "reset_x passed a floating synchronizer reset"; exit 1; fi
 	grep -q "^RESET-X FAIL [0-9]* unknown samples" $(OWN_BUILD)/reset_x_bad/reset_x.log
-	grep -q "s_axis_tready is x after reset" $(OWN_BUILD)/reset_x_bad/reset_x.log
+	grep -q "^s_axis_tready .* unknown in [1-9][0-9]* samples after reset" $(OWN_BUILD)/reset_x_bad/reset_x.log
 	@echo "reset-x-bad: the floating reset failed as expected"
 
 # The same check on the scan-stitched netlist of the placed database. There scan_out is the last flop
