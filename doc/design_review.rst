@@ -528,3 +528,37 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
        of the RTL whose strobes lose their reset (bank 13 gets 0x0b10 where 0x0310 is expected). Mutants at
        0d87aa4: 28 of 30 and 18 of 20 on the default draw, that mutant caught by ``core_reset``. The four
        survivors left count as not caught
+
+
+Review of release 1.1
+=====================
+
+Release 1.1 (84f792f, run route_14) was reviewed after its release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 22 12
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 1
+     - The reset synchronizers cleared their stages asynchronously, so the internal copies of both resets reached
+       the D pins of the synchronous-reset registers at any time in the cycle, and registers of one cone could see
+       the assertion at different edges. With ``pkt_decode``'s state register seeing a NoC reset one ``clk_core``
+       edge before its abort register, a DATA packet cut after 10 of its 40 elements left them in the working tail,
+       and the next packet to that bank came out with them ahead of its own 8 (k = 18 where 8 is expected). The
+       same form was in ``out_engine``'s drain count, in the write and read pointers of both FIFOs, and in B0's
+       status read strobe.
+     - high
+     - Each synchronizer passes its reset through two flops with no reset of their own, so assertion and release
+       reach every register of a domain at one edge of its clock. Only the gating of ``s_axis_tready`` and
+       ``m_axis_tvalid`` takes ``rst_noc_n`` itself, and the one flop that records the ``s_axis`` handshake samples
+       it. The core reset acts two ``clk_core`` cycles after its assertion, which the interface's CONFIG rule now
+       counts.
+     - own check ``reset-cones`` (CI, ``make signoff``, ``make b0``); ``core_reset`` (third reset, now asserted at
+       beat 20); ``signoff`` crossings
+     - not run yet
