@@ -167,12 +167,13 @@ the firing. The compiler does not see this cycle, because data written to a bank
 later grant.
 
 An output carries either the result or operand A. Forwarding operand A lets one stream pass along a row while each PE
-uses it, so a FIR can feed four multipliers from one bank. A FIR fed this way runs at about 0.7 elements a cycle:
-every output of a multiply firing, operand A included, leaves stage 2, so the samples move two cycles a hop along the
-top row while the partial sums below move one cycle a hop. Each partial sum then waits a cycle in the next adder's
-west buffer, and a 2-entry buffer whose ready gives no credit for a leaving token drops ready every other cycle. The
-sustained workload (see "Drains") feeds each multiplier from its own bank instead. Each firing of an enabled entry is
-one operation, and the op counter counts them.
+uses it, so a FIR can feed four multipliers from one bank. A FIR fed this way runs at about 0.7 elements a cycle (512
+preloaded elements in 720 busy cycles, ``scripts/fir_forward_probe.py``): every output of a multiply firing, operand A
+included, leaves stage 2, so the samples move two cycles a hop along the top row while the partial sums below move one
+cycle a hop. Each partial sum then waits a cycle in the next adder's west buffer, and a 2-entry buffer whose ready
+gives no credit for a leaving token drops ready every other cycle. The sustained workload (see "Drains") feeds each
+multiplier from its own bank instead. Each firing of an enabled entry is one operation, and the op counter counts
+them.
 
 The local registers R0 and R1 are shared by all IDs, and the compiler assigns them. They are written by a firing
 (field ``wreg``, with either the result or operand B as the value) and by CONFIG packets. Section "Where requests
