@@ -147,11 +147,27 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 | proto/ | Murphi models of grant-order switching and of the queue and grant protocol |
 | constraints/ | SDC for the functional and scan shift modes |
 | flow/, mk/ | our Tcl flow, driven by make |
-| scripts/ | own checks: floorplan and scan targets, clock skew and insertion, SLVT share, reset simulation, scan shift netlist |
+| scripts/ | own checks: floorplan and scan targets, clock skew and insertion, SLVT share, reset cones, reset simulation, scan shift netlist; and the probes below |
 | signoff/ | sign-off configuration, the locked limits and the pending misses |
 | eco/ | the B0 change as a patch to the RTL |
 | doc/ | specification, interface, integration notes, design review, models, verification |
 | runs/ | the run table, one record for each run that decided something, layout pictures and `signoff.csv` |
+
+## Scripts outside the build and CI
+
+These scripts are no step of `make signoff` or of CI. Each ran on the builds that its run record names, from the
+commit given here, and none is needed by the current layout.
+
+| script | what it does | commit and run |
+|---|---|---|
+| scripts/eco_probe.tcl | repeats release 1.1's ECO repair session on a routed database and prints the hold slack of one pin and the nets without wires after each step | 4b08500, eco_03 (route_13's routed database) |
+| scripts/clock_units.py | groups check-clock's sink dump by unit and compares two dumps | e3f186e, skew_01 (route_13's databases) |
+| scripts/db_content.tcl, scripts/gds_content.py | content dump of a database (with every wire on request) and MD5 of a GDS with its dates zeroed, to compare two builds | 2f26e1b, route_14 against route_13 |
+| scripts/db_changes.tcl | instances that one database adds to another and earlier ones that moved, by status and cell family | 3d55a7e, route_07 |
+| scripts/drt_resume_probe.sh | whether the detailed router continues from a database saved after a partial route, on the flow scripts' own gcd example | 2234765, route_05 |
+| scripts/drc_markers.tcl | router markers by type and layer, by the cell under each, and in the columns of the M5 straps' via stacks | 91ae6e1, route_03 |
+| scripts/power_groups.py | groups sign-off's instance power table by cell class | bcbaf25, route_13 and route_14 |
+| scripts/fir_forward_probe.py | the rate of a FIR fed by forwarding operand A, on make sim's bench binary | 0daabd9, on the RTL of b8809e5 |
 
 ## Open items
 
