@@ -69,9 +69,12 @@ set_input_delay {*}$noc_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$noc_outside -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$noc_outside -min 0 [get_ports {scan_out[8]}]
 
-# resets, asynchronous
-set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
-set_input_delay {*}$noc_outside 0 [get_ports rst_noc_n]
+# Resets, asynchronous. They have no relation to a clock, so their input delay counts from the clock's source
+# and not from the mean arrival at the registers: with -ignore_clock_latency below, each bound is then the delay
+# from the reset pin. Counted from the mean clk_noc arrival (about 320 ps), the path from rst_noc_n at the west
+# edge to m_axis_tvalid at the east edge (about 280 ps) would be held to a bound 320 ps shorter than the pin's.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_noc 0 [get_ports rst_noc_n]
 # Each reset enters only at the D pin of the first stage of its synchronizers, and rst_noc_n also gates
 # s_axis_tready and m_axis_tvalid through gates while asserted, so it reaches u_noc_rx.in_valid, which samples
 # the handshake. The bound keeps these paths inside one clk_noc period, in place of a relation to a clock.
