@@ -896,8 +896,9 @@ Clock crossings
 
 The FIFO Gray pointers, the FIFO words, the reset synchronizer inputs and the gating of ``s_axis_tready`` and
 ``m_axis_tvalid`` by ``rst_noc_n`` are bounded by ``set_max_delay -ignore_clock_latency`` of 0.9 ns, below the shorter
-period of 909.09 ps, with ``set_false_path -hold``. These are the only exceptions between the clocks, and each one has
-its reason written beside it in the constraints.
+period of 909.09 ps, with ``set_false_path -hold``. The reset ports' input delay counts from the clock's source, so
+their bound is the delay from the pin. These are the only exceptions between the clocks, and each one has its reason
+written beside it in the constraints.
 
 Hold
 ----
