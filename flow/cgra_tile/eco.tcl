@@ -133,8 +133,8 @@ if {$::env(ECO_STEP) eq "repair"} {
     }
   }
   global_route -start_incremental
-  # slew and capacitance on the extracted parasitics
-  repair_design
+  # slew and capacitance on the extracted parasitics, capacitance with its margin
+  repair_design -cap_margin $eco_cap_margin
   # Hold: each endpoint under the margin gets a hold cell at its pin (pad_hold), aimed 1 ps above the
   # margin, because the new nets are timed without wires: repaired to 5 ps, route_11's copy came back
   # from its route at 4.8 ps (eco_02). repair_timing -hold is not used here: a trial that it takes back

@@ -64,7 +64,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_slack_table $reports/5_1_grt_slack_before_repair.rpt
 
   # electrical repair, then setup and hold on global route parasitics
-  repair_design -slew_margin $repair_slew_margin
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   legalize_routed $reports/5_1_grt_congestion_design.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -verbose
@@ -74,7 +74,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # so slew is repaired once more. In route_08's first start that repair and its reroute took the worst
   # hold from +7.4 to -20.4 ps at FF (a scan path in u_scheduler), so hold rounds follow it again.
   estimate_parasitics -global_routing
-  repair_design -slew_margin $repair_slew_margin
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   legalize_routed $reports/5_1_grt_congestion_timing.rpt
   estimate_parasitics -global_routing
   puts [format "hold after the last slew repair: worst hold %.1f ps" [worst_hold]]

@@ -40,6 +40,11 @@ set repair_setup_margin 10
 # neighbours than their layer's average (route_02), so repair at global route aims 25% lower. The ECO
 # stage repairs what is left on the extracted parasitics.
 set repair_slew_margin 25
+# Capacitance: on route_15's final database sign-off's own extraction read 23.07 fF at FF on a pin whose
+# limit is 23.04 fF (func and shift modes), where the flow's extraction saw no pin over its limit. So the
+# repairs aim below the limit: 10% at global route, and 5% in the ECO on the extracted wires.
+set repair_cap_margin 10
+set eco_cap_margin 5
 # Hold is repaired at both corners with margin, so that extraction after routing keeps it. The
 # kit's hold buffers (HB*xp67, barred from placement by the xp rule) are freed for hold repair alone:
 # without them 9,000 BUFx2 fixed well under half of the misses. With them the misses fell to -0.18 ns
