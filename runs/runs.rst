@@ -445,3 +445,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - A0 SIGNOFF PASS inside make (28 groups); every stage equal to route_13's in content
      - 77,119 (86,711 placed cells by sign-off)
      - 12,331 (cells, sign-off)
+   * - :doc:`route_15`
+     - b8809e5 (reset synchronizers) by ``make signoff`` from an empty build folder; leakage on at 06380b4
+     - A0 to GDS with ECO and leakage recovery, ``signoff run``, part of the own checks; B0 lost with the machine
+     - +5.1 (flow's report)
+     - 0
+     - +14.4 (flow's report)
+     - +7.8 at FF (sign-off)
+     - 0
+     - 0 (sign-off); A0 SIGNOFF FAIL, electrical only (one pin 0.03 fF over its capacitance limit at FF)
+     - 77,504
+     - 12,445 (cells, sign-off)
