@@ -533,6 +533,11 @@ def cones(a0_file, b0_file, cells_file, out_dir):
                     gates[net] = ("1" if value else "0", [], [])
                     continue
                 if value not in (0, mask):
+                    # A copy of either sense that the choice prefers is taken before any other copy: a net
+                    # equal only while the reset is released, of the first sense, is the last resort. On the
+                    # RTL of 4a24ec2, A0 has such a net beside the inverted exact copy of B0's status read
+                    # strobe, and taking it broke the sticky flag's cone.
+                    choices = []
                     for inverted, key in ((False, value), (True, value ^ mask)):
                         if key not in a0_index:
                             continue
@@ -543,8 +548,15 @@ def cones(a0_file, b0_file, cells_file, out_dir):
                                  if (a0_sim.value(candidate) ^ flip) & ~(a0_released.value(candidate) ^ flip) == 0
                                  and a0_sim.value(candidate) ^ flip != a0_released.value(candidate) ^ flip]
                         preferred = (gated or exact) if prefer == "gated" else exact
-                        inputs[net] = (nearest_net(preferred or candidates, place), inverted)
-                        break
+                        choices.append((inverted, candidates, preferred))
+                    for inverted, candidates, preferred in choices:
+                        if preferred:
+                            inputs[net] = (nearest_net(preferred, place), inverted)
+                            break
+                    else:
+                        if choices:
+                            inverted, candidates, preferred = choices[0]
+                            inputs[net] = (nearest_net(candidates, place), inverted)
                     if net in inputs:
                         continue
                 if instance == "<port>":

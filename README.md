@@ -74,16 +74,22 @@ What stays open in release 1.1:
 
 ## RTL freeze
 
-The RTL is frozen at commit 8574448, the RTL of place_05 and of every later run. From there on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit 8574448, the RTL of place_05 and of every run up to route_14. From there on an RTL change
+needs a reason from a report, a review or a failing test, named in its commit. One such change has landed since:
+4a24ec2, for the review finding on the reset synchronizers (doc/design_review.rst, review of release 1.1, row 1).
+Each synchronizer now passes its reset through two flops with no reset of their own, and only the gating of
+`s_axis_tready` and `m_axis_tvalid` takes `rst_noc_n` itself. route_15 and every later run build that RTL.
 
 ## Test
 
     make ci
 
 This is what CI runs (`.ci/run`, which first installs the packages it uses). It runs `signoff` on the lock, the
-design description, the testbench, the mutants and coverage, then the flow through global placement with its own checks,
-`signoff --early` on the placed database, and our floorplan and scan check on a good database and on eight bad inputs.
+design description, the testbench, the mutants and coverage; our reset-cone check on the synthesized netlist
+(`make reset-cones`: no register outside the four synchronizers' first stages and the `s_axis` handshake flop takes a
+raw reset port in its logic cone) and on a bad RTL whose synchronizers clear asynchronously, which must fail
+(`make reset-cones-bad`); then the flow through global placement with its own checks, `signoff --early` on the
+placed database, and our floorplan and scan check on a good database and on eight bad inputs.
 
 Other targets: `make sim` (every testbench run), `make model` (the Murphi models, outside CI, needs the apt package
 rumur), `make place` (synthesis to detailed placement), `make scan-sim` (a shift through all nine scan chains),
