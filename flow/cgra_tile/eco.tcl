@@ -93,6 +93,63 @@ proc pad_hold {margin setup_margin} {
   puts "eco: $padded hold cells; [llength $left] endpoints left under $margin ps: $left"
 }
 
+# Register clock pins whose slew at TT is over the aim get a clock buffer of their own, at the centre of those
+# pins, driven from the same leaf net. The aim is sign-off's clock-pin slew limit at TT on ASAP7 (60 ps) less
+# 10 ps. In route_16 two leaves of the tree reached registers about 20 um from the rest of their sinks, and six
+# such pins read 80 to 85 ps at TT from the detailed route on, so that sign-off's clocks check failed.
+set eco_clock_slew_aim 50
+set eco_clock_split_cell BUFx6f_ASAP7_75t_L
+
+proc split_slow_clock_pins {aim cell file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slow [dict create]
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || $inst eq "" || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+    sta::redirect_string_begin
+    report_slews -scenes typical $pin
+    set text [sta::redirect_string_end]
+    set worst 0.0
+    set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
+    if {![llength $values]} {
+      error "eco: no slew read for [get_full_name $pin] in '$text'"
+    }
+    foreach value $values {
+      set worst [expr {max($worst, $value)}]
+    }
+    if {$worst > $aim} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+      dict lappend slow [get_full_name $net] [list $pin $worst $inst]
+    }
+  }
+  set handle [open $file w]
+  set index 0
+  dict for {net entries} $slow {
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach entry $entries {
+      lassign $entry pin worst inst
+      lappend pins $pin
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      puts $handle "$net [get_full_name $pin] [format %.1f $worst] ps"
+    }
+    set x [expr {$x / [llength $entries]}]
+    set y [expr {$y / [llength $entries]}]
+    insert_buffer -buffer_cell $cell -net [dict get $nets $net] -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_split_$index -net_name eco_clock_split_net_$index
+    puts "eco: clock buffer eco_clock_split_$index at ([format %.1f $x], [format %.1f $y]) for [llength $pins] pins of $net"
+    incr index
+  }
+  close $handle
+  return $index
+}
+
 if {$::env(ECO_STEP) eq "repair"} {
   load_back_stage $::env(FLOW_BUILD)/5_route.odb $eco_corners
   set_dont_use $repair_dont_use
@@ -133,6 +190,8 @@ if {$::env(ECO_STEP) eq "repair"} {
     }
   }
   global_route -start_incremental
+  set split [split_slow_clock_pins $eco_clock_slew_aim $eco_clock_split_cell $reports/5_eco_clock_slew.txt]
+  puts "eco: $split clock buffers for register clock pins over [format %.0f $eco_clock_slew_aim] ps at TT"
   # slew and capacitance on the extracted parasitics, capacitance with its margin
   repair_design -cap_margin $eco_cap_margin
   # Hold: each endpoint under the margin gets a hold cell at its pin (pad_hold), aimed 1 ps above the
