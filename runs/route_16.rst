@@ -1,0 +1,94 @@
+route_16: make signoff of the reset-synchronizer RTL with the capacitance margin, and the clock-slew ECO
+=========================================================================================================
+
+``make signoff FLOW_THREADS=12`` in a clean clone of ebaad7e on a new machine, with ``build`` a link to an empty
+folder under /var/cache, started 2026-12-25 at 13:26:00. The RTL is that of 4a24ec2 (route_15's); ebaad7e adds the
+capacitance margin of the repairs that route_15's sign-off asked for. The run was alone on the machine but for a
+CI rehearsal (13:35 to 13:50, during the tree stage) and single-thread probe sessions.
+
+At 13:43, while the tree stage ran, the clone was fast-forwarded to 6a55d01. That commit changed only
+``flow/cgra_tile/b0_cones.py`` (read by ``make b0`` alone), the README and run records, so every file that the A0
+stages read was the same in both commits.
+
+Part 1: to A0's sign-off
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended, time
+     - result
+   * - synthesis to detailed placement
+     - 13:33
+     - ``1_synth.v`` 52a3d604... (route_15's), chip area 15,588 um2; WNS +21.2 ps (clk_core) and +36.1 ps
+       (clk_noc), 53.0% utilization, 0 overflow in the placement's global route: route_15's figures
+   * - tree
+     - 13:43, 9.8 min (the CI rehearsal beside it), 2.3 GB
+     - setup +27.0 ps at SS, hold +9.9 ps at FF
+   * - global route
+     - 14:05, 21.4 min, 3.5 GB
+     - 0 overflow; the first electrical repair found 264 slew and 10 capacitance violations with the new
+       margin; setup +12.3 ps (clk_core) and +20.2 ps (clk_noc) at SS, hold +10.0 ps at FF; hold buffers 87 on
+       scan inputs only, 1,449 on functional pins only, 5 on both
+   * - detailed route
+     - 15:44, 98.6 min, 33.6 GB
+     - violations by pass 21,375 / 2,043 / 1,264 / 26 / 3 / 3 / 0; 560,591 um of wire; extracted setup -3.1 ps
+       at SS (one endpoint, ``g_col[1]...u_col_port.g_lane[0].credit[1]``), hold -2.6 ps at SS and TT, -5.2 ps
+       at FF (one endpoint each)
+   * - ECO
+     - 15:55 repair (5.4 min), 16:21 route (25.5 min, 31.5 GB)
+     - ``repair_design -cap_margin 5`` found nothing to repair; 6 hold cells (one HB4 at a scan input, five HB1
+       at SRAM write-data pins); one threshold swap (``_098158_`` OAI21x1 L to SL) for the setup endpoint;
+       ``12 nets rerouted``; after the route setup +11.0 ps at SS, hold +6.2 ps at FF
+   * - leakage recovery
+     - 16:38
+     - 32 SL to L and 51,049 L to R; standard-cell leakage at SS 1.069 to 0.702 mW; shift setup +88.2 ps at SS,
+       hold 7.8 ps over the corners; slew and capacitance violators 0 and 0 before and after
+   * - finish and views
+     - 16:49
+     - setup +10.4 ps (clk_core) and +25.3 ps (clk_noc) at SS, hold +7.8 ps at FF; views check 0 failed
+
+A0 sign-off inside make, 16:49 to 17:05::
+
+   SIGNOFF FAIL cgra_tile (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults
+
+``electrical`` passed (13 of 13), so the capacitance margin did its work: the flow's extraction and sign-off's
+give the same total capacitance for the net of route_15's miss (``_000290_``, 14.18 fF here, a 50 um wire
+from an AOI21x1 to one flop), whose route changed. ``clocks`` failed on ``slew/func/TT`` and ``slew/shift/TT``:
+85.065 ps at ``g_col[2].u_column.u_pe_bot.g_buffer[0].tail_valid``'s clock pin, 6 of 14,649 pins over 60 ps. Every
+other group passed, ``goals`` and ``record`` (18 of 18) among them. Figures: setup +10.384 ps at SS, hold +7.816
+ps at FF, power 85.994 mW of which 16.723 mW outside the macros, cell area 12,421 um2, 560,593 um of wire, IR drop
+1.97%, clock skew 63.0 ps by sign-off's figure.
+
+The six pins are three on each of two leaf nets of the register trees, ``clknet_leaf_33_clk_core_tap_column2_net_regs``
+(``pair_count[0]`` and ``second`` of column 2's lane 1, and ``tail_valid`` of its bottom PE's west buffer) and
+``clknet_leaf_32_clk_core_tap_column0_net_regs`` (``drain_avail[5]``, ``[8]`` and ``[9]`` of column 0's bank 1).
+Each leaf's BUFx12 drives 20 registers, three of them about 20 um from the rest; leaf 33 carries 23.9 fF of wire.
+A probe session read the same slews on the detailed route's database, on the ECO's and on the final one, so the
+ECO did not make them.
+
+Own checks inside make, on this A0: check-floorplan passes (9 chains of 1,739 to 1,743 flops and one of 680;
+2,242 unused spares, 2.369%; farthest logic 25.1 um; 44 synchronizer flops, none on a chain), check-vt passes
+(0.1% SLVT), reset-cones passes, reset-x passes on the synthesized and on the final netlist, scan-sim passes,
+check-clock fails on skew (63.7 ps against 30) and insertion (456.0 ps against 350); the stream registers lie
+within 13.8 ps at SS and 8.4 ps at FF.
+
+``make b0`` then began on this A0. Its patch step passed on the final netlist (``the mapped cones give B0's next
+state on 8192 patterns``, 29 spares used: 4 AND2x2, 2 AO22x1, 3 AOI22x1, 3 INVx1, 2 NAND2x1, 2 NOR2x1, 8 OAI22x1,
+4 OR2x2 and one SDFHx1). make was stopped at 17:29 in B0's ECO route, since this A0 was to change.
+
+The fix (37c7fd4) is a step of the ECO's repair: each register clock pin whose slew at TT is over 50 ps gets,
+with the other such pins of its leaf, a BUFx6f at their centre, driven from the same leaf. A probe of that step on
+this run's routed database found exactly the six pins and placed two buffers, at (165.2, 70.5) and (258.9, 43.5).
+
+Part 2: make signoff of 37c7fd4 in the same build folder
+--------------------------------------------------------
+
+The clone was fast-forwarded to 37c7fd4 and ``make signoff FLOW_THREADS=12`` started again at 17:29 in the same
+build folder. The stage stamps are content hashes, and 37c7fd4 changes only ``eco.tcl`` among the flow's files,
+so make kept every stage up to the detailed route (``Nothing to be done for 'place'``, no tree or route step) and
+ran the ECO and everything after it.
+
+Part 2 was running when this record was first committed; its results follow below once the run ends.
