@@ -533,7 +533,8 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
 Review of release 1.1
 =====================
 
-Release 1.1 (84f792f, run route_14) was reviewed after its release.
+Release 1.1 (84f792f, run route_14) was reviewed after its release. The fixes are in release 1.2, whose release run
+is route_16.
 
 .. list-table::
    :header-rows: 1
@@ -561,4 +562,5 @@ Release 1.1 (84f792f, run route_14) was reviewed after its release.
        counts.
      - own check ``reset-cones`` (CI, ``make signoff``, ``make b0``); ``core_reset`` (third reset, now asserted at
        beat 20); ``signoff`` crossings
-     - not run yet
+     - route_16: reset-cones passes on the synthesized netlist (CI runs it too, and fails it on the synchronizer
+       that asserts asynchronously, 2,747 registers); A0 SIGNOFF PASS with crossings 10 of 10; B0 was being built when this row was written

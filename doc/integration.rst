@@ -10,13 +10,10 @@ formats and port rules are in "Qinghai-CGRA tile interface".
 Two steppings are delivered. A0 is the full design. B0 is a metal-only respin of A0 with two changes in the
 scheduler and the status, and it keeps A0's outline, pins and base layers.
 
-The figures in these notes are those of release 1.1, commit 84f792f, whose release run is route_14, one ``make
-signoff`` from a clean checkout with an empty build folder, which built and judged both steppings. They are
-quoted from route_13, an earlier build of the same flow files (dc8842d, finished at dd63e27), because route_14
-gave route_13's design, wires, parasitics, GDS and sign-off figures again (runs/route_14.rst), and the notes named
-route_13 first. A figure that route_13's files do not give is release 1.0's,
-from run route_11 (commit 0db99ec), and it is named so. On A0 sign-off finds zero router violations, no DRC or LVS
-error, setup and hold met at every corner in both modes, and no clock pin over its 60 ps clock-slew limit at TT.
+The figures in these notes are those of release 1.2, whose release run route_16 built the RTL of 4a24ec2 with the
+flow of 37c7fd4. B0 figures that are still route_13's are marked so. On A0 sign-off finds zero router violations,
+no DRC or LVS error, setup and hold met at every corner in both modes, and no clock pin over its 60 ps clock-slew
+limit at TT.
 
 
 Pins
@@ -55,7 +52,7 @@ spread along their edge with at least two tracks between them.
 
 Every signal pin is on M4, clear of the supply straps (route_02 had 47 pins on M6, three of them shorted to the M6
 straps at the west edge; the flow has placed every pin on M4 since route_03). ``make views`` fails on a signal pin
-on any other layer, and on route_13 it passes.
+on any other layer, and on route_16 it passes.
 
 Signals inside the tile use M1 to M7, and M8 and M9 carry only the power grid. The abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across the tile.
@@ -81,7 +78,7 @@ uncertainty on each clock, and the chip's jitter at the pins must fit within the
 
 Each clock has its own tree from its pin. The chip sees the tree as insertion delay in the Liberty views, where
 each clock pin has a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. The figures below are the rise values
-of these arcs in the views that ``make views`` writes from route_13's final database.
+of these arcs in the views that ``make views`` writes from route_16's final database.
 
 .. list-table::
    :header-rows: 1
@@ -92,32 +89,32 @@ of these arcs in the views that ``make views`` writes from route_13's final data
      - ``clk_noc`` (ps)
      - conditions
    * - SS
-     - 359.5 to 424.1
-     - 256.8 to 304.3
+     - 371.2 to 451.8
+     - 264.1 to 298.1
      - 0.63 V, 100 C
    * - TT
-     - 273.1 to 319.1
-     - 199.1 to 237.1
+     - 279.9 to 341.4
+     - 200.1 to 226.8
      - 0.70 V, 25 C
    * - FF
-     - 222.5 to 259.0
-     - 164.8 to 197.8
+     - 225.0 to 279.2
+     - 163.1 to 188.6
      - 0.77 V, 0 C
 
-The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 428.1 ps
-and 48.1 ps on route_13 (register clock pins, arrivals midway between early and late, macro clock pins included),
-so both are missed, as they were in release 1.0 (430.4 and 42.8 ps on route_11). At FF it measures 260.7 ps and
-27.8 ps. The tree of release 1.1 has 3,298 buffers, no dummy loads and 441 clock gates on ``clk_core`` for 13,957
-sinks, 14 levels deep (release 1.0: 6,546 buffers and 847 dummy loads). On ``clk_noc`` the check measures 311.3 ps
-and 33.8 ps at SS.
-Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 36.3 ps). The chip must balance its clock
+The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 456.0 ps
+and 63.7 ps on route_16 (register clock pins, arrivals midway between early and late, macro clock pins included),
+so both are missed. At FF it measures 280.8 ps and 45.2 ps. The tree of route_16 has 3,207 buffers, no dummy loads
+and 441 clock gates on ``clk_core`` for 13,963 sinks, 15 levels deep. On ``clk_noc`` the check measures 305.5 ps
+and 21.9 ps at SS.
+Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 46.0 ps). The chip must balance its clock
 distribution against the views rather than against the plan.
 
 B0 keeps A0's tree cells and clock wires, but not quite its delays. B0's route can put its new wires at minimum
 spacing beside clock nets, and in route_11 the coupling made every ``clk_core`` pin of B0 2.0 to 5.6 ps later than
 A0's at SS (b0_clock_01). ``make b0`` therefore runs the same check on B0's final database and SPEF. On route_13's
-B0 it measures 429.1 ps of insertion and 48.1 ps of skew on ``clk_core`` at SS (A0 428.1 and 48.1 ps), 261.4 and
-27.8 ps at FF, and on ``clk_noc`` the same 311.3 and 33.8 ps as A0. The B0 views carry their own figures.
+B0 it measures 429.1 ps of insertion and 48.1 ps of skew on ``clk_core`` at SS (route_13's A0: 428.1 and 48.1 ps),
+261.4 and 27.8 ps at FF, and on ``clk_noc`` the same 311.3 and 33.8 ps as route_13's A0 (route_13's B0; release
+1.2's B0 figures follow). The B0 views carry their own figures.
 
 
 Resets and scan
@@ -149,7 +146,7 @@ the order of the tree, so that consecutive flops mostly share a leaf buffer and 
 clk_core chain takes one piece of every column from west to east, and the clk_noc chain follows its own tree. In
 shift mode both clocks run at 100 MHz, the scan ports have 4,000 ps outside the tile in each direction, every clock
 gate is open and the SRAMs are not enabled. The scan flops have a QN output only, so every hop inverts, and a chain
-of odd length returns its input inverted. The chain file of route_13 gives these lengths:
+of odd length returns its input inverted. The chain file of route_16 gives these lengths:
 
 .. list-table::
    :header-rows: 1
@@ -157,28 +154,28 @@ of odd length returns its input inverted. The chain file of route_13 gives these
 
    * - chain
      - 0
-     - 1, 3, 6, 7
-     - 2, 5
-     - 4
+     - 1, 3, 5
+     - 2, 4, 6
+     - 7
      - 8
      - all
    * - flops
-     - 1,737
+     - 1,739
      - 1,741 each
      - 1,740 each
-     - 1,738
+     - 1,743
      - 680
-     - 14,599
+     - 14,605
    * - returns its input
      - inverted
      - inverted
      - as sent
-     - as sent
+     - inverted
      - as sent
      -
 
 The lengths change with every tree, and the chain order can be traced in the netlist view. ``make scan-sim``
-shifts 96 bits through each of the nine chains of route_13's final netlist, with none wrong.
+shifts 96 bits through each of the nine chains of route_16's final netlist, with none wrong.
 
 
 Port timing
@@ -206,11 +203,11 @@ hold, with 5% OCV, and count from the mean arrival of ``clk_noc`` at the tile's 
 
 Every stream input goes to a register within 10 um of its pin, and every stream output is driven from a register
 within 10 um of its pin. The chip can therefore use the whole 400 ps and 410 ps for its own wires and logic between
-tiles. Sign-off reads 22.0 ps of port skew on ``clk_noc`` at SS on route_13, within its limit of 45.5 ps. The
+tiles. Sign-off reads 12.1 ps of port skew on ``clk_noc`` at SS on route_16, within its limit of 45.5 ps. The
 plan keeps the port registers within 30 ps of their mean arrival at every corner, and our own clock check
-finds them within 15.7 ps at SS and 11.5 ps at FF on route_13.
+finds them within 13.9 ps at SS and 8.3 ps at FF on route_16.
 
-The Liberty views count from the clock pin instead, with the tree included. For example, on route_13 (the first
+The Liberty views count from the clock pin instead, with the tree included. For example, on route_16 (the first
 entry of each table, as the check of ``make views`` reads it):
 
 .. list-table::
@@ -222,13 +219,13 @@ entry of each table, as the check of ``make views`` reads it):
      - TT
      - FF
    * - ``clk_noc`` to ``m_axis_tvalid`` rise
-     - 683.2
-     - 511.2
-     - 411.0
+     - 681.8
+     - 503.3
+     - 399.4
    * - ``s_axis_tvalid`` hold to ``clk_noc`` rise
-     - 121.9
-     - 109.7
-     - 99.8
+     - 126.7
+     - 107.6
+     - 95.2
 
 
 Power
@@ -259,16 +256,16 @@ outline that gives these feed points, each on the M9 strap of its rail nearest t
      - 21.0 and 61.0
      - 20
 
-The sign-off IR check reads 2.22% (14.0 mV) on VSS and 1.87% (11.8 mV) on VDD on route_13 with these feed points,
-and its power run reads 85.9 mW on the workload at SS. The drop in the bumps, the package and any chip-level grid above the tile is not in this figure,
-and it adds to it. If the chip's bump array differs from this model, the tile's drop must be measured again with the
-real bump positions.
+The sign-off IR check reads 1.89% (11.9 mV) on VSS and 1.86% (11.7 mV) on VDD on route_16 with these feed points,
+and its power run reads 86.0 mW on the workload at SS. The drop in the bumps, the package and any chip-level grid
+above the tile is not in this figure, and it adds to it. If the chip's bump array differs from this model, the
+tile's drop must be measured again with the real bump positions.
 
-Sign-off puts 69.3 mW of the 85.9 mW in the 16 SRAM macros on route_13. Its instance table gives them 45.3 mW from
-the typical-only fakeram7_256x32 model and sums to 61.9 mW, and the other 24.0 mW equals the locked limits' 1.5 mW
+Sign-off puts 69.3 mW of the 86.0 mW in the 16 SRAM macros on route_16. Its instance table gives them 45.3 mW from
+the typical-only fakeram7_256x32 model and sums to 62.0 mW, and the other 24.0 mW equals the locked limits' 1.5 mW
 for each macro. That share is not a measured figure, so the power and the IR drop are estimates. Outside the
-macros the tile draws 16.6 mW (19.8 mW in release 1.0), and the specification's section "Power by group" breaks
-both down. The plan's estimate was 64 mW.
+macros the tile draws 16.7 mW, within sign-off's goal of 16.8 mW, and the specification's section "Power by group"
+breaks both down. The plan's estimate was 64 mW.
 
 
 Hand-off views
@@ -358,8 +355,7 @@ A dropped element shows in the drop counter of the status packet (and in B0 in t
 A0 figures
 ==========
 
-These are the figures of route_13 (RTL of 8574448, built from dc8842d, final stages at dd63e27), equal to those of
-route_14, the release run of 84f792f, judged by
+These are the figures of route_16, release 1.2's release run (RTL of 4a24ec2, flow of 37c7fd4), judged by
 ``signoff run`` in both modes and by our own checks. The plan's clock skew and insertion are missed, and they
 stand in signoff/pending.
 
@@ -368,35 +364,35 @@ stand in signoff/pending.
    :widths: 44 36 20
 
    * - figure
-     - route_13
+     - route_16
      - source
    * - outline
      - 408.24 x 82.08 um (33,508 um2)
      - sign-off goals
    * - cells
-     - 77,119 synthesized; 93,579 instances placed (taps, spares, tree and repair buffers included),
-       12,331 um2 of cell area, 54.5% utilization
+     - 77,504 synthesized; 94,654 instances placed (taps, spares, tree and repair buffers included),
+       12,421 um2 of cell area, 54.8% utilization
      - sign-off, check-floorplan
    * - worst setup slack at SS, both modes
-     - +3.6 ps (``clk_noc`` +19.1 ps in the flow's report)
+     - +10.3 ps (``clk_noc`` +25.4 ps in the flow's report)
      - sign-off
    * - worst hold slack
-     - +24.3 ps at SS, +16.3 ps at TT, +4.8 ps at FF, both modes
+     - +25.8 ps at SS, +15.3 ps at TT, +7.8 ps at FF, both modes
      - sign-off
    * - slew and capacitance
      - no pin over Liberty's limits at any corner
      - sign-off
    * - ``clk_core`` insertion and skew at SS
-     - 428.1 ps and 48.1 ps (route_11: 430.4 and 42.8 ps)
+     - 456.0 ps and 63.7 ps
      - check-clock
    * - clock-pin slew at TT
-     - 0 of 14,643 pins over 60 ps, worst 36.3 ps
+     - 0 of 14,649 pins over 60 ps, worst 46.0 ps
      - sign-off
    * - power on the workload at SS (estimate)
-     - 85.9 mW, 16.6 mW of it outside the macros
+     - 86.0 mW, 16.7 mW of it outside the macros
      - sign-off
    * - static IR drop (estimate)
-     - 2.22% (14.0 mV) on VSS, 1.87% on VDD
+     - 1.89% (11.9 mV) on VSS, 1.86% on VDD
      - sign-off
    * - sustained workload
      - 6.208 operations per ``clk_core`` cycle
@@ -406,18 +402,16 @@ stand in signoff/pending.
      - sign-off
 
 Setup and hold slack include the paths to and from the SRAMs, timed on the typical-only model, so they are estimates
-where such a path is the worst. On route_13 the worst setup path (``g_col[1].u_column.u_pe_bot.head[70]`` to
-``g_col[2].u_column.u_pe_bot.head[60]``) does not touch an SRAM, but the worst hold path at FF does.
+where such a path is the worst. On route_16 neither the worst setup path (``g_col[2].u_column.u_pe_bot.head[58]`` to
+``g_col[1].u_column.u_pe_bot.head[83]``) nor the worst hold path at FF touches an SRAM.
 
-The hold slack at FF is +4.8 ps, from ``g_col[3].u_column.g_bank[3].u_bank.sram_write`` to the write enable
-(``we_in``) of that bank's SRAM, so it rests on the typical-only model and is an estimate. The ECO stage aims at 5
-ps of hold at every corner, but on route_13 it left +0.9 ps at FF on the extracted wires. Its repair started from
-+1.2 ps at this same ``we_in`` pin, added no buffer and rerouted no net (``eco: worst hold 0.9 ps over the corners
-on the extracted wires, margin 5 ps``). The leakage recovery after it raised hold at FF to +4.8 ps. The margin
-that a metal-only respin such as B0 needs is therefore missed by 0.2 ps on this path. The 8 ps hold uncertainty of
-the tile's SDC is inside that figure. The sign-off tool's notes (``signoff help closing``, section "asap7, at
-20,000 cells and more") report hold inside a block read 4 to 6 ps worse in flat chip timing than in the block
-alone, so the chip's own flat run should confirm this path.
+The hold slack at FF is +7.8 ps, from ``g_col[3].u_column.u_pe_top.g_buffer[0].tail[12]`` to the scan input of
+``g_col[3].u_column.u_col_port.g_lane[0].pair[80]``. The ECO stage keeps 5 ps of hold at every corner on the
+extracted wires, which is the margin that a metal-only respin such as B0 needs. On route_16 it ended at +6.2 ps
+(``eco: worst hold 6.2 ps over the corners on the extracted wires, margin 5 ps``), and the leakage recovery after
+it left +7.8 ps. The 8 ps hold uncertainty of the tile's SDC is inside that figure. The sign-off tool's notes
+(``signoff help closing``, section "asap7, at 20,000 cells and more") report hold inside a block read 4 to 6 ps
+worse in flat chip timing than in the block alone, so the chip's own flat run should confirm this path.
 
 B0
 ==
@@ -435,7 +429,8 @@ signal), ``b0_map.tcl`` (the cones mapped onto the spare types), ``flow/cgra_til
 incremental route of the touched nets), ``scripts/check_b0_gates.tcl`` and ``scripts/xor_base.py`` (the gate count
 and the base-layer XOR). Its views are the same set as A0's, written by ``make b0-views``. These are the figures of
 route_13's B0, built by ``make b0`` inside route_13's ``make signoff`` on route_13's A0 and judged by ``signoff run
-signoff/cgra_tile_b0.toml`` in both modes. The ECO took 21.2 min and 32.8 GB at its peak.
+signoff/cgra_tile_b0.toml`` in both modes. The ECO took 21.2 min and 32.8 GB at its peak (route_13's B0;
+release 1.2's B0 figures follow).
 
 .. list-table::
    :header-rows: 1
@@ -447,47 +442,51 @@ signoff/cgra_tile_b0.toml`` in both modes. The ECO took 21.2 min and 32.8 GB at 
    * - change
      - 22 placed spares (one flop), 21 new nets, 58 rerouted, 0 router violations; 0 cells added, removed, moved or
        swapped; 17 base layers equal to A0's by XOR; 2,144 free spares left in 93,579 instances (2.29%)
+       (route_13's B0; release 1.2's B0 figures follow)
      - check-b0, ECO report
    * - worst setup slack at SS, both modes
-     - +4.0 ps (``clk_noc`` +18.6 ps in the flow's report)
+     - +4.0 ps (``clk_noc`` +18.6 ps in the flow's report) (route_13's B0; release 1.2's B0 figures follow)
      - sign-off
    * - worst hold slack
-     - +23.9 ps at SS, +16.0 ps at TT, +4.8 ps at FF, both modes
+     - +23.9 ps at SS, +16.0 ps at TT, +4.8 ps at FF, both modes (route_13's B0; release 1.2's B0 figures follow)
      - sign-off
    * - slew and capacitance
-     - no pin over Liberty's limits at any corner
+     - no pin over Liberty's limits at any corner (route_13's B0; release 1.2's B0 figures follow)
      - sign-off
    * - ``clk_core`` insertion in the views
-     - 425.0 ps at SS, 319.9 ps at TT, 259.7 ps at FF (A0: 424.1, 319.1 and 259.0 ps)
+     - 425.0 ps at SS, 319.9 ps at TT, 259.7 ps at FF (route_13's A0: 424.1, 319.1 and 259.0 ps)
+       (route_13's B0; release 1.2's B0 figures follow)
      - views check
    * - ``clk_core`` insertion and skew at SS (check-clock on B0's database)
-     - 429.1 ps and 48.1 ps (A0 428.1 ps and 48.1 ps), 27.8 ps of skew at FF
+     - 429.1 ps and 48.1 ps (route_13's A0: 428.1 ps and 48.1 ps), 27.8 ps of skew at FF
+       (route_13's B0; release 1.2's B0 figures follow)
      - ``make b0-clock``
    * - ``clk_noc`` stream registers about their mean
-     - 15.7 ps at SS, 11.5 ps at FF
+     - 15.7 ps at SS, 11.5 ps at FF (route_13's B0; release 1.2's B0 figures follow)
      - ``make b0-clock``
    * - clock-pin slew at TT
-     - 0 of 14,643 pins over 60 ps, worst 36.3 ps
+     - 0 of 14,643 pins over 60 ps, worst 36.3 ps (route_13's B0; release 1.2's B0 figures follow)
      - sign-off
    * - power on the workload at SS (estimate)
-     - 85.9 mW, 16.6 mW of it outside the macros
+     - 85.9 mW, 16.6 mW of it outside the macros (route_13's B0; release 1.2's B0 figures follow)
      - sign-off
    * - static IR drop (estimate)
-     - 2.22% on VSS, 1.87% on VDD
+     - 2.22% on VSS, 1.87% on VDD (route_13's B0; release 1.2's B0 figures follow)
      - sign-off
    * - sustained workload
-     - 6.208 operations per ``clk_core`` cycle
+     - 6.208 operations per ``clk_core`` cycle (route_13's B0; release 1.2's B0 figures follow)
      - sign-off bench
    * - routing, DRC and LVS
-     - 0 router violations, 0 deck errors, 0 shorts and 0 opens
+     - 0 router violations, 0 deck errors, 0 shorts and 0 opens (route_13's B0; release 1.2's B0 figures follow)
      - sign-off
 
 The views of B0 are estimates in the same way as A0's where they rest on the typical-only SRAM model.
 
 B0's worst setup path at SS (``g_col[1].u_column.u_pe_bot.head[70]`` to ``g_col[2].u_column.u_pe_bot.head[60]``)
-and its worst hold path at FF (the write enable of the SRAM of bank 3 in column 3) are A0's, and the ECO did not
-change their cells. Setup gained 0.4 ps over A0 and hold at FF stayed at +4.8 ps, while the worst hold at SS and TT
-fell by less than 0.4 ps. In route_11 B0 lost 3.7 ps of setup and 0.8 ps of hold at FF instead, because the ECO's
-rerouted nets coupled onto clock nets that had lost their spacing rule (b0_clock_01). Which nets' wires B0's route
-moved in route_13 was not traced. As in A0, the hold at FF rests on the typical-only SRAM model, both slacks are
-inside the tile's 30 ps setup and 8 ps hold uncertainty, and the chip's own flat run should confirm them.
+and its worst hold path at FF (the write enable of the SRAM of bank 3 in column 3) are those of route_13's A0, and
+the ECO did not change their cells. Setup gained 0.4 ps over that A0 and hold at FF stayed at +4.8 ps, while the
+worst hold at SS and TT fell by less than 0.4 ps (route_13's B0; release 1.2's B0 figures follow). In route_11 B0
+lost 3.7 ps of setup and 0.8 ps of hold at FF instead, because the ECO's rerouted nets coupled onto clock nets that
+had lost their spacing rule (b0_clock_01). Which nets' wires B0's route
+moved in route_13 was not traced. The hold at FF of route_13's B0 rests on the typical-only SRAM model, both slacks
+are inside the tile's 30 ps setup and 8 ps hold uncertainty, and the chip's own flat run should confirm them.

@@ -922,12 +922,10 @@ the chip's clock arrival, or in the slew at that pin, moves launch and capture t
 more hold than any such change (113 ps at ``s_axis`` inputs and 72 ps at ``m_axis`` outputs at FF in route_11).
 
 The ECO stage repairs hold to the 5 ps margin at all three corners, on the extracted wires of the route. The global
-route's hold repair aims at 10 ps, so only the few endpoints that extraction takes below 5 ps get buffers there.
-Release 1.1 misses this margin at one pin. In route_13 the ECO left the write enable of one SRAM at +0.9 ps at FF,
-and sign-off reads +4.8 ps there after the leakage recovery; route_14 repeats it. runs/eco_03.rst gives the
-cause (the hold repair timed a net it had tried and taken back without its parasitics) and a repair by a hold cell
-at the pin, merged after release 1.1, which kept +7.3 ps at FF on route_13's routed database and has not yet been
-in a full build.
+route's hold repair aims at 10 ps, so only the few endpoints that extraction takes below 5 ps get a hold cell at
+their pin (runs/eco_03.rst gives why the ECO does not use the resizer's hold repair). In route_16 the ECO added six
+such cells, five of them at SRAM write-data pins, and left +6.2 ps at FF. Sign-off reads +7.8 ps at FF after the
+leakage recovery.
 
 
 Clocks

@@ -91,4 +91,53 @@ build folder. The stage stamps are content hashes, and 37c7fd4 changes only ``ec
 so make kept every stage up to the detailed route (``Nothing to be done for 'place'``, no tree or route step) and
 ran the ECO and everything after it.
 
-Part 2 was running when this record was first committed; its results follow below once the run ends.
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended, time
+     - result
+   * - ECO
+     - 17:36 repair (6.5 min), 18:02 route (25.6 min, 31.7 GB)
+     - ``eco: clock buffer eco_clock_split_0 at (165.2, 70.5) for 3 pins of
+       clknet_leaf_32_clk_core_tap_column0_net_regs`` and ``eco_clock_split_1 at (258.9, 43.5)`` for leaf 33's three;
+       the same six hold cells and one threshold swap as in part 1; ``16 nets rerouted``; violations by pass
+       65 / 5 / 4 / 0; setup +11.0 ps at SS, hold +6.2 ps at FF. A probe session on the ECO's database found no
+       register clock pin over 55 ps at TT (the slowest clock pins left are four clock gates' at 56 to 73 ps,
+       which sign-off does not count among register clock pins)
+   * - leakage recovery
+     - 18:17
+     - 32 SL to L and 51,053 L to R; standard-cell leakage at SS 1.069 to 0.702 mW; shift setup +88.2 ps, hold
+       7.8 ps over the corners
+   * - finish and views
+     - about 18:24
+     - setup +10.3 ps (clk_core) and +25.4 ps (clk_noc) at SS, hold +7.8 ps at FF; views check 0 failed
+
+A0 sign-off inside make::
+
+   PASS  clocks       16 of 16 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS cgra_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every group passed. The worst register clock pin reads 45.95 ps at TT (``g_col[3].u_column.drain_valid``), 0 of
+14,649 over 60 ps. Figures: setup +10.317 ps at SS (column 2's bottom PE ``head[58]`` to column 1's ``head[83]``),
+hold +7.816 ps at FF (a scan input), +15.3 ps at TT and +25.8 ps at SS, power 85.992 mW of which 16.722 mW outside
+the macros (goal 16.8), cell area 12,421 um2 in 87,786 placed cells, 560,505 um of wire, IR drop 1.89% (11.9 mV) on
+VSS and 1.86% on VDD, worst load 20.38 fF against 23.04 fF at FF, DRC deck passed with 60,169 markers in the rules
+that stock blocks break, LVS 0 opens in 86,316 nets, bench 6.208 ops/cycle, mutants 28 of 30 and 18 of 20 (the same
+four survivors as before), coverage 99.52% of lines and 99.01% of branches.
+
+Own checks inside make: check-floorplan passes (the same chains and 2,242 unused spares, 2.369% of 94,654
+instances, farthest logic 25.1 um), check-vt passes (62 SLVT cells, 0.1%), reset-cones passes, reset-x passes on
+the synthesized and on the final netlist, scan-sim passes through all nine chains. check-clock fails as in part 1::
+
+   clk_core slow    13963    392.3    456.0     63.7      456.0   16 from 392.3 to 430.8
+   clk_core fast    13963    235.6    280.8     45.2      280.8   16 from 239.2 to 262.1
+   FAIL clock_skew                   63.7 ps          limit 30.0 ps    clk_core at slow
+   FAIL clock_insertion              456.0 ps         limit 350.0 ps   clk_core at slow
+   PASS port_registers_clk_noc_slow  13.9 ps          within 30.0 ps   clk_noc at slow, 152 registers
+   PASS port_registers_clk_noc_fast  8.3 ps           within 30.0 ps   clk_noc at fast, 152 registers
+
+Both misses stand in signoff/pending. route_14 read 48.1 and 428.1 ps with the same tree flow; the 15.6 ps rise of
+skew on this placement was not traced in this run.

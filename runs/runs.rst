@@ -456,3 +456,14 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 0 (sign-off); A0 SIGNOFF FAIL, electrical only (one pin 0.03 fF over its capacitance limit at FF)
      - 77,504
      - 12,445 (cells, sign-off)
+   * - :doc:`route_16`
+     - 4a24ec2 (reset synchronizers); ``make signoff`` of ebaad7e from an empty build folder, then of 37c7fd4 from the ECO on
+     - A0 to GDS with ECO (clock-slew buffers in part 2) and leakage recovery, views, ``signoff run``, own checks; B0
+     - +10.3 (sign-off)
+     - 0
+     - +25.4 (flow's report)
+     - +7.8 at FF, +15.3 at TT, +25.8 at SS (sign-off)
+     - 0
+     - 0 (sign-off); A0 SIGNOFF PASS in part 2 (part 1 failed clocks on six clock pins)
+     - 77,504 (87,786 placed cells by sign-off)
+     - 12,421 (cells, sign-off)
