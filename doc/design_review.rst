@@ -563,4 +563,5 @@ is route_16.
      - own check ``reset-cones`` (CI, ``make signoff``, ``make b0``); ``core_reset`` (third reset, now asserted at
        beat 20); ``signoff`` crossings
      - route_16: reset-cones passes on the synthesized netlist (CI runs it too, and fails it on the synchronizer
-       that asserts asynchronously, 2,747 registers); A0 SIGNOFF PASS with crossings 10 of 10; B0 was being built when this row was written
+       that asserts asynchronously, 2,747 registers); A0 SIGNOFF PASS with crossings 10 of 10; B0 SIGNOFF PASS
+       with crossings 10 of 10 and reset-cones passing on B0's synthesized netlist

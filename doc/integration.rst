@@ -11,7 +11,7 @@ Two steppings are delivered. A0 is the full design. B0 is a metal-only respin of
 scheduler and the status, and it keeps A0's outline, pins and base layers.
 
 The figures in these notes are those of release 1.2, whose release run route_16 built the RTL of 4a24ec2 with the
-flow of 37c7fd4. B0 figures that are still route_13's are marked so. On A0 sign-off finds zero router violations,
+flow of 37c7fd4. On A0 sign-off finds zero router violations,
 no DRC or LVS error, setup and hold met at every corner in both modes, and no clock pin over its 60 ps clock-slew
 limit at TT.
 
@@ -111,10 +111,9 @@ distribution against the views rather than against the plan.
 
 B0 keeps A0's tree cells and clock wires, but not quite its delays. B0's route can put its new wires at minimum
 spacing beside clock nets, and in route_11 the coupling made every ``clk_core`` pin of B0 2.0 to 5.6 ps later than
-A0's at SS (b0_clock_01). ``make b0`` therefore runs the same check on B0's final database and SPEF. On route_13's
-B0 it measures 429.1 ps of insertion and 48.1 ps of skew on ``clk_core`` at SS (route_13's A0: 428.1 and 48.1 ps),
-261.4 and 27.8 ps at FF, and on ``clk_noc`` the same 311.3 and 33.8 ps as route_13's A0 (route_13's B0; release
-1.2's B0 figures follow). The B0 views carry their own figures.
+A0's at SS (b0_clock_01). ``make b0`` therefore runs the same check on B0's final database and SPEF. On route_16's
+B0 it measures 456.6 ps of insertion and 64.4 ps of skew on ``clk_core`` at SS (A0: 456.0 and 63.7 ps), 280.9 and
+45.3 ps at FF, and on ``clk_noc`` 305.8 and 20.8 ps at SS. The B0 views carry their own figures.
 
 
 Resets and scan
@@ -428,65 +427,59 @@ B0 is built by ``make b0-eco`` on A0's final database, by these scripts: ``mk/b0
 signal), ``b0_map.tcl`` (the cones mapped onto the spare types), ``flow/cgra_tile/b0_eco.tcl`` (rewiring and the
 incremental route of the touched nets), ``scripts/check_b0_gates.tcl`` and ``scripts/xor_base.py`` (the gate count
 and the base-layer XOR). Its views are the same set as A0's, written by ``make b0-views``. These are the figures of
-route_13's B0, built by ``make b0`` inside route_13's ``make signoff`` on route_13's A0 and judged by ``signoff run
-signoff/cgra_tile_b0.toml`` in both modes. The ECO took 21.2 min and 32.8 GB at its peak (route_13's B0;
-release 1.2's B0 figures follow).
+route_16's B0, built by ``make b0`` on route_16's A0 and judged by ``signoff run signoff/cgra_tile_b0.toml`` in
+both modes. The ECO took 21.2 min and 32.6 GB at its peak.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 36 20
 
    * - figure
-     - route_13, B0
+     - route_16, B0
      - source
    * - change
-     - 22 placed spares (one flop), 21 new nets, 58 rerouted, 0 router violations; 0 cells added, removed, moved or
-       swapped; 17 base layers equal to A0's by XOR; 2,144 free spares left in 93,579 instances (2.29%)
-       (route_13's B0; release 1.2's B0 figures follow)
+     - 29 placed spares (one flop), 28 new nets, 67 rerouted, 0 router violations; 0 cells added, removed, moved or
+       swapped; 17 base layers equal to A0's by XOR; 2,213 free spares left in 94,654 instances (2.34%), but some
+       logic 33.0 um from the nearest free OR2x2 and OAI22x1, against the 30 um target (open)
      - check-b0, ECO report
    * - worst setup slack at SS, both modes
-     - +4.0 ps (``clk_noc`` +18.6 ps in the flow's report) (route_13's B0; release 1.2's B0 figures follow)
+     - +7.8 ps (``clk_noc`` +25.8 ps in the flow's report)
      - sign-off
    * - worst hold slack
-     - +23.9 ps at SS, +16.0 ps at TT, +4.8 ps at FF, both modes (route_13's B0; release 1.2's B0 figures follow)
+     - +25.8 ps at SS, +15.3 ps at TT, +7.8 ps at FF, both modes
      - sign-off
    * - slew and capacitance
-     - no pin over Liberty's limits at any corner (route_13's B0; release 1.2's B0 figures follow)
+     - no pin over Liberty's limits at any corner
      - sign-off
    * - ``clk_core`` insertion in the views
-     - 425.0 ps at SS, 319.9 ps at TT, 259.7 ps at FF (route_13's A0: 424.1, 319.1 and 259.0 ps)
-       (route_13's B0; release 1.2's B0 figures follow)
+     - 452.4 ps at SS, 341.8 ps at TT, 279.3 ps at FF (A0: 451.8, 341.4 and 279.2 ps)
      - views check
    * - ``clk_core`` insertion and skew at SS (check-clock on B0's database)
-     - 429.1 ps and 48.1 ps (route_13's A0: 428.1 ps and 48.1 ps), 27.8 ps of skew at FF
-       (route_13's B0; release 1.2's B0 figures follow)
+     - 456.6 ps and 64.4 ps (A0: 456.0 ps and 63.7 ps), 45.3 ps of skew at FF
      - ``make b0-clock``
    * - ``clk_noc`` stream registers about their mean
-     - 15.7 ps at SS, 11.5 ps at FF (route_13's B0; release 1.2's B0 figures follow)
+     - 12.9 ps at SS, 9.3 ps at FF
      - ``make b0-clock``
    * - clock-pin slew at TT
-     - 0 of 14,643 pins over 60 ps, worst 36.3 ps (route_13's B0; release 1.2's B0 figures follow)
+     - 0 of 14,649 pins over 60 ps, worst 45.95 ps
      - sign-off
    * - power on the workload at SS (estimate)
-     - 85.9 mW, 16.6 mW of it outside the macros (route_13's B0; release 1.2's B0 figures follow)
+     - 86.0 mW, 16.7 mW of it outside the macros
      - sign-off
    * - static IR drop (estimate)
-     - 2.22% on VSS, 1.87% on VDD (route_13's B0; release 1.2's B0 figures follow)
+     - 1.89% on VSS, 1.86% on VDD
      - sign-off
    * - sustained workload
-     - 6.208 operations per ``clk_core`` cycle (route_13's B0; release 1.2's B0 figures follow)
+     - 6.208 operations per ``clk_core`` cycle
      - sign-off bench
    * - routing, DRC and LVS
-     - 0 router violations, 0 deck errors, 0 shorts and 0 opens (route_13's B0; release 1.2's B0 figures follow)
+     - 0 router violations, 0 deck errors, 0 shorts and 0 opens
      - sign-off
 
 The views of B0 are estimates in the same way as A0's where they rest on the typical-only SRAM model.
 
-B0's worst setup path at SS (``g_col[1].u_column.u_pe_bot.head[70]`` to ``g_col[2].u_column.u_pe_bot.head[60]``)
-and its worst hold path at FF (the write enable of the SRAM of bank 3 in column 3) are those of route_13's A0, and
-the ECO did not change their cells. Setup gained 0.4 ps over that A0 and hold at FF stayed at +4.8 ps, while the
-worst hold at SS and TT fell by less than 0.4 ps (route_13's B0; release 1.2's B0 figures follow). In route_11 B0
-lost 3.7 ps of setup and 0.8 ps of hold at FF instead, because the ECO's rerouted nets coupled onto clock nets that
-had lost their spacing rule (b0_clock_01). Which nets' wires B0's route
-moved in route_13 was not traced. The hold at FF of route_13's B0 rests on the typical-only SRAM model, both slacks
+B0's worst setup path at SS (``g_col[2].u_column.u_pe_bot.head[48]`` to ``g_col[1].u_column.u_pe_bot.g_buffer[3].tail[8]``)
+has +7.8 ps, 2.6 ps less than A0's worst (+10.3 ps), and its worst hold at every corner equals A0's. In route_11 B0
+lost 3.7 ps of setup and 0.8 ps of hold at FF, because the ECO's rerouted nets coupled onto clock nets that had
+lost their spacing rule (b0_clock_01). Which nets' wires B0's route moved in route_16 was not traced. Both slacks
 are inside the tile's 30 ps setup and 8 ps hold uncertainty, and the chip's own flat run should confirm them.

@@ -141,3 +141,62 @@ the synthesized and on the final netlist, scan-sim passes through all nine chain
 
 Both misses stand in signoff/pending. route_14 read 48.1 and 428.1 ps with the same tree flow; the 15.6 ps rise of
 skew on this placement was not traced in this run.
+
+B0
+--
+
+``make b0`` inside ``make signoff`` started at about 18:45 on this A0. Its patch step gave the same mapping as in
+part 1 (29 spares). At 19:11 the kernel's out-of-memory killer stopped B0's ECO route (``Killed process 5448
+(openroad.bin)``, 33.1 GB resident), because a ``signoff run --record`` of A0 ran beside it. make signoff ended
+there with an error. ``make b0 FLOW_THREADS=12`` was started again alone at 19:12 in the same clone and build folder:
+
+- ECO: 29 spares (one SDFHx1), 28 new nets and 67 nets rerouted, router violations by pass 236 / 0, 21.2 min and
+  32.6 GB; ``B0 router violations: 0``; setup +7.8 ps (clk_core) and +25.8 ps (clk_noc) at SS, hold +7.8 ps at FF
+  in the flow's report. One gate of A0 is left without a load (``_075274_``).
+- check-b0 failed, on one item, and stopped make b0 at 19:34::
+
+     PASS cells_added          0 of 335244 instances in B0
+     PASS cells_removed        0 of 335244 instances of A0
+     PASS cells_moved          0 moved or turned
+     PASS cells_swapped        0 with another master
+     PASS spares_used          29 spares (at most 30): 4 AND2x2, 8 OAI22x1, 3 INVx1, 2 AO22x1, 4 OR2x2, 2 NAND2x1, 2 NOR2x1, 3 AOI22x1, 1 SDFHx1
+     PASS spare_share          2213 free spares in 94654 instances, 2.34% (2%)
+     FAIL spare_reach          15 types, farthest logic 33.0 um from a free spare of some type (30 um), OR2x2 33.0 um, OAI22x1 33.0 um
+
+  The patch assigns each gate the nearest free spare of its type, and 8 OAI22x1 and 4 OR2x2 leave some logic
+  33.0 um from the nearest free spare of those types. The miss stands in signoff/pending (``b0_spare_reach``).
+  No assignment that keeps the reach was tried in this session.
+- The rest of make b0 was run by hand with ``make -k check-b0-bad b0-own b0-views b0-signoff b0-clock`` from 19:39,
+  and the XOR of check-b0 on its own: the XOR of 17 base layers against A0's GDS passes (``XOR PASS``), the bad
+  inputs fail as they should (``check-b0-bad: the moved and swapped cells failed as expected``), b0-own passes
+  (reset-cones, reset-x on B0's synthesized and final netlists, scan shift through B0's final netlist), and the
+  views check passes (0 failed).
+- Sign-off (``make b0-signoff``, ``build/b0/signoff/report.json``), 19:50 to 20:25::
+
+     SIGNOFF PASS cgra_tile_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+  Setup +7.766 ps at SS (column 2's bottom PE ``head[48]`` to column 1's ``g_buffer[3].tail[8]``), hold +7.816 ps
+  at FF (A0's), power 85.996 mW of which 16.725 mW outside the macros, 561,310 um of wire, IR drop 1.89%, worst
+  register clock pin 45.95 ps at TT, crossings 10 of 10, gatesim 24 of 24, 77,655 cells after synthesis of the B0
+  RTL.
+- b0-clock fails as A0's check-clock does, on skew 64.4 ps and insertion 456.6 ps on clk_core at SS (45.3 and 280.9
+  ps at FF); the stream registers lie within 12.9 ps at SS and 9.3 ps at FF. Both stand in signoff/pending.
+
+Record and release bars
+-----------------------
+
+In a second clone (at 7b5ff2a, whose ``signoff/`` equals 37c7fd4's) with ``build`` a link to this run's folder, each
+with its own ``--out``:
+
+- ``signoff run signoff/cgra_tile.toml --record -j 6`` (18:40 to 19:10): SIGNOFF PASS, 27 groups, and A0's rows of
+  ``runs/signoff.csv``, equal to the figures of the sign-off inside make.
+- ``signoff run signoff/cgra_tile.toml --release -j 4`` (19:39 to 20:13): ``SIGNOFF PASS cgra_tile: 28 passed``,
+  report.json ``"verdict": "PASS"``, ``"release": true``. A first start at 19:12 was stopped at 19:19 to leave the
+  memory to B0's ECO route.
+- ``signoff run signoff/cgra_tile_b0.toml --record -j 4`` (19:57 to 20:25, beside B0's sign-off): SIGNOFF PASS, 28
+  groups, and B0's rows of ``runs/signoff.csv``.
+- ``signoff run signoff/cgra_tile_b0.toml --release -j 12`` started at 20:26; its verdict is given below if it ended
+  in this session.
+
+A CI rehearsal of 32dcc1f in a clean clone with an empty HOME (``.ci/run``), 19:40 to 19:54 beside B0's checks,
+ended ``ci: 2 passed, 0 failed``.

@@ -17,17 +17,17 @@ cgra_tile,timed_endpoints,60525
 cgra_tile,wire_length_um,560505
 cgra_tile_b0,bench_cycles,8395
 cgra_tile_b0,bench_ops_per_cycle,6.208
-cgra_tile_b0,cell_area_um2,12331.3
+cgra_tile_b0,cell_area_um2,12421.4
 cgra_tile_b0,core_area_um2,33287.9
 cgra_tile_b0,die_area_um2,33508.3
 cgra_tile_b0,excepted_endpoints,656
 cgra_tile_b0,exceptions,22
-cgra_tile_b0,hold_slack_ns,0.004776
+cgra_tile_b0,hold_slack_ns,0.007816
 cgra_tile_b0,max_delays_ns,0.9
 cgra_tile_b0,period_ns,1
-cgra_tile_b0,power_mw,85.9041
-cgra_tile_b0,power_outside_macros_mw,16.6368
-cgra_tile_b0,setup_slack_ns,0.004046
-cgra_tile_b0,synth_cells,77238
-cgra_tile_b0,timed_endpoints,60521
-cgra_tile_b0,wire_length_um,558399
+cgra_tile_b0,power_mw,85.9955
+cgra_tile_b0,power_outside_macros_mw,16.7253
+cgra_tile_b0,setup_slack_ns,0.007766
+cgra_tile_b0,synth_cells,77655
+cgra_tile_b0,timed_endpoints,60527
+cgra_tile_b0,wire_length_um,561310

@@ -29,11 +29,19 @@ Results of part 2:
   and `record` included. Zero router violations, DRC and LVS clean, setup +10.3 ps at SS and hold +7.8 ps at FF
   in both modes, no slew or capacitance miss (the worst pin 20.38 fF against 23.04 at FF), worst register clock pin
   45.95 ps at TT.
-- B0: `make b0` on this A0 was still running when this README was committed; runs/route_16.rst takes its result.
-- Own checks: floorplan, SLVT share, reset cones, reset-x on both netlists and scan shift through all nine chains
-  pass on A0. check-clock fails on skew (63.7 ps against 30) and insertion (456.0 ps against 350), both in
-  signoff/pending, so `make signoff` ends with an error from check-clock.
-- `signoff run --release`: not yet run on route_16 when this README was committed.
+- B0: **SIGNOFF PASS**, 29 groups passed, built by `make b0` on route_16's A0 final database from 29 placed spares
+  (one flop), zero router violations; no cell added, removed, moved or swapped, and its 17 base layers equal A0's by
+  KLayout XOR. Setup +7.8 ps at SS, hold +7.8 ps at FF. Our check-b0 fails on one item: after B0, some logic lies
+  33.0 um from the nearest free OR2x2 and OAI22x1 spare, against 30 um (signoff/pending, `b0_spare_reach`). make
+  signoff's own `make b0` was stopped by the kernel's out-of-memory killer in its ECO route, because a recording
+  sign-off ran beside it, and was run again alone (runs/route_16.rst).
+- Own checks: floorplan, SLVT share, reset cones, reset-x on both netlists and scan shift through all nine chains pass
+  on A0 and on B0. check-clock fails on skew and insertion (A0 63.7 and 456.0 ps, B0 64.4 and 456.6 ps, against 30
+  and 350), all in signoff/pending, and check-b0 fails on the spare reach after B0 (33.0 um against 30), also in
+  signoff/pending. So release 1.2 is not signed off as a whole: `signoff` passes both steppings, and these three
+  misses of our own checks stay open.
+- `signoff run --release`: **SIGNOFF PASS** for A0 (28 groups, `"release": true`), run on route_16's database in a second
+  clone after `signoff run --record`; B0's is described in runs/route_16.rst.
 
 Release 1.2 against release 1.1, both by sign-off on their release runs:
 
@@ -95,7 +103,7 @@ sign-off), and `make signoff` (every A0 stage from a clean checkout to GDS, the 
 `signoff run` and our own checks, then `make b0`; in route_16 it took 3 hours 39 minutes on 12 threads from an empty
 folder to A0's sign-off, and B0 adds about an hour. It runs outside CI; run it alone on the machine, since a detailed
 route takes about 34 GB). `make signoff` ends with an error while any sign-off or own check fails: in route_16 that
-was check-clock alone.
+were check-clock on A0 and on B0 and check-b0's spare reach after B0.
 
 ## Targets and results
 
@@ -106,32 +114,32 @@ is `signoff/cgra_tile_b0.toml` on B0's.
 
 | target (specification) | release 1.1, A0 (route_14) | release 1.2, A0 (route_16) | release 1.2, B0 (route_16) | state in release 1.2 |
 |---|---|---|---|---|
-| clk_core 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | +3.6 ps in both modes | +10.3 ps in both modes (column 2's bottom PE to column 1's) | B0 not yet built | met |
-| clk_noc 1.1 GHz, same conditions | +19.1 ps (flow's report) | +25.4 ps (flow's report), sign-off passes | B0 not yet built | met |
-| hold at every corner, 8 ps uncertainty | +4.8 ps at FF, +16.3 ps at TT, +24.3 ps at SS | +7.8 ps at FF, +15.3 ps at TT, +25.8 ps at SS, both modes | B0 not yet built | met |
-| stream in 400 ps, stream out 410 ps, BUFx2 driver, 5 fF | port skew 22.0 ps on clk_noc at SS | port skew 12.1 ps on clk_noc at SS; sdc and constrained pass | B0 not yet built | met |
+| clk_core 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | +3.6 ps in both modes | +10.3 ps in both modes (column 2's bottom PE to column 1's) | +7.8 ps in both modes (column 2's bottom PE to column 1's) | met |
+| clk_noc 1.1 GHz, same conditions | +19.1 ps (flow's report) | +25.4 ps (flow's report), sign-off passes | +25.8 ps (flow's report), sign-off passes | met |
+| hold at every corner, 8 ps uncertainty | +4.8 ps at FF, +16.3 ps at TT, +24.3 ps at SS | +7.8 ps at FF, +15.3 ps at TT, +25.8 ps at SS, both modes | +7.8 ps at FF, +15.3 ps at TT, +25.8 ps at SS | met |
+| stream in 400 ps, stream out 410 ps, BUFx2 driver, 5 fF | port skew 22.0 ps on clk_noc at SS | port skew 12.1 ps on clk_noc at SS; sdc and constrained pass | port skew 10.2 ps on clk_noc at SS | met |
 | outline 5:1, 50% starting utilization | 408.24 x 82.08 um, 50.3% | the same outline, 50.3% at the floorplan | A0's outline, pins and cells (check-b0) | met |
-| signals on M1 to M7 | no net above M7; 557,735 um of wire | no net above M7; 560,505 um of wire | B0 not yet built | met |
-| routing, DRC, LVS | 0 router violations, opens and shorts; DRC passed; LVS clean | 0 router violations, 0 opens, 0 shorts; DRC deck passed (60,169 markers in the rules that stock blocks break too, not judged); LVS 0 shorts, 0 of 86,316 nets open | B0 not yet built | met |
-| slew and capacitance (Liberty) | 0 pins over | 0 pins over at SS, TT and FF (worst slew 312.7 ps at SS against 320, worst load 20.38 fF against 23.04 at FF) | B0 not yet built | met |
-| clock-pin slew 60 ps at TT (sign-off) | worst 36.3 ps | 0 of 14,649 pins over, worst 45.95 ps | B0 not yet built | met |
-| clock skew 30 ps, insertion 350 ps at SS (plan) | 48.1 and 428.1 ps | 63.7 and 456.0 ps on clk_core (check-clock); 45.2 and 280.8 ps at FF | B0 not yet built | missed; in signoff/pending |
-| clk_noc stream registers within 30 ps of their mean (plan) | 15.7 ps at SS, 11.5 ps at FF | 13.9 ps at SS, 8.3 ps at FF (check-clock) | B0 not yet built | met |
-| static IR drop 3% per rail | 2.22% on VSS, 1.87% on VDD | 1.89% on VSS (11.9 mV), 1.86% on VDD | B0 not yet built | met (estimate: the SRAM model is typical only) |
-| power on the workload at SS | 85.90 mW, 16.63 mW outside the macros | 85.99 mW, 16.72 mW outside the macros (goal 16.8) | B0 not yet built | goal met; totals are estimates |
+| signals on M1 to M7 | no net above M7; 557,735 um of wire | no net above M7; 560,505 um of wire | no net above M7; 561,310 um of wire | met |
+| routing, DRC, LVS | 0 router violations, opens and shorts; DRC passed; LVS clean | 0 router violations, 0 opens, 0 shorts; DRC deck passed (60,169 markers in the rules that stock blocks break too, not judged); LVS 0 shorts, 0 of 86,316 nets open | 0 router violations, 0 opens, 0 shorts; DRC deck passed (60,204 markers, not judged); LVS 0 shorts, 0 of 86,343 nets open | met |
+| slew and capacitance (Liberty) | 0 pins over | 0 pins over at SS, TT and FF (worst slew 312.7 ps at SS against 320, worst load 20.38 fF against 23.04 at FF) | 0 pins over (worst load 20.39 fF at FF) | met |
+| clock-pin slew 60 ps at TT (sign-off) | worst 36.3 ps | 0 of 14,649 pins over, worst 45.95 ps | 0 of 14,649 pins over, worst 45.95 ps | met |
+| clock skew 30 ps, insertion 350 ps at SS (plan) | 48.1 and 428.1 ps | 63.7 and 456.0 ps on clk_core (check-clock); 45.2 and 280.8 ps at FF | 64.4 and 456.6 ps (check-clock on B0's database) | missed; in signoff/pending |
+| clk_noc stream registers within 30 ps of their mean (plan) | 15.7 ps at SS, 11.5 ps at FF | 13.9 ps at SS, 8.3 ps at FF (check-clock) | 12.9 ps at SS, 9.3 ps at FF | met |
+| static IR drop 3% per rail | 2.22% on VSS, 1.87% on VDD | 1.89% on VSS (11.9 mV), 1.86% on VDD | 1.89% on VSS, 1.86% on VDD | met (estimate: the SRAM model is typical only) |
+| power on the workload at SS | 85.90 mW, 16.63 mW outside the macros | 85.99 mW, 16.72 mW outside the macros (goal 16.8) | 86.00 mW, 16.73 mW outside the macros | goal met; totals are estimates |
 | placed cell area at most release 1.0's (13,748 um2) | 12,331 um2 | 12,421 um2 | A0's cells | met |
 | SLVT at most 35% of cells | 0.1% (check-vt) | 0.1%, 62 cells (check-vt) | A0's cells | met |
-| spare cells 2% of instances, each type within 30 um of logic | 2,166 unused, 2.315%, 24.8 um | 2,242 unused, 2.369% of 94,654 instances (2.337% after B0's 30), farthest logic 25.1 um (check-floorplan) | B0 not yet built | met |
-| about 50,000 placed cells | 77,119 synthesized, 86,711 placed | 77,504 synthesized, 87,786 placed cells by sign-off's count | B0 not yet built | over the plan's estimate, within the ceiling |
-| sustained workload at least 6.0 ops/cycle | 6.208 | 6.208 | B0 not yet built | met |
-| mutants (26 of 30, 14 of 20 in control logic) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (default draw) | B0 not yet built | met |
-| coverage 90% of lines and branches | 99.52%, 99.02% | 99.52% of lines, 99.01% of branches | B0 not yet built | met |
-| gate-level runs of the synthesized and final netlists | 22 of 22 items pass | 22 of 22 items pass | B0 not yet built | met |
+| spare cells 2% of instances, each type within 30 um of logic | 2,166 unused, 2.315%, 24.8 um | 2,242 unused, 2.369% of 94,654 instances (2.337% after B0's 30), farthest logic 25.1 um (check-floorplan) | 2,213 free spares, 2.34%; farthest logic 33.0 um from a free OR2x2 and OAI22x1 (check-b0) | met on A0; the reach after B0 is missed, in signoff/pending |
+| about 50,000 placed cells | 77,119 synthesized, 86,711 placed | 77,504 synthesized, 87,786 placed cells by sign-off's count | 77,655 synthesized (B0 RTL) | over the plan's estimate, within the ceiling |
+| sustained workload at least 6.0 ops/cycle | 6.208 | 6.208 | 6.208, with the B0 run keep_sticky | met |
+| mutants (26 of 30, 14 of 20 in control logic) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 | met |
+| coverage 90% of lines and branches | 99.52%, 99.02% | 99.52% of lines, 99.01% of branches | 99.52% of lines, 99.02% of branches | met |
+| gate-level runs of the synthesized and final netlists | 22 of 22 items pass | 22 of 22 items pass | 24 of 24 items pass | met |
 | each reset reaches every register through a synchronizer of its domain (review of release 1.1) | not checked | reset-cones passes on the synthesized netlist; crossings pass | reset-cones passes on B0's synthesized netlist (make b0-own) | met |
-| no control output unknown after reset | pass on both netlists | pass on the synthesized and the final netlist (reset-x, reset-x-placed) | B0 not yet built | met |
-| scan shift through every chain | pass, 9 chains | pass, 9 chains (8 of 1,739 to 1,743 flops in clock-tree order, 1 of 680) of the final netlist (scan-sim) | B0 not yet built | met |
-| B0 change in at most 30 gates, from placed spares; base layers equal | 22 spares, XOR passes | | B0 not yet built | B0 not yet built on route_16 |
-| hand-off views | views check passes | GDS, netlist, LEF, SPEF, SS/TT/FF Liberty (one session each), func and shift SDC; views check passes | B0 not yet built | met |
+| no control output unknown after reset | pass on both netlists | pass on the synthesized and the final netlist (reset-x, reset-x-placed) | pass on B0's synthesized and final netlists (make b0-own) | met |
+| scan shift through every chain | pass, 9 chains | pass, 9 chains (8 of 1,739 to 1,743 flops in clock-tree order, 1 of 680) of the final netlist (scan-sim) | pass, the same 9 chains through B0's final netlist | met |
+| B0 change in at most 30 gates, from placed spares; base layers equal | 22 spares, XOR passes | | 29 spares (1 flop); 0 cells added, removed, moved or swapped; XOR of 17 base layers against A0's GDS passes | met; the spare reach after B0 is missed (33.0 um against 30) and stands in signoff/pending |
+| hand-off views | views check passes | GDS, netlist, LEF, SPEF, SS/TT/FF Liberty (one session each), func and shift SDC; views check passes | the same set; views check passes | met |
 
 ## Tools
 
@@ -180,7 +188,7 @@ commit given here, and none is needed by the current layout.
   has not been traced. runs/skew_01.rst finds release 1.1's skew in branch offsets, not single leaves: balanced to
   26.1 ps on the tree stage's wire estimate, the branches arrive earlier once routed by amounts from about 34 ps
   (column 0 and the west-end logic) to 9.5 ps (the stream output logic); balancing the column and stream taps on
-  routed parasitics is the next attempt, not yet built. B0 keeps A0's tree.
+  routed parasitics is the next attempt, not yet built. B0 keeps A0's tree: B0 reads 64.4 and 456.6 ps, 0.6 ps more insertion than A0.
 - Routing faults beside the power grid. route_12's detailed route reported zero violations, but sign-off found one
   M4 spacing and end-of-line fault: a router patch ending 18 nm from a VSS via pad of the rail stacks, which sit
   off the M4 tracks (runs/drc_01.rst). route_13 to route_16 had none. Placing the rail stacks on the M4 tracks would
