@@ -195,8 +195,9 @@ with its own ``--out``:
   memory to B0's ECO route.
 - ``signoff run signoff/cgra_tile_b0.toml --record -j 4`` (19:57 to 20:25, beside B0's sign-off): SIGNOFF PASS, 28
   groups, and B0's rows of ``runs/signoff.csv``.
-- ``signoff run signoff/cgra_tile_b0.toml --release -j 12`` started at 20:26; its verdict is given below if it ended
-  in this session.
+- ``signoff run signoff/cgra_tile_b0.toml --release -j 12`` (20:26 to 20:41, alone): ``SIGNOFF PASS cgra_tile_b0:
+  29 passed``, report.json ``"verdict": "PASS"``, ``"release": true``, setup 0.007766 ns and hold 0.007816 ns as
+  inside make.
 
 A CI rehearsal of 32dcc1f in a clean clone with an empty HOME (``.ci/run``), 19:40 to 19:54 beside B0's checks,
 ended ``ci: 2 passed, 0 failed``.

@@ -11,7 +11,7 @@ with two small scheduler and status changes made from placed spare cells.
 
 **Release 1.2.** Release 1.2 of `cgra_tile`, steppings A0 and B0, is the RTL of 4a24ec2, whose reset synchronizers
 take each reset at one clock edge (doc/design_review.rst, review of release 1.1, row 1), built by the flow of
-37c7fd4. Against release 1.1 the flow gives the reset ports their input delay from the clock's source (06380b4),
+37c7fd4. Commits after 37c7fd4 change only documents, run records, signoff/pending and runs/signoff.csv. Against release 1.1 the flow gives the reset ports their input delay from the clock's source (06380b4),
 repairs toward 10% under the capacitance limit at global route and 5% under it in the ECO (ebaad7e), maps B0's
 cones with the exact A0 copy of either sense (6a55d01), and gives register clock pins over 50 ps of slew at TT a
 clock buffer of their own in the ECO (37c7fd4). Its release run is route_16 (runs/route_16.rst), `make signoff
@@ -40,8 +40,8 @@ Results of part 2:
   and 350), all in signoff/pending, and check-b0 fails on the spare reach after B0 (33.0 um against 30), also in
   signoff/pending. So release 1.2 is not signed off as a whole: `signoff` passes both steppings, and these three
   misses of our own checks stay open.
-- `signoff run --release`: **SIGNOFF PASS** for A0 (28 groups, `"release": true`), run on route_16's database in a second
-  clone after `signoff run --record`; B0's is described in runs/route_16.rst.
+- `signoff run --release` on route_16's two databases, in a second clone after `signoff run --record`: **SIGNOFF
+  PASS** for A0 (28 groups) and B0 (29 groups), `"release": true`.
 
 Release 1.2 against release 1.1, both by sign-off on their release runs:
 
