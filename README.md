@@ -65,6 +65,12 @@ What stays open in release 1.2:
   after five tree attempts. Release 1.1 read 48.1 and 428.1 ps with the same tree flow; the rise on the new RTL's
   placement is not yet traced. runs/skew_01.rst finds the skew of release 1.1 in branch offsets between the tree
   stage's wire estimate and the routed wires.
+- The spare reach after B0: 33.0 um from some logic to the nearest free OR2x2 and OAI22x1, against 30 um. B0's patch
+  on the new RTL takes 29 spares (release 1.1: 22), and `flow/cgra_tile/b0_cones.py` gives each gate the nearest free
+  spare of its type without regard to the reach of the spares left. An assignment that keeps every type within
+  30 um has not been written.
+- The release run is two `make signoff` invocations on one build folder and a `make b0` run again after the
+  out-of-memory stop; a single `make signoff` of the final commit from an empty folder has not been run.
 - The items under Open items below.
 
 **Release 1.1.** Release 1.1 was commit 84f792f, the RTL of 8574448. Its release run route_14 (runs/route_14.rst),
