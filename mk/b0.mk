@@ -83,7 +83,7 @@ $(B0_BUILD)/design_b0.json: design_b0.json $(B0_SRC)/.done
 	sed -e 's|build/b0/src/|$(abspath $(B0_SRC))/|g' $< > $@
 
 # The patch: A0's netlist and spares, the B0 cones cut where A0 has the signal, mapped onto the spare
-# types, each gate on the nearest free spare of its type
+# types, each gate on the nearest free spare of its type that leaves the type within reach of all logic
 b0-patch: $(B0_BUILD)/b0_edits.tcl
 
 $(B0_BUILD)/b0_struct.v: $(B0_BUILD)/rtl.sum flow/cgra_tile/b0_struct.tcl flow/cgra_tile/setup.tcl

@@ -5,12 +5,14 @@ usage: b0_cones.py cones A0.v B0.v CELLS OUT_DIR
 
 'cones' simulates both netlists on shared random sources, finds the registers and outputs whose next state
 differs, copies their B0 fan-in cones down to nets that A0 already has, and writes the cones as a small module for
-mapping onto the spare types. 'assign' takes the mapped module, picks a placed spare of each gate's type nearest
-to the registers that the gate feeds, and writes the edits that b0_eco.tcl applies.
+mapping onto the spare types. 'assign' takes the mapped module, picks for each gate the placed spare of its type
+nearest to the registers that the gate feeds among those whose use keeps every logic cell within 30 um of a free
+spare of that type, and writes the edits that b0_eco.tcl applies.
 """
 import fnmatch
 import gzip
 import json
+import math
 import os
 import random
 import re
@@ -21,6 +23,8 @@ library_dir = os.path.join(platform, "lib", "NLDM")
 spare_types = ["INVx1", "BUFx2", "NAND2x1", "NOR2x1", "AND2x2", "OR2x2", "OR4x1", "AO22x1", "AOI22x1",
                "OAI22x1", "XOR2x1", "AO22x2", "TIEHIx1", "TIELOx1"]
 spare_flop = "SDFHx1"
+# the farthest that any logic may lie from a free spare of each type, also after B0 (scripts/check_b0_gates.tcl)
+spare_reach = 30.0
 # reset synchronizer stages, held at 1 (released) for the released simulation
 reset_registers = "u_rst_*"
 blocks = 32
@@ -704,6 +708,10 @@ def cones(a0_file, b0_file, cells_file, out_dir):
 
 # spare assignment
 
+def spare_type(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
 def assign(out_dir):
     with open(os.path.join(out_dir, "b0_cone.json")) as handle:
         summary = json.load(handle)
@@ -724,11 +732,48 @@ def assign(out_dir):
                 positions[fields[1]] = (float(fields[3]), float(fields[4]))
     used = set()
 
+    # Logic places as check_b0_gates.tcl counts them after B0 (cell centres on a 1 um grid), in 30 um buckets.
+    # Every spare type must stay within spare_reach of all logic, less the grid's 0.71 um and a margin.
+    logic_buckets = {}
+    with open(os.path.join(out_dir, "a0_cells.txt")) as handle:
+        for point in {(round(float(fields[3])), round(float(fields[4])))
+                      for fields in map(str.split, handle) if fields[0] == "inst"}:
+            logic_buckets.setdefault((point[0] // 30, point[1] // 30), []).append(point)
+    reach_limit = spare_reach - 0.71 - 0.5
+
+    def near(point_list, place, radius):
+        return [point for point in point_list if math.hypot(point[-2] - place[0], point[-1] - place[1]) <= radius]
+
+    def keeps_reach(master, spare):
+        """True when every logic place within reach of this spare has another free spare of its type in reach."""
+        kind = spare_type(master)
+        others = near([other[1:] for name, others in spares.items() if spare_type(name) == kind
+                       for other in others if other[0] not in used and other[0] != spare[0]],
+                      spare[1:], 2 * reach_limit)
+        column, row = int(spare[1] // 30), int(spare[2] // 30)
+        for bucket_x in range(column - 1, column + 2):
+            for bucket_y in range(row - 1, row + 2):
+                for point in near(logic_buckets.get((bucket_x, bucket_y), []), spare[1:], reach_limit):
+                    if not any(math.hypot(other[0] - point[0], other[1] - point[1]) <= reach_limit
+                               for other in others):
+                        return False
+        return True
+
     def nearest(master, place):
-        best = min((spare for spare in spares.get(master, []) if spare[0] not in used),
-                   key=lambda spare: (spare[1] - place[0]) ** 2 + (spare[2] - place[1]) ** 2, default=None)
-        if best is None:
+        """The free spare of this type nearest to the place that keeps the type's reach, else the nearest."""
+        candidates = sorted((spare for spare in spares.get(master, []) if spare[0] not in used),
+                            key=lambda spare: (spare[1] - place[0]) ** 2 + (spare[2] - place[1]) ** 2)
+        if not candidates:
             raise SystemExit(f"b0_cones: no free spare {master}")
+        best = next((spare for spare in candidates if keeps_reach(master, spare)), None)
+        if best is None:
+            best = candidates[0]
+            print(f"b0_cones: no free {master} keeps the type within {spare_reach:.0f} um of all logic; "
+                  f"the nearest taken")
+        distance = math.hypot(best[1] - place[0], best[2] - place[1])
+        if best is not candidates[0]:
+            print(f"b0_cones: {best[0]} taken at {distance:.1f} um for the reach, the nearest "
+                  f"{candidates[0][0]} at {math.hypot(candidates[0][1] - place[0], candidates[0][2] - place[1]):.1f} um")
         used.add(best[0])
         return best
 
