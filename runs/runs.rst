@@ -467,3 +467,16 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 0 (sign-off); A0 SIGNOFF PASS in part 2 (part 1 failed clocks on six clock pins)
      - 77,504 (87,786 placed cells by sign-off)
      - 12,421 (cells, sign-off)
+   * - :doc:`skew_02`
+     - 4a24ec2; route_16's tree stage and final databases (check-clock with its sink dump, clock path probes, routed
+       DEF)
+     - analysis only: the sinks at both ends of the skew and the clock nets behind them
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - skew 29.8 ps on the tree stage's estimate, 63.7 ps routed; the late end behind two column 2 leaf nets that
+       cross an SRAM (78.5 um of wire for a 22.2 um box) and the ECO's clock-slew buffer
+     - 77,504
+     - not measured
