@@ -69,14 +69,20 @@ nets that ``clock_detours.py`` finds with over 20 um of wire beyond their pins' 
 excess among the five four-pin nets (56.3 and 53.0 um; the other three, 35.8 to 44.1 um, are in column 3 and in
 column 2's multiplier stage tree). The other 47 have 7 to 20 pins, whose Steiner wire exceeds the box anyway.
 
+Crossing an SRAM is common and mostly harmless. A probe session on the tree stage's database counted 162 clock nets
+with at least one load on the far side of an SRAM from their driver (both inside the SRAM's height), and
+``clock_detours.py`` finds only 52 routed clock nets with over 20 um of wire beyond their box. So the detour of the
+two column 2 leaves is the router's choice at that place, and a rule of the tree stage against crossing would touch
+many nets that route well.
+
 A comparison stage by stage with route_14 was not made: route_14's databases were lost with the machine.
 
 What would address it
 ---------------------
 
-- The tree stage could keep each leaf buffer on the same side of an SRAM as its loads, or a scripted step after it
-  could find clock nets whose driver and loads lie on either side of a macro and move the driver or split the
-  net. That would save the 21 registers the 27 ps that the detour adds to their path.
+- A scripted step after the global route could compare each clock net's guides with its pins' box and, where the
+  guide goes round an SRAM, split the net with a copy of its driver on the far side (at the same tree level) before
+  the detailed route. That would save the 21 registers the 27 ps that the detour adds to their path.
 - The ECO's clock-slew step puts its buffer between the leaf and its far pins, which adds a stage. Driving those
   pins from a copy of the leaf's own buffer would keep the stage count.
 
