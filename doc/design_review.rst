@@ -533,8 +533,8 @@ documents commit f4be9cd from a clean clone. The findings keep the review's own 
 Review of release 1.1
 =====================
 
-Release 1.1 (84f792f, run route_14) was reviewed after its release. The fixes are in release 1.2, whose release run
-is route_16.
+Release 1.1 (84f792f, run route_14) was reviewed after its release. The fixes are in release 1.2 (run route_16) and
+in release 1.3, whose release run route_17 built the same A0 again.
 
 .. list-table::
    :header-rows: 1
@@ -562,6 +562,6 @@ is route_16.
        counts.
      - own check ``reset-cones`` (CI, ``make signoff``, ``make b0``); ``core_reset`` (third reset, now asserted at
        beat 20); ``signoff`` crossings
-     - route_16: reset-cones passes on the synthesized netlist (CI runs it too, and fails it on the synchronizer
-       that asserts asynchronously, 2,747 registers); A0 SIGNOFF PASS with crossings 10 of 10; B0 SIGNOFF PASS
-       with crossings 10 of 10 and reset-cones passing on B0's synthesized netlist
+     - route_17 (as route_16): reset-cones passes on the synthesized netlist (CI runs it too, and fails it on the
+       synchronizer that asserts asynchronously, 2,747 registers); A0 SIGNOFF PASS with crossings 10 of 10; B0
+       SIGNOFF PASS with crossings 10 of 10 and reset-cones passing on B0's synthesized netlist

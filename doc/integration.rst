@@ -10,10 +10,10 @@ formats and port rules are in "Qinghai-CGRA tile interface".
 Two steppings are delivered. A0 is the full design. B0 is a metal-only respin of A0 with two changes in the
 scheduler and the status, and it keeps A0's outline, pins and base layers.
 
-The figures in these notes are those of release 1.2, whose release run route_16 built the RTL of 4a24ec2 with the
-flow of 37c7fd4. On A0 sign-off finds zero router violations,
-no DRC or LVS error, setup and hold met at every corner in both modes, and no clock pin over its 60 ps clock-slew
-limit at TT.
+The figures in these notes are those of release 1.3, whose release run route_17 built the RTL of 4a24ec2 with the
+flow of b8792d6. Its A0 is the database of release 1.2 (route_16) built again, equal in content. On A0 sign-off
+finds zero router violations, no DRC or LVS error, setup and hold met at every corner in both modes, and no clock
+pin over its 60 ps clock-slew limit at TT.
 
 
 Pins
@@ -52,7 +52,7 @@ spread along their edge with at least two tracks between them.
 
 Every signal pin is on M4, clear of the supply straps (route_02 had 47 pins on M6, three of them shorted to the M6
 straps at the west edge; the flow has placed every pin on M4 since route_03). ``make views`` fails on a signal pin
-on any other layer, and on route_16 it passes.
+on any other layer, and on route_17 it passes.
 
 Signals inside the tile use M1 to M7, and M8 and M9 carry only the power grid. The abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across the tile.
@@ -78,7 +78,7 @@ uncertainty on each clock, and the chip's jitter at the pins must fit within the
 
 Each clock has its own tree from its pin. The chip sees the tree as insertion delay in the Liberty views, where
 each clock pin has a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. The figures below are the rise values
-of these arcs in the views that ``make views`` writes from route_16's final database.
+of these arcs in the views that ``make views`` writes from route_17's final database.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +102,8 @@ of these arcs in the views that ``make views`` writes from route_16's final data
      - 0.77 V, 0 C
 
 The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 456.0 ps
-and 63.7 ps on route_16 (register clock pins, arrivals midway between early and late, macro clock pins included),
-so both are missed. At FF it measures 280.8 ps and 45.2 ps. The tree of route_16 has 3,207 buffers, no dummy loads
+and 63.7 ps on route_17 (register clock pins, arrivals midway between early and late, macro clock pins included),
+so both are missed. At FF it measures 280.8 ps and 45.2 ps. The tree of route_17 has 3,207 buffers, no dummy loads
 and 441 clock gates on ``clk_core`` for 13,963 sinks, 15 levels deep. On ``clk_noc`` the check measures 305.5 ps
 and 21.9 ps at SS.
 Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 46.0 ps). The chip must balance its clock
@@ -111,9 +111,9 @@ distribution against the views rather than against the plan.
 
 B0 keeps A0's tree cells and clock wires, but not quite its delays. B0's route can put its new wires at minimum
 spacing beside clock nets, and in route_11 the coupling made every ``clk_core`` pin of B0 2.0 to 5.6 ps later than
-A0's at SS (b0_clock_01). ``make b0`` therefore runs the same check on B0's final database and SPEF. On route_16's
-B0 it measures 456.6 ps of insertion and 64.4 ps of skew on ``clk_core`` at SS (A0: 456.0 and 63.7 ps), 280.9 and
-45.3 ps at FF, and on ``clk_noc`` 305.8 and 20.8 ps at SS. The B0 views carry their own figures.
+A0's at SS (b0_clock_01). ``make b0`` therefore runs the same check on B0's final database and SPEF. On route_17's
+B0 it measures 456.6 ps of insertion and 64.3 ps of skew on ``clk_core`` at SS (A0: 456.0 and 63.7 ps), 281.0 and
+45.3 ps at FF, and on ``clk_noc`` 305.7 and 20.8 ps at SS. The B0 views carry their own figures.
 
 
 Resets and scan
@@ -145,7 +145,7 @@ the order of the tree, so that consecutive flops mostly share a leaf buffer and 
 clk_core chain takes one piece of every column from west to east, and the clk_noc chain follows its own tree. In
 shift mode both clocks run at 100 MHz, the scan ports have 4,000 ps outside the tile in each direction, every clock
 gate is open and the SRAMs are not enabled. The scan flops have a QN output only, so every hop inverts, and a chain
-of odd length returns its input inverted. The chain file of route_16 gives these lengths:
+of odd length returns its input inverted. The chain file of route_17 gives these lengths:
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ of odd length returns its input inverted. The chain file of route_16 gives these
      -
 
 The lengths change with every tree, and the chain order can be traced in the netlist view. ``make scan-sim``
-shifts 96 bits through each of the nine chains of route_16's final netlist, with none wrong.
+shifts 96 bits through each of the nine chains of route_17's final netlist, with none wrong.
 
 
 Port timing
@@ -202,11 +202,11 @@ hold, with 5% OCV, and count from the mean arrival of ``clk_noc`` at the tile's 
 
 Every stream input goes to a register within 10 um of its pin, and every stream output is driven from a register
 within 10 um of its pin. The chip can therefore use the whole 400 ps and 410 ps for its own wires and logic between
-tiles. Sign-off reads 12.1 ps of port skew on ``clk_noc`` at SS on route_16, within its limit of 45.5 ps. The
+tiles. Sign-off reads 12.1 ps of port skew on ``clk_noc`` at SS on route_17, within its limit of 45.5 ps. The
 plan keeps the port registers within 30 ps of their mean arrival at every corner, and our own clock check
-finds them within 13.9 ps at SS and 8.3 ps at FF on route_16.
+finds them within 13.9 ps at SS and 8.3 ps at FF on route_17.
 
-The Liberty views count from the clock pin instead, with the tree included. For example, on route_16 (the first
+The Liberty views count from the clock pin instead, with the tree included. For example, on route_17 (the first
 entry of each table, as the check of ``make views`` reads it):
 
 .. list-table::
@@ -255,12 +255,12 @@ outline that gives these feed points, each on the M9 strap of its rail nearest t
      - 21.0 and 61.0
      - 20
 
-The sign-off IR check reads 1.89% (11.9 mV) on VSS and 1.86% (11.7 mV) on VDD on route_16 with these feed points,
+The sign-off IR check reads 1.89% (11.9 mV) on VSS and 1.86% (11.7 mV) on VDD on route_17 with these feed points,
 and its power run reads 86.0 mW on the workload at SS. The drop in the bumps, the package and any chip-level grid
 above the tile is not in this figure, and it adds to it. If the chip's bump array differs from this model, the
 tile's drop must be measured again with the real bump positions.
 
-Sign-off puts 69.3 mW of the 86.0 mW in the 16 SRAM macros on route_16. Its instance table gives them 45.3 mW from
+Sign-off puts 69.3 mW of the 86.0 mW in the 16 SRAM macros on route_17. Its instance table gives them 45.3 mW from
 the typical-only fakeram7_256x32 model and sums to 62.0 mW, and the other 24.0 mW equals the locked limits' 1.5 mW
 for each macro. That share is not a measured figure, so the power and the IR drop are estimates. Outside the
 macros the tile draws 16.7 mW, within sign-off's goal of 16.8 mW, and the specification's section "Power by group"
@@ -354,7 +354,7 @@ A dropped element shows in the drop counter of the status packet (and in B0 in t
 A0 figures
 ==========
 
-These are the figures of route_16, release 1.2's release run (RTL of 4a24ec2, flow of 37c7fd4), judged by
+These are the figures of route_17, release 1.3's release run (RTL of 4a24ec2, flow of b8792d6), judged by
 ``signoff run`` in both modes and by our own checks. The plan's clock skew and insertion are missed, and they
 stand in signoff/pending.
 
@@ -363,7 +363,7 @@ stand in signoff/pending.
    :widths: 44 36 20
 
    * - figure
-     - route_16
+     - route_17
      - source
    * - outline
      - 408.24 x 82.08 um (33,508 um2)
@@ -401,12 +401,12 @@ stand in signoff/pending.
      - sign-off
 
 Setup and hold slack include the paths to and from the SRAMs, timed on the typical-only model, so they are estimates
-where such a path is the worst. On route_16 neither the worst setup path (``g_col[2].u_column.u_pe_bot.head[58]`` to
+where such a path is the worst. On route_17 neither the worst setup path (``g_col[2].u_column.u_pe_bot.head[58]`` to
 ``g_col[1].u_column.u_pe_bot.head[83]``) nor the worst hold path at FF touches an SRAM.
 
 The hold slack at FF is +7.8 ps, from ``g_col[3].u_column.u_pe_top.g_buffer[0].tail[12]`` to the scan input of
 ``g_col[3].u_column.u_col_port.g_lane[0].pair[80]``. The ECO stage keeps 5 ps of hold at every corner on the
-extracted wires, which is the margin that a metal-only respin such as B0 needs. On route_16 it ended at +6.2 ps
+extracted wires, which is the margin that a metal-only respin such as B0 needs. On route_17 it ended at +6.2 ps
 (``eco: worst hold 6.2 ps over the corners on the extracted wires, margin 5 ps``), and the leakage recovery after
 it left +7.8 ps. The 8 ps hold uncertainty of the tile's SDC is inside that figure. The sign-off tool's notes
 (``signoff help closing``, section "asap7, at 20,000 cells and more") report hold inside a block read 4 to 6 ps
@@ -427,23 +427,23 @@ B0 is built by ``make b0-eco`` on A0's final database, by these scripts: ``mk/b0
 signal), ``b0_map.tcl`` (the cones mapped onto the spare types), ``flow/cgra_tile/b0_eco.tcl`` (rewiring and the
 incremental route of the touched nets), ``scripts/check_b0_gates.tcl`` and ``scripts/xor_base.py`` (the gate count
 and the base-layer XOR). Its views are the same set as A0's, written by ``make b0-views``. These are the figures of
-route_16's B0, built by ``make b0`` on route_16's A0 and judged by ``signoff run signoff/cgra_tile_b0.toml`` in
-both modes. The ECO took 21.2 min and 32.6 GB at its peak.
+route_17's B0, built by ``make b0`` on route_17's A0 and judged by ``signoff run signoff/cgra_tile_b0.toml`` in
+both modes. The ECO took 18.6 min and 32.5 GB at its peak.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 36 20
 
    * - figure
-     - route_16, B0
+     - route_17, B0
      - source
    * - change
      - 29 placed spares (one flop), 28 new nets, 67 rerouted, 0 router violations; 0 cells added, removed, moved or
-       swapped; 17 base layers equal to A0's by XOR; 2,213 free spares left in 94,654 instances (2.34%), but some
-       logic 33.0 um from the nearest free OR2x2 and OAI22x1, against the 30 um target (open)
+       swapped; 17 base layers equal to A0's by XOR; 2,213 free spares left in 94,654 instances (2.34%), every
+       type within 28.6 um of all logic (target 30 um)
      - check-b0, ECO report
    * - worst setup slack at SS, both modes
-     - +7.8 ps (``clk_noc`` +25.8 ps in the flow's report)
+     - +7.5 ps (``clk_noc`` +25.2 ps in the flow's report)
      - sign-off
    * - worst hold slack
      - +25.8 ps at SS, +15.3 ps at TT, +7.8 ps at FF, both modes
@@ -455,10 +455,10 @@ both modes. The ECO took 21.2 min and 32.6 GB at its peak.
      - 452.4 ps at SS, 341.8 ps at TT, 279.3 ps at FF (A0: 451.8, 341.4 and 279.2 ps)
      - views check
    * - ``clk_core`` insertion and skew at SS (check-clock on B0's database)
-     - 456.6 ps and 64.4 ps (A0: 456.0 ps and 63.7 ps), 45.3 ps of skew at FF
+     - 456.6 ps and 64.3 ps (A0: 456.0 ps and 63.7 ps), 45.3 ps of skew at FF
      - ``make b0-clock``
    * - ``clk_noc`` stream registers about their mean
-     - 12.9 ps at SS, 9.3 ps at FF
+     - 13.1 ps at SS, 9.1 ps at FF
      - ``make b0-clock``
    * - clock-pin slew at TT
      - 0 of 14,649 pins over 60 ps, worst 45.95 ps
@@ -478,8 +478,8 @@ both modes. The ECO took 21.2 min and 32.6 GB at its peak.
 
 The views of B0 are estimates in the same way as A0's where they rest on the typical-only SRAM model.
 
-B0's worst setup path at SS (``g_col[2].u_column.u_pe_bot.head[48]`` to ``g_col[1].u_column.u_pe_bot.g_buffer[3].tail[8]``)
-has +7.8 ps, 2.6 ps less than A0's worst (+10.3 ps), and its worst hold at every corner equals A0's. In route_11 B0
+B0's worst setup path at SS (``g_col[2].u_column.u_pe_bot.head[47]`` to ``g_col[1].u_column.u_pe_bot.head[81]``)
+has +7.5 ps, 2.9 ps less than A0's worst (+10.3 ps), and its worst hold at every corner equals A0's. In route_11 B0
 lost 3.7 ps of setup and 0.8 ps of hold at FF, because the ECO's rerouted nets coupled onto clock nets that had
-lost their spacing rule (b0_clock_01). Which nets' wires B0's route moved in route_16 was not traced. Both slacks
+lost their spacing rule (b0_clock_01). Which nets' wires B0's route moved in route_17 was not traced. Both slacks
 are inside the tile's 30 ps setup and 8 ps hold uncertainty, and the chip's own flat run should confirm them.

@@ -923,9 +923,9 @@ more hold than any such change (113 ps at ``s_axis`` inputs and 72 ps at ``m_axi
 
 The ECO stage repairs hold to the 5 ps margin at all three corners, on the extracted wires of the route. The global
 route's hold repair aims at 10 ps, so only the few endpoints that extraction takes below 5 ps get a hold cell at
-their pin (runs/eco_03.rst gives why the ECO does not use the resizer's hold repair). In route_16 the ECO added six
-such cells, five of them at SRAM write-data pins, and left +6.2 ps at FF. Sign-off reads +7.8 ps at FF after the
-leakage recovery.
+their pin (runs/eco_03.rst gives why the ECO does not use the resizer's hold repair). In route_17 (as in route_16)
+the ECO added six such cells, five of them at SRAM write-data pins, and left +6.2 ps at FF. Sign-off reads +7.8 ps
+at FF after the leakage recovery.
 
 
 Clocks

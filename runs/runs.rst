@@ -480,3 +480,15 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
        cross an SRAM (78.5 um of wire for a 22.2 um box) and the ECO's clock-slew buffer
      - 77,504
      - not measured
+   * - :doc:`route_17`
+     - 4a24ec2; ``make signoff`` of b8792d6 (release 1.3) from an empty build folder, one invocation
+     - A0 to GDS with ECO and leakage recovery, views, ``signoff run``, own checks; B0 with the reach-keeping spare
+       assignment; A0 equal to route_16's in content
+     - +10.3 (sign-off)
+     - 0
+     - +25.4 (flow's report)
+     - +7.8 at FF, +15.3 at TT, +25.8 at SS (sign-off)
+     - 0
+     - 0 (sign-off); A0 SIGNOFF PASS (28 groups), B0 SIGNOFF PASS (29 groups), check-b0 passes (spare reach 28.6 um)
+     - 77,504 (87,786 placed cells by sign-off)
+     - 12,421 (cells, sign-off)

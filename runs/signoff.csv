@@ -25,9 +25,9 @@ cgra_tile_b0,exceptions,22
 cgra_tile_b0,hold_slack_ns,0.007816
 cgra_tile_b0,max_delays_ns,0.9
 cgra_tile_b0,period_ns,1
-cgra_tile_b0,power_mw,85.9955
-cgra_tile_b0,power_outside_macros_mw,16.7253
-cgra_tile_b0,setup_slack_ns,0.007766
+cgra_tile_b0,power_mw,85.9964
+cgra_tile_b0,power_outside_macros_mw,16.7261
+cgra_tile_b0,setup_slack_ns,0.007465
 cgra_tile_b0,synth_cells,77655
 cgra_tile_b0,timed_endpoints,60527
-cgra_tile_b0,wire_length_um,561310
+cgra_tile_b0,wire_length_um,561474
