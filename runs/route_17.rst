@@ -117,4 +117,4 @@ CI rehearsal
 ------------
 
 ``.ci/run`` of 97cd4e1 in a clean clone with an empty HOME, 00:07 to 00:19 beside A0's own checks: ``ci: 2 passed,
-0 failed``.
+0 failed``. Again of be9ef6f (this record's first commit), alone, 01:56 to 02:08: ``ci: 2 passed, 0 failed``.
