@@ -204,6 +204,9 @@ commit given here, and none is needed by the current layout.
   the fourth (the reset value of a bank's SRAM write enable) it found a difference, and its check that the
   difference stays on the pins of an idle SRAM did not finish. doc/verification.rst lists them with the reasons
   found.
+- The capacitance margins of the repairs (10% at global route, 5% in the ECO, ebaad7e) were added after route_15's
+  sign-off found one pin 0.03 fF over its limit. In route_16 and route_17 the ECO's repair found nothing to mend, and
+  route_15's net was laid differently, so whether the ECO's margin would catch that case is not shown.
 - A queue that a PE reads and that closes while empty delivers no `last`; the end shows only in status
   (closed = 1, count = 0). The interface document states it.
 - The SRAM model is typical only, with a 10% derate at every corner: every figure through an SRAM, the power and the
