@@ -23,7 +23,7 @@ export FLOW_THREADS
 # The CI test: sources, bench, mutants and coverage by sign-off, the reset cones
 # of the RTL, the flow to global placement with its own checks, early sign-off
 # on the placed database, and the floorplan and scan targets (also seen to fail
-# on bad inputs).
+# on bad inputs), and the check of clock routes round macros on its bad case.
 ci:
 	$(MAKE) -j 2 -Otarget ci-sources ci-layout
 	@echo "ci: 2 passed, 0 failed"
@@ -38,6 +38,7 @@ ci-layout:
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-clock-routes-bad
 
 help:
 	@echo "make ci          the CI test: sign-off of lock, design, bench, mutants and coverage, flow to global placement, early sign-off, floorplan checks"
@@ -58,10 +59,11 @@ signoff:
 	$(MAKE) finish views FINISH_INPUT=5_leakage
 	status=0; \
 	signoff run $(SIGNOFF_CFG) -j $(FLOW_THREADS) || status=1; \
-	$(MAKE) -k check-floorplan check-vt reset-cones reset-x reset-x-placed scan-sim check-clock FINISH_INPUT=5_leakage CHECK_DB=$(FLOW_BUILD)/6_final.odb \
+	$(MAKE) -k check-floorplan check-vt reset-cones reset-x reset-x-placed scan-sim check-clock check-clock-routes \
+	  check-clock-routes-bad FINISH_INPUT=5_leakage CHECK_DB=$(FLOW_BUILD)/6_final.odb \
 	  SCAN_DB=$(FLOW_BUILD)/6_final.odb RESET_X_PLACED=$(FLOW_BUILD)/6_final.odb \
 	  CHECK_VT_DB=$(FLOW_BUILD)/6_final.odb CHECK_CLOCK_DB=$(FLOW_BUILD)/6_final.odb \
-	  CHECK_CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef || status=1; \
+	  CHECK_CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef CHECK_ROUTES_DEF=$(FLOW_BUILD)/6_final.def || status=1; \
 	$(MAKE) b0 || status=1; \
 	exit $$status
 

@@ -174,12 +174,12 @@ b0-own: $(B0_BUILD)/1_synth.v $(B0_BUILD)/6_final.gds
 	  SCAN_DB=$(B0_BUILD)/6_final.odb SCAN_CHAINS=$(B0_A0)/scan_chains.txt \
 	  OWN_BUILD=$(B0_BUILD)/own CHECKS_BUILD=$(B0_CHECKS)
 
-# Our own clock check on B0's final database and SPEF. B0 keeps A0's tree, but the ECO's new wires couple
+# Our own clock checks on B0's final database, SPEF and DEF. B0 keeps A0's tree, but the ECO's new wires couple
 # onto clock nets whose spacing rule the route no longer holds, so the tree's delays are measured again. The
 # check runs after the sign-off, so that a miss fails make b0 without stopping the sign-off.
 b0-clock:
-	$(MAKE) --no-print-directory check-clock CHECK_CLOCK_DB=$(B0_BUILD)/6_final.odb \
-	  CHECK_CLOCK_SPEF=$(B0_BUILD)/6_final.spef OWN_BUILD=$(B0_BUILD)/own
+	$(MAKE) --no-print-directory -k check-clock check-clock-routes CHECK_CLOCK_DB=$(B0_BUILD)/6_final.odb \
+	  CHECK_CLOCK_SPEF=$(B0_BUILD)/6_final.spef CHECK_ROUTES_DEF=$(B0_BUILD)/6_final.def OWN_BUILD=$(B0_BUILD)/own
 
 # Hand-off views of B0, the same files as A0's (mk/flow_back.mk), written by flow/cgra_tile/views.tcl from
 # B0's final database and SPEF. Each corner's Liberty comes from a session of its own.

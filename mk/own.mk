@@ -10,9 +10,12 @@ VT_BAD_SOURCE   ?= $(or $(CHECK_VT_DB),$(OWN_FLOW)/3_place.odb)
 CHECK_CLOCK_DB   ?= $(OWN_FLOW)/6_final.odb
 CHECK_CLOCK_SPEF ?=
 CLOCK_BAD_DB     ?= $(OWN_FLOW)/3_place.odb
+CHECK_ROUTES_DEF ?= $(OWN_FLOW)/6_final.def
+CHECK_ROUTES_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 OWN_OPENROAD     = openroad -exit -no_init -no_splash -threads 1
 
-.PHONY: reset-cones reset-cones-bad reset-x reset-x-bad reset-x-placed check-vt check-vt-bad check-clock check-clock-bad
+.PHONY: reset-cones reset-cones-bad reset-x reset-x-bad reset-x-placed check-vt check-vt-bad check-clock check-clock-bad \
+  check-clock-routes check-clock-routes-bad
 
 # Each reset reaches every register through a synchronizer of its own domain: no register but the synchronizer
 # first stages and the s_axis handshake register has a raw reset in its logic cone.
@@ -112,3 +115,27 @@ check-clock-bad: $(CLOCK_BAD_DB)
 	grep -q "^FAIL propagated_clk_core" $(OWN_BUILD)/check_clock_ideal.log
 	grep -q "^FAIL clock_skew  *not measured .*ideal" $(OWN_BUILD)/check_clock_ideal.log
 	@echo "check-clock-bad: the placed database and ideal clocks failed as expected"
+
+# No clock net of a routed DEF goes round a macro more than 20 um beyond the spanning tree of its pins
+check-clock-routes:
+	mkdir -p $(OWN_BUILD)
+	python3 scripts/check_clock_routes.py --lef $(CHECK_ROUTES_LEF) $(CHECK_ROUTES_DEF) > $(OWN_BUILD)/check_clock_routes.log 2>&1; \
+	  status=$$?; cat $(OWN_BUILD)/check_clock_routes.log; exit $$status
+
+# The check must fail on tests/cases/clock_round_macro.def, whose net clk_round goes round the macro from its
+# driver to its two loads while clk_over crosses it, and pass once clk_round is laid straight over the macro.
+check-clock-routes-bad:
+	mkdir -p $(OWN_BUILD)/clock_routes_bad
+	if python3 scripts/check_clock_routes.py --lef $(CHECK_ROUTES_LEF) tests/cases/clock_round_macro.def \
+	  > $(OWN_BUILD)/clock_routes_bad/round.log 2>&1; then \
+	  cat $(OWN_BUILD)/clock_routes_bad/round.log; echo "check_clock_routes passed a clock net round a macro"; exit 1; fi
+	cat $(OWN_BUILD)/clock_routes_bad/round.log
+	grep -q "^FAIL clock_routes 1 clock nets go round a macro, worst 38.0 um .*(clk_round)" $(OWN_BUILD)/clock_routes_bad/round.log
+	! grep -q "clk_over" $(OWN_BUILD)/clock_routes_bad/round.log
+	sed -e 's/( \* 50000 )/( * 30000 )/' -e 's/NEW M4 ( 15000 50000 ) ( 32000 \* )/NEW M6 ( 15000 30000 ) ( 32000 * )/' \
+	  -e 's/NEW M5 ( 32000 50000 ) ( \* 28000 )/NEW M5 ( 32000 31000 ) ( * 28000 )/' tests/cases/clock_round_macro.def \
+	  > $(OWN_BUILD)/clock_routes_bad/straight.def
+	test "$$(diff tests/cases/clock_round_macro.def $(OWN_BUILD)/clock_routes_bad/straight.def | grep -c '^>')" = 3
+	python3 scripts/check_clock_routes.py --lef $(CHECK_ROUTES_LEF) $(OWN_BUILD)/clock_routes_bad/straight.def
+	python3 scripts/check_clock_routes.py --lef $(CHECK_ROUTES_LEF) $(OWN_BUILD)/clock_routes_bad/straight.def | grep -q "^PASS clock_routes"
+	@echo "check-clock-routes-bad: the net round the macro failed and the straight one passed, as expected"
