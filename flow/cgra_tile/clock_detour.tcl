@@ -8,10 +8,11 @@
 #
 # After the global route, a clock net whose guides exceed the rectilinear spanning tree of its pins by more than
 # the limit while a macro lies in its pins' box loses the loads that lie across that macro from its driver. They
-# get a copy of the driver, with its input, at the moved load nearest their centre, so that their clock path keeps
-# its cells and its number of stages. The crossing moves to the driver's input net, which the next round judges
-# in turn, so that a buffer is copied only where its net goes round the macro. A net driven by a clock gate or by
-# the trunk is left as it was and named.
+# get a copy of the driver, placed at their centre, and the copy is fed the same way as the driver: the chain of
+# buffers above the driver is copied up to the first net that already has a pin on the loads' side of the macro,
+# within the reach, or up to the trunk node's net, so every moved load keeps the same cells on its clock path,
+# with the long wire now on a net that reaches that side anyway. A chain that meets a clock gate or the trunk's
+# root before such a net is left as it was and named.
 
 # Guide length of a net: each guide box runs along its longer side, one global routing cell less.
 proc clock_guide_length {net} {
@@ -117,9 +118,10 @@ proc clock_detours {block limit} {
 }
 
 # Splits the loads across a macro off each detoured net; returns the number of nets split.
-proc mend_clock_detours {limit} {
+proc mend_clock_detours {limit reach} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
+  set reach_dbu [expr {$reach * $micron}]
   set boxes [clock_macro_boxes $block]
   set mended 0
   foreach item [clock_detours $block $limit] {
@@ -163,32 +165,78 @@ proc mend_clock_detours {limit} {
     }
     lassign $nearest - centre_x centre_y
 
-    # The copy is fed from the driver's own input net.
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-      puts [format "clock detour: %s, %.1f um beyond its tree, left: %s is no buffer" $name $extra [$driver getName]]
-      continue
+    # the chain of buffers up to a net with a pin on the loads' side
+    set chain [list $driver]
+    set feed ""
+    set reason ""
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set top [lindex $chain 0]
+      if {![string match BUF* [[$top getMaster] getName]]} {
+        set reason "[$top getName] is no buffer"
+        break
+      }
+      set input [[$top findITerm A] getNet]
+      if {$input eq "NULL"} {
+        set reason "[$top getName] has no input net"
+        break
+      }
+      foreach iterm [$input getITerms] {
+        if {[$iterm getInst] eq $top} continue
+        lassign [clock_pin_point $iterm] x y
+        if {abs($x - $centre_x) + abs($y - $centre_y) <= $reach_dbu
+            && ![clock_box_meets_macro $boxes $x $y $centre_x $centre_y]} {
+          set feed $input
+          break
+        }
+      }
+      if {$feed ne ""} break
+      set parent [$input getFirstOutput]
+      if {$parent eq "NULL"} {
+        set reason "[$input getName] has no driver"
+        break
+      }
+      # The trunk node's net runs the length of the strip and feeds the chain there; the chain stops
+      # short of the root's net, which carries the node alone.
+      if {[string match *_trunk_node [[$parent getInst] getName]]} {
+        set feed $input
+        break
+      }
+      if {[string match *_trunk_* [[$parent getInst] getName]]} {
+        set reason "the chain reaches the trunk at [[$parent getInst] getName]"
+        break
+      }
+      set chain [linsert $chain 0 [$parent getInst]]
     }
-    set feed [[$driver findITerm A] getNet]
-    if {$feed eq "NULL"} {
-      puts [format "clock detour: %s, %.1f um beyond its tree, left: %s has no input net" $name $extra [$driver getName]]
+    if {$feed eq ""} {
+      if {$reason eq ""} {
+        set reason "no net within 8 levels reaches the loads' side"
+      }
+      puts [format "clock detour: %s, %.1f um beyond its tree, left: %s" $name $extra $reason]
       continue
     }
 
-    set copy_name clock_detour_[incr ::clock_detour_count]
-    set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
-    set copy_net [odb::dbNet_create $block ${copy_name}_net]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $feed
-    [$copy findITerm Y] connect $copy_net
-    $copy setLocation $centre_x $centre_y
-    $copy setPlacementStatus PLACED
+    # copies of the chain, top first, at the centre of the moved loads
+    set previous $feed
+    set copies {}
+    foreach inst $chain {
+      set copy_name clock_detour_[incr ::clock_detour_count]
+      set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+      set copy_net [odb::dbNet_create $block ${copy_name}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $previous
+      [$copy findITerm Y] connect $copy_net
+      $copy setLocation $centre_x $centre_y
+      $copy setPlacementStatus PLACED
+      lappend copies "[$inst getName]->$copy_name"
+      set previous $copy_net
+    }
     foreach iterm $far {
       $iterm disconnect
-      $iterm connect $copy_net
+      $iterm connect $previous
     }
-    puts [format "clock detour: %s, guide %.1f um against a %.1f um tree: %d loads across the macro moved to %s, a copy of %s at (%.1f, %.1f) um on %s" \
-      $name $guide $tree [llength $far] $copy_name [$driver getName] [expr {$centre_x / double($micron)}] \
-      [expr {$centre_y / double($micron)}] [$feed getName]]
+    puts [format "clock detour: %s, guide %.1f um against a %.1f um tree: %d loads across the macro moved to a copy at (%.1f, %.1f) um fed from %s (%s)" \
+      $name $guide $tree [llength $far] [expr {$centre_x / double($micron)}] [expr {$centre_y / double($micron)}] \
+      [$feed getName] [join $copies ", "]]
     incr mended
   }
   return $mended

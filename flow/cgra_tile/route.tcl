@@ -62,12 +62,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
   puts $handle $log
   close $handle
 
-  # Clock nets that the route takes round a macro lose their loads across it to a copy of their driver
-  # (clock_detour.tcl), in rounds, since each copy's feed net is routed anew and may cross in turn.
-  for {set round 1} {$round <= 6} {incr round} {
+  # Clock nets that the route takes round a macro lose their loads across it to a copy of their driver's
+  # chain (clock_detour.tcl), in rounds, since a copy's feed net is routed anew.
+  for {set round 1} {$round <= 3} {incr round} {
     if {![llength [clock_detours [ord::get_db_block] $clock_detour_limit]]} break
     global_route -start_incremental
-    set mended [mend_clock_detours $clock_detour_limit]
+    set mended [mend_clock_detours $clock_detour_limit $clock_cluster_diameter]
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_detour_$round.rpt
     puts "clock detours round $round: $mended nets split"
