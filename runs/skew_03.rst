@@ -1,0 +1,110 @@
+skew_03: clock nets round a macro split after the global route, and what sets the insertion delay
+==================================================================================================
+
+Trials on route_17's databases and on the global route stages of route_18 and route_19, made while building the
+mend of efe7e5d (``flow/cgra_tile/clock_detour.tcl``, the ECO's clock-slew copy in ``flow/cgra_tile/eco.tcl``
+and ``scripts/check_clock_routes.py``). Each probe session ran on one to four threads beside the builds.
+
+The own check on route_17
+-------------------------
+
+``scripts/check_clock_routes.py`` on route_17's final DEF (A0)::
+
+   clock_routes: 3846 clock nets, 7 with over 20 um of wire beyond their pins' spanning tree, 7 of them round a macro
+       55.7 um beyond  wire    78.5  tree    22.8  pins   5  clknet_leaf_23_clk_core_tap_column2_net  (round g_col\[2\].u_column.g_bank\[2\].u_bank.u_sram.u_macro)
+       52.4 um beyond  wire    87.9  tree    35.5  pins   5  clknet_leaf_22_clk_core_tap_column2_net  (round g_col\[2\].u_column.g_bank\[2\].u_bank.u_sram.u_macro)
+       35.6 um beyond  wire    67.1  tree    31.5  pins   5  clknet_4_5__leaf_g_col\[2\]...g_multiplier.u_mul.stage_clk  (round g_col\[2\]...g_bank\[2\]...)
+       29.7 um beyond  wire    61.6  tree    32.0  pins   5  clknet_leaf_10_clk_core_tap_column3_net  (round g_col\[3\]...g_bank\[1\]...)
+       26.3 um beyond  wire   127.3  tree   101.0  pins   5  clknet_leaf_32_clk_core_tap_column3_net_regs  (round three of column 2's SRAMs)
+       24.9 um beyond  wire   167.3  tree   142.4  pins  13  clknet_2_1_0_clk_core_tap_column1_net  (round g_col\[1\]...g_bank\[1\]...)
+       22.4 um beyond  wire   177.1  tree   154.7  pins   9  clknet_2_1__leaf_clk_core_tap_column3_net_regs  (round column 2's four SRAMs)
+   FAIL clock_routes 7 clock nets go round a macro, worst 55.7 um beyond their pins' spanning tree (clknet_leaf_23_clk_core_tap_column2_net), limit 20 um
+
+(names shortened here). route_17's B0 DEF gives the same seven nets and fails too. On the small case
+``tests/cases/clock_round_macro.def`` the check fails on ``clk_round`` alone (38.0 um beyond) and passes once that
+net is laid straight over the macro (``make check-clock-routes-bad``).
+
+The global route's guides show the same detours before any detailed route: on route_17's ``5_1_grt.odb`` the guide
+of ``clknet_leaf_23_clk_core_tap_column2_net`` runs 78.7 um against a 22.6 um tree, up past the SRAM's upper end
+to y = 62 um on M4 and down again, and nine clock nets run over 20 um beyond their tree. So a step straight after
+the global route can find them.
+
+The split after the global route
+--------------------------------
+
+The step splits off the loads that lie across a macro from the driver of each such net onto a copy of the driver,
+placed with those loads, and feeds the copy so that the moved loads keep the same cells on their clock path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - copies
+     - nets left over 20 um
+     - clock group at SS, placement parasitics (report_power, scan off)
+   * - first version on route_17's ``4_cts.odb`` (global route and split only; chain copied up to a net with a
+       pin within 40 um on the loads' side; trunk nets and chains reaching the trunk left)
+     - 22 in three rounds
+     - 3 (the trunk node's net and two column tap nets)
+     - 5.553 -> 5.602 mW against route_17's ``4_cts.odb``
+   * - efe7e5d in route_18 (chains may also hang from the trunk node's net; the copy stands at the moved load
+       nearest their centre)
+     - 34 for 12 nets in two rounds, up to eight on one chain (column 3's register tree from the trunk node)
+     - 0
+     - 5.553 -> 5.634 mW, 5_1_grt.odb against route_17's (whole block +0.09 mW)
+   * - a51fc45 in route_19's global route (the driver alone is copied, fed from its own input net; each round
+       judges the nets that the copies hang from)
+     - 19 for 19 nets in two rounds
+     - 0
+     - 5.553 -> 5.619 mW, 5_1_grt.odb against route_17's (whole block +0.08 mW)
+
+route_17 met the power goal by 0.078 mW (16.722 against 16.8 mW outside the macros), so both versions put it at
+risk by this estimate, which leaves out the detour wire that the split saves. a51fc45 saved 0.015 mW of the clock
+group's rise against efe7e5d; route_18 had then routed for an hour, and a restart would have moved its end past the
+session's landing time, so route_18 runs efe7e5d and 432761c takes a51fc45 back. Copies sized for their own few
+loads rather than as their originals would cost less and keep the stage delays closer; that was not tried.
+
+The ECO's clock-slew copy
+-------------------------
+
+The ECO's repair step of efe7e5d on route_17's routed database (``ECO_STEP=repair``, four threads): two register
+groups over 50 ps at TT, each now on a copy of its BUFx12 leaf (``clkbuf_leaf_32_clk_core_tap_column0_net_regs``,
+``clkbuf_leaf_33_clk_core_tap_column2_net_regs``) fed from the leaf's input net, 7 hold cells, worst hold 6.3 ps
+after the repair, 20 nets taken up for the route, one threshold swap. The route of that repair was not run.
+
+What sets the insertion delay
+-----------------------------
+
+The tree stage balances every leaf up to the latest one (``trunk_balance_quantile`` 1.0, 18 ps tolerance), so the
+insertion delay of the whole tree is that leaf's. A probe took route_17's balancing buffers out of its
+``4_1_tree.odb`` again (1,136 of them) and timed the leaves on placement parasitics at SS: 1,520 leaves on
+clk_core, mean arrival of their registers from 322.4 to 473.6 ps, 446.2 ps at the 97th percentile and 403.4 ps at
+the median. Every leaf above 458 ps belongs to the multiplier stage trees of column 0's and column 2's top PEs. Their
+path, late arrival at each input::
+
+   clkbuf_leaf_24_clk_core_tap_column0_net (BUFx8)            287.6
+   g_col[0]...g_multiplier.u_mul.u_stage_gate (ICGx1)         345.7
+   clkbuf_0_..._stage_clk (BUFx12)                            370.3
+   clkbuf_3_0_0_..._stage_clk (BUFx6f)                        410.5
+   clkbuf_4_0__f_..._stage_clk (BUFx4)                        434.8
+   registers                                                  473.6
+
+The stage from the leaf to the clock gate takes 58 ps: the leaf (x = 65.1 um) and the gate (x = 76.4 um) stand on
+either side of column 0's bank 2 SRAM (x = 66.9 to 75.2 um). Column 2's tree has the same shape (leaf at x = 271.8
+um, gate at 293.8 um, 56 ps). The split after the global route does not change this: it acts on routed guides,
+and the tree stage balances on the straight wire before it. Lowering the latest leaf would lower the insertion
+delay of every sink.
+
+One attempt was made and rejected: before balancing, the buffers on the latest leaf's path went up one size at a
+time, keeping the swap that lowered the latest leaf mean most (a trial of the tree stage alone on route_17's
+``4_0_slvt.odb``). The trial readings after each swap were not true: it read the latest leaf down from 473.6 to
+369.2 ps after nine swaps, yet after legalization and a new estimate the balancing target came out at 483.2 ps and
+the balanced tree at 399.8 to 500.8 ps (route_17: 391.5 to 488.5 ps). The sizing was not kept.
+
+Not done
+--------
+
+- The split's copies sized for their own loads.
+- A tree stage that keeps a clock gate on the side of its leaf's macro, or gives the multiplier stage trees fewer
+  levels.
+- Balancing on routed parasitics.

@@ -90,11 +90,14 @@ design description, the testbench, the mutants and coverage; our reset-cone chec
 (`make reset-cones`: no register outside the four synchronizers' first stages and the `s_axis` handshake flop takes a
 raw reset port in its logic cone) and on a bad RTL whose synchronizers clear asynchronously, which must fail
 (`make reset-cones-bad`); then the flow through global placement with its own checks, `signoff --early` on the
-placed database, and our floorplan and scan check on a good database and on eight bad inputs.
+placed database, our floorplan and scan check on a good database and on eight bad inputs, and our check of clock
+routes on a small DEF whose clock net goes round a macro, which must fail, and on the same net laid straight, which
+must pass (`make check-clock-routes-bad`).
 
 Other targets: `make sim` (every testbench run), `make model` (the Murphi models, outside CI, needs the apt package
 rumur), `make place` (synthesis to detailed placement), `make scan-sim` (a shift through all nine scan chains),
-`make check-clock` (skew, insertion and stream registers of a database with its tree), `make sim-b0` (every A0 run
+`make check-clock` (skew, insertion and stream registers of a database with its tree), `make check-clock-routes`
+(no clock net of a routed DEF goes round a macro more than 20 um beyond the spanning tree of its pins), `make sim-b0` (every A0 run
 that B0 keeps and the B0 run on the patched RTL), `make b0` (the B0 ECO on A0's final database, its checks, views and
 sign-off), and `make signoff` (every A0 stage from a clean checkout to GDS, the ECO stage and the views, the full
 `signoff run` and our own checks, then `make b0`). In route_17 `make signoff` took 2 hours 51 minutes on 12 threads
@@ -155,7 +158,7 @@ place. The layout pictures of `make place` and `make signoff` need `xvfb-run` (D
 | proto/ | Murphi models of grant-order switching and of the queue and grant protocol |
 | constraints/ | SDC for the functional and scan shift modes |
 | flow/, mk/ | our Tcl flow, driven by make |
-| scripts/ | own checks: floorplan and scan targets, clock skew and insertion, SLVT share, reset cones, reset simulation, scan shift netlist; and the probes below |
+| scripts/ | own checks: floorplan and scan targets, clock skew and insertion, clock routes round macros, SLVT share, reset cones, reset simulation, scan shift netlist; and the probes below |
 | signoff/ | sign-off configuration, the locked limits and the pending misses |
 | eco/ | the B0 change as a patch to the RTL |
 | doc/ | specification, interface, integration notes, design review, models, verification |
