@@ -13,7 +13,7 @@ FINISH_INPUT ?= 5_route
 FINISH_STAGE := $(or $(if $(filter 5_eco,$(FINISH_INPUT)),eco),$(if $(filter 5_leakage,$(FINISH_INPUT)),leakage),route)
 
 $(call flow_stamp,cts,$(FLOW_STAMPS)/place flow/cgra_tile/add_slvt.tcl $(FLOW_CLOCK) $(FLOW_BACK_LIB) $(FLOW_LIB) $(FLOW_SDC),$(FLOW_THREADS))
-$(call flow_stamp,route_global,$(FLOW_STAMPS)/cts flow/cgra_tile/route.tcl flow/cgra_tile/clock_detour.tcl)
+$(call flow_stamp,route_global,$(FLOW_STAMPS)/cts flow/cgra_tile/route.tcl)
 $(call flow_stamp,route,$(FLOW_STAMPS)/route_global)
 $(call flow_stamp,eco,$(FLOW_STAMPS)/route flow/cgra_tile/eco.tcl)
 $(call flow_stamp,leakage,$(FLOW_STAMPS)/eco flow/cgra_tile/leakage.tcl constraints/cgra_tile.shift.sdc)

@@ -7,7 +7,6 @@ source flow/cgra_tile/setup_back.tcl
 source flow/cgra_tile/back_stage.tcl
 source flow/cgra_tile/clock_report.tcl
 source flow/cgra_tile/scan_order.tcl
-source flow/cgra_tile/clock_detour.tcl
 
 set reports $::env(FLOW_BUILD)/reports
 set start [clock seconds]
@@ -61,24 +60,6 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set handle [open $reports/5_1_grt_route.rpt w]
   puts $handle $log
   close $handle
-
-  # Clock nets that the route takes round a macro lose their loads across it to a copy of their driver's
-  # chain (clock_detour.tcl), in rounds, since a copy's feed net is routed anew.
-  for {set round 1} {$round <= 3} {incr round} {
-    if {![llength [clock_detours [ord::get_db_block] $clock_detour_limit]]} break
-    global_route -start_incremental
-    set mended [mend_clock_detours $clock_detour_limit $clock_cluster_diameter]
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_detour_$round.rpt
-    puts "clock detours round $round: $mended nets split"
-    if {!$mended} break
-  }
-  set left [clock_detours [ord::get_db_block] $clock_detour_limit]
-  puts "clock detours left after the global route: [llength $left]"
-  foreach item $left {
-    lassign $item net extra guide tree
-    puts [format "  %s: guide %.1f um against a %.1f um tree" [$net getName] $guide $tree]
-  }
   estimate_parasitics -global_routing
   report_slack_table $reports/5_1_grt_slack_before_repair.rpt
 

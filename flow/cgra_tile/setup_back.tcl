@@ -27,10 +27,6 @@ set clock_leaf_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUF
 # Nodes below BUFx6f added 27 ps to the latest leaf, and every other leaf was then padded to it (cts_09).
 set clock_node_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_size_slew 35.0
-# A clock net whose global route runs more than this beyond the spanning tree of its pins, round a macro, is
-# split after the global route (clock_detour.tcl). 20 um of wire on the clock layers is about 10 ps at SS;
-# route_17's worst such net ran 55.7 um beyond and cost its registers 27 ps (skew_02).
-set clock_detour_limit 20.0
 # Leaves whose registers arrive early get buffers until they lie within the tolerance of the 97th
 # percentile of the leaf means (cts_04).
 set clock_balance_quantile 0.97

@@ -1,4 +1,11 @@
-# Clock nets that the global route takes round a macro
+# Clock nets that the global route takes round a macro (not a step of the build)
+#
+# route_18 ran this file from efe7e5d, where it lay at flow/cgra_tile/clock_detour.tcl and flow/cgra_tile/route.tcl
+# called mend_clock_detours with a limit of 20 um and a reach of 40 um right after the first global route, in up to
+# three rounds. Its copies keep the cells of each moved load's clock path but drive far fewer loads than the cells
+# that they copy, so those loads came out early: on route_18's routed database 324 registers behind four copies
+# arrived from 351.8 to 392.2 ps at SS against 393.8 ps for the earliest other one, and the skew read 96.9 ps
+# (runs/route_18.rst). The build does not call it.
 #
 # The tree stage balances its leaves on wires estimated from placement, which run straight between the pins.
 # Where a macro lies between a clock net's driver and some of its loads, the global route can take the net round
