@@ -492,3 +492,30 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
      - 0 (sign-off); A0 SIGNOFF PASS (28 groups), B0 SIGNOFF PASS (29 groups), check-b0 passes (spare reach 28.6 um)
      - 77,504 (87,786 placed cells by sign-off)
      - 12,421 (cells, sign-off)
+   * - :doc:`skew_03`
+     - 4a24ec2; route_17's tree stage, global route, routed and final databases; the global routes of route_18 and
+       route_19
+     - analysis and trials: the own check of clock routes round macros, the split after the global route in three
+       versions, the ECO's clock-slew copy on the repair step, the latest leaves of the unbalanced tree
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - check_clock_routes fails on route_17 (7 nets round an SRAM, worst 55.7 um); the split's copies cost 0.049 to
+       0.081 mW of clock power on placement parasitics; the latest unbalanced leaf 473.6 ps, behind a 58 ps stage
+       across an SRAM
+     - 77,504
+     - not measured
+   * - :doc:`route_18`
+     - 4a24ec2; ``make signoff`` of efe7e5d from an empty build folder, stopped after the ECO's repair
+     - A0 through the detailed route with the clock detour split after the global route
+     - -27.3 (routed, flow's report)
+     - -99.1
+     - +40.6
+     - -3.6 at FF (routed, before the ECO)
+     - 0
+     - 0 router violations; check_clock_routes passes on the routed database; check-clock 96.9 ps skew and 448.7 ps
+       insertion at SS
+     - 77,504
+     - not measured

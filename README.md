@@ -11,8 +11,10 @@ with two small scheduler and status changes made from placed spare cells.
 
 **Release 1.3.** Release 1.3 of `cgra_tile`, steppings A0 and B0, is the RTL of 4a24ec2, whose reset synchronizers
 take each reset at one clock edge (doc/design_review.rst, review of release 1.1, row 1), built by the flow of
-b8792d6. Commits after b8792d6 change only documents, run records, probe scripts, signoff/pending and
-runs/signoff.csv. Against release 1.2 (a4702f6, route_16) only B0's spare assignment changed: each gate of the patch
+b8792d6. Commits after b8792d6 change only documents, run records, probe scripts, signoff/pending,
+runs/signoff.csv, and our own check of clock routes round macros (`scripts/check_clock_routes.py`, its make targets
+and its test case), which `make signoff` and `make b0` now run on the final DEF and which fails on release 1.3's
+layout. Every stage of the build reads the files of b8792d6. Against release 1.2 (a4702f6, route_16) only B0's spare assignment changed: each gate of the patch
 now takes the nearest free spare of its type that leaves every logic cell within 30 um of a free spare of that type
 (b8792d6). Its release run is route_17 (runs/route_17.rst), one `make signoff FLOW_THREADS=12` in a clean clone with
 an empty build folder under /var/cache, started at 21:08 on 2026-12-25 from a4702f6 and fast-forwarded to b8792d6
@@ -51,11 +53,9 @@ Release 1.3 against release 1.2, both by sign-off on their release runs (A0 is t
 
 What stays open in release 1.3:
 - Clock skew and insertion (check-clock), 63.7 and 456.0 ps on clk_core at SS against the plan's 30 and 350 ps,
-  after five tree attempts. runs/skew_02.rst traces the late end: 21 registers of column 2's top PE sit behind a leaf
-  net whose driver and loads lie on either side of an SRAM, which the router laid round the SRAM's end (78.5 um of
-  wire for a 22.2 um pin box, 27 ps later than the tree stage's estimate), and three registers behind the ECO's
-  clock-slew buffer arrive at 450 ps. Without those 24 sinks the skew would read 52.9 ps. A check of the clock
-  guides after global route is the next attempt, not yet built.
+  and worse than release 1.1's 48.1 and 428.1 ps (Open items below).
+- Clock routes round macros (`make check-clock-routes`): seven clock nets of A0 and of B0 run more than 20 um
+  beyond the spanning tree of their pins round an SRAM, worst 55.7 um.
 - The items under Open items below.
 
 **Release 1.2.** Release 1.2 was commit a4702f6, the same RTL and A0 flow. Its release run route_16 (runs/route_16.rst)
@@ -103,7 +103,8 @@ sign-off), and `make signoff` (every A0 stage from a clean checkout to GDS, the 
 `signoff run` and our own checks, then `make b0`). In route_17 `make signoff` took 2 hours 51 minutes on 12 threads
 from an empty folder to the end of A0's sign-off, and 4 hours 17 minutes in all. It runs outside CI. Run it alone on
 the machine, since a detailed route takes about 34 GB. `make signoff` ends with an error while any sign-off or own
-check fails: in route_17 that was check-clock on A0 and on B0.
+check fails: in route_17 that was check-clock on A0 and on B0 (check-clock-routes came later and fails on the same
+layout).
 
 ## Targets and results
 
@@ -124,6 +125,7 @@ is `signoff/cgra_tile_b0.toml` on B0's.
 | slew and capacitance (Liberty) | 0 pins over at SS, TT and FF (worst slew 312.7 ps at SS against 320, worst load 20.38 fF against 23.04 at FF) | 0 pins over (worst load 20.34 fF at FF) | met |
 | clock-pin slew 60 ps at TT (sign-off) | 0 of 14,649 pins over, worst 45.95 ps | 0 of 14,649 pins over, worst 45.95 ps | met |
 | clock skew 30 ps, insertion 350 ps at SS (plan) | 63.7 and 456.0 ps on clk_core (check-clock); 45.2 and 280.8 ps at FF | 64.3 and 456.6 ps (check-clock on B0's database) | missed; in signoff/pending |
+| no clock net round a macro more than 20 um beyond its pins' spanning tree (own check, check-clock-routes) | 7 nets, worst 55.7 um (clknet_leaf_23_clk_core_tap_column2_net) | the same 7 nets | missed; in signoff/pending |
 | clk_noc stream registers within 30 ps of their mean (plan) | 13.9 ps at SS, 8.3 ps at FF (check-clock) | 13.1 ps at SS, 9.1 ps at FF | met |
 | static IR drop 3% per rail | 1.89% on VSS (11.9 mV), 1.86% on VDD | 1.89% on VSS, 1.86% on VDD | met (estimate: the SRAM model is typical only) |
 | power on the workload at SS | 85.99 mW, 16.72 mW outside the macros (goal 16.8) | 86.00 mW, 16.73 mW outside the macros | goal met; totals are estimates |
@@ -174,6 +176,7 @@ commit given here, and none is needed by the current layout.
 | scripts/eco_probe.tcl | repeats release 1.1's ECO repair session on a routed database and prints the hold slack of one pin and the nets without wires after each step | 4b08500, eco_03 (route_13's routed database) |
 | scripts/clock_units.py | groups check-clock's sink dump by unit and compares two dumps | e3f186e, skew_01 (route_13's databases); a1791fb, skew_02 (route_16's) |
 | scripts/clock_detours.py | clock nets of a routed DEF whose wire exceeds their pins' box | a1791fb, skew_02 (route_16's final DEF) |
+| scripts/clock_detour.tcl | splits clock nets that the global route takes round a macro onto copies of their buffer chains; route_18 ran it from flow/cgra_tile/clock_detour.tcl, called by flow/cgra_tile/route.tcl | efe7e5d, route_18 |
 | scripts/db_content.tcl, scripts/gds_content.py | content dump of a database (with every wire on request) and MD5 of a GDS with its dates zeroed, to compare two builds | 2f26e1b, route_14 against route_13 |
 | scripts/db_changes.tcl | instances that one database adds to another and earlier ones that moved, by status and cell family | 3d55a7e, route_07 |
 | scripts/drt_resume_probe.sh | whether the detailed router continues from a database saved after a partial route, on the flow scripts' own gcd example | 2234765, route_05 |
@@ -184,14 +187,19 @@ commit given here, and none is needed by the current layout.
 ## Open items
 
 - Clock skew and insertion. On route_17 (and route_16), 63.7 ps and 456.0 ps on clk_core at SS against the plan's
-  30 and 350 ps (check-clock), after five different trees (signoff/pending gives each with its figure). Release 1.1
+  30 and 350 ps (check-clock), after six different trees (signoff/pending gives each with its figure). Release 1.1
   (route_14) read 48.1 and 428.1 ps with the same tree flow. runs/skew_01.rst finds release 1.1's skew in branch
   offsets: balanced to 26.1 ps on the tree stage's wire estimate, the branches arrive earlier once routed by amounts
   from about 34 ps (column 0 and the west-end logic) to 9.5 ps (the stream output logic). runs/skew_02.rst finds the
   same offsets on release 1.2's tree (units' medians within 21.5 ps) and a late tail on top: 21 registers behind a
   column 2 leaf net that the router laid round an SRAM (27 ps over the tree stage's estimate), and three registers
-  behind the ECO's clock-slew buffer. A check of the clock guides after global route, and balancing the taps on
-  routed parasitics, are the next attempts, not yet built. B0 keeps A0's tree and reads 64.3 and 456.6 ps.
+  behind the ECO's clock-slew buffer. route_18 split every clock net that the global route took round a macro onto
+  copies of its buffer chain: no detour was left, but the copies drive few loads and their 324 registers arrived up
+  to 42 ps before the rest, the routed skew read 96.9 ps and setup -27.3 ps, and the split left the build
+  (runs/route_18.rst). runs/skew_03.rst finds what sets the insertion delay: every leaf is padded to the latest one,
+  a multiplier stage tree of column 0's top PE behind a 58 ps stage from its leaf to its clock gate across an SRAM.
+  Copies sized for their own loads, and balancing on routed parasitics, are the next attempts. B0 keeps A0's tree and
+  reads 64.3 and 456.6 ps.
 - Routing faults beside the power grid. route_12's detailed route reported zero violations, but sign-off found one
   M4 spacing and end-of-line fault: a router patch ending 18 nm from a VSS via pad of the rail stacks, which sit
   off the M4 tracks (runs/drc_01.rst). route_13 to route_17 had none. Placing the rail stacks on the M4 tracks would
