@@ -101,10 +101,62 @@ time, keeping the swap that lowered the latest leaf mean most (a trial of the tr
 369.2 ps after nine swaps, yet after legalization and a new estimate the balancing target came out at 483.2 ps and
 the balanced tree at 399.8 to 500.8 ps (route_17: 391.5 to 488.5 ps). The sizing was not kept.
 
+Balancing on routed parasitics, a first-order estimate
+------------------------------------------------------
+
+A probe session on route_17's final database with its SPEF read the routed delay of each of the 1,136 balancing
+buffers on clk_core (late arrival at its output less that at its input, at SS: 18.7 to 40.4 ps for those chosen
+below) and the worst setup slack at the data pins of every register at SS. A script then took balancing buffers
+out, nearest the root first, wherever every register below one lay above the aimed latest arrival and would stay
+within the aimed window once that buffer's delay was gone, starting from check-clock's sink dump of route_16's final
+database (skew_02), which route_17 repeats. It
+assumes that taking a buffer out moves every register below it earlier by that buffer's delay alone: the parent
+net's new load, the merged net's wire, and the setup and hold of paths that start at a moved register are left
+out. Window 48.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - latest arrival aimed at
+     - least capture setup kept
+     - buffers out
+     - registers moved
+     - sinks, ps
+     - registers under 10 ps of setup
+   * - 428.1 ps
+     - none
+     - 22
+     - 4,468
+     - 381.3 to 430.1 (3 above 428.1)
+     - 64, worst -13.9 ps
+   * - 428.1 ps
+     - 0 ps
+     - 27
+     - 2,009
+     - 380.7 to 428.0
+     - 15, worst +0.1 ps
+   * - 428.1 ps
+     - 10 ps
+     - 41
+     - 1,678
+     - 383.1 to 450.2 (94 above 428.1)
+     - none
+   * - 440.0 ps
+     - 10 ps
+     - 4
+     - 83
+     - 392.3 to 450.2 (11 above)
+     - none
+
+So by this estimate a few dozen of the 1,136 balancing buffers, taken out on the routed database, would bring
+route_17's clk_core to release 1.1's figures, but only by spending the setup slack of the registers that they move
+down to about zero at SS, where the flow repairs to 10 ps. The estimate was not tried as an ECO.
+
 Not done
 --------
 
 - The split's copies sized for their own loads.
 - A tree stage that keeps a clock gate on the side of its leaf's macro, or gives the multiplier stage trees fewer
   levels.
-- Balancing on routed parasitics.
+- Balancing on routed parasitics as a step of the ECO, with setup and hold judged on the moved registers'
+  paths.
