@@ -105,7 +105,9 @@ The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. O
 and 63.7 ps on route_17 (register clock pins, arrivals midway between early and late, macro clock pins included),
 so both are missed. At FF it measures 280.8 ps and 45.2 ps. The tree of route_17 has 3,207 buffers, no dummy loads
 and 441 clock gates on ``clk_core`` for 13,963 sinks, 15 levels deep. On ``clk_noc`` the check measures 305.5 ps
-and 21.9 ps at SS.
+and 21.9 ps at SS. Seven ``clk_core`` nets of route_17's A0 and B0 run round an SRAM more than 20 um beyond the
+spanning tree of their pins (our own ``make check-clock-routes``, worst 55.7 um); the latest registers, 21 of
+column 2's top PE at 453 to 456 ps, sit behind one of them.
 Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 46.0 ps). The chip must balance its clock
 distribution against the views rather than against the plan.
 
