@@ -136,6 +136,12 @@ out. Window 48.1 ps:
      - 380.7 to 428.0
      - 15, worst +0.1 ps
    * - 428.1 ps
+     - 3 ps
+     - 36
+     - 1,923
+     - 383.1 to 435.4 (15 above 428.1)
+     - 10, worst +4.5 ps
+   * - 428.1 ps
      - 10 ps
      - 41
      - 1,678
@@ -147,6 +153,11 @@ out. Window 48.1 ps:
      - 83
      - 392.3 to 450.2 (11 above)
      - none
+
+For the 27 buffers of the second row, a second probe session listed the hold paths at FF that start at the 2,009
+moved registers (up to 20 paths each with under 40 ps of slack): 2,418 endpoints. Moving each path's start earlier
+by 0.62 times its shift at SS (the ratio of check-clock's insertion at FF to that at SS) and its end by its own
+shift, 7 endpoints fall below 0 ps and 21 below the ECO's 5 ps margin (worst -10.3 ps, from +14.8 ps).
 
 So by this estimate a few dozen of the 1,136 balancing buffers, taken out on the routed database, would bring
 route_17's clk_core to release 1.1's figures, but only by spending the setup slack of the registers that they move
