@@ -101,6 +101,14 @@ time, keeping the swap that lowered the latest leaf mean most (a trial of the tr
 369.2 ps after nine swaps, yet after legalization and a new estimate the balancing target came out at 483.2 ps and
 the balanced tree at 399.8 to 500.8 ps (route_17: 391.5 to 488.5 ps). The sizing was not kept.
 
+A second trial at the tree stage, also rejected: before balancing, every clock net driven by a tree buffer (no
+trunk net, no net under a rule of its own) gave its loads across a macro from its driver to a copy of that driver,
+fed from its input net, so that the balancing would see the copies' delays (a copy of ``clock_trunk.tcl`` with the
+step added, ``TREE_ONLY``, on route_17's ``4_0_slvt.odb``). It split 152 nets. The balancing target rose from 473.6
+to 479.0 ps and the balancing buffers from 1,056 to 1,139; the balanced tree read 394.3 to 489.1 ps at SS on
+placement parasitics (route_17: 391.5 to 488.4 ps), and the clock group 6.064 mW against 5.552 mW
+(``4_1_tree_power.rpt``). The copies load the nets above them and do not shorten the latest leaf's path.
+
 Balancing on routed parasitics, a first-order estimate
 ------------------------------------------------------
 
