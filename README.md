@@ -14,8 +14,8 @@ take each reset at one clock edge (doc/design_review.rst, review of release 1.1,
 b8792d6. Commits after b8792d6 change only documents, run records, probe scripts, signoff/pending,
 runs/signoff.csv, and our own check of clock routes round macros (`scripts/check_clock_routes.py`, its make targets
 and its test case), which `make signoff` and `make b0` now run on the final DEF and which fails on release 1.3's
-layout. Every stage of the build reads the files of b8792d6. Against release 1.2 (a4702f6, route_16) only B0's spare assignment changed: each gate of the patch
-now takes the nearest free spare of its type that leaves every logic cell within 30 um of a free spare of that type
+layout. Every stage of the build reads the files of b8792d6. Against release 1.2 (a4702f6, route_16) only B0's
+spare assignment changed: each gate of the patch now takes the nearest free spare of its type that leaves every logic cell within 30 um of a free spare of that type
 (b8792d6). Its release run is route_17 (runs/route_17.rst), one `make signoff FLOW_THREADS=12` in a clean clone with
 an empty build folder under /var/cache, started at 21:08 on 2026-12-25 from a4702f6 and fast-forwarded to b8792d6
 during synthesis, 1.5 minutes in. b8792d6 changes only `flow/cgra_tile/b0_cones.py`, which `make b0` alone reads,
