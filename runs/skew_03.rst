@@ -167,6 +167,12 @@ moved registers (up to 20 paths each with under 40 ps of slack): 2,418 endpoints
 by 0.62 times its shift at SS (the ratio of check-clock's insertion at FF to that at SS) and its end by its own
 shift, 7 endpoints fall below 0 ps and 21 below the ECO's 5 ps margin (worst -10.3 ps, from +14.8 ps).
 
+A third probe session listed, for the 5,579 registers later than 415 ps below some balancing buffer, their setup
+paths at SS with under 45 ps of slack (up to ten per register, 1,015 paths), so that the guard could take each
+path's start and end shifts both into account. Window 48.1 ps, latest arrival aimed at 428.1 ps: keeping 0 ps on
+every such path, 26 buffers out and 380.7 to 430.1 ps (3 sinks above); keeping 5 ps, 36 out and 383.1 to 435.4 ps
+(28 above); keeping 10 ps, 35 out and 383.1 to 441.3 ps (94 above).
+
 So by this estimate a few dozen of the 1,136 balancing buffers, taken out on the routed database, would bring
 route_17's clk_core to release 1.1's figures, but only by spending the setup slack of the registers that they move
 down to about zero at SS, where the flow repairs to 10 ps. The estimate was not tried as an ECO.
