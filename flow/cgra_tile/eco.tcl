@@ -8,6 +8,7 @@ source flow/cgra_tile/setup.tcl
 source flow/cgra_tile/setup_back.tcl
 source flow/cgra_tile/back_stage.tcl
 source flow/cgra_tile/clock_report.tcl
+source flow/cgra_tile/clock_rebalance.tcl
 
 set reports $::env(FLOW_BUILD)/reports
 set start [clock seconds]
@@ -93,14 +94,25 @@ proc pad_hold {margin setup_margin} {
   puts "eco: $padded hold cells; [llength $left] endpoints left under $margin ps: $left"
 }
 
-# Register clock pins whose slew at TT is over the aim get a clock buffer of their own, at the centre of those
-# pins, driven from the same leaf net. The aim is sign-off's clock-pin slew limit at TT on ASAP7 (60 ps) less
-# 10 ps. In route_16 two leaves of the tree reached registers about 20 um from the rest of their sinks, and six
-# such pins read 80 to 85 ps at TT from the detailed route on, so that sign-off's clocks check failed.
+# Register clock pins whose slew at TT is over the aim get a copy of the cell that drives them, at the centre of
+# those pins, with the inputs of that cell, so that their clock path keeps its cells and its number of stages.
+# The aim is sign-off's clock-pin slew limit at TT on ASAP7 (60 ps) less 10 ps. In route_16 two leaves of the
+# tree reached registers about 20 um from the rest of their sinks, and six such pins read 80 to 85 ps at TT from
+# the detailed route on, so that sign-off's clocks check failed. A buffer of its own behind the leaf, as release
+# 1.2 put there, added a stage of 25.7 ps to three registers and made them the latest but 21 (skew_02).
 set eco_clock_slew_aim 50
-set eco_clock_split_cell BUFx6f_ASAP7_75t_L
 
-proc split_slow_clock_pins {aim cell file} {
+# Clock balance on the extracted wires (clock_rebalance.tcl): clk_core at SS is brought to a latest sink of
+# 423 ps within a window of 43 ps, 5 ps inside release 1.1's 428.1 and 48.1 ps, which leaves room for the
+# route of the resized buffers' nets. A resize may take setup endpoints down to 5 ps, which the threshold
+# swaps below keep, and hold endpoints down to 3 ps, which the hold cells below take back to the margin.
+set eco_clock_aim 423.0
+set eco_clock_window 43.0
+set eco_clock_rounds 400
+set eco_clock_setup_margin 5.0
+set eco_clock_hold_margin 3.0
+
+proc split_slow_clock_pins {aim file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set slow [dict create]
@@ -141,9 +153,29 @@ proc split_slow_clock_pins {aim cell file} {
     }
     set x [expr {$x / [llength $entries]}]
     set y [expr {$y / [llength $entries]}]
-    insert_buffer -buffer_cell $cell -net [dict get $nets $net] -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_clock_split_$index -net_name eco_clock_split_net_$index
-    puts "eco: clock buffer eco_clock_split_$index at ([format %.1f $x], [format %.1f $y]) for [llength $pins] pins of $net"
+    set db_net [sta::sta_to_db_net [dict get $nets $net]]
+    set output [$db_net getFirstOutput]
+    if {$output eq "NULL"} {
+      error "eco: clock net $net has no driving cell to copy"
+    }
+    set driver [$output getInst]
+    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_split_$index]
+    set copy_net [odb::dbNet_create $block eco_clock_split_net_$index]
+    $copy_net setSigType CLOCK
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    puts "eco: eco_clock_split_$index, a copy of [$driver getName] ([[$driver getMaster] getName]), at ([format %.1f $x], [format %.1f $y]) for [llength $pins] pins of $net"
     incr index
   }
   close $handle
@@ -151,10 +183,11 @@ proc split_slow_clock_pins {aim cell file} {
 }
 
 if {$::env(ECO_STEP) eq "repair"} {
-  load_back_stage $::env(FLOW_BUILD)/5_route.odb $eco_corners
+  # the routed database after the split of clock nets round a macro (clock_routed.tcl), with its extraction
+  load_back_stage $::env(FLOW_BUILD)/5_3_clock.odb $eco_corners
   set_dont_use $repair_dont_use
   foreach corner $eco_corners {
-    read_spef -corner $corner $::env(FLOW_BUILD)/5_route.spef
+    read_spef -corner $corner $::env(FLOW_BUILD)/5_3_clock.spef
   }
   set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
   report_slack_table $reports/5_eco_slack_before.rpt $eco_corners
@@ -190,8 +223,12 @@ if {$::env(ECO_STEP) eq "repair"} {
     }
   }
   global_route -start_incremental
-  set split [split_slow_clock_pins $eco_clock_slew_aim $eco_clock_split_cell $reports/5_eco_clock_slew.txt]
-  puts "eco: $split clock buffers for register clock pins over [format %.0f $eco_clock_slew_aim] ps at TT"
+  # clk_core balanced again on the extracted wires (clock_rebalance.tcl); the resized buffers are legalized
+  set rebalanced [rebalance_clock clk_core slow $eco_clock_aim $eco_clock_window $eco_clock_rounds \
+    $eco_clock_setup_margin $eco_clock_hold_margin $reports/5_eco_clock_balance.txt]
+  set locked [lmap inst $locked {expr {[$inst getName] in $rebalanced ? [continue] : $inst}}]
+  set split [split_slow_clock_pins $eco_clock_slew_aim $reports/5_eco_clock_slew.txt]
+  puts "eco: $split clock driver copies for register clock pins over [format %.0f $eco_clock_slew_aim] ps at TT"
   # slew and capacitance on the extracted parasitics, capacitance with its margin
   repair_design -cap_margin $eco_cap_margin
   # Hold: each endpoint under the margin gets a hold cell at its pin (pad_hold), aimed 1 ps above the

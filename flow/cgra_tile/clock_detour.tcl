@@ -1,11 +1,4 @@
-# Clock nets that the global route takes round a macro (not a step of the build)
-#
-# route_18 ran this file from efe7e5d, where it lay at flow/cgra_tile/clock_detour.tcl and flow/cgra_tile/route.tcl
-# called mend_clock_detours with a limit of 20 um and a reach of 40 um right after the first global route, in up to
-# three rounds. Its copies keep the cells of each moved load's clock path but drive far fewer loads than the cells
-# that they copy, so those loads came out early: on route_18's routed database 324 registers behind four copies
-# arrived from 351.8 to 392.2 ps at SS against 393.8 ps for the earliest other one, and the skew read 96.9 ps
-# (runs/route_18.rst). The build does not call it.
+# Clock nets that the route takes round a macro (procedures for clock_routed.tcl)
 #
 # The tree stage balances its leaves on wires estimated from placement, which run straight between the pins.
 # Where a macro lies between a clock net's driver and some of its loads, the global route can take the net round
@@ -13,13 +6,15 @@
 # driver west of column 2's bank 2 SRAM and two loads east of it, was laid 78.5 um for a 22.8 um spanning tree,
 # and its 21 registers came 27 ps later than the tree stage had balanced them (skew_02).
 #
-# After the global route, a clock net whose guides exceed the rectilinear spanning tree of its pins by more than
+# A clock net whose guides exceed the rectilinear spanning tree of its pins by more than
 # the limit while a macro lies in its pins' box loses the loads that lie across that macro from its driver. They
 # get a copy of the driver, placed at their centre, and the copy is fed the same way as the driver: the chain of
 # buffers above the driver is copied up to the first net that already has a pin on the loads' side of the macro,
 # within the reach, or up to the trunk node's net, so every moved load keeps the same cells on its clock path,
 # with the long wire now on a net that reaches that side anyway. A chain that meets a clock gate or the trunk's
-# root before such a net is left as it was and named.
+# root before such a net is left as it was and named. The copies drive fewer loads than the cells they copy, so
+# their loads arrive early (route_18, where the global route stage made this split); the ECO's balance on the
+# extracted wires sizes them (clock_rebalance.tcl).
 
 # Guide length of a net: each guide box runs along its longer side, one global routing cell less.
 proc clock_guide_length {net} {
