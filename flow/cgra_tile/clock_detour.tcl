@@ -6,15 +6,14 @@
 # driver west of column 2's bank 2 SRAM and two loads east of it, was laid 78.5 um for a 22.8 um spanning tree,
 # and its 21 registers came 27 ps later than the tree stage had balanced them (skew_02).
 #
-# A clock net whose guides exceed the rectilinear spanning tree of its pins by more than
-# the limit while a macro lies in its pins' box loses the loads that lie across that macro from its driver. They
-# get a copy of the driver, placed at their centre, and the copy is fed the same way as the driver: the chain of
+# A clock net whose guides exceed the rectilinear spanning tree of its pins by more than the limit while a macro
+# lies in its pins' box loses the loads that lie across that macro from its driver. They get a copy of the driver, placed at their centre, and the copy is fed the same way as the driver: the chain of
 # buffers above the driver is copied up to the first net that already has a pin on the loads' side of the macro,
-# within the reach, or up to the trunk node's net, so every moved load keeps the same cells on its clock path,
-# with the long wire now on a net that reaches that side anyway. A chain that meets a clock gate or the trunk's
-# root before such a net is left as it was and named. The copies drive fewer loads than the cells they copy, so
-# their loads arrive early (route_18, where the global route stage made this split); the ECO's balance on the
-# extracted wires sizes them (clock_rebalance.tcl).
+# within the reach, or up to the trunk node's net or a clock gate's output net, so every moved load keeps the
+# same cells on its clock path, with the long wire now on a net that reaches that side anyway or that the gate
+# drives. A chain that meets the trunk's root before such a net is left as it was and named. The copies drive
+# fewer loads than the cells they copy, so their loads arrive early (route_18, where the global route stage
+# made this split); the ECO's balance on the extracted wires sizes them (clock_rebalance.tcl).
 
 # Guide length of a net: each guide box runs along its longer side, one global routing cell less.
 proc clock_guide_length {net} {
@@ -200,6 +199,12 @@ proc mend_clock_detours {limit reach} {
       # The trunk node's net runs the length of the strip and feeds the chain there; the chain stops
       # short of the root's net, which carries the node alone.
       if {[string match *_trunk_node [[$parent getInst] getName]]} {
+        set feed $input
+        break
+      }
+      # A clock gate is not copied (a copy would be a second latch that the netlist's proofs do not know), so
+      # a chain below one is fed from the gate's output net, which then carries the long wire.
+      if {[string match ICG* [[[$parent getInst] getMaster] getName]]} {
         set feed $input
         break
       }

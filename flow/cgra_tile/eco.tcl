@@ -215,18 +215,28 @@ if {$::env(ECO_STEP) eq "repair"} {
   remove_fillers
   set before [net_pins $block]
 
+  # clk_core balanced again on the extracted wires (clock_rebalance.tcl), before the global router watches
+  # the block, so that every trial is timed on the extracted wires
+  set rebalanced [rebalance_clock clk_core slow $eco_clock_aim $eco_clock_window $eco_clock_rounds \
+    $eco_clock_setup_margin $eco_clock_hold_margin $reports/5_eco_clock_balance.txt]
+
   # Unchanged cells are locked so that only new and resized cells move in legalization.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $rebalanced} {
       lappend locked $inst
     }
   }
   global_route -start_incremental
-  # clk_core balanced again on the extracted wires (clock_rebalance.tcl); the resized buffers are legalized
-  set rebalanced [rebalance_clock clk_core slow $eco_clock_aim $eco_clock_window $eco_clock_rounds \
-    $eco_clock_setup_margin $eco_clock_hold_margin $reports/5_eco_clock_balance.txt]
-  set locked [lmap inst $locked {expr {[$inst getName] in $rebalanced ? [continue] : $inst}}]
+  # Each resized buffer is swapped back and forth once, so that the global router takes up its nets.
+  foreach name $rebalanced {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set cell [rebalance_cell $name]
+    set other [lindex $::clock_rebalance_sizes [expr {[$master getName] eq [lindex $::clock_rebalance_sizes 0] ? 1 : 0}]]
+    replace_cell $cell $other
+    replace_cell $cell [$master getName]
+  }
   set split [split_slow_clock_pins $eco_clock_slew_aim $reports/5_eco_clock_slew.txt]
   puts "eco: $split clock driver copies for register clock pins over [format %.0f $eco_clock_slew_aim] ps at TT"
   # slew and capacitance on the extracted parasitics, capacitance with its margin
