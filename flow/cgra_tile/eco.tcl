@@ -108,7 +108,7 @@ set eco_clock_slew_aim 50
 # swaps below keep, and hold endpoints down to 3 ps, which the hold cells below take back to the margin.
 set eco_clock_aim 423.0
 set eco_clock_window 43.0
-set eco_clock_rounds 400
+set eco_clock_passes 8
 set eco_clock_setup_margin 5.0
 set eco_clock_hold_margin 3.0
 
@@ -217,7 +217,7 @@ if {$::env(ECO_STEP) eq "repair"} {
 
   # clk_core balanced again on the extracted wires (clock_rebalance.tcl), before the global router watches
   # the block, so that every trial is timed on the extracted wires
-  set rebalanced [rebalance_clock clk_core slow $eco_clock_aim $eco_clock_window $eco_clock_rounds \
+  set rebalanced [rebalance_clock clk_core slow $eco_clock_aim $eco_clock_window $eco_clock_passes \
     $eco_clock_setup_margin $eco_clock_hold_margin $reports/5_eco_clock_balance.txt]
 
   # Unchanged cells are locked so that only new and resized cells move in legalization.
