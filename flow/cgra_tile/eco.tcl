@@ -183,11 +183,10 @@ proc split_slow_clock_pins {aim file} {
 }
 
 if {$::env(ECO_STEP) eq "repair"} {
-  # the routed database after the split of clock nets round a macro (clock_routed.tcl), with its extraction
-  load_back_stage $::env(FLOW_BUILD)/5_3_clock.odb $eco_corners
+  load_back_stage $::env(FLOW_BUILD)/5_route.odb $eco_corners
   set_dont_use $repair_dont_use
   foreach corner $eco_corners {
-    read_spef -corner $corner $::env(FLOW_BUILD)/5_3_clock.spef
+    read_spef -corner $corner $::env(FLOW_BUILD)/5_route.spef
   }
   set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
   report_slack_table $reports/5_eco_slack_before.rpt $eco_corners

@@ -1,4 +1,8 @@
-# Clock nets that the route takes round a macro (procedures for clock_routed.tcl)
+# Clock nets that the route takes round a macro (procedures for clock_routed.tcl; not a step of the build)
+#
+# route_18 ran the first version from efe7e5d (flow/cgra_tile/clock_detour.tcl, called by route.tcl after the global
+# route) and route_20 this version from b40a134 (same place, called by clock_routed.tcl on the routed block). Both
+# are in runs/route_18.rst and runs/route_20.rst.
 #
 # The tree stage balances its leaves on wires estimated from placement, which run straight between the pins.
 # Where a macro lies between a clock net's driver and some of its loads, the global route can take the net round

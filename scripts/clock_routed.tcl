@@ -1,4 +1,13 @@
-# cgra_tile clock nets round a macro on the routed block, split and routed again ahead of the ECO
+# cgra_tile clock nets round a macro on the routed block, split and routed again ahead of the ECO (not a step of the
+# build)
+#
+# route_20 ran this file from b40a134, where it lay at flow/cgra_tile/clock_routed.tcl (stage 5_3_clock, with
+# flow/cgra_tile/clock_detour.tcl) and the ECO read its database and SPEF. On route_17's routed database it split
+# all 9 nets in one round with 32 copies and left none by the guides, but two chains were fed from the trunk node's
+# net, which the route then laid 20.6 um beyond its pins' spanning tree without its spacing rule, and one from
+# column 2's multiplier stage gate (ICGx1): clk_core's latency at SS (report_clock_tree) went from 363.4-489.8 ps
+# to 343.8-567.4 ps, setup to -53.8 ps and hold to -56.7 ps (runs/route_20.rst). The build does not call it; to
+# run it as route_20 did, check out b40a134.
 #
 # The tree stage places and balances its clock nets on wires estimated from placement, which run straight
 # between the pins. Where a macro lies between a clock net's driver and some of its loads, the global route can
