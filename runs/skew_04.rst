@@ -66,8 +66,7 @@ and names it in its report; the ECO's hold cells take it.
 On route_18's database the copies of the split, which drive few loads, were brought up from as early as 351.8 ps
 by smaller sizes, but the late side stopped at 437.2 ps: the resizes that would have moved column 1's and column 2's
 bottom PEs earlier took setup endpoints under the margin (route_18's routed database already missed setup by up to
-27.3 ps at SS there). So the build keeps release 1.3's global route and splits the detoured nets only on the routed
-block (below), where 9 nets need it rather than route_18's 12 at the global route.
+27.3 ps at SS there).
 
 The split on the routed block
 -----------------------------
@@ -77,4 +76,5 @@ the route (the content stamps took every earlier stage as done). From the guides
 beyond their pins' spanning tree round a macro. Round 1 split 8 of them with 28 copies and left column 2's
 multiplier stage net, whose chain of buffers meets the stage's clock gate; the run was stopped in its detailed route.
 b40a134 feeds a chain below a clock gate from the gate's output net instead of copying the gate, and its run split
-all 9 in round 1 and left none after the global route.
+all 9 in round 1 and left none after the global route, but made the whole tree later and setup and hold worse
+(runs/route_20.rst), so the split left the build again (de910ee).
