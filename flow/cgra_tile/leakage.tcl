@@ -64,6 +64,44 @@ proc violators {file} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Setup at SS on the ECO's extracted wires first. The ECO picks its threshold swaps before its route, with the
+# new and resized cells' nets timed without wires, so an endpoint can come back from that route under zero
+# (route_21: -2.3 ps at one register whose clock the ECO's clock balance had moved earlier). Such endpoints are
+# brought to the margin here by swaps down (L to SL), which keep every wire; the recovery below then works from
+# the repaired database.
+set leakage_setup_repair_margin 2.0
+set worst [find_timing_paths -path_delay max -scenes slow -group_path_count 1]
+set worst_setup [get_property [lindex $worst 0] slack]
+puts [format "leakage: setup %.1f ps at SS on the ECO's extracted wires" $worst_setup]
+set handle [open $reports/5_leakage_setup_swaps.txt w]
+if {$worst_setup < 0} {
+  set_dont_use $repair_dont_use
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin $leakage_setup_repair_margin -repair_tns 100 -sequence vt_swap -skip_pin_swap \
+    -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+  set repaired 0
+  foreach inst [$block getInsts] {
+    set was [dict get $masters [$inst getName]]
+    set now [[$inst getMaster] getName]
+    if {$was eq $now} continue
+    if {[regsub {_ASAP7_75t_(L|SL|R)$} $was ""] ne [regsub {_ASAP7_75t_(L|SL|R)$} $now ""]} {
+      error "leakage: [$inst getName] changed from $was to $now in the setup repair, not a threshold swap"
+    }
+    puts $handle "[$inst getName] $was $now"
+    incr repaired
+  }
+  set worst [find_timing_paths -path_delay max -scenes slow -group_path_count 1]
+  set worst_setup [get_property [lindex $worst 0] slack]
+  puts [format "leakage: %d threshold swaps for setup, setup %.1f ps at SS" $repaired $worst_setup]
+  if {$worst_setup < 0} {
+    error "leakage: setup at SS stays under zero after the threshold swaps"
+  }
+}
+close $handle
+
 set before_leakage [cell_leakage]
 set before_violators [violators $reports/5_leakage_violators_before.rpt]
 report_slack_table $reports/5_leakage_slack_before.rpt $corners
