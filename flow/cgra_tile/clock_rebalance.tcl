@@ -7,10 +7,10 @@
 #
 # Each pass reads every sink, then plans:
 # - sinks later than the aim, the latest first: the buffers on the sink's clock path, from its leaf up to the
-#   trunk, are tried one and two sizes up, and the shift is read at that sink by the timer on the extracted
-#   wires, which a resize keeps. The lowest buffer whose shift brings the sink to the aim is chosen, else the
-#   one that moves it most, up to three a sink. A shift may not take any sink below that buffer under the
-#   window;
+#   buffers that the trunk feeds (left out, so that the trunk's net keeps its wire), are tried one and two sizes
+#   up, and the shift is read at that sink by the timer on the extracted wires, which a resize keeps. The lowest
+#   buffer whose shift brings the sink to the aim is chosen, else the one that moves it most, up to three a sink.
+#   A shift may not take any sink below that buffer under the window;
 # - sinks earlier than the window, the earliest first, the same way with buffers one and two sizes down, where
 #   no sink below may pass the aim and the slew at the buffer's loads stays within clock_rebalance_slew.
 # The plan counts the shifts of buffers chosen before on the same path. The pass then makes its resizes and
@@ -21,7 +21,9 @@
 #
 # The arrival of a sink is midway between its early and late rise arrivals at the corner, as the project's
 # clock check reads it (scripts/check_clock.tcl). Hold and setup are read with scan_en free, so both modes
-# count. Resized cells keep their place; the ECO legalizes them and routes their nets again.
+# count. Resized cells keep their place; the ECO legalizes them and routes their nets again, so the wires of those
+# nets change (route_21's first ECO: sinks below them came up to 32 ps earlier than this step had read them, where
+# a net that ran round a macro was laid over it; clock_reroute.tcl now lays those first).
 
 set clock_rebalance_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -40,6 +42,15 @@ proc rebalance_load_slew {inst} {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
+}
+
+# A buffer fed by the trunk is not resized: the ECO's route would lay the trunk's net again, without the trunk's
+# spacing rule (route_21's first ECO: every sink 3.5 ps later).
+proc rebalance_on_trunk {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+  set driver [[$input getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match *_trunk_* [[$driver getInst] getName]]}]
 }
 
 proc rebalance_arrival {pin clock corner} {
@@ -122,7 +133,8 @@ proc rebalance_clock {clock corner aim window passes setup_margin hold_margin fi
       if {$driver eq "NULL"} break
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {[lsearch -exact $sizes $master] >= 0 && ![string match *_trunk_* [$inst getName]]} {
+      if {[lsearch -exact $sizes $master] >= 0 && ![string match *_trunk_* [$inst getName]]
+          && ![rebalance_on_trunk $inst]} {
         lappend chain [$inst getName]
         dict lappend below [$inst getName] $name
       }

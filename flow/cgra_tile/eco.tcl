@@ -94,8 +94,10 @@ proc pad_hold {margin setup_margin} {
   puts "eco: $padded hold cells; [llength $left] endpoints left under $margin ps: $left"
 }
 
-# Register clock pins whose slew at TT is over the aim get a copy of the cell that drives them, at the centre of
-# those pins, with the inputs of that cell, so that their clock path keeps its cells and its number of stages.
+# Register clock pins whose slew at TT is over the aim get a copy of the cell that drives them, beside that cell
+# and with its inputs, so that their clock path keeps its cells and its number of stages, and the copy's own net
+# carries the wire to them. Placed at the centre of those pins instead, the copy took the long wire onto the
+# leaf's input net, and route_21's first ECO made such pins 40 ps later.
 # The aim is sign-off's clock-pin slew limit at TT on ASAP7 (60 ps) less 10 ps. In route_16 two leaves of the
 # tree reached registers about 20 um from the rest of their sinks, and six such pins read 80 to 85 ps at TT from
 # the detailed route on, so that sign-off's clocks check failed. A buffer of its own behind the leaf, as release
@@ -173,9 +175,9 @@ proc split_slow_clock_pins {aim file} {
       $iterm disconnect
       $iterm connect $copy_net
     }
-    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setLocation {*}[$driver getLocation]
     $copy setPlacementStatus PLACED
-    puts "eco: eco_clock_split_$index, a copy of [$driver getName] ([[$driver getMaster] getName]), at ([format %.1f $x], [format %.1f $y]) for [llength $pins] pins of $net"
+    puts "eco: eco_clock_split_$index, a copy of [$driver getName] ([[$driver getMaster] getName]) beside it, for [llength $pins] pins of $net about ([format %.1f $x], [format %.1f $y])"
     incr index
   }
   close $handle
@@ -183,10 +185,11 @@ proc split_slow_clock_pins {aim file} {
 }
 
 if {$::env(ECO_STEP) eq "repair"} {
-  load_back_stage $::env(FLOW_BUILD)/5_route.odb $eco_corners
+  # the routed database with the clock nets round a macro laid again (clock_reroute.tcl), and its extraction
+  load_back_stage $::env(FLOW_BUILD)/5_3_clock.odb $eco_corners
   set_dont_use $repair_dont_use
   foreach corner $eco_corners {
-    read_spef -corner $corner $::env(FLOW_BUILD)/5_route.spef
+    read_spef -corner $corner $::env(FLOW_BUILD)/5_3_clock.spef
   }
   set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
   report_slack_table $reports/5_eco_slack_before.rpt $eco_corners

@@ -70,8 +70,15 @@ proc violators {file} {
 # brought to the margin here by swaps down (L to SL), which keep every wire; the recovery below then works from
 # the repaired database.
 set leakage_setup_repair_margin 2.0
-set worst [find_timing_paths -path_delay max -scenes slow -group_path_count 1]
-set worst_setup [get_property [lindex $worst 0] slack]
+# the worst path of each group at SS, the least of them
+proc worst_setup_slow {} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set worst_setup [worst_setup_slow]
 puts [format "leakage: setup %.1f ps at SS on the ECO's extracted wires" $worst_setup]
 set handle [open $reports/5_leakage_setup_swaps.txt w]
 if {$worst_setup < 0} {
@@ -93,8 +100,7 @@ if {$worst_setup < 0} {
     puts $handle "[$inst getName] $was $now"
     incr repaired
   }
-  set worst [find_timing_paths -path_delay max -scenes slow -group_path_count 1]
-  set worst_setup [get_property [lindex $worst 0] slack]
+  set worst_setup [worst_setup_slow]
   puts [format "leakage: %d threshold swaps for setup, setup %.1f ps at SS" $repaired $worst_setup]
   if {$worst_setup < 0} {
     error "leakage: setup at SS stays under zero after the threshold swaps"
