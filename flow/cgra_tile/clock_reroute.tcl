@@ -6,9 +6,9 @@
 # route keeps that: on route_17's routed database 9 clock nets ran more than 20 um beyond the spanning tree of their
 # pins by their guides. A net that the ECO's incremental global route took up again, because its driver was
 # resized, came back over the macro in route_21 (clknet_leaf_22 and clknet_leaf_23 of column 2). So this stage
-# finds every such net by its guides, has the incremental global router take it up (its driver is swapped to
-# another size and back, which marks the driver's nets for the router; the net loses its wire), routes it again
-# and extracts. The driver's input net keeps its wire. The ECO then balances the tree on these wires
+# finds every such net by its guides, has the incremental global router take it up (its driver steps one site
+# aside and back, which marks the driver's nets for the router; the net loses its wire), routes it again and
+# extracts. The ECO then balances the tree on these wires
 # (clock_rebalance.tcl). No cell is added, moved or resized.
 source flow/lib/views.tcl
 source flow/lib/report.tcl
@@ -135,6 +135,7 @@ load_back_stage $::env(FLOW_BUILD)/5_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
 
+set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
 set found [clock_detours $block $clock_reroute_limit]
 puts "clock reroute: [llength $found] clock nets round a macro on the routed database"
 set taken 0
@@ -158,9 +159,11 @@ if {[llength $found]} {
         [$net getName] $extra]
       continue
     }
-    set cell [rebalance_cell [$driver getName]]
-    replace_cell $cell [lindex $clock_rebalance_sizes [expr {$index == 0 ? 1 : 0}]]
-    replace_cell $cell $master
+    # The incremental router takes up the nets of a cell that moves (a swap of size alone, or a new
+    # connection, left the guides as they were in a probe), so the driver steps one site aside and back.
+    lassign [$driver getLocation] x y
+    $driver setLocation [expr {$x + $site_width}] $y
+    $driver setLocation $x $y
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
