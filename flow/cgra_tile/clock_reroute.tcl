@@ -6,10 +6,10 @@
 # route keeps that: on route_17's routed database 9 clock nets ran more than 20 um beyond the spanning tree of their
 # pins by their guides. A net that the ECO's incremental global route took up again, because its driver was
 # resized, came back over the macro in route_21 (clknet_leaf_22 and clknet_leaf_23 of column 2). So this stage
-# finds every such net by its guides, has the incremental global router take it up (its driver steps one site
-# aside and back, which marks the driver's nets for the router; the net loses its wire), routes it again and
-# extracts. The ECO then balances the tree on these wires
-# (clock_rebalance.tcl). No cell is added, moved or resized.
+# finds every such net by its guides, has the incremental global router take it up (its driver is mirrored in
+# place, which moves its pins and marks its nets for the router; its nets lose their wires), routes them again
+# and extracts. The ECO then balances the tree on these wires
+# (clock_rebalance.tcl). No cell is added, moved or resized; the drivers of those nets are mirrored.
 source flow/lib/views.tcl
 source flow/lib/report.tcl
 source flow/cgra_tile/setup.tcl
@@ -135,7 +135,6 @@ load_back_stage $::env(FLOW_BUILD)/5_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
 
-set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
 set found [clock_detours $block $clock_reroute_limit]
 puts "clock reroute: [llength $found] clock nets round a macro on the routed database"
 set taken 0
@@ -159,14 +158,23 @@ if {[llength $found]} {
         [$net getName] $extra]
       continue
     }
-    # The incremental router takes up the nets of a cell that moves (a swap of size alone, or a new
-    # connection, left the guides as they were in a probe), so the driver steps one site aside and back.
+    # The incremental router takes up the nets of a cell whose pins move: in probes a swap of size and back, a
+    # step aside and back, or the loads connected again left the guides as they were, while a driver that stayed
+    # moved had its net taken up. So the driver is mirrored about its vertical axis (R0 to MY, MX to R180), which
+    # moves its pins and keeps it on its row and its site.
     lassign [$driver getLocation] x y
-    $driver setLocation [expr {$x + $site_width}] $y
+    set orient [$driver getOrient]
+    set mirrored [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+    $driver setOrient $mirrored
     $driver setLocation $x $y
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    # every net of the driver loses its wire, since its pins moved
+    foreach iterm [$driver getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL" || [$pin_net isSpecial]} continue
+      set wire [$pin_net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
     incr taken
     puts [format "clock reroute: %s, guide %.1f um against a %.1f um tree, taken up" [$net getName] $guide $tree]
