@@ -135,6 +135,7 @@ load_back_stage $::env(FLOW_BUILD)/5_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
 
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set found [clock_detours $block $clock_reroute_limit]
 puts "clock reroute: [llength $found] clock nets round a macro on the routed database"
 set taken 0
@@ -158,14 +159,16 @@ if {[llength $found]} {
         [$net getName] $extra]
       continue
     }
-    # The incremental router takes up the nets of a cell whose pins move: in probes a swap of size and back, a
-    # step aside and back, or the loads connected again left the guides as they were, while a driver that stayed
-    # moved had its net taken up. So the driver is mirrored about its vertical axis (R0 to MY, MX to R180), which
-    # moves its pins and keeps it on its row and its site.
+    # The incremental router takes up the nets of a cell that moves and whose pins end up elsewhere: a swap of
+    # size and back, a step aside and back, the loads connected again, or a mirror alone left the guides as they
+    # were (route_21's second to fourth starts and a probe), while a driver that stayed moved had its net taken
+    # up. So the driver is mirrored about its vertical axis (R0 to MY, MX to R180), which moves its pins and
+    # keeps it on its row and site, and steps one site aside and back, which the router hears as a move.
     lassign [$driver getLocation] x y
     set orient [$driver getOrient]
     set mirrored [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
     $driver setOrient $mirrored
+    $driver setLocation [expr {$x + $site_width}] $y
     $driver setLocation $x $y
     # every net of the driver loses its wire, since its pins moved
     foreach iterm [$driver getITerms] {
