@@ -6,10 +6,10 @@
 # route keeps that: on route_17's routed database 9 clock nets ran more than 20 um beyond the spanning tree of their
 # pins by their guides. A net that the ECO's incremental global route took up again, because its driver was
 # resized, came back over the macro in route_21 (clknet_leaf_22 and clknet_leaf_23 of column 2). So this stage
-# finds every such net by its guides, has the incremental global router take it up (its driver is mirrored in
-# place, which moves its pins and marks its nets for the router; its nets lose their wires), routes them again
-# and extracts. The ECO then balances the tree on these wires
-# (clock_rebalance.tcl). No cell is added, moved or resized; the drivers of those nets are mirrored.
+# finds every such net by its guides, has the incremental global router take it up (its driver steps one or
+# two sites aside on its row, which the router hears; the driver's nets lose their wires), routes them again and
+# extracts. The ECO then balances the tree on these wires (clock_rebalance.tcl). No cell is added or resized; the
+# drivers of those nets move by a site or two.
 source flow/lib/views.tcl
 source flow/lib/report.tcl
 source flow/cgra_tile/setup.tcl
@@ -136,10 +136,34 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
 
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Is the place of a cell at x y on a row and clear of every other cell (fillers are out)?
+proc reroute_place_free {block inst x y} {
+  set x1 [expr {$x + [[$inst getMaster] getWidth]}]
+  set y1 [expr {$y + [[$inst getMaster] getHeight]}]
+  set on_row 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x1} {
+      set on_row 1
+      break
+    }
+  }
+  if {!$on_row} { return 0 }
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set box [$other getBBox]
+    if {[$box yMax] <= $y || [$box yMin] >= $y1 || [$box xMax] <= $x || [$box xMin] >= $x1} continue
+    return 0
+  }
+  return 1
+}
+
 set found [clock_detours $block $clock_reroute_limit]
 puts "clock reroute: [llength $found] clock nets round a macro on the routed database"
 set taken 0
 if {[llength $found]} {
+  remove_fillers
   global_route -start_incremental
   foreach item $found {
     lassign $item net extra guide tree
@@ -159,17 +183,25 @@ if {[llength $found]} {
         [$net getName] $extra]
       continue
     }
-    # The incremental router takes up the nets of a cell that moves and whose pins end up elsewhere: a swap of
-    # size and back, a step aside and back, the loads connected again, or a mirror alone left the guides as they
-    # were (route_21's second to fourth starts and a probe), while a driver that stayed moved had its net taken
-    # up. So the driver is mirrored about its vertical axis (R0 to MY, MX to R180), which moves its pins and
-    # keeps it on its row and site, and steps one site aside and back, which the router hears as a move.
+    # The incremental router takes up the nets of a cell that ends up elsewhere: in route_21's second to fifth
+    # starts and a probe, a swap of size and back, a step aside and back, the loads connected again or a mirror in
+    # place left the guides as they were, while a driver that stayed one site aside had its net laid over the SRAM
+    # (clknet_leaf_10_clk_core_tap_column3_net: 30.8 um of guide against a 32.4 um tree). So the driver steps to
+    # the nearest free place one or two sites aside on its row.
     lassign [$driver getLocation] x y
-    set orient [$driver getOrient]
-    set mirrored [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
-    $driver setOrient $mirrored
-    $driver setLocation [expr {$x + $site_width}] $y
-    $driver setLocation $x $y
+    set moved 0
+    foreach steps {1 -1 2 -2} {
+      set new_x [expr {$x + $steps * $site_width}]
+      if {[reroute_place_free $block $driver $new_x $y]} {
+        $driver setLocation $new_x $y
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
+      puts [format "clock reroute: %s, %.1f um beyond its tree, left: no free site beside its driver" [$net getName] $extra]
+      continue
+    }
     # every net of the driver loses its wire, since its pins moved
     foreach iterm [$driver getITerms] {
       set pin_net [$iterm getNet]
@@ -194,6 +226,10 @@ if {[llength $found]} {
 if {$taken} {
   clear_clock_ndrs $block
   detailed_route -output_drc $reports/5_3_clock_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+}
+if {[llength $found]} {
+  filler_placement [concat $decap_cells $fill_cells]
+  check_placement -verbose
   global_connect
 }
 save_stage 5_3_clock
