@@ -15,8 +15,7 @@ FINISH_STAGE := $(or $(if $(filter 5_eco,$(FINISH_INPUT)),eco),$(if $(filter 5_l
 $(call flow_stamp,cts,$(FLOW_STAMPS)/place flow/cgra_tile/add_slvt.tcl $(FLOW_CLOCK) $(FLOW_BACK_LIB) $(FLOW_LIB) $(FLOW_SDC),$(FLOW_THREADS))
 $(call flow_stamp,route_global,$(FLOW_STAMPS)/cts flow/cgra_tile/route.tcl)
 $(call flow_stamp,route,$(FLOW_STAMPS)/route_global)
-$(call flow_stamp,clock_reroute,$(FLOW_STAMPS)/route flow/cgra_tile/clock_reroute.tcl flow/cgra_tile/clock_rebalance.tcl)
-$(call flow_stamp,eco,$(FLOW_STAMPS)/clock_reroute flow/cgra_tile/eco.tcl flow/cgra_tile/clock_rebalance.tcl)
+$(call flow_stamp,eco,$(FLOW_STAMPS)/route flow/cgra_tile/eco.tcl flow/cgra_tile/clock_rebalance.tcl)
 $(call flow_stamp,leakage,$(FLOW_STAMPS)/eco flow/cgra_tile/leakage.tcl constraints/cgra_tile.shift.sdc)
 $(call flow_stamp,finish,$(FLOW_STAMPS)/$(FINISH_STAGE) flow/cgra_tile/finish.tcl flow/cgra_tile/stream.py flow/cgra_tile/picture.py,$(FINISH_INPUT))
 $(call flow_stamp,views,$(FLOW_STAMPS)/finish flow/cgra_tile/views.tcl constraints/cgra_tile.shift.sdc)
@@ -49,15 +48,9 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/route | $(FLOW_BUILD)/5_1_grt.odb
 	  || { tail -20 $(FLOW_LOGS)/5_route.log; exit 1; }
 	cat $(FLOW_BUILD)/reports/5_route_slack.rpt $(FLOW_BUILD)/reports/5_route_run.rpt
 
-# Clock nets round a macro routed again and extracted ahead of the ECO (clock_reroute.tcl)
-$(FLOW_BUILD)/5_3_clock.odb: $(FLOW_STAMPS)/clock_reroute | $(FLOW_BUILD)/5_route.odb
-	$(OPENROAD) flow/cgra_tile/clock_reroute.tcl > $(FLOW_LOGS)/5_3_clock.log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/5_3_clock.log; exit 1; }
-	grep -e '^clock reroute:' -e '^  clknet' $(FLOW_LOGS)/5_3_clock.log; cat $(FLOW_BUILD)/reports/5_3_clock_run.rpt
-
 # The ECO's repair is saved, so that its route can start again from it: an incremental route can
 # stop with DRT-1231 on a pin without an access point, and the nets named there are then rerouted too.
-$(FLOW_BUILD)/5_2_eco_repair.odb: $(FLOW_STAMPS)/eco | $(FLOW_BUILD)/5_3_clock.odb
+$(FLOW_BUILD)/5_2_eco_repair.odb: $(FLOW_STAMPS)/eco | $(FLOW_BUILD)/5_route.odb
 	ECO_STEP=repair $(OPENROAD) flow/cgra_tile/eco.tcl > $(FLOW_LOGS)/5_2_eco_repair.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/5_2_eco_repair.log; exit 1; }
 	grep '^eco:' $(FLOW_LOGS)/5_2_eco_repair.log; cat $(FLOW_BUILD)/reports/5_eco_repair_run.rpt

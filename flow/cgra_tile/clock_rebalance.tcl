@@ -23,7 +23,7 @@
 # clock check reads it (scripts/check_clock.tcl). Hold and setup are read with scan_en free, so both modes
 # count. Resized cells keep their place; the ECO legalizes them and routes their nets again, so the wires of those
 # nets change (route_21's first ECO: sinks below them came up to 32 ps earlier than this step had read them, where
-# a net that ran round a macro was laid over it; clock_reroute.tcl now lays those first).
+# a net that ran round a macro was laid over it).
 
 set clock_rebalance_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L

@@ -105,11 +105,13 @@ proc pad_hold {margin setup_margin} {
 set eco_clock_slew_aim 50
 
 # Clock balance on the extracted wires (clock_rebalance.tcl): clk_core at SS is brought to a latest sink of
-# 423 ps within a window of 43 ps, 5 ps inside release 1.1's 428.1 and 48.1 ps, which leaves room for the
-# route of the resized buffers' nets. A resize may take setup endpoints down to 5 ps, which the threshold
-# swaps below keep, and hold endpoints down to 3 ps, which the hold cells below take back to the margin.
-set eco_clock_aim 423.0
-set eco_clock_window 43.0
+# 420 ps within a window of 42 ps, 8.1 and 6.1 ps inside release 1.1's 428.1 and 48.1 ps, which leaves room for
+# the route of the resized buffers' nets: in route_21's first ECO, aimed at 423 and 43 ps, the sinks came back
+# from the route 3 to 4 ps later almost everywhere (the trunk's net laid again, which the balance now leaves)
+# and up to 8 ps later elsewhere. A resize may take setup endpoints down to 5 ps, which the threshold swaps
+# below and in the leakage stage keep, and hold endpoints down to 3 ps, which the hold cells below take back.
+set eco_clock_aim 420.0
+set eco_clock_window 42.0
 set eco_clock_passes 8
 set eco_clock_setup_margin 5.0
 set eco_clock_hold_margin 3.0
@@ -185,11 +187,10 @@ proc split_slow_clock_pins {aim file} {
 }
 
 if {$::env(ECO_STEP) eq "repair"} {
-  # the routed database with the clock nets round a macro laid again (clock_reroute.tcl), and its extraction
-  load_back_stage $::env(FLOW_BUILD)/5_3_clock.odb $eco_corners
+  load_back_stage $::env(FLOW_BUILD)/5_route.odb $eco_corners
   set_dont_use $repair_dont_use
   foreach corner $eco_corners {
-    read_spef -corner $corner $::env(FLOW_BUILD)/5_3_clock.spef
+    read_spef -corner $corner $::env(FLOW_BUILD)/5_route.spef
   }
   set_routing_layers -signal [join $route_layers -] -clock [join $route_clock_layers -]
   report_slack_table $reports/5_eco_slack_before.rpt $eco_corners

@@ -1,4 +1,9 @@
-# cgra_tile clock nets round a macro on the routed block, routed again ahead of the ECO
+# cgra_tile clock nets round a macro on the routed block, routed again ahead of the ECO (not a step of the build)
+#
+# route_21's second to sixth starts ran this file from 14983f5 to b062216 (its last version, stage 5_3_clock at
+# flow/cgra_tile/clock_reroute.tcl, with flow/cgra_tile/clock_rebalance.tcl). None of its ways to have the
+# incremental global router take up a net did so for more than one of the nine nets (runs/route_21.rst), and the
+# last left five in place for want of a free site beside their drivers, so the build does not call it.
 #
 # The tree stage places and balances its clock nets on wires estimated from placement, which run straight
 # between the pins. Where a macro lies between a clock net's driver and some of its loads, the first global route
