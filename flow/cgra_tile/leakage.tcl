@@ -66,9 +66,9 @@ proc violators {file} {
 
 # Setup at SS on the ECO's extracted wires first. The ECO picks its threshold swaps before its route, with the
 # new and resized cells' nets timed without wires, so an endpoint can come back from that route under zero
-# (route_21: -2.3 ps at one register whose clock the ECO's clock balance had moved earlier). Such endpoints are
-# brought to the margin here by swaps down (L to SL), which keep every wire; the recovery below then works from
-# the repaired database.
+# (route_21: -2.3 and -4.7 ps at one register whose clock the ECO's clock balance had moved earlier). Such
+# endpoints are brought to the margin here by swaps down (L to SL), which keep every wire; the recovery below then
+# works from the repaired database.
 set leakage_setup_repair_margin 2.0
 # the worst path of each group at SS, the least of them
 proc worst_setup_slow {} {
@@ -82,25 +82,42 @@ set worst_setup [worst_setup_slow]
 puts [format "leakage: setup %.1f ps at SS on the ECO's extracted wires" $worst_setup]
 set handle [open $reports/5_leakage_setup_swaps.txt w]
 if {$worst_setup < 0} {
-  set_dont_use $repair_dont_use
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  repair_timing -setup -setup_margin $leakage_setup_repair_margin -repair_tns 100 -sequence vt_swap -skip_pin_swap \
-    -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
-  set repaired 0
-  foreach inst [$block getInsts] {
-    set was [dict get $masters [$inst getName]]
-    set now [[$inst getMaster] getName]
-    if {$was eq $now} continue
-    if {[regsub {_ASAP7_75t_(L|SL|R)$} $was ""] ne [regsub {_ASAP7_75t_(L|SL|R)$} $now ""]} {
-      error "leakage: [$inst getName] changed from $was to $now in the setup repair, not a threshold swap"
+  # The logic cells on each path under the margin go from L to SL, by the database's own swap: the resizer's
+  # threshold swap stopped this session with signal 11 inside dbInst::swapMaster (route_21). Flops, clock gates,
+  # clock cells and spares keep their flavour, as below.
+  set clock_nets [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    foreach iterm [$net getITerms] {
+      dict set clock_nets [[$iterm getInst] getName] 1
     }
-    puts $handle "[$inst getName] $was $now"
-    incr repaired
   }
-  set worst_setup [worst_setup_slow]
+  set repaired 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $leakage_setup_repair_margin]
+    set swapped_now 0
+    foreach path $paths {
+      foreach pin [[$path path] pins] {
+        if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+        set inst [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} continue
+        if {[$master isSequential] || [regexp {^(TAPCELL|FILLER|DECAP|TIE|ICG|SDF|DFF|DHL|DLL|ASYNC)} $base]} continue
+        if {[string match spare_* [$inst getName]] || [dict exists $clock_nets [$inst getName]]} continue
+        set to [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$to eq "NULL" || [$to getWidth] != [$master getWidth]} continue
+        if {![$inst swapMaster $to]} {
+          error "leakage: the swap of [$inst getName] to [$to getName] failed"
+        }
+        puts $handle "[$inst getName] [$master getName] [$to getName]"
+        incr swapped_now
+      }
+    }
+    incr repaired $swapped_now
+    set worst_setup [worst_setup_slow]
+    puts [format "leakage: setup repair round %d, %d swaps, setup %.1f ps at SS" $round $swapped_now $worst_setup]
+    if {!$swapped_now || $worst_setup >= $leakage_setup_repair_margin} break
+  }
   puts [format "leakage: %d threshold swaps for setup, setup %.1f ps at SS" $repaired $worst_setup]
   if {$worst_setup < 0} {
     error "leakage: setup at SS stays under zero after the threshold swaps"
