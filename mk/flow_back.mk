@@ -16,7 +16,8 @@ $(call flow_stamp,cts,$(FLOW_STAMPS)/place flow/cgra_tile/add_slvt.tcl $(FLOW_CL
 $(call flow_stamp,route_global,$(FLOW_STAMPS)/cts flow/cgra_tile/route.tcl)
 $(call flow_stamp,route,$(FLOW_STAMPS)/route_global)
 $(call flow_stamp,eco,$(FLOW_STAMPS)/route flow/cgra_tile/eco.tcl flow/cgra_tile/clock_rebalance.tcl)
-$(call flow_stamp,leakage,$(FLOW_STAMPS)/eco flow/cgra_tile/leakage.tcl constraints/cgra_tile.shift.sdc)
+$(call flow_stamp,clock_trim,$(FLOW_STAMPS)/eco flow/cgra_tile/clock_trim.tcl flow/cgra_tile/clock_rebalance.tcl)
+$(call flow_stamp,leakage,$(FLOW_STAMPS)/clock_trim flow/cgra_tile/leakage.tcl constraints/cgra_tile.shift.sdc)
 $(call flow_stamp,finish,$(FLOW_STAMPS)/$(FINISH_STAGE) flow/cgra_tile/finish.tcl flow/cgra_tile/stream.py flow/cgra_tile/picture.py,$(FINISH_INPUT))
 $(call flow_stamp,views,$(FLOW_STAMPS)/finish flow/cgra_tile/views.tcl constraints/cgra_tile.shift.sdc)
 
@@ -69,9 +70,15 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_2_eco_repair.odb
 	done
 	cat $(FLOW_BUILD)/reports/5_eco_slack.rpt $(FLOW_BUILD)/reports/5_eco_run.rpt
 
-# Threshold swaps on the ECO's database and extracted wires, judged in the functional mode, then the
+# The clock balance once more on the ECO's extracted wires (clock_trim.tcl)
+$(FLOW_BUILD)/5_4_clock.odb: $(FLOW_STAMPS)/clock_trim | $(FLOW_BUILD)/5_eco.odb
+	$(OPENROAD) flow/cgra_tile/clock_trim.tcl > $(FLOW_LOGS)/5_4_clock.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/5_4_clock.log; exit 1; }
+	grep -e '^clock trim:' -e '^clock rebalance:' $(FLOW_LOGS)/5_4_clock.log; cat $(FLOW_BUILD)/reports/5_4_clock_run.rpt
+
+# Threshold swaps on that database and its extracted wires, judged in the functional mode, then the
 # shift mode's timing on the result in a session of its own
-$(FLOW_BUILD)/5_leakage.odb: $(FLOW_STAMPS)/leakage | $(FLOW_BUILD)/5_eco.odb
+$(FLOW_BUILD)/5_leakage.odb: $(FLOW_STAMPS)/leakage | $(FLOW_BUILD)/5_4_clock.odb
 	$(OPENROAD) flow/cgra_tile/leakage.tcl > $(FLOW_LOGS)/5_leakage.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/5_leakage.log; rm -f $@; exit 1; }
 	LEAKAGE_STEP=shift FLOW_SDC=constraints/cgra_tile.shift.sdc $(OPENROAD) flow/cgra_tile/leakage.tcl \

@@ -14,7 +14,7 @@ set corners {slow typical fast}
 if {[info exists ::env(LEAKAGE_STEP)] && $::env(LEAKAGE_STEP) eq "shift"} {
   load_back_stage $::env(FLOW_BUILD)/5_leakage.odb $corners
   foreach corner $corners {
-    read_spef -corner $corner $::env(FLOW_BUILD)/5_eco.spef
+    read_spef -corner $corner $::env(FLOW_BUILD)/5_4_clock.spef
   }
   report_slack_table $reports/5_leakage_shift_slack.rpt $corners
   set worst [find_timing_paths -path_delay max -scenes slow -group_path_count 1]
@@ -26,9 +26,9 @@ if {[info exists ::env(LEAKAGE_STEP)] && $::env(LEAKAGE_STEP) eq "shift"} {
   exit
 }
 
-load_back_stage $::env(FLOW_BUILD)/5_eco.odb $corners
+load_back_stage $::env(FLOW_BUILD)/5_4_clock.odb $corners
 foreach corner $corners {
-  read_spef -corner $corner $::env(FLOW_BUILD)/5_eco.spef
+  read_spef -corner $corner $::env(FLOW_BUILD)/5_4_clock.spef
 }
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -64,7 +64,7 @@ proc violators {file} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Setup at SS on the ECO's extracted wires first. The ECO picks its threshold swaps before its route, with the
+# Setup at SS on the extracted wires of the ECO and the clock stage after it (clock_trim.tcl) first. The ECO picks its threshold swaps before its route, with the
 # new and resized cells' nets timed without wires, so an endpoint can come back from that route under zero
 # (route_21: -2.3 and -4.7 ps at one register whose clock the ECO's clock balance had moved earlier). Such
 # endpoints are brought to the margin here by swaps down (L to SL), which keep every wire; the recovery below then
