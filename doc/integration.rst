@@ -78,7 +78,7 @@ uncertainty on each clock, and the chip's jitter at the pins must fit within the
 
 Each clock has its own tree from its pin. The chip sees the tree as insertion delay in the Liberty views, where
 each clock pin has a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. The figures below are the rise values
-of these arcs in the views that ``make views`` writes from route_17's final database.
+of these arcs in the views that ``make views`` writes from route_21's final database (release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -89,26 +89,26 @@ of these arcs in the views that ``make views`` writes from route_17's final data
      - ``clk_noc`` (ps)
      - conditions
    * - SS
-     - 371.2 to 451.8
-     - 264.1 to 298.1
+     - 362.7 to 416.4
+     - 264.0 to 298.1
      - 0.63 V, 100 C
    * - TT
-     - 279.9 to 341.4
-     - 200.1 to 226.8
+     - 274.5 to 316.8
+     - 200.0 to 226.7
      - 0.70 V, 25 C
    * - FF
-     - 225.0 to 279.2
-     - 163.1 to 188.6
+     - 223.0 to 262.9
+     - 163.1 to 188.5
      - 0.77 V, 0 C
 
-The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 456.0 ps
-and 63.7 ps on route_17 (register clock pins, arrivals midway between early and late, macro clock pins included),
-so both are missed. At FF it measures 280.8 ps and 45.2 ps. The tree of route_17 has 3,207 buffers, no dummy loads
-and 441 clock gates on ``clk_core`` for 13,963 sinks, 15 levels deep. On ``clk_noc`` the check measures 305.5 ps
-and 21.9 ps at SS. Seven ``clk_core`` nets of route_17's A0 and B0 run round an SRAM more than 20 um beyond the
-spanning tree of their pins (our own ``make check-clock-routes``, worst 55.7 um); the latest registers, 21 of
-column 2's top PE at 453 to 456 ps, sit behind one of them.
-Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 46.0 ps). The chip must balance its clock
+The plan asks for 350 ps of insertion and 30 ps of skew on ``clk_core`` at SS. Our own clock check measures 420.1 ps
+and 36.1 ps on route_21 (register clock pins, arrivals midway between early and late, macro clock pins included),
+so both are missed. At FF it measures 265.0 ps and 31.7 ps. The tree of route_21 has 3,207 buffers, no dummy loads
+and 441 clock gates on ``clk_core`` for 13,963 sinks, 15 levels deep; the ECO and the stage after it sized 93 and 56
+of its buffers again on the extracted wires to balance it. On ``clk_noc`` the check measures 305.5 ps and 22.0 ps
+at SS. Three ``clk_core`` nets of route_21's A0 run round an SRAM more than 20 um beyond the spanning tree of their
+pins (our own ``make check-clock-routes``, worst 29.7 um); the balance reads their delays as laid.
+Sign-off finds no clock pin over its 60 ps slew limit at TT (worst 45.2 ps). The chip must balance its clock
 distribution against the views rather than against the plan.
 
 B0 keeps A0's tree cells and clock wires, but not quite its delays. B0's route can put its new wires at minimum

@@ -4,9 +4,11 @@ route_21: release 1.4, the ECO's clock balance on route_17's routed database
 One clone of /work/main under /var/cache (``/var/cache/qinghai/rel20``), ``build`` a link to a folder that held
 copies of route_17's stages up to the route: ``1_synth.v`` to ``5_route.odb`` and ``5_route.spef`` with their stamps,
 logs and reports. No input of those stages has changed since b8792d6 (release 1.3), so the content stamps took them
-as done, and every stage from the ECO on ran anew. ``make signoff FLOW_THREADS=12`` was started eight times in that
-clone, each after a fast-forward; the first seven were stopped or failed at the stage named below, and the eighth,
-of 473e92e, is the release run. route_20 (the split of clock nets on the routed block) ran in the same clone before.
+as done, and every stage from the ECO on ran anew. ``make signoff FLOW_THREADS=12`` was started ten times in that
+clone, each after a fast-forward; the first nine were stopped or failed at the stage named below, and make reused
+what the ones before had built where its inputs had not changed. The tenth, of ebb4eeb, is the release run: its
+ECO is the eighth start's (473e92e, whose ECO inputs ebb4eeb keeps), and it ran every stage from the new clock stage
+on. route_20 (the split of clock nets on the routed block) ran in the same clone before.
 
 Starts before the release run
 -----------------------------
@@ -55,6 +57,30 @@ of ``5_eco.odb`` with its SPEF against that of the balance's probe database with
 14983f5 leaves the buffers that the trunk feeds out of the balance and puts a clock-slew copy beside the cell that
 it copies; 473e92e lowers the balance's aim to 420 ps within 42 ps.
 
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - commit
+     - what it ran
+     - what came out
+   * - 8, 09:25
+     - 473e92e
+     - the ECO (kept by the release run) and the leakage stage
+     - balance: 93 resizes, 380.1 to 420.0 ps on the route's wires; the same 2 clock-slew copies, now beside their
+       leaves; 7 hold cells; 172 nets taken up. ECO route ended 09:52. On ``5_eco.odb`` with its SPEF: setup -4.7 ps at
+       SS (the same endpoint), hold +2.6 ps at FF; check-clock 384.0 to 429.7 ps (45.7 / 429.7 ps), 42 sinks over
+       428.1 ps, all in ``g_store`` entries of column 1's top PE. The leakage stage's setup repair
+       (``repair_timing -sequence vt_swap``) stopped its session with signal 11 inside ``dbInst::swapMaster``
+   * - 9, 09:55
+     - 2c0b3f7
+     - the leakage stage, its setup repair by the database's own swaps
+     - 10 cells L to SL, setup -4.7 to +11.0 ps at SS; stopped during the recovery for the stage below
+   * - 10, 10:03
+     - ebb4eeb
+     - the new stage 5_4_clock (the balance again on the ECO's extraction), then everything after it
+     - the release run, below
+
 Probe sessions on route_17's routed database (two and four threads) on the ways to mark a net for the incremental
 global router: a driver swapped to another size and back and left one site aside had its net laid over the SRAM
 (``clknet_leaf_23_clk_core_tap_column2_net``: 22.8 um of guide against a 22.6 um tree), and so did a driver moved
@@ -62,7 +88,65 @@ one site alone (``clknet_leaf_10_clk_core_tap_column3_net``, 30.8 against 32.4 u
 step aside and back, a mirror with a swap, a swap alone, the net's guides removed, or its loads connected again,
 left the guides as they were or the net without guides.
 
-The release run (eighth start, 473e92e)
----------------------------------------
+The release run (tenth start, ebb4eeb)
+--------------------------------------
 
-Started 09:25:44.
+Started 10:03:43, after the eighth start's ECO (09:25 to 09:52).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - result
+   * - ECO (eighth start)
+     - 09:31 repair, 09:52 route
+     - balance 93 resizes, 392.1-455.9 to 380.1-420.0 ps on the route's wires (3 passes); clock-slew copies of
+       ``clkbuf_leaf_32_clk_core_tap_column0_net_regs`` and ``clkbuf_leaf_33_clk_core_tap_column2_net_regs`` for three
+       register pins each (81 to 84 ps at TT); 7 hold cells; 172 nets taken up; no threshold swap
+   * - clock balance on the ECO's extraction (5_4_clock)
+     - 10:25, 19.8 min, 34.2 GB
+     - 56 resizes, 384.0-429.7 to 384.0-420.0 ps on the ECO's wires (3 passes); 89 nets taken up; check-clock on
+       ``5_4_clock.odb`` with its SPEF: 384.0 to 420.1 ps (36.1 / 420.1 ps); setup -4.7 ps at SS on
+       ``active_reads[3]`` (as after the ECO), hold +2.6 ps at FF
+   * - leakage recovery
+     - 10:34, 10.8 min, 4.5 GB
+     - setup repair: 10 cells L to SL, -4.7 to +5.5 ps at SS; then 36 SL to L and 51,299 L to R, standard-cell
+       leakage at SS 1.071 to 0.702 mW; hold 5.7 ps over the corners; shift mode setup 88.2 ps at SS
+   * - finish, views
+     - 10:38, 10:43
+     - views check 0 failed
+
+A0 sign-off inside make, 10:43 to 10:56::
+
+   SIGNOFF PASS cgra_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Against route_17's 95 figures, those that changed: setup +6.932 ps at SS (route_17 +10.317), hold +5.691 ps at FF
+(+7.816), +12.281 ps at TT (+15.282) and +23.955 ps at SS (+25.803), both modes; power 86.035 mW (85.992), of which
+16.765 mW outside the macros (16.722; goal 16.8) and 5.484 mW in the clock (5.435); 87,787 placed cells (87,786), cell
+area 12,425.9 um2 (12,421.4), 560,358 um of wire (560,505), IR drop 1.890% (1.888%), 60,197 stock DRC markers
+(60,169), sign-off's clock skew 36.1 ps (63.0) and port skew 12.2 ps (16.4), worst register clock pin slew 45.22 ps at TT
+(45.95). Router violations, DRC, LVS
+opens and shorts, slew and capacitance misses stay at zero.
+
+Own checks inside make: check-floorplan passes (2,242 unused spares, 2.369% of 94,655 instances, farthest logic
+25.1 um), check-vt passes (67 SLVT cells, 0.1%), reset-cones, reset-x on both netlists and scan-sim (nine chains)
+pass. check-clock fails on the plan's targets::
+
+   clk_core slow    13963    384.0    420.1     36.1      420.1   16 from 384.7 to 416.4
+   clk_core fast    13963    233.2    265.0     31.7      265.0   16 from 239.4 to 255.5
+   FAIL clock_skew                   36.1 ps          limit 30.0 ps    clk_core at slow
+   FAIL clock_insertion              420.1 ps         limit 350.0 ps   clk_core at slow
+
+The stream registers of clk_noc lie within 14.0 ps at SS and 8.3 ps at FF. check-clock-routes fails::
+
+   FAIL clock_routes 3 clock nets go round a macro, worst 29.7 um beyond their pins' spanning tree
+   (clknet_leaf_10_clk_core_tap_column3_net), limit 20 um
+
+The three are ``clknet_leaf_10_clk_core_tap_column3_net`` (29.7 um), ``clknet_leaf_32_clk_core_tap_column3_net_regs``
+(26.3 um) and ``clknet_2_1_0_clk_core_tap_column1_net`` (25.8 um). Of route_17's seven, the balances resized the
+drivers of five, the ECO four and the clock stage one, so the routes laid those nets anew: four came back over their
+SRAMs and ``clknet_2_1_0`` did not; the two whose drivers were not resized kept their detours.
+check-clock-routes-bad passes.
+
+The layout picture is ``route_21.png``.

@@ -519,3 +519,41 @@ Overflow is the global-route estimate taken at placement. Area is the synthesize
        insertion at SS
      - 77,504
      - not measured
+   * - :doc:`skew_04`
+     - 4a24ec2; route_17's and route_18's routed databases
+     - probes: the incremental global route on detoured clock nets, the clock balance on extracted wires in two
+       versions, the split on the routed block
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - balance on route_17's routed database: 47 resizes, 392.1-455.9 to 380.2-422.9 ps at SS (check-clock 42.8 /
+       422.9 ps on the probe's database)
+     - 77,504
+     - not measured
+   * - :doc:`route_20`
+     - 4a24ec2; route_17's stages up to the route, then the split on the routed block of b40a134, stopped in the ECO
+     - the split of 9 clock nets round a macro (32 copies), routed and extracted
+     - -53.8 (extracted, flow's report)
+     - -282.8
+     - +33.9
+     - -56.7 at SS, -30.5 at FF (extracted)
+     - 0
+     - 0 router violations; check_clock_routes: the trunk node's net 20.6 um beyond; clk_core 343.8 to 567.4 ps at SS
+       (report_clock_tree)
+     - 77,504
+     - not measured
+   * - :doc:`route_21`
+     - 4a24ec2; ``make signoff`` of ebb4eeb (release 1.4) on route_17's stages up to the route, ten starts
+     - the ECO with the clock balance on the route's extracted wires, the balance once more on the ECO's, leakage
+       recovery with a setup repair, finish, views, ``signoff run``, own checks, B0
+     - +6.9 (sign-off)
+     - 0
+     - +25.1 (flow's report)
+     - +5.7 at FF, +12.3 at TT, +24.0 at SS (sign-off)
+     - 0
+     - 0 (sign-off); A0 SIGNOFF PASS (28 groups); check-clock 36.1 / 420.1 ps at SS; check_clock_routes 3 nets, worst
+       29.7 um
+     - 77,504 (87,787 placed cells by sign-off)
+     - 12,426 (cells, sign-off)
