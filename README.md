@@ -119,7 +119,7 @@ Release 1.4's figures come from its release run route_21 (runs/route_21.rst). Th
 checks in those runs. "A0" is `signoff/cgra_tile.toml` on A0's final database, "B0"
 is `signoff/cgra_tile_b0.toml` on B0's.
 
-| target (specification) | release 1.4, A0 (route_21) | release 1.4, B0 (route_21) | state in release 1.4 |
+| target (specification) | release 1.4, A0 (route_21) | release 1.3, B0 (route_17; route_21's B0 not yet measured) | state in release 1.4 |
 |---|---|---|---|
 | clk_core 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | +6.9 ps in both modes | +7.5 ps in both modes (column 2's bottom PE to column 1's) | met |
 | clk_noc 1.1 GHz, same conditions | +25.1 ps (flow's report), sign-off passes | +25.2 ps (flow's report), sign-off passes | met |
