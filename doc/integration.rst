@@ -10,8 +10,9 @@ formats and port rules are in "Qinghai-CGRA tile interface".
 Two steppings are delivered. A0 is the full design. B0 is a metal-only respin of A0 with two changes in the
 scheduler and the status, and it keeps A0's outline, pins and base layers.
 
-The figures in these notes are those of release 1.3, whose release run route_17 built the RTL of 4a24ec2 with the
-flow of b8792d6. Its A0 is the database of release 1.2 (route_16) built again, equal in content. On A0 sign-off
+The figures in these notes are those of release 1.4, whose release run route_21 built the RTL of 4a24ec2 with the
+flow of ebb4eeb. Its A0 keeps release 1.3's placement, tree and detailed route (route_17) and balances the clock
+tree again after the route (the ECO and the stage after it resize tree buffers). On A0 sign-off
 finds zero router violations, no DRC or LVS error, setup and hold met at every corner in both modes, and no clock
 pin over its 60 ps clock-slew limit at TT.
 
@@ -52,7 +53,7 @@ spread along their edge with at least two tracks between them.
 
 Every signal pin is on M4, clear of the supply straps (route_02 had 47 pins on M6, three of them shorted to the M6
 straps at the west edge; the flow has placed every pin on M4 since route_03). ``make views`` fails on a signal pin
-on any other layer, and on route_17 it passes.
+on any other layer, and on route_21 it passes.
 
 Signals inside the tile use M1 to M7, and M8 and M9 carry only the power grid. The abstract obstructs M1 to M9 over
 the whole outline, so the chip routes nothing across the tile.
@@ -147,7 +148,7 @@ the order of the tree, so that consecutive flops mostly share a leaf buffer and 
 clk_core chain takes one piece of every column from west to east, and the clk_noc chain follows its own tree. In
 shift mode both clocks run at 100 MHz, the scan ports have 4,000 ps outside the tile in each direction, every clock
 gate is open and the SRAMs are not enabled. The scan flops have a QN output only, so every hop inverts, and a chain
-of odd length returns its input inverted. The chain file of route_17 gives these lengths:
+of odd length returns its input inverted. The chain file of route_21 (the same as route_17's) gives these lengths:
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +177,7 @@ of odd length returns its input inverted. The chain file of route_17 gives these
      -
 
 The lengths change with every tree, and the chain order can be traced in the netlist view. ``make scan-sim``
-shifts 96 bits through each of the nine chains of route_17's final netlist, with none wrong.
+shifts 96 bits through each of the nine chains of route_21's final netlist, with none wrong.
 
 
 Port timing
@@ -204,11 +205,11 @@ hold, with 5% OCV, and count from the mean arrival of ``clk_noc`` at the tile's 
 
 Every stream input goes to a register within 10 um of its pin, and every stream output is driven from a register
 within 10 um of its pin. The chip can therefore use the whole 400 ps and 410 ps for its own wires and logic between
-tiles. Sign-off reads 12.1 ps of port skew on ``clk_noc`` at SS on route_17, within its limit of 45.5 ps. The
+tiles. Sign-off reads 12.2 ps of port skew on ``clk_noc`` at SS on route_21, within its limit of 45.5 ps. The
 plan keeps the port registers within 30 ps of their mean arrival at every corner, and our own clock check
-finds them within 13.9 ps at SS and 8.3 ps at FF on route_17.
+finds them within 14.0 ps at SS and 8.3 ps at FF on route_21.
 
-The Liberty views count from the clock pin instead, with the tree included. For example, on route_17 (the first
+The Liberty views count from the clock pin instead, with the tree included. For example, on route_21 (the first
 entry of each table, as the check of ``make views`` reads it):
 
 .. list-table::
@@ -220,9 +221,9 @@ entry of each table, as the check of ``make views`` reads it):
      - TT
      - FF
    * - ``clk_noc`` to ``m_axis_tvalid`` rise
-     - 681.8
-     - 503.3
-     - 399.4
+     - 681.4
+     - 503.0
+     - 399.1
    * - ``s_axis_tvalid`` hold to ``clk_noc`` rise
      - 126.7
      - 107.6
@@ -257,12 +258,12 @@ outline that gives these feed points, each on the M9 strap of its rail nearest t
      - 21.0 and 61.0
      - 20
 
-The sign-off IR check reads 1.89% (11.9 mV) on VSS and 1.86% (11.7 mV) on VDD on route_17 with these feed points,
+The sign-off IR check reads 1.89% (11.9 mV) on VSS and 1.86% (11.7 mV) on VDD on route_21 with these feed points,
 and its power run reads 86.0 mW on the workload at SS. The drop in the bumps, the package and any chip-level grid
 above the tile is not in this figure, and it adds to it. If the chip's bump array differs from this model, the
 tile's drop must be measured again with the real bump positions.
 
-Sign-off puts 69.3 mW of the 86.0 mW in the 16 SRAM macros on route_17. Its instance table gives them 45.3 mW from
+Sign-off puts 69.3 mW of the 86.0 mW in the 16 SRAM macros on route_21. Its instance table gives them 45.3 mW from
 the typical-only fakeram7_256x32 model and sums to 62.0 mW, and the other 24.0 mW equals the locked limits' 1.5 mW
 for each macro. That share is not a measured figure, so the power and the IR drop are estimates. Outside the
 macros the tile draws 16.7 mW, within sign-off's goal of 16.8 mW, and the specification's section "Power by group"
@@ -356,7 +357,7 @@ A dropped element shows in the drop counter of the status packet (and in B0 in t
 A0 figures
 ==========
 
-These are the figures of route_17, release 1.3's release run (RTL of 4a24ec2, flow of b8792d6), judged by
+These are the figures of route_21, release 1.4's release run (RTL of 4a24ec2, flow of ebb4eeb), judged by
 ``signoff run`` in both modes and by our own checks. The plan's clock skew and insertion are missed, and they
 stand in signoff/pending.
 
@@ -365,32 +366,32 @@ stand in signoff/pending.
    :widths: 44 36 20
 
    * - figure
-     - route_17
+     - route_21
      - source
    * - outline
      - 408.24 x 82.08 um (33,508 um2)
      - sign-off goals
    * - cells
-     - 77,504 synthesized; 94,654 instances placed (taps, spares, tree and repair buffers included),
-       12,421 um2 of cell area, 54.8% utilization
+     - 77,504 synthesized; 94,655 instances placed (taps, spares, tree and repair buffers included),
+       12,426 um2 of cell area, 54.8% utilization
      - sign-off, check-floorplan
    * - worst setup slack at SS, both modes
-     - +10.3 ps (``clk_noc`` +25.4 ps in the flow's report)
+     - +6.9 ps (``clk_noc`` +25.1 ps in the flow's report)
      - sign-off
    * - worst hold slack
-     - +25.8 ps at SS, +15.3 ps at TT, +7.8 ps at FF, both modes
+     - +24.0 ps at SS, +12.3 ps at TT, +5.7 ps at FF, both modes
      - sign-off
    * - slew and capacitance
      - no pin over Liberty's limits at any corner
      - sign-off
    * - ``clk_core`` insertion and skew at SS
-     - 456.0 ps and 63.7 ps
+     - 420.1 ps and 36.1 ps
      - check-clock
    * - clock-pin slew at TT
-     - 0 of 14,649 pins over 60 ps, worst 46.0 ps
+     - 0 of 14,649 pins over 60 ps, worst 45.2 ps
      - sign-off
    * - power on the workload at SS (estimate)
-     - 86.0 mW, 16.7 mW of it outside the macros
+     - 86.0 mW, 16.8 mW of it outside the macros (16.765 mW against the goal of 16.8 mW)
      - sign-off
    * - static IR drop (estimate)
      - 1.89% (11.9 mV) on VSS, 1.86% on VDD
@@ -403,14 +404,14 @@ stand in signoff/pending.
      - sign-off
 
 Setup and hold slack include the paths to and from the SRAMs, timed on the typical-only model, so they are estimates
-where such a path is the worst. On route_17 neither the worst setup path (``g_col[2].u_column.u_pe_bot.head[58]`` to
-``g_col[1].u_column.u_pe_bot.head[83]``) nor the worst hold path at FF touches an SRAM.
+where such a path is the worst. On route_21 neither the worst setup path (``g_col[1].u_column.g_bank[3].u_bank.reader[1]``
+to ``g_col[1].u_column.u_col_port.g_lane[0].credit[1]``) nor the worst hold path at FF touches an SRAM.
 
-The hold slack at FF is +7.8 ps, from ``g_col[3].u_column.u_pe_top.g_buffer[0].tail[12]`` to the scan input of
-``g_col[3].u_column.u_col_port.g_lane[0].pair[80]``. The ECO stage keeps 5 ps of hold at every corner on the
-extracted wires, which is the margin that a metal-only respin such as B0 needs. On route_17 it ended at +6.2 ps
-(``eco: worst hold 6.2 ps over the corners on the extracted wires, margin 5 ps``), and the leakage recovery after
-it left +7.8 ps. The 8 ps hold uncertainty of the tile's SDC is inside that figure. The sign-off tool's notes
+The hold slack at FF is +5.7 ps, from ``g_col[2].u_column.u_pe_bot.g_buffer[1].tail[10]`` to
+``g_col[2].u_column.u_pe_bot.head[31]``. The ECO stage aims at 5 ps of hold at every corner on the extracted wires,
+which is the margin that a metal-only respin such as B0 needs. On route_21 it ended at +2.6 ps (``eco: worst hold
+2.6 ps over the corners on the extracted wires, margin 5 ps``; its hold cells aim 1 ps above the margin on wires that
+the route then lays), the clock stage after it left +2.6 ps, and the leakage recovery after them left +5.7 ps. The 8 ps hold uncertainty of the tile's SDC is inside that figure. The sign-off tool's notes
 (``signoff help closing``, section "asap7, at 20,000 cells and more") report hold inside a block read 4 to 6 ps
 worse in flat chip timing than in the block alone, so the chip's own flat run should confirm this path.
 
