@@ -178,7 +178,7 @@ b0-own: $(B0_BUILD)/1_synth.v $(B0_BUILD)/6_final.gds
 # onto clock nets whose spacing rule the route no longer holds, so the tree's delays are measured again. The
 # check runs after the sign-off, so that a miss fails make b0 without stopping the sign-off.
 b0-clock:
-	$(MAKE) --no-print-directory -k check-clock check-clock-routes CHECK_CLOCK_DB=$(B0_BUILD)/6_final.odb \
+	CHECK_CLOCK_GIVEN_INSERTION=429.1 $(MAKE) --no-print-directory -k check-clock check-clock-routes CHECK_CLOCK_DB=$(B0_BUILD)/6_final.odb \
 	  CHECK_CLOCK_SPEF=$(B0_BUILD)/6_final.spef CHECK_ROUTES_DEF=$(B0_BUILD)/6_final.def OWN_BUILD=$(B0_BUILD)/own
 
 # Hand-off views of B0, the same files as A0's (mk/flow_back.mk), written by flow/cgra_tile/views.tcl from

@@ -150,3 +150,16 @@ SRAMs and ``clknet_2_1_0`` did not; the two whose drivers were not resized kept 
 check-clock-routes-bad passes.
 
 The layout picture is ``route_21.png``.
+
+After the run
+-------------
+
+b55f... (below) adds to check-clock two lines that compare clk_core at SS with the figures already given for
+it, release 1.1's 48.1 ps of skew and 428.1 ps of insertion (429.1 ps on B0), so that a later layout cannot read
+worse unnoticed. The release run's check-clock predates them; run from the commit that adds them on the final
+databases with their SPEF, one thread each:
+
+- route_17's A0 (release 1.3): ``FAIL clock_skew_given 63.7 ps given 48.1 ps``, ``FAIL clock_insertion_given 456.0 ps
+  given 428.1 ps``;
+- route_21's A0: ``PASS clock_skew_given 36.1 ps given 48.1 ps``, ``PASS clock_insertion_given 420.1 ps given 428.1
+  ps``.

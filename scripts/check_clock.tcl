@@ -25,6 +25,11 @@ if {[llength $spef_files] > 2} {
 # targets from the plan, ps
 set skew_limit 30.0
 set insertion_limit 350.0
+# While the plan's targets stay missed, a new layout may not read worse than the figures already given to the chip's
+# integration for clk_core at SS: release 1.1's (route_14) 48.1 ps of skew, and 428.1 ps of insertion on A0, 429.1 ps
+# on B0 (make b0-clock sets CHECK_CLOCK_GIVEN_INSERTION).
+set given_skew [setting CHECK_CLOCK_GIVEN_SKEW 48.1]
+set given_insertion [setting CHECK_CLOCK_GIVEN_INSERTION 428.1]
 set port_limit 30.0
 set target_clock clk_core
 set target_corner slow
@@ -428,9 +433,15 @@ if {$measured($target_clock)} {
   result clock_skew [expr {$skew <= $skew_limit}] [format "%.1f ps" $skew] "limit $skew_limit ps" "$target_clock at $target_corner"
   result clock_insertion [expr {$high <= $insertion_limit}] [format "%.1f ps" $high] "limit $insertion_limit ps" \
     "$target_clock at $target_corner"
+  result clock_skew_given [expr {$skew <= $given_skew}] [format "%.1f ps" $skew] "given $given_skew ps" \
+    "$target_clock at $target_corner"
+  result clock_insertion_given [expr {$high <= $given_insertion}] [format "%.1f ps" $high] "given $given_insertion ps" \
+    "$target_clock at $target_corner"
 } else {
   result clock_skew 0 "not measured" "limit $skew_limit ps" $unmeasured($target_clock)
   result clock_insertion 0 "not measured" "limit $insertion_limit ps" $unmeasured($target_clock)
+  result clock_skew_given 0 "not measured" "given $given_skew ps" $unmeasured($target_clock)
+  result clock_insertion_given 0 "not measured" "given $given_insertion ps" $unmeasured($target_clock)
 }
 foreach line $port_results {
   result {*}$line

@@ -102,7 +102,8 @@ must pass (`make check-clock-routes-bad`).
 
 Other targets: `make sim` (every testbench run), `make model` (the Murphi models, outside CI, needs the apt package
 rumur), `make place` (synthesis to detailed placement), `make scan-sim` (a shift through all nine scan chains),
-`make check-clock` (skew, insertion and stream registers of a database with its tree), `make check-clock-routes`
+`make check-clock` (skew, insertion and stream registers of a database with its tree, against the plan and against
+the figures already given for clk_core: release 1.1's 48.1 ps and 428.1 ps, 429.1 ps on B0), `make check-clock-routes`
 (no clock net of a routed DEF goes round a macro more than 20 um beyond the spanning tree of its pins), `make sim-b0` (every A0 run
 that B0 keeps and the B0 run on the patched RTL), `make b0` (the B0 ECO on A0's final database, its checks, views and
 sign-off), and `make signoff` (every A0 stage from a clean checkout to GDS, the ECO stage, the clock balance stage
