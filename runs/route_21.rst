@@ -154,7 +154,7 @@ The layout picture is ``route_21.png``.
 After the run
 -------------
 
-b55f... (below) adds to check-clock two lines that compare clk_core at SS with the figures already given for
+aa6a7da adds to check-clock two lines that compare clk_core at SS with the figures already given for
 it, release 1.1's 48.1 ps of skew and 428.1 ps of insertion (429.1 ps on B0), so that a later layout cannot read
 worse unnoticed. The release run's check-clock predates them; run from the commit that adds them on the final
 databases with their SPEF, one thread each:
