@@ -114,9 +114,10 @@ distribution against the views rather than against the plan.
 
 B0 keeps A0's tree cells and clock wires, but not quite its delays. B0's route can put its new wires at minimum
 spacing beside clock nets, and in route_11 the coupling made every ``clk_core`` pin of B0 2.0 to 5.6 ps later than
-A0's at SS (b0_clock_01). ``make b0`` therefore runs the same check on B0's final database and SPEF. On route_17's
-B0 it measures 456.6 ps of insertion and 64.3 ps of skew on ``clk_core`` at SS (A0: 456.0 and 63.7 ps), 281.0 and
-45.3 ps at FF, and on ``clk_noc`` 305.7 and 20.8 ps at SS. The B0 views carry their own figures.
+A0's at SS (b0_clock_01). ``make b0`` therefore runs the same check on B0's final database and SPEF. On route_21's
+B0 it measures 422.3 ps of insertion and 36.1 ps of skew on ``clk_core`` at SS (A0: 420.1 and 36.1 ps), 266.6 and
+31.5 ps at FF, and the stream registers of ``clk_noc`` within 13.1 ps of their mean at SS. The B0 views carry their
+own figures.
 
 
 Resets and scan
@@ -430,44 +431,44 @@ B0 is built by ``make b0-eco`` on A0's final database, by these scripts: ``mk/b0
 signal), ``b0_map.tcl`` (the cones mapped onto the spare types), ``flow/cgra_tile/b0_eco.tcl`` (rewiring and the
 incremental route of the touched nets), ``scripts/check_b0_gates.tcl`` and ``scripts/xor_base.py`` (the gate count
 and the base-layer XOR). Its views are the same set as A0's, written by ``make b0-views``. These are the figures of
-route_17's B0, built by ``make b0`` on route_17's A0 and judged by ``signoff run signoff/cgra_tile_b0.toml`` in
-both modes. The ECO took 18.6 min and 32.5 GB at its peak.
+route_21's B0, built by ``make b0`` on route_21's A0 and judged by ``signoff run signoff/cgra_tile_b0.toml`` in
+both modes. The ECO took 19.9 min and 33.0 GB at its peak.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 36 20
 
    * - figure
-     - route_17, B0
+     - route_21, B0
      - source
    * - change
      - 29 placed spares (one flop), 28 new nets, 67 rerouted, 0 router violations; 0 cells added, removed, moved or
-       swapped; 17 base layers equal to A0's by XOR; 2,213 free spares left in 94,654 instances (2.34%), every
+       swapped; 17 base layers equal to A0's by XOR; 2,213 free spares left in 94,655 instances (2.34%), every
        type within 28.6 um of all logic (target 30 um)
      - check-b0, ECO report
    * - worst setup slack at SS, both modes
-     - +7.5 ps (``clk_noc`` +25.2 ps in the flow's report)
+     - +6.9 ps (``clk_noc`` +24.9 ps in the flow's report)
      - sign-off
    * - worst hold slack
-     - +25.8 ps at SS, +15.3 ps at TT, +7.8 ps at FF, both modes
+     - +24.0 ps at SS, +12.3 ps at TT, +5.7 ps at FF, both modes
      - sign-off
    * - slew and capacitance
      - no pin over Liberty's limits at any corner
      - sign-off
    * - ``clk_core`` insertion in the views
-     - 452.4 ps at SS, 341.8 ps at TT, 279.3 ps at FF (A0: 451.8, 341.4 and 279.2 ps)
+     - 418.5 ps at SS, 318.6 ps at TT, 264.5 ps at FF (A0: 416.4, 316.8 and 262.9 ps)
      - views check
    * - ``clk_core`` insertion and skew at SS (check-clock on B0's database)
-     - 456.6 ps and 64.3 ps (A0: 456.0 ps and 63.7 ps), 45.3 ps of skew at FF
+     - 422.3 ps and 36.1 ps (A0: 420.1 ps and 36.1 ps), 31.5 ps of skew at FF
      - ``make b0-clock``
    * - ``clk_noc`` stream registers about their mean
      - 13.1 ps at SS, 9.1 ps at FF
      - ``make b0-clock``
    * - clock-pin slew at TT
-     - 0 of 14,649 pins over 60 ps, worst 45.95 ps
+     - 0 of 14,649 pins over 60 ps, worst 45.21 ps
      - sign-off
    * - power on the workload at SS (estimate)
-     - 86.0 mW, 16.7 mW of it outside the macros
+     - 86.0 mW, 16.770 mW of it outside the macros
      - sign-off
    * - static IR drop (estimate)
      - 1.89% on VSS, 1.86% on VDD
@@ -481,8 +482,9 @@ both modes. The ECO took 18.6 min and 32.5 GB at its peak.
 
 The views of B0 are estimates in the same way as A0's where they rest on the typical-only SRAM model.
 
-B0's worst setup path at SS (``g_col[2].u_column.u_pe_bot.head[47]`` to ``g_col[1].u_column.u_pe_bot.head[81]``)
-has +7.5 ps, 2.9 ps less than A0's worst (+10.3 ps), and its worst hold at every corner equals A0's. In route_11 B0
+B0's worst setup path at SS is A0's (``g_col[1].u_column.g_bank[3].u_bank.reader[1]`` to
+``g_col[1].u_column.u_col_port.g_lane[0].credit[1]``), at +6.9 ps on both, and its worst hold at every corner equals
+A0's to within 0.001 ps. In route_11 B0
 lost 3.7 ps of setup and 0.8 ps of hold at FF, because the ECO's rerouted nets coupled onto clock nets that had
-lost their spacing rule (b0_clock_01). Which nets' wires B0's route moved in route_17 was not traced. Both slacks
+lost their spacing rule (b0_clock_01). Which nets' wires B0's route moved in route_21 was not traced. Both slacks
 are inside the tile's 30 ps setup and 8 ps hold uncertainty, and the chip's own flat run should confirm them.

@@ -151,6 +151,32 @@ check-clock-routes-bad passes.
 
 The layout picture is ``route_21.png``.
 
+B0
+--
+
+``make b0`` inside the same make, 11:05 to 12:17, on the tenth start's A0 final database: the same 29 spares as
+route_17's B0 (one flop), 28 new nets and 67 rerouted, zero router violations, ECO 19.9 min and 33.0 GB; check-b0
+(``B0 GATES CHECK PASS``: 0 cells added of 335,993 instances, 2,213 free spares, farthest logic 28.6 um from a free
+spare of some type) and the 17 base layers' XOR against A0's GDS pass, as do the bad cases of check-b0; views check
+0 failed. B0 sign-off inside make::
+
+   SIGNOFF PASS cgra_tile_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Setup +6.928 ps at SS, hold +5.690 ps at FF, +12.281 ps at TT, power 86.040 mW, 16.770 mW of it outside the macros,
+561,331 um of wire, IR drop 1.890%, LVS 0 of 86,344 nets open, worst register clock pin 45.21 ps at TT. B0's own
+checks (reset cones on its synthesized netlist, reset-x on both its netlists, scan shift through its final netlist)
+pass; b0-clock fails as A0's checks do::
+
+   clk_core slow    13963    386.2    422.3     36.1      422.3   16 from 386.8 to 418.5
+   clk_core fast    13963    235.1    266.6     31.5      266.6   16 from 241.1 to 257.1
+   FAIL clock_skew                   36.1 ps          limit 30.0 ps    clk_core at slow
+   FAIL clock_insertion              422.3 ps         limit 350.0 ps   clk_core at slow
+   FAIL clock_routes 3 clock nets go round a macro, worst 29.7 um beyond their pins' spanning tree
+   (clknet_leaf_10_clk_core_tap_column3_net), limit 20 um
+
+The stream registers lie within 13.1 ps at SS and 9.1 ps at FF. make ended at 12:17 with an error, since check-clock
+and check-clock-routes failed on A0 and on B0.
+
 After the run
 -------------
 
@@ -162,4 +188,6 @@ databases with their SPEF, one thread each:
 - route_17's A0 (release 1.3): ``FAIL clock_skew_given 63.7 ps given 48.1 ps``, ``FAIL clock_insertion_given 456.0 ps
   given 428.1 ps``;
 - route_21's A0: ``PASS clock_skew_given 36.1 ps given 48.1 ps``, ``PASS clock_insertion_given 420.1 ps given 428.1
-  ps``.
+  ps``;
+- route_21's B0 (``CHECK_CLOCK_GIVEN_INSERTION=429.1``): ``PASS clock_skew_given 36.1 ps given 48.1 ps``, ``PASS
+  clock_insertion_given 422.3 ps given 429.1 ps``.

@@ -30,24 +30,30 @@ Results:
 - A0: **SIGNOFF PASS** inside make, 28 groups passed, `goals` (power outside the macros 16.765 mW against 16.8)
   and `record` included. Zero router violations, DRC and LVS clean, setup +6.9 ps at SS and hold +5.7 ps at FF
   in both modes, no slew or capacitance miss, worst register clock pin 45.2 ps at TT.
-- B0: `make b0` on route_21's A0 final database was still running at this commit.
+- B0: **SIGNOFF PASS** inside make, 29 groups passed, built by `make b0` on route_21's A0 final database from the same
+  29 placed spares as release 1.3's (one flop), zero router violations; no cell added, removed, moved or swapped, and
+  its 17 base layers equal A0's by KLayout XOR. After B0 every spare type is within 28.6 um of all logic (check-b0).
+  Setup +6.9 ps at SS, hold +5.7 ps at FF, power outside the macros 16.770 mW. Its own checks pass but check-clock
+  (36.1 and 422.3 ps against the plan's 30 and 350) and check-clock-routes (the same three nets).
 - Own checks on A0: floorplan, SLVT share (0.1%), reset cones, reset-x on both netlists and scan shift through all nine
   chains pass; check-clock fails on skew and insertion against the plan (36.1 and 420.1 ps against 30 and 350, in
-  signoff/pending), now under release 1.1's 48.1 and 428.1 ps; check-clock-routes fails on three nets (worst
-  29.7 um, in signoff/pending).
-- `signoff run --release` on route_21's databases: not run yet at this commit.
+  signoff/pending), now under release 1.1's 48.1 and 428.1 ps (the lines that compare with those figures, added by
+  aa6a7da after the run and run from it on both final databases, pass on A0 and on B0 and fail on route_17's A0);
+  check-clock-routes fails on three nets (worst 29.7 um, in signoff/pending).
+- `signoff run --release` on route_21's databases, in a second clone, each with its own `--out`: **SIGNOFF PASS** for A0
+  (28 groups, `"release": true`); B0's was still running at this commit.
 
 Release 1.4 against release 1.3, on their release runs:
 
 | figure | release 1.3, A0 (route_17) | release 1.4, A0 (route_21) | release 1.3, B0 | release 1.4, B0 |
 |---|---|---|---|---|
-| clk_core skew / insertion at SS (check-clock) | 63.7 / 456.0 ps | 36.1 / 420.1 ps | 64.3 / 456.6 ps | not yet measured |
-| clk_core skew / insertion at FF (check-clock) | 45.2 / 280.8 ps | 31.7 / 265.0 ps | 45.3 / 281.0 ps | not yet measured |
-| clock nets round a macro over 20 um (check-clock-routes) | 7, worst 55.7 um | 3, worst 29.7 um | 7 | not yet measured |
-| setup at SS / hold at FF (sign-off) | +10.3 / +7.8 ps | +6.9 / +5.7 ps | +7.5 / +7.8 ps | not yet measured |
-| power outside the macros (goal 16.8 mW) | 16.722 mW | 16.765 mW | 16.726 mW | not yet measured |
+| clk_core skew / insertion at SS (check-clock) | 63.7 / 456.0 ps | 36.1 / 420.1 ps | 64.3 / 456.6 ps | 36.1 / 422.3 ps |
+| clk_core skew / insertion at FF (check-clock) | 45.2 / 280.8 ps | 31.7 / 265.0 ps | 45.3 / 281.0 ps | 31.5 / 266.6 ps |
+| clock nets round a macro over 20 um (check-clock-routes) | 7, worst 55.7 um | 3, worst 29.7 um | 7 | the same 3 |
+| setup at SS / hold at FF (sign-off) | +10.3 / +7.8 ps | +6.9 / +5.7 ps | +7.5 / +7.8 ps | +6.9 / +5.7 ps |
+| power outside the macros (goal 16.8 mW) | 16.722 mW | 16.765 mW | 16.726 mW | 16.770 mW |
 | clock power (sign-off) | 5.435 mW | 5.484 mW | | |
-| wire | 560,505 um | 560,358 um | 561,474 um | not yet measured |
+| wire | 560,505 um | 560,358 um | 561,474 um | 561,331 um |
 | clock buffers resized by the balance (ECO, then 5_4_clock) | none | 93, then 56 | | |
 
 What stays open in release 1.4:
@@ -120,22 +126,22 @@ Release 1.4's figures come from its release run route_21 (runs/route_21.rst). Th
 checks in those runs. "A0" is `signoff/cgra_tile.toml` on A0's final database, "B0"
 is `signoff/cgra_tile_b0.toml` on B0's.
 
-| target (specification) | release 1.4, A0 (route_21) | release 1.3, B0 (route_17; route_21's B0 not yet measured) | state in release 1.4 |
+| target (specification) | release 1.4, A0 (route_21) | release 1.4, B0 (route_21) | state in release 1.4 |
 |---|---|---|---|
-| clk_core 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | +6.9 ps in both modes | +7.5 ps in both modes (column 2's bottom PE to column 1's) | met |
-| clk_noc 1.1 GHz, same conditions | +25.1 ps (flow's report), sign-off passes | +25.2 ps (flow's report), sign-off passes | met |
-| hold at every corner, 8 ps uncertainty | +5.7 ps at FF, +12.3 ps at TT, +24.0 ps at SS, both modes | +7.8 ps at FF, +15.3 ps at TT, +25.8 ps at SS | met |
-| stream in 400 ps, stream out 410 ps, BUFx2 driver, 5 fF | port skew 12.2 ps on clk_noc at SS; sdc and constrained pass | port skew 10.5 ps on clk_noc at SS | met |
+| clk_core 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | +6.9 ps in both modes | +6.9 ps in both modes | met |
+| clk_noc 1.1 GHz, same conditions | +25.1 ps (flow's report), sign-off passes | +24.9 ps (flow's report), sign-off passes | met |
+| hold at every corner, 8 ps uncertainty | +5.7 ps at FF, +12.3 ps at TT, +24.0 ps at SS, both modes | +5.7 ps at FF, +12.3 ps at TT, +24.0 ps at SS | met |
+| stream in 400 ps, stream out 410 ps, BUFx2 driver, 5 fF | port skew 12.2 ps on clk_noc at SS; sdc and constrained pass | port skew 10.6 ps on clk_noc at SS | met |
 | outline 5:1, 50% starting utilization | the same outline, 50.3% at the floorplan | A0's outline, pins and cells (check-b0) | met |
-| signals on M1 to M7 | no net above M7; 560,358 um of wire | no net above M7; 561,474 um of wire | met |
-| routing, DRC, LVS | 0 router violations, 0 opens, 0 shorts; DRC deck passed (60,197 markers in the rules that stock blocks break too, not judged); LVS 0 shorts, 0 of 86,317 nets open | 0 router violations, 0 opens, 0 shorts; DRC deck passed (60,219 markers, not judged); LVS 0 shorts, 0 of 86,343 nets open | met |
-| slew and capacitance (Liberty) | 0 pins over at SS, TT and FF (worst slew 312.7 ps at SS against 320, worst load 20.39 fF against 23.04 at FF) | 0 pins over (worst load 20.34 fF at FF) | met |
-| clock-pin slew 60 ps at TT (sign-off) | 0 of 14,649 pins over, worst 45.22 ps | 0 of 14,649 pins over, worst 45.95 ps | met |
-| clock skew 30 ps, insertion 350 ps at SS (plan) | 36.1 and 420.1 ps on clk_core (check-clock); 31.7 and 265.0 ps at FF; release 1.1: 48.1 and 428.1 ps | 64.3 and 456.6 ps (check-clock on B0's database) | missed; in signoff/pending |
-| no clock net round a macro more than 20 um beyond its pins' spanning tree (own check, check-clock-routes) | 3 nets, worst 29.7 um (clknet_leaf_10_clk_core_tap_column3_net) | the same 7 nets | missed; in signoff/pending |
+| signals on M1 to M7 | no net above M7; 560,358 um of wire | no net above M7; 561,331 um of wire | met |
+| routing, DRC, LVS | 0 router violations, 0 opens, 0 shorts; DRC deck passed (60,197 markers in the rules that stock blocks break too, not judged); LVS 0 shorts, 0 of 86,317 nets open | 0 router violations, 0 opens, 0 shorts; DRC deck passed (60,250 markers, not judged); LVS 0 shorts, 0 of 86,344 nets open | met |
+| slew and capacitance (Liberty) | 0 pins over at SS, TT and FF (worst slew 312.7 ps at SS against 320, worst load 20.39 fF against 23.04 at FF) | 0 pins over (worst load 20.39 fF at FF) | met |
+| clock-pin slew 60 ps at TT (sign-off) | 0 of 14,649 pins over, worst 45.22 ps | 0 of 14,649 pins over, worst 45.21 ps | met |
+| clock skew 30 ps, insertion 350 ps at SS (plan) | 36.1 and 420.1 ps on clk_core (check-clock); 31.7 and 265.0 ps at FF; release 1.1: 48.1 and 428.1 ps | 36.1 and 422.3 ps (check-clock on B0's database); 31.5 and 266.6 ps at FF; release 1.1: 48.1 and 429.1 ps | missed; in signoff/pending |
+| no clock net round a macro more than 20 um beyond its pins' spanning tree (own check, check-clock-routes) | 3 nets, worst 29.7 um (clknet_leaf_10_clk_core_tap_column3_net) | the same 3 nets | missed; in signoff/pending |
 | clk_noc stream registers within 30 ps of their mean (plan) | 14.0 ps at SS, 8.3 ps at FF (check-clock) | 13.1 ps at SS, 9.1 ps at FF | met |
 | static IR drop 3% per rail | 1.89% on VSS (11.9 mV), 1.86% on VDD | 1.89% on VSS, 1.86% on VDD | met (estimate: the SRAM model is typical only) |
-| power on the workload at SS | 86.04 mW, 16.765 mW outside the macros (goal 16.8) | 86.00 mW, 16.73 mW outside the macros | goal met; totals are estimates |
+| power on the workload at SS | 86.04 mW, 16.765 mW outside the macros (goal 16.8) | 86.04 mW, 16.770 mW outside the macros | goal met; totals are estimates |
 | placed cell area at most release 1.0's (13,748 um2) | 12,426 um2 | A0's cells | met |
 | SLVT at most 35% of cells | 0.1%, 67 cells (check-vt) | A0's cells | met |
 | spare cells 2% of instances, each type within 30 um of logic | 2,242 unused, 2.369% of 94,655 instances (2.337% after B0's 30), farthest logic 25.1 um (check-floorplan) | 2,213 free spares, 2.34%; farthest logic 28.6 um from a free spare of some type (check-b0) | met |
