@@ -1,5 +1,5 @@
 route_21: release 1.4, the ECO's clock balance on route_17's routed database
-==========================================================================
+============================================================================
 
 One clone of /work/main under /var/cache (``/var/cache/qinghai/rel20``), ``build`` a link to a folder that held
 copies of route_17's stages up to the route: ``1_synth.v`` to ``5_route.odb`` and ``5_route.spef`` with their stamps,
@@ -26,7 +26,7 @@ Starts before the release run
      - balance: 47 resizes, 380.2 to 422.9 ps on the route's wires; 2 clock-slew copies at their pins' centre, 7 hold
        cells, 101 nets taken up, no threshold swap; ECO route 20.5 min, 32.0 GB, violations by pass 419 / 20 / 9 / 0.
        On ``5_eco.odb`` with its SPEF: setup -2.3 ps at SS (``g_col[2]...u_pe_top.active_reads[3]``), hold +3.4 ps at
-       FF; check-clock 387.1 to 433.2 ps (46.2 / 433.2 ps); check-clock-routes on a DEF of it, 4 nets (below).
+       FF; check-clock 387.1 to 433.2 ps (46.2 / 433.2 ps); check-clock-routes on a DEF of it, 4 nets (worst 35.6 um).
        Stopped in the leakage stage, which cannot repair setup.
    * - 2, 08:49
      - c0a31a1
@@ -191,3 +191,27 @@ databases with their SPEF, one thread each:
   ps``;
 - route_21's B0 (``CHECK_CLOCK_GIVEN_INSERTION=429.1``): ``PASS clock_skew_given 36.1 ps given 48.1 ps``, ``PASS
   clock_insertion_given 422.3 ps given 429.1 ps``.
+
+Record and release bars
+-----------------------
+
+In a second clone at 65cab55 (its ``signoff/`` equal to ebb4eeb's but for ``signoff/pending``) with ``build`` a link
+to this run's folder, each run with its own ``--out``:
+
+- ``signoff run signoff/cgra_tile.toml --record -j 4`` (11:30 to 12:01, beside B0's sign-off inside make): SIGNOFF
+  PASS, 27 groups (``record`` not applicable in a recording run), A0's rows of ``runs/signoff.csv`` (cell area, hold,
+  power, power outside the macros, setup and wire changed from route_17's).
+- ``signoff run signoff/cgra_tile.toml --release -j 4`` (11:30 to 12:02): ``SIGNOFF PASS cgra_tile: 28 passed``,
+  report.json ``"verdict": "PASS"``, ``"release": true``.
+- ``signoff run signoff/cgra_tile_b0.toml --record -j 6`` (12:16 to 12:41, beside the next one and B0's own clock
+  checks): SIGNOFF PASS, 28 groups, B0's rows of ``runs/signoff.csv`` (cell area, hold, power, power outside the
+  macros, setup and wire changed from route_17's).
+- ``signoff run signoff/cgra_tile_b0.toml --release -j 6`` (12:16 to 12:42): ``SIGNOFF PASS cgra_tile_b0: 29
+  passed``, report.json ``"verdict": "PASS"``, ``"release": true``, setup 0.006928 ns and hold 0.00569 ns as inside
+  make.
+
+CI rehearsal
+------------
+
+``.ci/run`` of ebb4eeb in a clean clone with an empty HOME, 10:25 to 10:37 beside A0's leakage stage and views:
+``ci: 2 passed, 0 failed`` (11.7 min).

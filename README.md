@@ -40,8 +40,8 @@ Results:
   signoff/pending), now under release 1.1's 48.1 and 428.1 ps (the lines that compare with those figures, added by
   aa6a7da after the run and run from it on both final databases, pass on A0 and on B0 and fail on route_17's A0);
   check-clock-routes fails on three nets (worst 29.7 um, in signoff/pending).
-- `signoff run --release` on route_21's databases, in a second clone, each with its own `--out`: **SIGNOFF PASS** for A0
-  (28 groups, `"release": true`); B0's was still running at this commit.
+- `signoff run --release` on route_21's two databases, in a second clone, each with its own `--out`: **SIGNOFF PASS**
+  for A0 (28 groups) and B0 (29 groups), `"release": true`.
 
 Release 1.4 against release 1.3, on their release runs:
 
@@ -52,7 +52,7 @@ Release 1.4 against release 1.3, on their release runs:
 | clock nets round a macro over 20 um (check-clock-routes) | 7, worst 55.7 um | 3, worst 29.7 um | 7 | the same 3 |
 | setup at SS / hold at FF (sign-off) | +10.3 / +7.8 ps | +6.9 / +5.7 ps | +7.5 / +7.8 ps | +6.9 / +5.7 ps |
 | power outside the macros (goal 16.8 mW) | 16.722 mW | 16.765 mW | 16.726 mW | 16.770 mW |
-| clock power (sign-off) | 5.435 mW | 5.484 mW | | |
+| clock power (sign-off) | 5.435 mW | 5.484 mW | 5.437 mW | 5.486 mW |
 | wire | 560,505 um | 560,358 um | 561,474 um | 561,331 um |
 | clock buffers resized by the balance (ECO, then 5_4_clock) | none | 93, then 56 | | |
 
@@ -60,6 +60,9 @@ What stays open in release 1.4:
 - Clock skew and insertion against the plan's 30 and 350 ps (check-clock): 36.1 and 420.1 ps on A0 at SS.
 - Clock routes round macros (`make check-clock-routes`): three clock nets of A0 still run more than 20 um beyond
   the spanning tree of their pins round an SRAM, worst 29.7 um (Open items below).
+- Smaller margins than release 1.3's: setup +6.9 ps at SS (+10.3), hold +5.7 ps at FF (+7.8), and 16.765 mW outside
+  the macros against the 16.8 mW goal (16.722). The ECO itself ended at +2.6 ps of hold, under its 5 ps aim, and
+  the leakage recovery brought it to +5.7 ps.
 - The items under Open items below.
 
 **Release 1.3.** Release 1.3 was b8792d6: the RTL of 4a24ec2, whose reset synchronizers take each reset at one clock
