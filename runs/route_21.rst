@@ -214,4 +214,5 @@ CI rehearsal
 ------------
 
 ``.ci/run`` of ebb4eeb in a clean clone with an empty HOME, 10:25 to 10:37 beside A0's leakage stage and views:
-``ci: 2 passed, 0 failed`` (11.7 min).
+``ci: 2 passed, 0 failed`` (11.7 min). Again of b50dcc4 (this record's last commit before this line, with the
+given-figure lines of check-clock), alone, 12:44 to 12:58: ``ci: 2 passed, 0 failed`` (14.0 min).
